@@ -192,4 +192,5 @@ These figures rest on estimates and are marked as such in the hand-off:
   interface sheet.
 * The power figures, until the sustained workload has given activity.
 * The die size, until the outline is frozen at RTL freeze.
-* The 36 um bump array, until the IR analysis of the grid as built.
+* The static drop at the SRAM rows, which the sign-off computes with each SRAM
+  at 8.0 mW where the requirements give 1.8 mW.

@@ -1031,23 +1031,45 @@ Power grid
 ==========
 
 Signals are routed on M2 to M7 and the clock on M4 to M7. The supply uses
-the M1 and M2 rails of the rows and straps on M8 and M9 alone.
+the M1 and M2 rails of the rows and straps on M8 and M9 alone, as a mesh:
+vertical straps on M9 and horizontal straps on M8, joined wherever they
+cross.
 
-Over the rows the straps are vertical, on M9, 1.6 um wide, with VDD and VSS
-alternating so that each net has a strap every 8.346 um (VDD first,
-3.640 um from the west edge). The pitch is a third of one SRAM pair and its
-channel, (2 x 8.36 + 8.316) / 3 = 8.345 um on the grid, and the straps are
-placed so that every channel holds one VDD and one VSS strap and every SRAM
-is crossed by both. Single-cut via stacks join the rails to M9, which leaves
-most of the tracks under the straps free, and further stacks reach the
-SRAMs' M4 supply bars.
+The M9 straps are 1.5 um wide, with VDD and VSS alternating so that each
+net has a strap every 5.018 um (VDD first, 4.291 um from the west edge).
+The pitch is a fifth of one SRAM pair and its channel, (2 x 8.36 + 8.37) / 5
+= 5.018 um, so each channel holds a VDD and a VSS strap around its middle
+and one more of each near its ends, and every SRAM is crossed by two straps
+of each net. The gaps are 1.009 um, the M9 spacing that straps over 1 um
+wide need.
 
-M8 straps run only over the PHY, laid on the PHY's own M8 supply bars with
-their width, pitch and order (1.6 um every 8.0 um, VSS first), and carry
-them up to M9. There is no M8 over the rows, because a horizontal strap
-there would lie over whole rails of the other net and cut them off from
-M9. Bumps on M9, one source point each, cover the die outside the PHY,
-because the PHY owns the bump sites over its footprint.
+The M8 straps over the rows lie in the gaps between the rails, 0.13 um wide,
+one in each gap, VDD and VSS in turn, so each net has one every 0.54 um. A
+horizontal strap on a rail would lie over the whole rail, and the grid
+builder drops every stack that passes through a strap, whatever its net, so
+the straps keep off the rails and their stacks. Stacks of two cuts join each
+rail to every M9 strap of its net that crosses it.
+
+Over each SRAM the core's M8 stops, since the SRAM's own stacks pass through
+that layer. The SRAM gets M8 straps of its own, 0.2 um wide in the gaps
+between its M4 supply bars (each net every 0.768 um), and stacks of six cuts
+in a row join the bars to the M9 straps over it; M7 may be no wider than
+0.64 um across, which six cuts 0.1 um apart keep to. Over the PHY the M8
+straps lie on the PHY's own M8 supply bars with their width, pitch and order
+(1.6 um every 8.0 um, VSS first), and the bars on its east edge are carried
+on across the halo on M8 to the M9 straps and the bumps there.
+
+Cuts stand 0.1 um apart in the stacks, for the 45 nm that V6 and V7 need and
+the 57 nm of V8, and 0.114 um apart between M8 and M9. Bumps on M9, one
+source point each, cover the die outside the PHY, because the PHY owns the
+bump sites over its footprint.
+
+The mesh has a weak spot at the SRAM rows. The SRAMs' M8 and the core's M8
+lie on different pitches and do not meet at the SRAMs' edges, so the M9
+straps over an SRAM, and those in the channels between SRAMs, are fed along
+their length from the logic band, across the 33.6 um of the macro row,
+unless a bump lands on them. The drop at the SRAMs therefore grows with the
+SRAMs' power faster than anywhere else (see the bump pitch below).
 
 Power estimate
 --------------
@@ -1110,11 +1132,20 @@ buffer's density, macro pins at the row edges). At 48 um it would be
 site over the PHY's footprint. Each source point sits on the nearest M9
 strap of its net.
 
-The grid as built is not that mesh. Over the rows it has vertical M9 straps
-alone, so a strap on which no bump lands is fed only sideways through the
-M1 and M2 rails, and the sheet model holds only north-south. The 36 um
-array stands until the IR analysis of the grid as built confirms it or asks
-for bumps on more straps.
+As built (see Power grid above), each net's M9 straps cover 1.5 of every
+5.018 um and its M8 straps 0.13 of every 0.54 um. At the 0.401 ohm per square
+that the sign-off uses for M8 and M9, that is 0.401 x 5.018 / 1.5 = 1.34 ohm
+per square north-south and 0.401 x 0.54 / 0.13 = 1.67 ohm per square
+east-west, within the 1.8 ohm per square of the estimate above, so the 36 um
+array stands for the logic band.
+
+The SRAM rows do not follow the sheet model. Their M8 does not join the
+core's (see Power grid), so their M9 straps are fed from one end, across the
+33.6 um of the macro row. The sign-off counts each SRAM at 8.0 mW, the
+6.2 mW that its typical Liberty gives plus the 1.8 mW of the limits, which
+is 4.4 times the 1.8 mW of the requirements, and with that load the SRAMs
+and the cells in their channels are the worst points of the analysis
+(``runs/power_grid.rst``).
 
 The PHY draws 25 mW / 0.63 V = 40 mA at its strips, in one corner. Seven
 extra bump pairs sit in our part of its halo, four along its north edge and
@@ -1301,6 +1332,6 @@ These figures are estimates until a run replaces them:
 * Whether the 8.316 um channels and the 66.7 um band route, until the first
   global route.
 * The clock insertion and the hold padding, until the first clock tree.
-* The power and the bump pitch, until the sustained workload gives activity
-  and the grid as built is analysed.
+* The power, which rests on the SRAM's typical-only Liberty, and with it the
+  static drop at the SRAM rows.
 * Every path through an SRAM macro, which rests on a typical-only view.

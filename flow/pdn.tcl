@@ -1,4 +1,4 @@
-# Power grid: M1/M2 rails, M9 straps with stacks to the rails, M8 over the PHY
+# Power grid: M1/M2 rails, M8 and M9 straps, stacks to the rails, SRAM bars and PHY strips
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -14,9 +14,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Top strap pattern from the SRAM pairs. Three pitches span one pair and its
-# channel, and a VDD and a VSS strap stand in every channel, so the short
-# rows there and every SRAM get both nets without extra straps.
+# Top strap pattern from the SRAM pairs. Each net has five straps over one pair
+# and its channel, so a channel holds a VDD and a VSS strap around its middle
+# and one more of each near its ends, and every SRAM is crossed by two of each.
 set channel_centres {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master || [$inst getOrient] ne "MY"} {
@@ -42,32 +42,63 @@ set channel_centres [lsort -integer [lmap entry $channel_centres {
   expr {[lindex $entry 0] == $south_row ? [lindex $entry 1] : [continue]}
 }]]
 set period [expr {([lindex $channel_centres end] - [lindex $channel_centres 0]) / ([llength $channel_centres] - 1)}]
-set top_pitch_units [expr {round($period / 3.0 / 2) * 2}]
+set top_pitch_units [expr {round(double($period) / $straps_per_pair / 2) * 2}]
 set top_pitch [expr {double($top_pitch_units) / $dbu}]
 set top_offset [expr {double(([lindex $channel_centres 0] - $top_pitch_units / 4) % $top_pitch_units) / $dbu}]
 puts [format "Power grid: %s straps %.3f um wide every %.3f um from %.3f um, VDD first" \
   $top_straps $strap_width $top_pitch $top_offset]
 
+# Lower straps lie between the rails, one in every gap, VDD and VSS in turn.
+# A strap on a rail would stop the stacks of that rail, since the grid builder
+# drops any stack that passes through a strap, whatever its net.
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+puts [format "Power grid: %s straps %.3f um wide between the rails, every %.3f um" \
+  $low_straps $rail_gap_strap_width [expr {2 * $row_height}]]
+
 define_pdn_grid -name core -voltage_domains CORE -pins $top_straps
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $low_straps -width $rail_gap_strap_width -pitch [expr {2 * $row_height}] \
+  -spacing [expr {$row_height - $rail_gap_strap_width}] -offset [expr {$row_height / 2}] -starts_with POWER
 add_pdn_stripe -grid core -layer $top_straps -width $strap_width -pitch $top_pitch \
   -spacing [expr {$top_pitch / 2 - $strap_width}] -offset $top_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 $top_straps] -max_rows 1 -max_columns $rail_stack_columns -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers $power_layers -cut_pitch $strap_cut_pitch
 
-# Single-cut stacks from the rails up leave most tracks under the straps free.
-add_pdn_connect -grid core -layers [list M2 $top_straps] -max_rows 1 -max_columns 1
+# SRAM bars
+# The supply pins are M4 bars across the macro, VDD and VSS in turn. The macro's
+# own lower straps lie in the gaps between them, because the core's straps,
+# laid out for the rails, would cross the bars' stacks. The core's lower straps
+# stop at each macro, since its stacks pass through that layer.
+set sram_bars {}
+foreach net {VDD VSS} {
+  foreach mpin [[[[ord::get_db] findMaster $sram_master] findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend sram_bars [list [$box yMin] [$box yMax] [[$box getTechLayer] getName]]
+    }
+  }
+}
+set sram_bars [lsort -integer -index 0 $sram_bars]
+lassign [lindex $sram_bars 0] first_low first_high sram_pin_layer
+lassign [lindex $sram_bars 1] second_low
+set sram_bar_pitch [expr {double($second_low - $first_low) / $dbu}]
+set sram_gap_offset [expr {double($first_high + $second_low) / 2 / $dbu - double($first_low) / $dbu}]
+puts [format "Power grid: SRAM %s straps %.3f um wide between the %s bars, every %.3f um" \
+  $low_straps $sram_gap_strap_width $sram_pin_layer [expr {2 * $sram_bar_pitch}]]
 
-# The SRAM supply pins are bars across the macro, parallel to the rails.
-set sram_pin [lindex [[[[ord::get_db] findMaster $sram_master] findMTerm VDD] getMPins] 0]
-set sram_pin_layer [[lindex [$sram_pin getGeometry] 0] getTechLayer]
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE
-add_pdn_connect -grid sram -layers [list [$sram_pin_layer getName] $top_straps] -max_rows 1 -max_columns 1
+add_pdn_stripe -grid sram -layer $low_straps -width $sram_gap_strap_width -pitch [expr {2 * $sram_bar_pitch}] \
+  -spacing [expr {$sram_bar_pitch - $sram_gap_strap_width}] -offset $sram_gap_offset -starts_with POWER
+add_pdn_connect -grid sram -layers [list $sram_pin_layer $top_straps] -max_rows 1 -max_columns $sram_stack_columns \
+  -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid sram -layers $power_layers -cut_pitch $strap_cut_pitch
 
-# The lower straps lie on the PHY's own supply bars and take their width, pitch
-# and order. They run over the PHY alone, because horizontal straps above the
-# rows would cover whole rails of the other net and cut them off from the top.
+# PHY strips
+# The lower straps lie on the PHY's own supply bars and take their width,
+# pitch and order.
 set phy [$block findInst $phy_instance]
+set phy_box [$phy getBBox]
 set bars {}
 foreach net {VDD VSS} {
   foreach mpin [[[$phy getMaster] findMTerm $net] getMPins] {
@@ -86,16 +117,41 @@ lassign [lindex $bars 0] first_centre bar_width first_net
 lassign [lindex $bars 2] third_centre
 set bar_pitch [expr {double($third_centre - $first_centre) / $dbu}]
 set bar_strap_width [expr {double($bar_width) / $dbu}]
-set bar_offset [expr {double($first_centre - [[$phy getBBox] yMin]) / $dbu}]
-puts [format "Power grid: %s straps %.3f um wide every %.3f um from %.3f um, %s first" \
+set bar_offset [expr {double($first_centre - [$phy_box yMin]) / $dbu}]
+puts [format "Power grid: %s straps %.3f um wide every %.3f um from %.3f um over the PHY, %s first" \
   $low_straps $bar_strap_width $bar_pitch $bar_offset $first_net]
 
-define_pdn_grid -name phy -macro -instances $phy_instance -voltage_domains CORE
+# The halo keeps the core's lower straps out of the PHY's halo, where the
+# bridges below run.
+define_pdn_grid -name phy -macro -cells [[$phy getMaster] getName] -voltage_domains CORE -halo $phy_halo
 add_pdn_stripe -grid phy -layer $low_straps -width $bar_strap_width -pitch $bar_pitch \
   -spacing [expr {$bar_pitch / 2 - $bar_strap_width}] -offset $bar_offset -starts_with [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
 add_pdn_connect -grid phy -layers $power_layers -cut_pitch $strap_cut_pitch
 
-# Untrimmed, the lower straps run on over the bars at the PHY's east edge.
+# Bridges across the PHY's east halo
+# A macro grid keeps its straps within the macro's pins, so the straps on the
+# PHY's east strips would end at its edge, short of the top straps and bumps
+# in the halo. Each strip is carried on across the halo here, and the grid
+# builder then joins these bridges to the top straps they cross.
+if {[$phy getOrient] ne "R0"} {
+  error "the PHY must stand in R0 for its bridges"
+}
+lassign [$phy getOrigin] phy_x phy_y
+set bridge_end [expr {[$phy_box xMax] + round($phy_halo * $dbu)}]
+foreach net {VDD VSS} {
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  foreach mpin [[[$phy getMaster] findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq $low_straps && $phy_x + [$box xMax] == [$phy_box xMax]} {
+        odb::dbSBox_create $wire [$box getTechLayer] [$phy_box xMax] [expr {$phy_y + [$box yMin]}] \
+          $bridge_end [expr {$phy_y + [$box yMax]}] STRIPE
+      }
+    }
+  }
+}
+
+# Untrimmed, the lower straps run on to the macros' edges, past their last
+# top strap, which spreads the current across each SRAM and PHY strip.
 pdngen -skip_trim
 
 check_supplies

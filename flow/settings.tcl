@@ -35,8 +35,17 @@ set route_adjustment 0.25
 
 # power grid
 set rail_width 0.018
-set strap_width 1.6
+set straps_per_pair 5
+set strap_width 1.5
 set strap_cut_pitch 0.114
+set rail_stack_columns 2
+# M7 may be no wider than 0.64 um across, which six cuts in a row keep to.
+set sram_stack_columns 6
+# Cuts in the stacks stand 0.1 um apart, for the 45 nm that V6 and V7 need and the 57 nm of V8.
+set stack_cut_pitch 0.1
+# Gap straps leave 50 nm to the rails' stack pads and 44 nm to the SRAM bars.
+set rail_gap_strap_width 0.13
+set sram_gap_strap_width 0.2
 
 # placement
 set port_buffer_cell BUFx2_ASAP7_75t_L

@@ -137,5 +137,5 @@ reason = "each metadata byte carries the poison in bit 0, and bits 7 to 1 are ze
 # Bumps on M9: each net on a 36 um array (VSS 18 um east of VDD), none over the PHY, and
 # seven pairs in our part of the PHY's halo for its supply strips. From scripts/bump_sources.py.
 [power]
-sources.VDD = [["M9", 87.086, 18.000], ["M9", 128.906, 18.000], ["M9", 162.362, 18.000], ["M9", 195.818, 18.000], ["M9", 20.174, 54.000], ["M9", 53.630, 54.000], ["M9", 87.086, 54.000], ["M9", 128.906, 54.000], ["M9", 162.362, 54.000], ["M9", 195.818, 54.000], ["M9", 20.174, 90.000], ["M9", 53.630, 90.000], ["M9", 87.086, 90.000], ["M9", 128.906, 90.000], ["M9", 162.362, 90.000], ["M9", 195.818, 90.000], ["M9", 20.174, 126.000], ["M9", 53.630, 126.000], ["M9", 87.086, 126.000], ["M9", 128.906, 126.000], ["M9", 162.362, 126.000], ["M9", 195.818, 126.000], ["M9", 3.446, 42.500], ["M9", 20.174, 42.500], ["M9", 36.902, 42.500], ["M9", 53.630, 42.500], ["M9", 61.994, 6.667], ["M9", 61.994, 20.000], ["M9", 61.994, 33.333]]
-sources.VSS = [["M9", 74.540, 18.000], ["M9", 107.996, 18.000], ["M9", 141.452, 18.000], ["M9", 183.272, 18.000], ["M9", 32.720, 54.000], ["M9", 74.540, 54.000], ["M9", 107.996, 54.000], ["M9", 141.452, 54.000], ["M9", 183.272, 54.000], ["M9", 32.720, 90.000], ["M9", 74.540, 90.000], ["M9", 107.996, 90.000], ["M9", 141.452, 90.000], ["M9", 183.272, 90.000], ["M9", 32.720, 126.000], ["M9", 74.540, 126.000], ["M9", 107.996, 126.000], ["M9", 141.452, 126.000], ["M9", 183.272, 126.000], ["M9", 7.628, 42.500], ["M9", 24.356, 42.500], ["M9", 41.084, 42.500], ["M9", 49.448, 42.500], ["M9", 66.176, 6.667], ["M9", 66.176, 20.000], ["M9", 66.176, 33.333]]
+sources.VDD = [["M9", 89.597, 18.000], ["M9", 124.723, 18.000], ["M9", 159.849, 18.000], ["M9", 199.993, 18.000], ["M9", 19.345, 54.000], ["M9", 54.471, 54.000], ["M9", 89.597, 54.000], ["M9", 124.723, 54.000], ["M9", 159.849, 54.000], ["M9", 199.993, 54.000], ["M9", 19.345, 90.000], ["M9", 54.471, 90.000], ["M9", 89.597, 90.000], ["M9", 124.723, 90.000], ["M9", 159.849, 90.000], ["M9", 199.993, 90.000], ["M9", 19.345, 126.000], ["M9", 54.471, 126.000], ["M9", 89.597, 126.000], ["M9", 124.723, 126.000], ["M9", 159.849, 126.000], ["M9", 199.993, 126.000], ["M9", 9.309, 42.500], ["M9", 24.363, 42.500], ["M9", 39.417, 42.500], ["M9", 54.471, 42.500], ["M9", 64.507, 6.667], ["M9", 64.507, 20.000], ["M9", 64.507, 33.333]]
+sources.VSS = [["M9", 72.034, 18.000], ["M9", 107.160, 18.000], ["M9", 142.286, 18.000], ["M9", 182.430, 18.000], ["M9", 36.908, 54.000], ["M9", 72.034, 54.000], ["M9", 107.160, 54.000], ["M9", 142.286, 54.000], ["M9", 182.430, 54.000], ["M9", 36.908, 90.000], ["M9", 72.034, 90.000], ["M9", 107.160, 90.000], ["M9", 142.286, 90.000], ["M9", 182.430, 90.000], ["M9", 36.908, 126.000], ["M9", 72.034, 126.000], ["M9", 107.160, 126.000], ["M9", 142.286, 126.000], ["M9", 182.430, 126.000], ["M9", 6.800, 42.500], ["M9", 21.854, 42.500], ["M9", 36.908, 42.500], ["M9", 51.962, 42.500], ["M9", 61.998, 6.667], ["M9", 61.998, 20.000], ["M9", 61.998, 33.333]]
