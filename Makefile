@@ -55,8 +55,9 @@ early: $(FLOW_BUILD)/$(TOP).placed.def
 model:
 	$(MAKE) -C formal
 
-# whole sign-off from a clean checkout: every stage to GDS, the command, then our own scripts
-signoff: final
+# whole sign-off from a clean checkout: every stage to GDS and the hand-off views, the command,
+# then our own scripts
+signoff: final views
 	@status=0; \
 	signoff run $(CONFIG) -j 8 || status=1; \
 	$(MAKE) checks || status=1; \

@@ -1,6 +1,10 @@
 # Port drivers, loads and budgets, used by both modes
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing model is written with ideal inputs (::ideal_input_drive),
+# since the level that instantiates it brings its own drivers.
+if {![info exists ::ideal_input_drive] || !$::ideal_input_drive} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the port registers once the tree is built.

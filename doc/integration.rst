@@ -4,16 +4,19 @@ Kokopu-PFP integration notes
 
 Kokopu-PFP is delivered as one hardened block, ``kokopu_pfp``, with the DDR5
 PHY placed inside it as a black box (``u_phy``). The chip sees a rectangle
-of 205.578 x 138.240 um (sized from the netlist of commit f06df78, and
-fixed when the outline is frozen at RTL freeze) with the PHY in its
-south-west corner, host ports on the east edge, the metadata, AHB and test
-ports on the north edge, and ``ref_clk`` and ``rst_n`` on the west edge above
-the PHY. These notes list what the chip must provide and what it can rely
-on. Port behaviour is specified in the Kokopu-PFP port interface document,
+of 205.848 x 138.240 um (the outline frozen at RTL freeze, commit b070b29)
+with the PHY in its south-west corner, host ports on the east edge, the
+metadata, AHB and test ports on the north edge, and ``ref_clk`` and
+``rst_n`` on the west edge above the PHY. These notes list what the chip
+must provide and what it can rely on. Port behaviour is specified in the Kokopu-PFP port interface document,
 and the reasons behind the numbers are in the Kokopu-PFP specification.
 
 Hand-off
 ========
+
+``make views`` writes the block's views into ``build/kokopu_pfp/views/`` from
+the routed database: each Liberty corner in a session of its own, so that
+no corner's model takes another's delays.
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +28,12 @@ Hand-off
      - The block with the PHY's footprint left to the PHY team's own
        layout.
    * - LEF
-     - The block's abstract: outline, pins, blockages on M1 to M7, power
-       pins on M9.
+     - The block's abstract: outline, pins, blockages, and the supply pins
+       on M8 and M9.
    * - Liberty
-     - The block's timing model at the slow and fast corners, every port
-       timed against ``ref_clk`` and ``hclk``.
+     - The block's timing model at SS, TT and FF, every port timed against
+       ``ref_clk`` and ``hclk``, with ideal input drivers: the instantiating
+       level brings its own drivers and input slews.
    * - netlist, SPEF, SDC
      - The routed netlist, its parasitics and the constraints for ``func``
        and ``shift``.

@@ -134,3 +134,39 @@ gds: $(FLOW_BUILD)/final/kokopu_pfp.gds
 layout_picture: $(FLOW_BUILD)/final/kokopu_pfp.png
 routed: $(FLOW_BUILD)/9_route.odb
 final: $(FLOW_BUILD)/final/kokopu_pfp.gds $(FLOW_BUILD)/final/kokopu_pfp.png
+
+# Hand-off views of the routed block in views/: the Liberty model of each corner
+# and the abstract LEF (with SS), each corner in a session of its own, the
+# constraints of each mode, and copies of the final GDS, DEF, netlist and SPEF.
+FLOW_VIEW_INPUTS = flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_PHY_VIEWS) \
+	$(FLOW_BUILD)/final/kokopu_pfp.odb $(FLOW_BUILD)/final/kokopu_pfp.spef
+FLOW_VIEWS := $(foreach v,SS TT FF,$(FLOW_BUILD)/views/kokopu_pfp_$(v).lib) \
+	$(foreach m,func shift,$(FLOW_BUILD)/views/kokopu_pfp_$(m).sdc)
+
+$(FLOW_BUILD)/stamps/views.sha: $(FLOW_VIEW_INPUTS)
+
+$(FLOW_BUILD)/final/kokopu_pfp.spef: $(FLOW_BUILD)/final/kokopu_pfp.odb
+
+define flow_view
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "flow: views $*"
+	@VIEW=$* $(FLOW_ENV) $(PNR) flow/views.tcl > $(FLOW_BUILD)/logs/views_$*.log 2>&1 || \
+		{ tail -n 30 $(FLOW_BUILD)/logs/views_$*.log; exit 1; }
+endef
+
+$(FLOW_BUILD)/views/kokopu_pfp_%.lib: $(FLOW_BUILD)/stamps/views.sha
+	$(flow_view)
+
+$(FLOW_BUILD)/views/kokopu_pfp_%.sdc: $(FLOW_BUILD)/stamps/views.sha
+	$(flow_view)
+
+$(FLOW_BUILD)/views/kokopu_pfp.lef: $(FLOW_BUILD)/views/kokopu_pfp_SS.lib
+
+FLOW_FINAL_COPIES := $(foreach f,gds def v spef,$(FLOW_BUILD)/views/kokopu_pfp.$(f))
+
+$(FLOW_FINAL_COPIES): $(FLOW_BUILD)/views/kokopu_pfp.%: $(FLOW_BUILD)/final/kokopu_pfp.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: views
+views: $(FLOW_VIEWS) $(FLOW_BUILD)/views/kokopu_pfp.lef $(FLOW_FINAL_COPIES)

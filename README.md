@@ -78,7 +78,8 @@ Other targets:
 |---|---|
 | `make placed` | synthesis, floorplan, grid, scan swap, placement, stitching, detailed placement and a picture |
 | `make final` | everything through the clock tree, routing, ECO, fill, the final DEF, the GDS and the picture |
-| `make signoff` | `make final`, the whole sign-off run and `make checks`, from a clean checkout |
+| `make views` | the hand-off views in `build/kokopu_pfp/views/`: Liberty at SS, TT and FF, abstract LEF, SDC of both modes, and the final GDS, DEF, netlist and SPEF |
+| `make signoff` | `make final`, `make views`, the whole sign-off run and `make checks`, from a clean checkout |
 | `make checks` | our own scripts for targets the sign-off command does not measure: scan shift through every chain, reset X, clock insertion and skew, cell mix and utilization, latency, IR at the PHY |
 | `make model` | the two Murphi models of the protocol and of the metadata pipeline (outside CI) |
 
