@@ -1,52 +1,63 @@
 Whole sign-off from a clean checkout
 ====================================
 
-``make signoff`` ran on a fresh clone of commit 9c59a6f: synthesis, every
-layout stage to the GDS, the whole sign-off run in both modes at SS, TT and FF
-with extracted parasitics, and our own checks. It took 36 minutes on this
-machine and confirmed that every result rebuilds from committed files: its
-figures equal those of the run ``scan_enable_fix`` (the ``record`` check
-passed, 28 of 28), and the final DEF and netlist were the same.
+``make signoff`` ran on a fresh clone of commit f163261, the first with the
+M8/M9 mesh of ``power_grid.rst``: synthesis, every layout stage to the GDS,
+the whole sign-off run in both modes at SS, TT and FF with extracted
+parasitics, and our own checks. It took 37 minutes on this machine. Its
+final DEF and netlist are the same as those of the run ``power_grid``, and
+the ``record`` check passed (28 of 28 figures within 2% of
+``signoff.csv``, which holds the figures of ``scan_enable_fix``).
 
 The verdict is SIGNOFF OPEN. Every check passes except the static IR drop,
-which is listed in ``signoff/pending``. Of our own checks, only the IR drop at
-the PHY's supply pins fails, for the same cause: outside the PHY the grid has
-vertical M9 straps and no M8 mesh, so each bump feeds only the strap under
-it. The lock check reads N/A in a clone outside the project's home, because
-the specification's lock folder is not beside it; continuous integration and
-the runs in the project's home compare it.
+which is listed in ``signoff/pending``: 4.61% on VDD and 4.85% on VSS, against
+31.1% and 32.1% with the grid before. Every worst point is an SRAM of the
+south or north row or a cell in an SRAM channel; the cause is in
+``power_grid.rst``. All of our own checks pass, the IR drop at the PHY's
+supply pins included (1.39% and 1.37%). The lock check reads N/A in a clone
+outside the project's home, because the specification's lock folder is not
+beside it; continuous integration and the runs in the project's home
+compare it.
 
-Sign-off summary, as printed::
+Against the grid before, setup slack at SS went from +32.5 to +29.2 ps and
+hold slack at FF from +4.2 to +8.2 ps; signal wire grew from 555,057 to
+565,070 um, as the stacks under the denser M9 take tracks.
+
+Sign-off summary, as printed (the open items' reasons and the figures line
+cut short)::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 36 s
-   PASS  size         2 of 2 items passed, 42 s
-   PASS  structure    7 of 7 items passed, 49 s
-   PASS  grid         7 of 7 items passed, 58 s
-   PASS  design       14 of 14 items passed, 70 s
-   PASS  crossings    9 of 9 items passed, 206 s
-   PASS  electrical   13 of 13 items passed, 284 s
-   PASS  parasitics   3 of 3 items passed, 286 s
-   PASS  slack        36 of 36 items passed, 289 s
-   PASS  corners      11 of 11 items passed, 289 s
-   PASS  lvs          7 of 7 items passed, 299 s
-   PASS  equiv        6 of 6 items passed, 314 s
-   PASS  macros       11 of 11 items passed, 339 s
-   PASS  bench        15 of 15 items passed, 447 s
-   PASS  rtl          7 of 7 items passed, 471 s
-   PASS  coverage     3 of 3 items passed, 515 s
-   PASS  power        4 of 4 items passed, 741 s
-   PASS  routing      6 of 6 items passed, 798 s
-   OPEN  ir           0 of 2 items passed, 992 s
-   PASS  gatesim      22 of 22 items passed, 1027 s
-   PASS  drc          3 of 3 items passed, 1078 s
-   PASS  mutants      2 of 2 items passed, 1159 s
-   PASS  exceptions   3 of 3 items passed, 1998 s
-   PASS  constrained  19 of 19 items passed, 1999 s
-   PASS  clocks       16 of 16 items passed, 1999 s
-   PASS  sdc          21 of 21 items passed, 2000 s
+   PASS  placement    4 of 4 items passed, 44 s
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  design       14 of 14 items passed, 71 s
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  grid         7 of 7 items passed, 78 s
+   PASS  equiv        6 of 6 items passed, 178 s
+   PASS  lvs          7 of 7 items passed, 315 s
+   PASS  parasitics   3 of 3 items passed, 332 s
+   PASS  electrical   13 of 13 items passed, 333 s
+   PASS  slack        36 of 36 items passed, 339 s
+   PASS  corners      11 of 11 items passed, 340 s
+   PASS  bench        15 of 15 items passed, 378 s
+   PASS  coverage     3 of 3 items passed, 380 s
+   PASS  crossings    9 of 9 items passed, 447 s
+   PASS  macros       11 of 11 items passed, 617 s
+   PASS  rtl          7 of 7 items passed, 764 s
+   PASS  routing      6 of 6 items passed, 1109 s
+   PASS  gatesim      22 of 22 items passed, 1119 s
+   PASS  drc          3 of 3 items passed, 1259 s
+   PASS  power        4 of 4 items passed, 1326 s
+   PASS  mutants      2 of 2 items passed, 1364 s
+   OPEN  ir           0 of 2 items passed, 1468 s
+           fail drop/VDD: 4.607 % (at most 2), 32.2 mV at u_write_queue.g_data[4].u_data.u_macro (147.72, 19.104)
+           fail drop/VSS: 4.846 % (at most 2), 33.9 mV at u_write_queue.g_data[5].u_data.u_macro (164.45, 18.72)
+   PASS  exceptions   3 of 3 items passed, 1955 s
+   PASS  clocks       16 of 16 items passed, 1955 s
+   PASS  constrained  19 of 19 items passed, 1955 s
+   PASS  sdc          21 of 21 items passed, 1957 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        4 of 4 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -58,15 +69,15 @@ Our own checks, as printed by ``make checks``::
 
    scan shift: PASS, 17492 scan flops, 0 items failed
    reset X: PASS, 0 items failed
-   PASS slow: insertion 315.6 ps, limit 350
-   PASS slow: skew 59.1 ps, limit 80
-   PASS fast: insertion 189.0 ps, limit 350
-   PASS fast: skew 37.4 ps, limit 80
-   PASS SLVT share 3.89% of 57832 cells (fill, decap and taps left aside)
+   PASS slow: insertion 324.5 ps, limit 350
+   PASS slow: skew 63.2 ps, limit 80
+   PASS fast: insertion 195.2 ps, limit 350
+   PASS fast: skew 41.7 ps, limit 80
+   PASS SLVT share 4.08% of 57637 cells (fill, decap and taps left aside)
    PASS starting utilization 53.00% (synthesized cells and macros over the final core)
    latency: PASS, 0 items failed
-   FAIL VDD at u_phy/VDD: 187.79 mV (26.83%): over 14.0 mV
-   FAIL VSS at u_phy/VSS: 204.45 mV (29.21%): over 14.0 mV
+   PASS VDD at u_phy/VDD: 9.76 mV (1.39%)
+   PASS VSS at u_phy/VSS: 9.60 mV (1.37%)
 
 Not run here: the Murphi models (``make model``, outside CI and sign-off).
 

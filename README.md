@@ -12,7 +12,7 @@ box whose views we write from its interface sheet.
 
 ![kokopu_pfp after routing](doc/layout.png)
 
-The picture is the routed design of commit c2742d1 (`make final`, drawn by
+The picture is the routed design of commit f163261 (`make final`, drawn by
 `flow/layout_picture.tcl`): the PHY at the origin, the write-queue macros
 along the south edge, the metadata macros along the north edge, and the logic
 in the band between them.
@@ -21,9 +21,13 @@ in the band between them.
 
 The design is **not signed off**. The last whole sign-off run gives SIGNOFF
 OPEN: every check of the sign-off command passes except the static IR drop,
-which stands in `signoff/pending` with its cause. Our own checks pass except
-the IR drop at the PHY's supply pins, for the same cause: outside the PHY the
-power grid has no M8 mesh, so each bump feeds only the M9 strap under it.
+4.61% on VDD and 4.85% on VSS against a limit of 2%, which stands in
+`signoff/pending` with its cause. All of our own checks pass, the IR drop at
+the PHY's supply pins included. Every worst point of the drop is an SRAM or
+a cell in an SRAM channel: the sign-off counts each SRAM at 8.0 mW (its
+typical Liberty's 6.2 mW plus the specification's 1.8 mW, which the
+limits add on top), where the requirements give 1.8 mW, and the M9 straps
+over the SRAM rows are fed from one end (`runs/power_grid.rst`).
 
 RTL freeze is declared at commit b070b29. The outline is fixed at that commit
 at 205.848 x 138.240 um (core 205.848 x 133.920 um, from 2.16 to 136.08 um),
@@ -31,33 +35,33 @@ which gives 53.00% utilization with the synthesized cells (7,434.7 um2), the
 SRAMs and the PHY (7,175.2 um2). Later RTL changes need a reason from a
 report, a review or a failing test.
 
-Figures come from `make signoff` on a clean checkout of commit 9c59a6f
+Figures come from `make signoff` on a clean checkout of commit f163261
 (every stage to GDS, the whole sign-off run in both modes at SS, TT and FF
 with extracted parasitics, then `make checks`), recorded in
 `runs/release.rst`, unless the row says otherwise.
 
 | Target (the specification's) | Limit | Measured |
 |---|---|---|
-| Main clock `clk`, setup at SS (worst mode) | 888.8 ps, slack 0 or more | +32.5 ps, TNS 0 |
-| Hold at FF (worst mode) | slack 0 or more | +4.2 ps |
+| Main clock `clk`, setup at SS (worst mode) | 888.8 ps, slack 0 or more | +29.2 ps, TNS 0 |
+| Hold at FF (worst mode) | slack 0 or more | +8.2 ps |
 | AHB clock `hclk`, scan shift | 2.5 ns, 10 ns | met in `func` and `shift` at every corner |
-| Clock insertion from `u_phy/clk_out` | 350 ps or less | 315.6 ps at SS, 189.0 ps at FF (`make check-clock-tree`) |
-| Clock skew over every `clk` sink, SRAM pins included | 80 ps or less | 59.1 ps at SS, 37.4 ps at FF (`make check-clock-tree`) |
+| Clock insertion from `u_phy/clk_out` | 350 ps or less | 324.5 ps at SS, 195.2 ps at FF (`make check-clock-tree`) |
+| Clock skew over every `clk` sink, SRAM pins included | 80 ps or less | 63.2 ps at SS, 41.7 ps at FF (`make check-clock-tree`) |
 | Write line rate per lane | 8.91 GB/s or more | 9.00 GB/s (72.01 GB/s at 8 lanes) |
 | Read line rate per lane | 8.91 GB/s or more | 9.00 GB/s (72.01 GB/s at 8 lanes) |
 | Write latency, queue read to codeword at the PHY pins | 7 cycles or fewer | 3 cycles |
 | Read latency, PHY read pins to host port | 7 cycles or fewer | 7 cycles |
 | Planned size | about 49,000 cells | 39,994 cells synthesized, 17,492 flops at `LANES` = 8; the specification gives the corrected plan |
 | Starting utilization | 53% | 53.00% (`make check-cell-mix`) |
-| SLVT share of cells | 25% or less | 3.89% of 57,832 placed cells |
-| Static IR drop per rail | 2% or less | **31.1% on VDD, 32.1% on VSS (open)** |
-| IR drop at the PHY's supply pins | 2% or less | **26.8% on VDD, 29.2% on VSS (open)**, `make check-ir-phy` |
+| SLVT share of cells | 25% or less | 4.08% of 57,637 placed cells |
+| Static IR drop per rail | 2% or less | **4.61% on VDD, 4.85% on VSS (open)**, with each SRAM at 8.0 mW |
+| IR drop at the PHY's supply pins | 2% or less | 1.39% on VDD, 1.37% on VSS, `make check-ir-phy` |
 | Router markers, DRC and LVS | none | 0, pass, pass |
 | Equivalence and RTL match of the final netlist | proved | pass |
 | Line and branch coverage | 90% | 99.4%, 99.0% |
 | Mutants caught, all modules and control logic | 85%, 70% | 93.3%, 90.0% |
 
-The workload draws 187.9 mW at TT, of which 161.3 mW is in the macros: the
+The workload draws 188.1 mW at TT, of which 161.3 mW is in the macros: the
 sign-off adds the specification's 1.8 mW per SRAM to the 6.2 mW that the
 SRAM's typical-only timing view already gives, and the PHY's 25 mW. Timing
 through the SRAMs rests on that typical-only view with a 10% derate, so it is
