@@ -1136,8 +1136,12 @@ As built (see Power grid above), each net's M9 straps cover 1.5 of every
 5.018 um and its M8 straps 0.13 of every 0.54 um. At the 0.401 ohm per square
 that the sign-off uses for M8 and M9, that is 0.401 x 5.018 / 1.5 = 1.34 ohm
 per square north-south and 0.401 x 0.54 / 0.13 = 1.67 ohm per square
-east-west, within the 1.8 ohm per square of the estimate above, so the 36 um
-array stands for the logic band.
+east-west, within the 1.8 ohm per square of the estimate above.
+
+The sustained workload confirms the load (sign-off ``power`` of the run
+``mesh_release``, at TT): the cells draw 26.8 mW, and with 1.8 mW per SRAM
+the cells and macros outside the PHY then draw 57.4 mW, well under the
+100.6 mW that the pitch was derived for. The 36 um array therefore stands.
 
 The SRAM rows do not follow the sheet model. Their M8 does not join the
 core's (see Power grid), so their M9 straps are fed from one end, across the
