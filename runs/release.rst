@@ -7,7 +7,11 @@ the whole sign-off run in both modes at SS, TT and FF with extracted
 parasitics, and our own checks. It took 37 minutes on this machine. Its
 final DEF and netlist are the same as those of the run ``power_grid``, and
 the ``record`` check passed (28 of 28 figures within 2% of
-``signoff.csv``, which holds the figures of ``scan_enable_fix``).
+``signoff.csv``, which then held the figures of ``scan_enable_fix``). A
+second whole run, ``signoff run signoff/kokopu_pfp.toml --record`` after
+``make final views`` at commit 74d7f49, rebuilt the same final DEF, gave
+the same verdict and figures, and wrote them to ``signoff.csv``; it also ran
+``make checks``, which passed, and built the hand-off views.
 
 The verdict is SIGNOFF OPEN. Every check passes except the static IR drop,
 which is listed in ``signoff/pending``: 4.61% on VDD and 4.85% on VSS, against

@@ -10,18 +10,18 @@ kokopu_pfp,bench_stream_read_bound,0.32
 kokopu_pfp,bench_stream_read_lines_per_cycle,0.333
 kokopu_pfp,bench_write_gbps,72.01
 kokopu_pfp,bench_write_latency_cycles,3
-kokopu_pfp,cell_area_um2,10385.7
+kokopu_pfp,cell_area_um2,10369.7
 kokopu_pfp,core_area_um2,27567.2
 kokopu_pfp,die_area_um2,28456.4
 kokopu_pfp,excepted_endpoints,1412
 kokopu_pfp,exceptions,13
-kokopu_pfp,hold_slack_ns,0.004201
+kokopu_pfp,hold_slack_ns,0.008228
 kokopu_pfp,max_delays_ns,13.3888
 kokopu_pfp,period_ns,0.8888
-kokopu_pfp,power_mw,187.908
+kokopu_pfp,power_mw,188.062
 kokopu_pfp,read_gbps_per_lane,9.00125
-kokopu_pfp,setup_slack_ns,0.032485
+kokopu_pfp,setup_slack_ns,0.029152
 kokopu_pfp,synth_cells,39994
 kokopu_pfp,timed_endpoints,75508
-kokopu_pfp,wire_length_um,555057
+kokopu_pfp,wire_length_um,565068
 kokopu_pfp,write_gbps_per_lane,9.00125
