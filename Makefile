@@ -25,6 +25,10 @@ check-generated:
 	python3 views/make_phy_views.py --out build/views
 	for f in $(notdir $(PHY_VIEWS)); do cmp views/$$f build/views/$$f || exit 1; done
 
+# the sign-off's comparison of the committed PHY views with those just written
+rebuilt: check-generated
+	signoff run $(CONFIG) --only rebuilt --out build/signoff/rebuilt
+
 # unit tests of the model and the own checks
 test-python:
 	python3 -m pytest -q tests scripts
@@ -57,13 +61,13 @@ model:
 
 # whole sign-off from a clean checkout: every stage to GDS and the hand-off views, the command,
 # then our own scripts
-signoff: final views
+signoff: check-generated final views
 	@status=0; \
 	signoff run $(CONFIG) -j 8 || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
 # what continuous integration runs on every landing
-ci: check-generated test-python function synth placed check_floorplan equivalence early
+ci: check-generated rebuilt test-python function synth placed check_floorplan equivalence early
 
-.PHONY: check-generated test-python function synth synth-units equivalence early model signoff ci
+.PHONY: check-generated rebuilt test-python function synth synth-units equivalence early model signoff ci

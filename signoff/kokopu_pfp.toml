@@ -25,6 +25,20 @@ lef = "views/ddr5_phy.lef"
 lib = { slow = "views/ddr5_phy_SS.lib", typical = "views/ddr5_phy_TT.lib", fast = "views/ddr5_phy_FF.lib" }
 model = ["tb/ddr5_phy_model.sv"]
 
+# The PHY's views are committed with their generator; make check-generated
+# writes them again into build/views.
+[[rebuilt]]
+committed = "views/ddr5_phy*.lib"
+built = "build/views/ddr5_phy*.lib"
+
+[[rebuilt]]
+committed = "views/ddr5_phy.lef"
+built = "build/views/ddr5_phy.lef"
+
+[[rebuilt]]
+committed = "views/ddr5_phy_pins.csv"
+built = "build/views/ddr5_phy_pins.csv"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

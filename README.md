@@ -38,7 +38,9 @@ report, a review or a failing test.
 Figures come from `make signoff` on a clean checkout of commit f163261
 (every stage to GDS, the whole sign-off run in both modes at SS, TT and FF
 with extracted parasitics, then `make checks`), recorded in
-`runs/release.rst`, unless the row says otherwise.
+`runs/release.rst`, unless the row says otherwise. The sign-off's `rebuilt`
+check of the committed PHY views was configured after that run; it passes on
+its own (`make rebuilt`, in CI) and is part of `make signoff` from then on.
 
 | Target (the specification's) | Limit | Measured |
 |---|---|---|
@@ -70,8 +72,9 @@ an estimate.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It checks the generated sources and views, runs the Python tests of the
-model and of our own checks, runs the bench, coverage and mutants through the
+needs. It checks the generated sources and views, runs the sign-off's
+`rebuilt` check on the committed PHY views (`make rebuilt`), runs the Python
+tests of the model and of our own checks, runs the bench, coverage and mutants through the
 sign-off command, synthesizes, runs the layout through detailed placement with
 the floorplan check, proves the placed netlist equal to the RTL and runs the
 early sign-off on the placed DEF.
