@@ -55,8 +55,11 @@ Sign-off ``power`` and ``ir`` on this layout::
      - 32.1%
      - 4.85%
 
-The worst points are all SRAMs of the south and north rows, and cells in the
-channels between them. The M9 straps over an SRAM row are fed only from the
+The drop peaks at the SRAMs of the south and north rows (27 to 32 mV on VDD)
+and the cells in the channels between them. Read from the analysis's
+``VDD.voltage.csv`` of the run ``mesh_release`` in bins of 20 x 14 um, it is
+8 to 13 mV in the logic band east of x = 80 um, whose bumps also feed the
+SRAM rows, and 1 to 6 mV west of it. The M9 straps over an SRAM row are fed only from the
 logic band, across the 33.6 um of the macros, because the SRAMs' M8 and the
 core's M8 lie on different pitches and do not meet at the SRAMs' edges. The
 current along the two VDD straps over ``u_write_queue.g_data[6]`` enters

@@ -15,8 +15,8 @@ the same verdict and figures, and wrote them to ``signoff.csv``; it also ran
 
 The verdict is SIGNOFF OPEN. Every check passes except the static IR drop,
 which is listed in ``signoff/pending``: 4.61% on VDD and 4.85% on VSS, against
-31.1% and 32.1% with the grid before. Every worst point is an SRAM of the
-south or north row or a cell in an SRAM channel; the cause is in
+31.1% and 32.1% with the grid before. The drop peaks at the SRAMs of the
+south and north rows and the cells in their channels; the cause is in
 ``power_grid.rst``. All of our own checks pass, the IR drop at the PHY's
 supply pins included (1.39% and 1.37%). The lock check reads N/A in a clone
 outside the project's home, because the specification's lock folder is not

@@ -23,11 +23,12 @@ The design is **not signed off**. The last whole sign-off run gives SIGNOFF
 OPEN: every check of the sign-off command passes except the static IR drop,
 4.61% on VDD and 4.85% on VSS against a limit of 2%, which stands in
 `signoff/pending` with its cause. All of our own checks pass, the IR drop at
-the PHY's supply pins included. Every worst point of the drop is an SRAM or
-a cell in an SRAM channel: the sign-off counts each SRAM at 8.0 mW (its
-typical Liberty's 6.2 mW plus the specification's 1.8 mW, which the
-limits add on top), where the requirements give 1.8 mW, and the M9 straps
-over the SRAM rows are fed from one end (`runs/power_grid.rst`).
+the PHY's supply pins included. The drop peaks at the SRAMs and the cells in
+their channels, and reaches 8 to 13 mV in the logic band beside them: the
+sign-off counts each SRAM at 8.0 mW (its typical Liberty's 6.2 mW plus the
+specification's 1.8 mW, which the limits add on top), where the
+requirements give 1.8 mW, and the M9 straps over the SRAM rows are fed from
+one end (`runs/power_grid.rst`).
 
 RTL freeze is declared at commit b070b29. The outline is fixed at that commit
 at 205.848 x 138.240 um (core 205.848 x 133.920 um, from 2.16 to 136.08 um),
