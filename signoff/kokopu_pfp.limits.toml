@@ -11,6 +11,7 @@ top_layer = "M7"                   # signals on M1-M7
 top_supply_layer = "M9"            # power straps on M8-M9
 
 [power]
+# Each figure is added to the power that the macro's own views give.
 macro_mw.fakeregfile_128x64 = 1.8  # each SRAM macro
 macro_mw.ddr5_phy = 25.0           # PHY digital supply, tied to the block's grid
 
@@ -82,3 +83,9 @@ min = 8.91
 figure = "bench_lanes"
 min = 4
 max = 8
+
+# Outline fixed at RTL freeze: 205.848 x 138.240 um, 3:2, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 28456.0
+max = 28457.0
