@@ -1064,12 +1064,14 @@ the 57 nm of V8, and 0.114 um apart between M8 and M9. Bumps on M9, one
 source point each, cover the die outside the PHY, because the PHY owns the
 bump sites over its footprint.
 
-The mesh has a weak spot at the SRAM rows. The SRAMs' M8 and the core's M8
-lie on different pitches and do not meet at the SRAMs' edges, so the M9
-straps over an SRAM, and those in the channels between SRAMs, are fed along
-their length from the logic band, across the 33.6 um of the macro row,
-unless a bump lands on them. The drop at the SRAMs therefore grows with the
-SRAMs' power faster than anywhere else (see the bump pitch below).
+The SRAMs' M8 and the core's M8 lie on different pitches and do not meet at
+the SRAMs' edges, so an SRAM's M9 straps are fed from the logic band along
+the 33.6 um of the macro row, unless a bump lands on them. Two SRAMs that
+stand back to back lie on the same bar positions, though, and their straps
+meet end to end: the flow closes the 80 nm gap that the two macro grids leave
+between them, so each pair spreads its current over both macros' M8 and
+shares the bumps over both. The bumps over the SRAM rows are placed so that
+every SRAM has one of each net over its own straps (see Bump pitch below).
 
 Power estimate
 --------------
@@ -1084,7 +1086,7 @@ Power estimate
    * - cells: clocked flops, clock tree, buses, logic, leakage
      - 45
      - 70
-   * - SRAM macros, 17 x 1.8 mW
+   * - SRAM macros, 17 x 1.8 mW (the grid is signed off at 8.0 mW each, see below)
      - 30.6
      - 30.6
    * - PHY digital supply
@@ -1102,8 +1104,10 @@ workload's activity gives the real figure later.
 Bump pitch
 ----------
 
-The static drop must stay within 2% of each rail. At the slow corner's
-0.63 V that is 12.6 mV for VDD and for VSS, from the bump source points to
+The static drop must stay within 2% of each rail. The sign-off analyses it
+at the typical corner, where 2% of 0.7 V is 14 mV. We size the array with
+the slow corner's currents, which are 11% higher, against 12.6 mV (2% of
+0.63 V) for VDD and for VSS, from the bump source points to
 every load, the PHY's supply pins included. As designed for, the cells and
 macros draw 100.6 mW / 0.63 V = 160 mA over the 26,019 um² outside the PHY,
 which is J = 6.1 uA per um².
@@ -1141,15 +1145,27 @@ east-west, within the 1.8 ohm per square of the estimate above.
 The sustained workload confirms the load (sign-off ``power`` of the run
 ``mesh_release``, at TT): the cells draw 26.8 mW, and with 1.8 mW per SRAM
 the cells and macros outside the PHY then draw 57.4 mW, well under the
-100.6 mW that the pitch was derived for. The 36 um array therefore stands.
+100.6 mW that the pitch was derived for. The 36 um array therefore stands
+between the SRAM rows.
 
-The SRAM rows do not follow the sheet model. Their M8 does not join the
-core's (see Power grid), so their M9 straps are fed from one end, across the
-33.6 um of the macro row. The sign-off counts each SRAM at 8.0 mW, the
-6.2 mW that its typical Liberty gives plus the 1.8 mW of the limits, which
-is 4.4 times the 1.8 mW of the requirements, and with that load the SRAMs
-and the cells in their channels are the worst points of the analysis
+The SRAM rows do not follow the sheet model. The sign-off loads each SRAM
+with 8.0 mW, the 6.2 mW that the kit's typical Liberty gives at the workload
+(its read and write clocks carry 1.345 pJ an edge) plus the 1.8 mW that the
+specification's limits add to the macro's own views. That is the load at
+which the grid is signed off, and it covers the requirements' 1.8 mW per SRAM
+with margin. At 0.63 V an SRAM then draws 12.7 mA on each rail from its
+281 um², 45 uA per um² or seven times the mean. Fed from the 36 um array
+alone, the SRAMs with a bump over one of their own straps sat at 8.6 to
+12 mV and the others at 23 to 34 mV, along the M9 straps over them
 (``runs/power_grid.rst``).
+
+Over the SRAM rows the 36 um array therefore gives way to two bump sites on
+each SRAM, at a quarter and three quarters of its height (16.8 um apart), one
+VDD and one VSS, which change places from one SRAM to the next along the
+row. Each site sits on the SRAM's nearest M9 strap of its net. The 17 SRAMs
+take 34 sites, and the closest two stand 7.5 um apart, across a back-to-back
+join. The chip must provide that fine pitch over the two rows
+(``runs/ir_closure.rst``).
 
 The PHY draws 25 mW / 0.63 V = 40 mA at its strips, in one corner. Seven
 extra bump pairs sit in our part of its halo, four along its north edge and

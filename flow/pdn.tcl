@@ -154,6 +154,44 @@ foreach net {VDD VSS} {
 # top strap, which spreads the current across each SRAM and PHY strip.
 pdngen -skip_trim
 
+# Joins between back-to-back SRAMs
+# Each macro grid ends its lower straps 40 nm inside its own macro, so two
+# SRAMs that abut leave an 80 nm gap between straps on the same track and net.
+# Closing it lets each pair spread its current over both macros' straps and
+# share the bumps over them. No stack lies in the gap, since the bars stop
+# inside each macro.
+set tech [[ord::get_db] getTech]
+set strap_height [expr {round($sram_gap_strap_width * $dbu)}]
+set overlap [expr {round(0.04 * $dbu)}]
+foreach net {VDD VSS} {
+  set pieces {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $low_straps
+          && [$box yMax] - [$box yMin] == $strap_height} {
+        dict lappend pieces [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set joins 0
+  dict for {track spans} $pieces {
+    set spans [lsort -integer -index 0 $spans]
+    foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+      set gap [expr {[lindex $east 0] - [lindex $west 1]}]
+      if {$gap > 0 && $gap <= 2 * $strap_height} {
+        odb::dbSBox_create $wire [$tech findLayer $low_straps] [expr {[lindex $west 1] - $overlap}] [lindex $track 0] \
+          [expr {[lindex $east 0] + $overlap}] [lindex $track 1] STRIPE
+        incr joins
+      }
+    }
+  }
+  if {$joins == 0} {
+    error "no back-to-back SRAMs to join on $net"
+  }
+  puts "Power grid: $joins $net joins between back-to-back SRAMs"
+}
+
 check_supplies
 
 write_db $build/2_pdn.odb

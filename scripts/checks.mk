@@ -52,8 +52,12 @@ check-latency:
 check-ir-phy: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv
 	python3 scripts/ir_phy.py --ir $(SIGNOFF_OUT)/ir --supply $(IR_SUPPLY_V)
 
+check-bumps: $(CHECK_DEF)
+	python3 scripts/bump_sources.py --def $(CHECK_DEF) --sram-lef $(CHECK_KIT)/lef/fakeregfile_128x64.lef \
+		--check signoff/kokopu_pfp.toml
+
 # Every check runs, and the target fails if any of them failed.
-CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-latency check-ir-phy
+CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-latency check-ir-phy check-bumps
 
 checks:
 	@failed=""; \

@@ -148,8 +148,10 @@ what = "constant_output"
 names = ["md_req_data[1]", "md_req_data[2]", "md_req_data[3]", "md_req_data[4]", "md_req_data[5]", "md_req_data[6]", "md_req_data[7]", "md_req_data[9]", "md_req_data[10]", "md_req_data[11]", "md_req_data[12]", "md_req_data[13]", "md_req_data[14]", "md_req_data[15]", "md_req_data[17]", "md_req_data[18]", "md_req_data[19]", "md_req_data[20]", "md_req_data[21]", "md_req_data[22]", "md_req_data[23]", "md_req_data[25]", "md_req_data[26]", "md_req_data[27]", "md_req_data[28]", "md_req_data[29]", "md_req_data[30]", "md_req_data[31]", "md_req_data[33]", "md_req_data[34]", "md_req_data[35]", "md_req_data[36]", "md_req_data[37]", "md_req_data[38]", "md_req_data[39]", "md_req_data[41]", "md_req_data[42]", "md_req_data[43]", "md_req_data[44]", "md_req_data[45]", "md_req_data[46]", "md_req_data[47]", "md_req_data[49]", "md_req_data[50]", "md_req_data[51]", "md_req_data[52]", "md_req_data[53]", "md_req_data[54]", "md_req_data[55]", "md_req_data[57]", "md_req_data[58]", "md_req_data[59]", "md_req_data[60]", "md_req_data[61]", "md_req_data[62]", "md_req_data[63]"]
 reason = "each metadata byte carries the poison in bit 0, and bits 7 to 1 are zero by format"
 
-# Bumps on M9: each net on a 36 um array (VSS 18 um east of VDD), none over the PHY, and
-# seven pairs in our part of the PHY's halo for its supply strips. From scripts/bump_sources.py.
+# Bumps on M9: each net on a 36 um array (VSS 18 um east of VDD) outside the SRAM rows,
+# one of each net over every SRAM, none over the PHY, and seven pairs in our part of
+# the PHY's halo for its supply strips. Written by scripts/bump_sources.py from the
+# final DEF; make check-bumps compares them with the layout.
 [power]
-sources.VDD = [["M9", 89.597, 18.000], ["M9", 124.723, 18.000], ["M9", 159.849, 18.000], ["M9", 199.993, 18.000], ["M9", 19.345, 54.000], ["M9", 54.471, 54.000], ["M9", 89.597, 54.000], ["M9", 124.723, 54.000], ["M9", 159.849, 54.000], ["M9", 199.993, 54.000], ["M9", 19.345, 90.000], ["M9", 54.471, 90.000], ["M9", 89.597, 90.000], ["M9", 124.723, 90.000], ["M9", 159.849, 90.000], ["M9", 199.993, 90.000], ["M9", 19.345, 126.000], ["M9", 54.471, 126.000], ["M9", 89.597, 126.000], ["M9", 124.723, 126.000], ["M9", 159.849, 126.000], ["M9", 199.993, 126.000], ["M9", 9.309, 42.500], ["M9", 24.363, 42.500], ["M9", 39.417, 42.500], ["M9", 54.471, 42.500], ["M9", 64.507, 6.667], ["M9", 64.507, 20.000], ["M9", 64.507, 33.333]]
-sources.VSS = [["M9", 72.034, 18.000], ["M9", 107.160, 18.000], ["M9", 142.286, 18.000], ["M9", 182.430, 18.000], ["M9", 36.908, 54.000], ["M9", 72.034, 54.000], ["M9", 107.160, 54.000], ["M9", 142.286, 54.000], ["M9", 182.430, 54.000], ["M9", 36.908, 90.000], ["M9", 72.034, 90.000], ["M9", 107.160, 90.000], ["M9", 142.286, 90.000], ["M9", 182.430, 90.000], ["M9", 36.908, 126.000], ["M9", 72.034, 126.000], ["M9", 107.160, 126.000], ["M9", 142.286, 126.000], ["M9", 182.430, 126.000], ["M9", 6.800, 42.500], ["M9", 21.854, 42.500], ["M9", 36.908, 42.500], ["M9", 51.962, 42.500], ["M9", 61.998, 6.667], ["M9", 61.998, 20.000], ["M9", 61.998, 33.333]]
+sources.VDD = [["M9", 199.993, 18.000], ["M9", 19.345, 54.000], ["M9", 54.471, 54.000], ["M9", 89.597, 54.000], ["M9", 124.723, 54.000], ["M9", 159.849, 54.000], ["M9", 199.993, 54.000], ["M9", 19.345, 90.000], ["M9", 54.471, 90.000], ["M9", 89.597, 90.000], ["M9", 124.723, 90.000], ["M9", 159.849, 90.000], ["M9", 199.993, 90.000], ["M9", 19.345, 126.000], ["M9", 54.471, 126.000], ["M9", 89.597, 126.000], ["M9", 199.993, 126.000], ["M9", 89.597, 10.560], ["M9", 99.633, 27.360], ["M9", 114.687, 10.560], ["M9", 124.723, 27.360], ["M9", 139.777, 10.560], ["M9", 149.813, 27.360], ["M9", 164.867, 10.560], ["M9", 174.903, 27.360], ["M9", 189.957, 10.560], ["M9", 99.633, 110.880], ["M9", 114.687, 127.680], ["M9", 124.723, 110.880], ["M9", 139.777, 127.680], ["M9", 149.813, 110.880], ["M9", 164.867, 127.680], ["M9", 174.903, 110.880], ["M9", 189.957, 127.680], ["M9", 9.309, 42.500], ["M9", 24.363, 42.500], ["M9", 39.417, 42.500], ["M9", 54.471, 42.500], ["M9", 64.507, 6.667], ["M9", 64.507, 20.000], ["M9", 64.507, 33.333]]
+sources.VSS = [["M9", 72.034, 18.000], ["M9", 36.908, 54.000], ["M9", 72.034, 54.000], ["M9", 107.160, 54.000], ["M9", 142.286, 54.000], ["M9", 182.430, 54.000], ["M9", 36.908, 90.000], ["M9", 72.034, 90.000], ["M9", 107.160, 90.000], ["M9", 142.286, 90.000], ["M9", 182.430, 90.000], ["M9", 36.908, 126.000], ["M9", 72.034, 126.000], ["M9", 87.088, 27.360], ["M9", 97.124, 10.560], ["M9", 112.178, 27.360], ["M9", 122.214, 10.560], ["M9", 137.268, 27.360], ["M9", 147.304, 10.560], ["M9", 162.358, 27.360], ["M9", 172.394, 10.560], ["M9", 187.448, 27.360], ["M9", 97.124, 127.680], ["M9", 112.178, 110.880], ["M9", 122.214, 127.680], ["M9", 137.268, 110.880], ["M9", 147.304, 127.680], ["M9", 162.358, 110.880], ["M9", 172.394, 127.680], ["M9", 187.448, 110.880], ["M9", 6.800, 42.500], ["M9", 21.854, 42.500], ["M9", 36.908, 42.500], ["M9", 51.962, 42.500], ["M9", 61.998, 6.667], ["M9", 61.998, 20.000], ["M9", 61.998, 33.333]]
