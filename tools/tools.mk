@@ -9,8 +9,13 @@ SYNTHESIS := gatesyn tools/synth.tcl
 PNR := laypnr -no_splash -threads $(THREADS) -exit
 
 # simulation: $(SIMULATE) -f FILES.f --top TOP --seed N, or $(VERILATE) with Verilator's options
-SIMULATE := poppy sim
+SIMULATE := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 VERILATE := poppy verilate
+
+# simulation from a random two-state start of every register and memory of the block, drawn from
+# the number RANDOM_START: $(SIMULATE_RANDOM_START) -f FILES.f --top TOP
+RANDOM_START ?= 1
+SIMULATE_RANDOM_START = $(SIMULATE) --two-state-module kokopu_pfp --two-state=random:$(RANDOM_START)
 
 # equivalence with the RTL: $(EQUIVALENCE) NETLIST --work DIR [--stages DIR] [--budget SECONDS]
 EQUIVALENCE := python3 tools/eqcheck.py
