@@ -3,172 +3,589 @@ Kokopu-PFP integration notes
 =============================
 
 Kokopu-PFP is delivered as one hardened block, ``kokopu_pfp``, with the DDR5
-PHY placed inside it as a black box (``u_phy``). The chip sees a rectangle
-of 205.848 x 138.240 um (the outline frozen at RTL freeze, commit b070b29)
-with the PHY in its south-west corner, host ports on the east edge, the
-metadata, AHB and test ports on the north edge, and ``ref_clk`` and
-``rst_n`` on the west edge above the PHY. These notes list what the chip
-must provide and what it can rely on. Port behaviour is specified in the Kokopu-PFP port interface document,
-and the reasons behind the numbers are in the Kokopu-PFP specification.
+PHY placed inside it as a black box (``u_phy``). The chip sees a rectangle of
+205.848 x 138.240 um with the PHY in its south-west corner, the host ports on
+the east edge, the metadata, AHB and test ports on the north edge, and
+``ref_clk`` and ``rst_n`` on the west edge above the PHY. These notes say what
+the chip must provide to place and connect it. What happens at the ports is
+specified in the Kokopu-PFP port interface document, and the reasons behind
+the numbers are in the Kokopu-PFP specification.
+
+Every figure below names the run that gave it. The tables that carry a run in
+their title are written from the build by ``make integration-tables``, so
+they can be renewed after each layout.
 
 Hand-off
 ========
 
-``make views`` writes the block's views into ``build/kokopu_pfp/views/`` from
-the routed database: each Liberty corner in a session of its own, so that
-no corner's model takes another's delays.
+``make views`` writes the views into ``build/kokopu_pfp/views/`` from the
+routed database and checks them: every RTL port must be a pin on its edge and
+layer, M1 to M7 must be obstructed, the supply pins must sit on M9 at the bump
+points, and every Liberty corner must carry the port arcs listed under
+`Timing model`_.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 30 48
 
    * - View
+     - Files
      - Content
    * - GDS
-     - The block with the PHY's footprint left to the PHY team's own
-       layout.
-   * - LEF
-     - The block's abstract: outline, pins, blockages, and the supply pins
-       on M8 and M9.
+     - ``kokopu_pfp.gds``
+     - The routed block merged with the kit's cell layouts. The PHY stays a
+       black box, as in its abstract. Its cell ``ddr5_phy`` is placed at the
+       origin and is empty, and the chip merges the PHY team's layout under
+       that name. The 17 ``fakeregfile_128x64`` cells are empty too, because
+       the kit has no layout for them.
+   * - Abstract LEF
+     - ``kokopu_pfp.lef``
+     - Outline, signal pins (``ref_clk`` and ``hclk`` marked as clocks),
+       supply pins as M9 squares at the bump points, obstructions on M1 to
+       M8 across the block and on our M9 straps outside the squares.
    * - Liberty
-     - The block's timing model at SS, TT and FF, every port timed against
-       ``ref_clk`` and ``hclk``, with ideal input drivers: the instantiating
-       level brings its own drivers and input slews.
-   * - netlist, SPEF, SDC
-     - The routed netlist, its parasitics and the constraints for ``func``
-       and ``shift``.
-   * - PHY views and pin order
-     - The LEF and Liberty that we wrote for ``ddr5_phy``, and its pin
+     - ``kokopu_pfp_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model of each corner, each written in a session of its own
+       from the routed parasitics and the ``func`` constraints, with ideal
+       inputs. The level above brings its own drivers and slews.
+   * - Netlist
+     - ``kokopu_pfp.v``
+     - The routed netlist with its scan chains, taps and fill.
+   * - SPEF
+     - ``kokopu_pfp.spef``
+     - One file for SS, TT and FF. The kit ships one extraction rule set,
+       with a single model and no RC corners, so every corner extracts to
+       the same parasitics. The sign-off extracts all three corners with it
+       too, and three copies would add nothing.
+   * - SDC
+     - ``kokopu_pfp_func.sdc``, ``kokopu_pfp_shift.sdc``
+     - The constraints of both modes as the timer read them on this layout,
+       with the port budgets tied to the reference register of each clock.
+   * - DEF
+     - ``kokopu_pfp.def``
+     - The final layout, for a flat run at the chip level.
+   * - Scan chains
+     - ``scan_chains.txt``, ``scan_order.txt``
+     - Each chain's clock, length and inversion, and its flops in shift
        order.
-   * - poison ordering note
+   * - PHY views
+     - ``ddr5_phy.lef``, ``ddr5_phy_SS.lib``, ``_TT.lib``, ``_FF.lib``,
+       ``ddr5_phy_pins.csv``
+     - Our views of the PHY and its pin order, as the sign-off read them.
+   * - Poison ordering
+     - (document)
      - "Poison ordering in Kokopu-PFP", one page.
 
-Clocking
-========
+Outline and the PHY
+===================
 
-The block clock ``clk`` is made by the PHY. The chip drives ``ref_clk`` at
-1.125 GHz, the PHY returns it on ``u_phy/clk_out`` 50 ps later, and every
-``clk`` register in the block hangs on a tree that starts at that pin. The
-chip never sees ``clk`` itself.
+The die is 205.848 x 138.240 um and the core runs from y = 2.16 to
+136.08 um. The outline has been fixed since RTL freeze (commit b070b29).
+
+The PHY (``ddr5_phy``, 60 x 40 um) stands at the origin in ``R0``. A halo of
+5 um around it is kept free of cells by a placement blockage that reaches to
+x = 65 um and y = 45 um. The PHY owns M1 to M7 over its footprint and the bump
+sites above it for its own supplies. Our M8 straps lie on its M8 supply bars
+and are carried across the east halo, and our M9 straps of both nets cross
+its footprint, since they run the full height of the die.
+
+Pins
+====
+
+Signal pins are 24 nm (M4, M5) or 32 nm (M6, M7) wide shapes on the die
+edge. The table groups them from the abstract LEF, which gives the exact
+place of each pin.
+
+.. begin pin_table
+
+.. list-table:: Signal pins of the abstract LEF, the layout of commit 24062bb
+   :header-rows: 1
+   :widths: 34 10 18 12 26
+
+   * - Group
+     - Pins
+     - Edge
+     - Layers
+     - Span along the edge (um)
+   * - host write, persist status
+     - 573
+     - east, south half
+     - M4, M6
+     - y = 1.1 to 68.6
+   * - host read
+     - 555
+     - east, north half
+     - M4, M6
+     - y = 69.6 to 137.2
+   * - metadata
+     - 203
+     - north
+     - M5
+     - x = 93.6 to 193.6
+   * - AHB, hclk, hresetn, test_mode, scan_en
+     - 97
+     - north
+     - M5
+     - x = 2.4 to 90.9
+   * - scan chains
+     - 32
+     - north
+     - M7
+     - x = 5.1 to 200.7
+   * - ref_clk, rst_n
+     - 2
+     - west
+     - M4, M6
+     - y = 46.5 to 47.5
+
+.. end pin_table
+
+Host write pins and host read pins alternate between M4 and M6 along the east
+edge. The metadata pins stand over the metadata SRAM row and the AHB, clock,
+reset and test pins west of it. The scan pins are spread over the whole north
+edge on M7 in chain order, chain 15 first at the west end.
+
+Supplies and IR drop
+====================
+
+The block has one supply, VDD, and its ground, VSS. The PHY's digital supply
+pins are tied to our grid inside the block. The grid is a mesh of M8 and M9
+straps over the rails, and the chip feeds it only through bumps on the M9
+squares below. Between the SRAM rows each net has its bumps on a 36 um array
+(the VSS array 18 um east of the VDD array). Over the two SRAM rows every SRAM
+has one bump of each net over its own straps, at a quarter and three
+quarters of its height, VDD and VSS changing places from one SRAM to the
+next, because an SRAM draws about seven times the die's mean current. There
+is no bump over the PHY, and seven more pairs sit in our part of the PHY's
+halo, near its supply strips. Each square is 1.5 um, as wide as the strap
+under it. The closest two bumps over the SRAM rows stand 7.5 um apart, so the
+chip must provide a fine pitch there.
+
+.. begin supply_table
+
+.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, the layout of commit 24062bb
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Net
+     - y (um)
+     - x of each square's centre (um)
+   * - VDD
+     - 6.667
+     - 64.507
+   * - VDD
+     - 10.560
+     - 89.597, 114.687, 139.777, 164.867, 189.957
+   * - VDD
+     - 18.000
+     - 199.993
+   * - VDD
+     - 20.000
+     - 64.507
+   * - VDD
+     - 27.360
+     - 99.633, 124.723, 149.813, 174.903
+   * - VDD
+     - 33.333
+     - 64.507
+   * - VDD
+     - 42.500
+     - 9.309, 24.363, 39.417, 54.471
+   * - VDD
+     - 54.000
+     - 19.345, 54.471, 89.597, 124.723, 159.849, 199.993
+   * - VDD
+     - 90.000
+     - 19.345, 54.471, 89.597, 124.723, 159.849, 199.993
+   * - VDD
+     - 110.880
+     - 99.633, 124.723, 149.813, 174.903
+   * - VDD
+     - 126.000
+     - 19.345, 54.471, 89.597, 199.993
+   * - VDD
+     - 127.680
+     - 114.687, 139.777, 164.867, 189.957
+   * - VSS
+     - 6.667
+     - 61.998
+   * - VSS
+     - 10.560
+     - 97.124, 122.214, 147.304, 172.394
+   * - VSS
+     - 18.000
+     - 72.034
+   * - VSS
+     - 20.000
+     - 61.998
+   * - VSS
+     - 27.360
+     - 87.088, 112.178, 137.268, 162.358, 187.448
+   * - VSS
+     - 33.333
+     - 61.998
+   * - VSS
+     - 42.500
+     - 6.800, 21.854, 36.908, 51.962
+   * - VSS
+     - 54.000
+     - 36.908, 72.034, 107.160, 142.286, 182.430
+   * - VSS
+     - 90.000
+     - 36.908, 72.034, 107.160, 142.286, 182.430
+   * - VSS
+     - 110.880
+     - 112.178, 137.268, 162.358, 187.448
+   * - VSS
+     - 126.000
+     - 36.908, 72.034
+   * - VSS
+     - 127.680
+     - 97.124, 122.214, 147.304, 172.394
+
+.. end supply_table
+
+The static drop inside the block may take 2% of each rail, counted from these
+bump points to every load, the PHY's supply pins included. That is the
+block's share of the chip's budget. The drop above the bumps (package, bumps
+and any chip wiring) belongs to the chip and must fit in what is left.
+
+The sign-off's power and ir checks on the layout of commit 24062bb read
+1.39% on VDD and 1.47% on VSS, with each SRAM at 8.0 mW, and 1.39% and 1.37%
+at the PHY's supply pins (``runs/ir_closure.rst``).
+
+Clocks
+======
+
+The chip drives ``ref_clk`` at 1.125 GHz. Inside the block it passes a port
+buffer and enters the PHY at ``u_phy/ref_clk``, and the PHY returns it 50 ps
+later on ``u_phy/clk_out`` at its north-east corner. From there a trunk of
+large buffers runs north out of the halo and east to the middle of the
+registers, and the tree is balanced from its end. Every ``clk`` register and
+SRAM clock pin hangs on that tree. The chip never sees ``clk`` itself.
+
+.. begin clock_table
+
+.. list-table:: Insertion of clk from u_phy/clk_out (ps), the layout of commit 24062bb
+   :header-rows: 1
+   :widths: 12 20 20 48
+
+   * - Corner
+     - Latest sink
+     - Earliest sink
+     - Skew
+   * - SS
+     - 316.4
+     - 253.6
+     - 62.7 over 17,463 sinks
+   * - FF
+     - 190.3
+     - 150.1
+     - 40.2 over 17,463 sinks
+
+.. end clock_table
+
+Seen from the ``ref_clk`` port, the port buffer and the PHY's 50 ps come on
+top of that insertion. The Liberty models give the whole path from the port
+as the clock tree path of ``ref_clk``, which is what the chip's clock tree
+must balance against. The earliest of those paths ends at the PHY's own
+``ref_clk`` pin, right behind the port buffer, and not at a register.
+
+.. begin model_clock_table
+
+.. list-table:: Clock tree paths of the models (ps), the layout of commit 24062bb
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - ref_clk, latest
+     - ref_clk, earliest
+     - hclk, latest
+   * - SS
+     - 398.8
+     - 16.5
+     - 61.9
+   * - TT
+     - 308.7
+     - 12.0
+     - 47.3
+   * - FF
+     - 258.9
+     - 9.5
+     - 38.9
+
+.. end model_clock_table
+
+``hclk`` runs at 400 MHz with no phase relation to ``clk``, and its tree is
+small. All crossings between the two clocks are inside the block.
+
+Every model arc from ``ref_clk`` or ``hclk`` includes the insertion, so the
+block must be timed with propagated clocks. A timer with ideal clocks takes
+the clock tree path out of the arcs again. In the SS model of the layout of
+commit f163261, ``host_rd_data[61]`` then reads 228 ps instead of 616 ps.
 
 The host ports, the persist status and the metadata port are synchronous to
-``clk``. Their timing in the block's Liberty model is given against
-``ref_clk`` and includes the PHY's 50 ps and the block's own insertion (about
-250 ps, at most 350 ps). The chip's host and scheduler logic must therefore
-be clocked from the same ``ref_clk`` source and timed with that model. The
-budgets inside the block are 445 ps for the host ports and 400 ps for the
-metadata port, counted from the mean clock arrival at the block's port
-registers.
+``clk``. Because the model counts them from ``ref_clk``, the chip's host and
+scheduler logic must be clocked from the same ``ref_clk`` source. Inside the
+block the budgets are 445 ps for the host ports and 400 ps for the metadata
+port, and 1.25 ns for AHB on ``hclk``, counted from the mean clock arrival at
+the block's port registers.
 
-``hclk`` runs at 400 MHz and has no phase relation to ``clk``. The AHB ports
-are timed against ``hclk`` with a 1.25 ns budget. All crossings between the
-two clocks are inside the block.
+Timing model
+============
 
-In scan shift both clocks run at 100 MHz through the same ports, and the PHY
-passes ``ref_clk`` through to ``clk_out`` in that mode too.
+Each corner's model has setup and hold at every host and metadata input
+against ``ref_clk``, at every AHB input against ``hclk``, and a clock to
+output arc at every output against its clock. Inputs that nothing reads
+(``host_wr_addr[5:0]``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``
+and the reserved bits of ``ahb_hwdata``) and outputs that are constant
+(``host_rd_addr[5:0]`` and bits 7:1 of each byte of ``md_req_data``) have no
+arcs. Each model gives its early times in the timing groups that carry an
+``sdf_cond`` and its late times in the others.
+
+We compared the worst arcs of the model with flat timing of the routed
+netlist and SPEF at the same corner. The flat run used the ``func``
+constraints with ideal inputs, as the model does, and timed each port from
+the edge at ``ref_clk`` or ``hclk`` with zero external delay. Setup in the
+flat column is the data arrival less the capture clock arrival plus the
+register's setup time. Neither column holds the clock uncertainty, which the
+chip's constraints add. The model's clock to output is read at the 5 fF load
+of our constraints plus the pin capacitance that the model declares.
+
+.. begin arc_table
+
+.. list-table:: Worst port arcs (ps), model against flat timing, the layout of commit 24062bb
+   :header-rows: 1
+   :widths: 8 14 14 26 26 12
+
+   * - Corner
+     - Ports (clock)
+     - Arc
+     - Model: port, ps
+     - Flat: port, ps
+     - Model less flat
+   * - SS
+     - host (ref_clk)
+     - setup
+     - host_rd_ready: 21.4
+     - host_rd_ready: 21.4
+     - 0.0
+   * - SS
+     - host (ref_clk)
+     - clock to output
+     - host_rd_data[61]: 616.5
+     - host_rd_data[61]: 647.5
+     - -31.1
+   * - SS
+     - md (ref_clk)
+     - setup
+     - md_req_ready: 6.2
+     - md_req_ready: 6.2
+     - 0.0
+   * - SS
+     - md (ref_clk)
+     - clock to output
+     - md_req_addr[20]: 594.9
+     - md_req_addr[20]: 624.2
+     - -29.2
+   * - SS
+     - ahb (hclk)
+     - setup
+     - ahb_haddr[6]: 310.6
+     - ahb_haddr[6]: 310.5
+     - 0.0
+   * - SS
+     - ahb (hclk)
+     - clock to output
+     - ahb_hrdata[30]: 621.8
+     - ahb_hrdata[30]: 652.4
+     - -30.6
+   * - FF
+     - host (ref_clk)
+     - setup
+     - host_rd_ready: -11.0
+     - host_rd_ready: -11.0
+     - 0.0
+   * - FF
+     - host (ref_clk)
+     - clock to output
+     - host_rd_data[46]: 374.5
+     - host_rd_data[46]: 393.1
+     - -18.6
+   * - FF
+     - md (ref_clk)
+     - setup
+     - md_req_ready: -22.6
+     - md_req_ready: -22.6
+     - 0.0
+   * - FF
+     - md (ref_clk)
+     - clock to output
+     - md_req_addr[20]: 348.5
+     - md_req_addr[20]: 365.4
+     - -16.9
+   * - FF
+     - ahb (hclk)
+     - setup
+     - ahb_haddr[6]: 132.6
+     - ahb_haddr[6]: 132.6
+     - +0.1
+   * - FF
+     - ahb (hclk)
+     - clock to output
+     - ahb_hrdata[30]: 317.0
+     - ahb_hrdata[30]: 332.5
+     - -15.4
+
+.. end arc_table
+
+Setup at the inputs agrees to a tenth of a picosecond, because the model
+holds exactly the paths and parasitics that the flat run times. Clock to
+output does not. The model stores each output as a delay table over the total
+load, and counts the block's own net behind the pin as a plain capacitance on
+the pin. In the routed block that net is a resistive wire. At
+``host_rd_data[61]`` in the layout of commit f163261 it is 72 um long from
+the last buffer to the pin and carries 14.7 fF, and flat timing sees about
+19 ps of wire delay on it and a slower buffer, which the model does not. The
+model's clock to output is therefore optimistic, by about 30 ps at SS and
+15 to 19 ps at FF in that layout. The chip must allow for this, for example
+by timing the outputs 35 ps tighter than the model says at SS, until the
+block's output buffers stand closer to their pins.
+
+The model also has arcs from ``ref_clk`` to ``ahb_hrdata``, up to 682 ps in
+the SS model of the layout of commit f163261. They come from the error log's
+held snapshot, which ``hclk`` reads while a handshake keeps it still. Inside
+the block that path is bounded to one ``hclk`` period, but the model leaves
+the bound out. The chip must treat ``ref_clk`` and ``hclk`` as asynchronous,
+or bound those arcs to 2.5 ns.
 
 Resets
 ======
 
-``rst_n`` resets the ``clk`` domain and the PHY. It may be asserted
-asynchronously, must be held low for at least 4 ``clk`` cycles, and
-``ref_clk`` must run while it is low, because the block's reset
-synchronizer and the PHY's reset register run on ``clk``. The block drives
-the PHY's ``rst_n`` itself and releases it one cycle after its own credit
-receivers are running. The chip must not drive the PHY's reset.
+``rst_n`` resets the ``clk`` domain and the PHY, and ``hresetn`` the ``hclk``
+domain. Neither needs the other, and they may be asserted and released in
+any order. Both may be asserted asynchronously and must stay low for at least
+4 cycles of their own clock, with that clock running, because each is
+synchronized into its domain and used as a synchronous reset.
 
-``hresetn`` resets the ``hclk`` domain, with the same 4-cycle minimum. The
-fabric must not start an AHB transfer in the first ``hclk`` cycle after
-``hresetn`` rises. A transfer started then is answered OKAY and ignored.
+The block drives the PHY's ``rst_n`` itself and releases it one cycle after
+its own credit receivers run. The chip must not drive the PHY's reset. After
+``hresetn`` rises the fabric must not start an AHB transfer in the first
+``hclk`` cycle. A transfer started then is answered OKAY and ignored.
 
-Each reset works alone. A reset of the ``hclk`` domain never disturbs host
-traffic. A reset of the ``clk`` domain discards every write that has not been
-reported in an epoch, so software must write those epochs again, and it
-clears the error counters. The chip must give software a way to assert
-``rst_n`` for this block alone, because that is the only way out of the
-``FATAL`` state after an uncorrectable control word.
+A reset of the ``hclk`` domain alone never disturbs host or metadata traffic.
+The error counters and the ``FATAL`` bit go on counting on ``clk``.
 
-Obligations of the metadata scheduler
-=====================================
+A reset of the ``clk`` domain alone discards every write that has not been
+reported in an epoch, so software must write those epochs again. It also
+empties the metadata cache, loses the lines waiting for the host and clears
+the error counters, while the AHB registers keep answering. The chip must
+give software a way to assert ``rst_n`` for this block alone, because that is
+the only way out of the ``FATAL`` state after an uncorrectable control word.
 
-The chip's memory scheduler serves the block's metadata port. The poison
-that the host sees is correct only if the scheduler keeps these rules:
+The Kokopu-PFP port interface document (section "Resets") gives the cycle of
+the first transfer on each port after each reset.
+
+Metadata scheduler
+==================
+
+The chip's memory scheduler serves the block's metadata port. The poison that
+the host sees is correct only if the scheduler keeps these rules:
 
 1. It handles ``md_req`` in order. An update is applied to its store before
    any later fill request of the same entry is read.
 2. It answers every fill request exactly once, echoing the entry address on
    ``md_fill_addr``.
 3. It reaches its metadata store on a path of its own. A fill must never
-   depend on a read through the PHY and this block, because the block's
-   reads wait behind the op that missed, and the block would hang.
+   depend on a read through the PHY and this block, because the block's reads
+   wait behind the op that missed and the block would hang.
 4. When ``rst_n`` is asserted it discards every fill request taken before,
    and sends no fill for any of them. Updates taken before must still be
    applied.
-5. It applies one-byte updates (one mask bit set) as masked writes of the
+5. It applies a one-byte update (one mask bit set) as a masked write of the
    64-bit metadata word.
 
-``md_req_ready`` may be held low at any time, but the line rates assume it
-is 1. A write stream over new entries sends one update per line, so the
-scheduler must take one request a cycle to keep the write rate. A read
-stream over new entries runs at 8 / (15 + *F*) lines a cycle or better,
-where *F* is the scheduler's fill latency in cycles.
+``md_req_ready`` may be held low at any time, but the line rates assume it is
+1. A write stream over new entries sends one update per line, so the
+scheduler must take one request a cycle to keep the write rate. A read stream
+over new entries runs at 8 / (15 + *F*) lines a cycle or better, where *F* is
+the scheduler's fill latency in cycles.
 
-Which lines the PHY reads is decided outside this block. The block returns
+Which lines the PHY reads is decided outside the block, and the block returns
 every line that the PHY sends, in order. The block corrects read data but
-never writes it back. Scrubbing memory, if the chip wants it, is done
-outside the block by reading a line and writing the corrected data back
-through the host write port.
+never writes it back.
 
-PHY views
+Registers
 =========
 
-The PHY is a 60 x 40 um black box from the PHY team. We wrote its LEF and
-Liberty ourselves from the figures of the PHY team's interface sheet, which
-are listed in the specification (section "PHY interface sheet"): pin sides,
-layers and order, the ``ref_clk`` to ``clk_out`` arc of 50 ps, setup 355 ps
-and hold 30 ps at its inputs, outputs valid from 160 ps to 320 ps, and
-25 mW on its digital supply. The block is timed and signed off with these
-views. When the PHY team releases its own views, the chip team should
-compare them with ours. A change to any of those figures means the block's
-PHY-side timing and hold padding must be checked again.
-
-The PHY keeps M1 to M7 over its footprint and the bump sites above it for
-its own supplies. Those supplies are the chip's to connect.
+The AHB-Lite slave has twelve 32-bit registers at 0x000 to 0x02C, with no
+wait states, and answers every other address with ERROR. Their fields, reset
+values and access rules are in the Kokopu-PFP port interface document
+(sections "AHB-Lite slave" and "Registers"). Software reads the error
+counters and the error capture through a snapshot that it requests in
+``COMMAND``.
 
 Scan
 ====
+
+In scan shift, ``test_mode`` and ``scan_en`` are 1, and both clocks run at
+100 MHz through ``ref_clk`` and ``hclk``. The PHY passes ``ref_clk`` on to
+``clk_out`` in this mode too. The scan ports get 2 ns of input and output
+delay against their chain's clock.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Port
-     - Use
+     - Use in shift
    * - ``test_mode``
-     - 1 in scan shift mode.
+     - 1.
    * - ``scan_en``
-     - 1 to shift. It also opens every clock gate.
+     - 1. It switches every scan flop to its scan input and opens every
+       clock gate.
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - Chains 0 to 14, on ``clk``, 1,160 or 1,161 flops each.
+     - Chains 0 to 14, on ``clk``.
    * - ``scan_in[15]``, ``scan_out[15]``
-     - Chain 15, on ``hclk``, 46 flops.
+     - Chain 15, on ``hclk``.
 
-The chains are made of ``SDFH`` flops, whose output inverts, so the data
-that leaves a chain is inverted once for every flop it passed. The lengths
-above are those of commit f06df78, and the exact lengths and orders come
-with the hand-off netlist. The PHY is not on any chain. In functional use
-``test_mode`` and ``scan_en`` must be tied to 0.
+.. begin scan_table
+
+.. list-table:: Scan chains, the layout of commit 24062bb
+   :header-rows: 1
+   :widths: 40 12 14 34
+
+   * - Chains (scan_in and scan_out bit)
+     - Clock
+     - Flops
+     - scan_out shows scan_in
+   * - 0 to 13
+     - clk
+     - 1,163
+     - inverted
+   * - 14
+     - clk
+     - 1,164
+     - as shifted in
+   * - 15
+     - hclk
+     - 46
+     - as shifted in
+
+.. end scan_table
+
+The chains are built from ``SDFH`` flops, whose output inverts, so a chain of
+odd length shows the complement of what entered it. The order of the flops in
+each chain is handed off with the netlist. The PHY is on no chain. Its
+``rst_n`` comes from a register that is on chain 0, so the PHY's reset input
+follows the shifted data during shift. In functional use ``test_mode`` and
+``scan_en`` must be 0.
 
 Power
 =====
 
-The block has VDD and VSS bumps on M9, each on a 36 um array, with seven
-extra pairs along the PHY's north and east edges. The PHY's digital supply
-pins are tied to our grid. The static drop within the block is held to 2% of
-each rail, counted from our bump source points, at the PHY's supply pins
-too. Any drop above the bumps (package and chip grid) is not in that
-figure, and the chip must keep its own share of the drop budget apart from
-ours.
+The sign-off's power run on the layout of commit f163261 (the sustained
+workload at TT, 1.125 GHz) gives:
 
 .. list-table::
    :header-rows: 1
@@ -176,25 +593,54 @@ ours.
 
    * - Load
      - Power (mW)
-   * - cells (designed for)
-     - 70
-   * - 17 SRAM macros at 1.8 mW
-     - 30.6
+   * - cells
+     - 26.8
+   * - 17 SRAM macros at 8.0 mW (6.2 mW from the kit's typical Liberty,
+       plus the 1.8 mW that the specification's limits add)
+     - 136.0
    * - PHY digital supply
      - 25
    * - **total**
-     - **126**
+     - **188**
+
+The SRAM figure is the load at which the grid is signed off. It counts the
+specification's 1.8 mW on top of what the SRAM's own view gives, so it covers
+the 1.8 mW per SRAM of the requirements with margin.
+
+What the block leaves to the chip
+=================================
+
+* A ``ref_clk`` from the same source as the host and scheduler logic, and
+  ``hclk`` from the fabric, treated as asynchronous to ``ref_clk``.
+* Clock uncertainty, and the drivers and slews of the inputs, which the model
+  leaves out. Its arcs already carry our own 5% derates.
+* The bumps on the M9 squares and all the drop above them.
+* The PHY's own supplies, its bump sites over its footprint and its layout.
+  Our M9 straps cross that footprint, so the PHY team must confirm that its
+  bumps there can land between or on them.
+* ``test_mode``. No logic in the block reads it, and it only names the mode
+  in our constraints. The chip must drive it (to 0 in functional use), and
+  whatever a test mode has to hold at the chip level, such as the PHY, the
+  DRAM side and the clock source during scan, is the chip's.
+* Scan patterns. We deliver stitched chains and their order, not ATPG
+  patterns.
+* A software path that asserts ``rst_n`` for this block alone.
+* Scrubbing. A line can be scrubbed by reading it and writing the corrected
+  data back through the host write port.
 
 What is estimate
 ================
 
-These figures rest on estimates and are marked as such in the hand-off:
-
 * Timing through the SRAM macros, whose Liberty is typical-only and is
   derated by 10% for the other corners.
 * Everything on the PHY side, which rests on our own views written from the
-  interface sheet.
-* The power figures, until the sustained workload has given activity.
-* The die size, until the outline is frozen at RTL freeze.
-* The static drop at the SRAM rows, which the sign-off computes with each SRAM
-  at 8.0 mW where the requirements give 1.8 mW.
+  PHY team's interface sheet (its figures are listed in the Kokopu-PFP
+  specification, section "PHY interface sheet"). When that team releases its
+  views, the chip team should compare them with ours, and a change to any of
+  those figures means that the block's PHY-side timing and hold padding must
+  be checked again.
+* The SRAM power, which rests on their typical Liberty plus the
+  specification's 1.8 mW.
+* The model's clock to output, which is optimistic by about 30 ps at SS (see
+  `Timing model`_).
+* The GDS, which holds no layout for the PHY or the SRAMs.

@@ -135,13 +135,21 @@ layout_picture: $(FLOW_BUILD)/final/kokopu_pfp.png
 routed: $(FLOW_BUILD)/9_route.odb
 final: $(FLOW_BUILD)/final/kokopu_pfp.gds $(FLOW_BUILD)/final/kokopu_pfp.png
 
-# Hand-off views of the routed block in views/: the Liberty model of each corner
-# and the abstract LEF (with SS), each corner in a session of its own, the
-# constraints of each mode, and copies of the final GDS, DEF, netlist and SPEF.
+# Hand-off views of the routed block in views/: the Liberty model of each
+# corner, the abstract LEF, the constraints of each mode, the final GDS, DEF,
+# netlist and SPEF, the scan chains, and the PHY's views as the sign-off reads them.
 FLOW_VIEW_INPUTS = flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_PHY_VIEWS) \
 	$(FLOW_BUILD)/final/kokopu_pfp.odb $(FLOW_BUILD)/final/kokopu_pfp.spef
-FLOW_VIEWS := $(foreach v,SS TT FF,$(FLOW_BUILD)/views/kokopu_pfp_$(v).lib) \
-	$(foreach m,func shift,$(FLOW_BUILD)/views/kokopu_pfp_$(m).sdc)
+VIEW_DIR := $(FLOW_BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_CONFIG := signoff/kokopu_pfp.toml
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/kokopu_pfp_$(corner).lib)
+VIEW_SDCS := $(foreach mode,func shift,$(VIEW_DIR)/kokopu_pfp_$(mode).sdc)
+VIEW_PHY := $(addprefix $(VIEW_DIR)/,$(notdir $(FLOW_PHY_LEF) $(FLOW_PHY_VIEWS)) ddr5_phy_pins.csv)
+
+# The kit ships one extraction rule set, with no RC corners, so the one SPEF
+# serves every corner.
+VIEW_COPIES := $(foreach kind,gds def v spef,$(VIEW_DIR)/kokopu_pfp.$(kind))
 
 $(FLOW_BUILD)/stamps/views.sha: $(FLOW_VIEW_INPUTS)
 
@@ -149,24 +157,61 @@ $(FLOW_BUILD)/final/kokopu_pfp.spef: $(FLOW_BUILD)/final/kokopu_pfp.odb
 
 define flow_view
 	@mkdir -p $(FLOW_BUILD)/logs
-	@echo "flow: views $*"
-	@VIEW=$* $(FLOW_ENV) $(PNR) flow/views.tcl > $(FLOW_BUILD)/logs/views_$*.log 2>&1 || \
-		{ tail -n 30 $(FLOW_BUILD)/logs/views_$*.log; exit 1; }
+	@echo "flow: views $(1)"
+	@VIEW=$(1) $(FLOW_ENV) $(PNR) flow/views.tcl > $(FLOW_BUILD)/logs/views_$(1).log 2>&1 || \
+		{ tail -n 30 $(FLOW_BUILD)/logs/views_$(1).log; exit 1; }
 endef
 
-$(FLOW_BUILD)/views/kokopu_pfp_%.lib: $(FLOW_BUILD)/stamps/views.sha
-	$(flow_view)
+$(VIEW_DIR)/kokopu_pfp_%.lib: $(FLOW_BUILD)/stamps/views.sha
+	$(call flow_view,$*)
 
-$(FLOW_BUILD)/views/kokopu_pfp_%.sdc: $(FLOW_BUILD)/stamps/views.sha
-	$(flow_view)
+$(VIEW_DIR)/kokopu_pfp_%.sdc: $(FLOW_BUILD)/stamps/views.sha
+	$(call flow_view,$*)
 
-$(FLOW_BUILD)/views/kokopu_pfp.lef: $(FLOW_BUILD)/views/kokopu_pfp_SS.lib
+$(FLOW_BUILD)/abstract/kokopu_pfp.lef: $(FLOW_BUILD)/stamps/views.sha
+	$(call flow_view,abstract)
 
-FLOW_FINAL_COPIES := $(foreach f,gds def v spef,$(FLOW_BUILD)/views/kokopu_pfp.$(f))
+$(FLOW_BUILD)/reports/flat_ports_%.rpt: $(FLOW_BUILD)/stamps/views.sha
+	$(call flow_view,flat_$*)
 
-$(FLOW_FINAL_COPIES): $(FLOW_BUILD)/views/kokopu_pfp.%: $(FLOW_BUILD)/final/kokopu_pfp.%
+$(VIEW_DIR)/kokopu_pfp.lef: $(FLOW_BUILD)/abstract/kokopu_pfp.lef scripts/abstract_lef.py \
+		$(FLOW_BUILD)/final/kokopu_pfp.def $(VIEW_CONFIG) design.json
+	python3 scripts/abstract_lef.py --abstract $< --def $(FLOW_BUILD)/final/kokopu_pfp.def \
+		--config $(VIEW_CONFIG) --design design.json --out $@
+
+$(VIEW_COPIES): $(VIEW_DIR)/kokopu_pfp.%: $(FLOW_BUILD)/final/kokopu_pfp.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: views
-views: $(FLOW_VIEWS) $(FLOW_BUILD)/views/kokopu_pfp.lef $(FLOW_FINAL_COPIES)
+$(VIEW_PHY): $(VIEW_DIR)/%: $(dir $(FLOW_PHY_LEF))%
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEW_SCAN := $(VIEW_DIR)/scan_chains.txt $(VIEW_DIR)/scan_order.txt
+
+$(VIEW_SCAN): $(VIEW_DIR)/%: $(FLOW_BUILD)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# pins on their edges and layers, and every port arc at every corner
+check-views: $(VIEW_DIR)/kokopu_pfp.lef $(VIEW_LIBS)
+	python3 scripts/pin_table.py --lef $(VIEW_DIR)/kokopu_pfp.lef --rtl rtl/kokopu_pfp.sv --check-only
+	python3 scripts/arc_table.py --lib $(VIEW_LIBS) --config $(VIEW_CONFIG) --rtl rtl/kokopu_pfp.sv
+
+views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/kokopu_pfp.lef $(VIEW_COPIES) $(VIEW_PHY) $(VIEW_SCAN) check-views
+
+# The generated tables of doc/integration.rst, rewritten from this build:
+#   make integration-tables RUN="the layout of commit f163261"
+TABLE_REPORTS := $(foreach corner,SS FF,$(FLOW_BUILD)/reports/flat_ports_$(corner).rpt)
+
+integration-tables: $(VIEW_DIR)/kokopu_pfp.lef $(VIEW_LIBS) $(VIEW_DIR)/kokopu_pfp_func.sdc $(TABLE_REPORTS)
+	$(if $(RUN),,$(error name the run that built the views, as RUN="the layout of commit ..."))
+	python3 scripts/pin_table.py --lef $(VIEW_DIR)/kokopu_pfp.lef --rtl rtl/kokopu_pfp.sv \
+		--run "$(RUN)" --update doc/integration.rst
+	python3 scripts/arc_table.py --lib $(VIEW_LIBS) --config $(VIEW_CONFIG) --rtl rtl/kokopu_pfp.sv \
+		--report $(TABLE_REPORTS) --sdc $(VIEW_DIR)/kokopu_pfp_func.sdc \
+		--run "$(RUN)" --update doc/integration.rst
+	python3 scripts/layout_figures.py --clock $(FLOW_BUILD)/reports/final_clock.txt \
+		--chains $(FLOW_BUILD)/scan_chains.txt --run "$(RUN)" --update doc/integration.rst
+
+.PHONY: views check-views integration-tables
