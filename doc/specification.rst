@@ -1197,6 +1197,101 @@ synchronizer flop is never the first or last flop of a chain, so the chain
 ends sit in ordinary logic near their ports. In RTL ``scan_in`` is unread and
 ``scan_out`` is tied to 0.
 
+Testbench
+=========
+
+The testbench (``tb/kokopu_pfp_tb.sv``, with its runs in
+``tb/kokopu_pfp_tests.sv``) drives the block at its ports only. It holds a
+model of the PHY, the metadata scheduler with its store, an AHB-Lite master,
+and a reference of every line's poison in the order of the PHY pins, of the
+counters and of the first-error capture. The counters of the reference stop
+at 0xFFFF_FFFF as the block's do. The sign-off runs the eleven runs of
+``design.json`` in Verilator, and the cases they cover are listed in the
+design review. Two more runs reach inside the block and are kept apart from
+them (see "Runs inside the block" below).
+
+Random start
+------------
+
+Netlists are simulated from random register states, and the bench judges
+nothing before the first resets have acted. The RTL assertions need the same
+care. From a random start the output of ``reset_sync`` can read 0 on the
+first two ``clk`` edges, before ``rst_n`` has passed its two flops, so
+``disable iff (reset !== 1'b0)`` alone let the assertions judge a state that
+no reset had set. Each module with assertions therefore keeps two flags
+beside them, inside ``translate_off``: ``reset_seen`` is set on the first
+edge that sees ``reset`` at 1, and ``reset_done`` follows it one edge later.
+The assertions are disabled until ``reset_done`` is 1. The extra edge is
+needed because ``disable iff`` reads the flag after the edge, while the
+property samples the state before it. Synthesis skips the flags, and the
+synthesized netlist is the same, byte for byte, as before they were added.
+
+``tests/test_assertions.py`` runs every sign-off run from three random
+two-state starts in both simulators and expects them clean. It also shows
+that start 3 fires ``no_overflow`` and ``install_alone`` in the first cycle
+when the flag is taken out again. It then checks that an assertion still
+fires when it should: ``tests/cases/metadata_port_overflow.sv`` pushes 10
+requests into ``metadata_port`` while ``md_req_ready`` is 0, and the tenth
+must fail ``no_overflow`` and end the run with a non-zero exit, while nine
+pushes fill the queue and pass.
+
+Runs inside the block
+---------------------
+
+Two survivors of the sign-off's mutant check could not be reached from the
+ports. A counter that wraps instead of stopping at 0xFFFF_FFFF shows only
+after 2^32 events, which take over 500 million cycles even at eight a
+cycle. An error in word 1 of the eastbound control pair (the W event) cannot
+be made at all, because ``INJECT`` reaches only word 0. Two runs therefore
+deposit values inside the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Run
+     - Deposit
+     - Expected, through the ports and registers
+   * - ``counter_saturation``
+     - Each of the six counters of ``u_error_log.count_q`` is loaded 1 to 6
+       counts below 0xFFFF_FFFF (``CORR_CW`` 0xFFFF_FFF9, ``UNCORR_CW``
+       0xFFFF_FFFB, the others 0xFFFF_FFFE), and the reference counters
+       with it.
+     - A snapshot shows the loaded values. Reads with corrected and
+       uncorrectable lanes, injected control word errors and repeated fills
+       then take every counter to 0xFFFF_FFFF, the codeword counters with up
+       to eight counts in one cycle, and every later event leaves it there.
+   * - ``east_word``
+     - ``u_phy_read_capture.east_control[87:44]``, which is word 1
+       ``{check, poison, valid, line}``, is flipped in one or two bits in
+       the cycle in which it carries the W event of a chosen write.
+     - One flip (bit 3 of the line, the poison flag or check bit 4) is
+       corrected. ``CORR_CTRL`` is 1, ``ERR_INFO`` shows class 1, bus 2 and
+       lane 1 with the flip's syndrome and the write's line, and the write's
+       poison reaches the store and the host. Two flips are uncorrectable.
+       ``UNCORR_CTRL`` is 1, ``FATAL`` is set, the capture holds the line as
+       received, no update for the write appears on ``md_req`` although it
+       misses or changes a cached line, its epoch is never reported and
+       every later read is poisoned. A reset of the ``clk`` domain clears
+       ``FATAL`` and the counters.
+
+The deposits are hierarchical blocking assignments in
+``tb/kokopu_pfp_inside.sv``, which is bound into ``kokopu_pfp_tb`` only for
+these runs. They are made on the falling edge of ``clk``. The next rising
+edge reads the new value, a counter counts on from it, and the next word
+replaces the flipped one, so the read path checks the flip exactly once. A
+deposit needs no release, unlike a force, which would also hold the word
+after its transfer.
+
+The runs are not among the sign-off's runs, for three reasons. The sign-off
+requires a bench that stays outside the design, it runs the bench on
+netlists where these names are gone, and its mutant check builds every bench
+on a flattened copy of the RTL, where the instance paths do not exist and
+the build stops. ``tests/test_bench_inside.py`` runs them in both simulators
+instead, checks that each fails without the deposits, and puts each of the
+two faults into a copy of the RTL to see its run fail. The sign-off's mutant
+figures still count the two faults as survivors.
+
 Threshold voltages
 ==================
 

@@ -487,9 +487,24 @@ module metadata_cache (
     end
   end
 
-  duplicate_tag : assert property (@(posedge clk) disable iff (reset !== 1'b0) m2_valid |-> ~m2_duplicate);
+  // synthesis translate_off
+  // From a random start the reset synchronizer can read 0 before rst_n has reached it. The
+  // assertions are held off until the edge after the first one that sees the reset, because
+  // disable iff reads the flag after that edge while the property samples the state before it.
+  logic reset_seen = 1'b0;
+  logic reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    reset_done <= reset_seen;
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  duplicate_tag : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_done) m2_valid |-> ~m2_duplicate);
 
   // the pipeline is empty while a miss waits
-  install_alone : assert property (@(posedge clk) disable iff (reset !== 1'b0) miss_wait |-> ~m4_write_cache);
+  install_alone : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_done) miss_wait |-> ~m4_write_cache);
+  // synthesis translate_on
 
 endmodule

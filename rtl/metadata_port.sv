@@ -175,6 +175,21 @@ module metadata_port #(
     fill_data <= md_fill_data;
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) enqueue |-> (count < (INDEX_BITS + 1)'(DEPTH)));
+  // synthesis translate_off
+  // From a random start the reset synchronizer can read 0 before rst_n has reached it. The
+  // assertion is held off until the edge after the first one that sees the reset, because
+  // disable iff reads the flag after that edge while the property samples the state before it.
+  logic reset_seen = 1'b0;
+  logic reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    reset_done <= reset_seen;
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_done) enqueue |-> (count < (INDEX_BITS + 1)'(DEPTH)));
+  // synthesis translate_on
 
 endmodule

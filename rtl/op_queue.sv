@@ -192,8 +192,23 @@ module op_queue #(
   // the queue never overflows, and two slots stay free for the next cycle's writes
   assign occupancy = next_tail - head;
 
-  no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) occupancy <= (INDEX_BITS + 1)'(DEPTH - 2));
+  // synthesis translate_off
+  // From a random start the reset synchronizer can read 0 before rst_n has reached it. The
+  // assertions are held off until the edge after the first one that sees the reset, because
+  // disable iff reads the flag after that edge while the property samples the state before it.
+  logic reset_seen = 1'b0;
+  logic reset_done = 1'b0;
 
-  retire_in_queue : assert property (@(posedge clk) disable iff (reset !== 1'b0) op_retire |-> (head != issue));
+  always @(posedge clk) begin
+    reset_done <= reset_seen;
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_done) occupancy <= (INDEX_BITS + 1)'(DEPTH - 2));
+
+  retire_in_queue : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_done) op_retire |-> (head != issue));
+  // synthesis translate_on
 
 endmodule

@@ -276,7 +276,22 @@ module read_path #(
       end
     end
 
-    no_line_overrun : assert property (@(posedge clk) disable iff (reset !== 1'b0) read_valid |-> (queue_count < (LINE_QUEUE_BITS + 1)'(LINE_QUEUE_DEPTH)));
+    // synthesis translate_off
+    // From a random start the reset synchronizer can read 0 before rst_n has reached it. The
+    // assertion is held off until the edge after the first one that sees the reset, because
+    // disable iff reads the flag after that edge while the property samples the state before it.
+    logic reset_seen = 1'b0;
+    logic reset_done = 1'b0;
+
+    always @(posedge clk) begin
+      reset_done <= reset_seen;
+      if (reset === 1'b1) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    no_line_overrun : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_done) read_valid |-> (queue_count < (LINE_QUEUE_BITS + 1)'(LINE_QUEUE_DEPTH)));
+    // synthesis translate_on
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

@@ -156,7 +156,7 @@ module kokopu_pfp_tb;
     if (trace)
       $display("%0d: host read %h poison %b", c, host_rd_addr[39:6], host_rd_poison);
     if (host_rd_poison === 1'b1)
-      count_poison_reads++;
+      count_poison_reads = counted(count_poison_reads, 1);
     last_host_poison = host_rd_poison;
     found = 1'b0;
     while (expected_reads.size() > 0 && !found) begin
@@ -384,7 +384,7 @@ module kokopu_pfp_tb;
         miss_hold_until = c + 7;
         fill_latency_last = int'(c - last_fill_request_cycle);
       end else begin
-        count_dropped_fills++;
+        count_dropped_fills = counted(count_dropped_fills, 1);
       end
     end
 
@@ -594,6 +594,9 @@ module kokopu_pfp_tb;
       "stale_fill": tests.test_stale_fill();
       "ahb": tests.test_ahb();
       "random": tests.test_random();
+      // only with tb/kokopu_pfp_inside.sv compiled in
+      "counter_saturation": tests.test_counter_saturation();
+      "east_word": tests.test_east_word();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("cycles %0d, writes %0d, reads %0d, epochs %0d, updates %0d, fills %0d", cycle, writes_crossed,

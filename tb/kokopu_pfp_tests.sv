@@ -696,7 +696,7 @@ package tb_tests_pkg;
           control_trigger(target, line);
           wait_quiet($sformatf("single flip of bit %0d, target %0d", positions[p], target));
           expect_injection_applied($sformatf("single flip of bit %0d, target %0d", positions[p], target));
-          count_corrected_ctrl++;
+          count_corrected_ctrl = counted(count_corrected_ctrl, 1);
           capture_error(CORRECTED, bus_of(target), 0, util::flip_syndrome(positions[p]), line);
         end
         check_counters($sformatf("single flips, target %0d", target), target != TARGET_EAST);
@@ -724,7 +724,7 @@ package tb_tests_pkg;
         expect_injection_applied($sformatf("double flip, target %0d", target));
         tick(40);
         fatal_confirmed = 1'b1;
-        count_uncorrectable_ctrl++;
+        count_uncorrectable_ctrl = counted(count_uncorrectable_ctrl, 1);
         capture_error(UNCORRECTABLE, bus_of(target), 0, util::flip_syndrome(65) ^ util::flip_syndrome(70), line);
         for (int i = 0; i < 4; i++)
           read_line(line_of(base + entry_t'(i + 3), i));
@@ -755,6 +755,265 @@ package tb_tests_pkg;
           fail($sformatf("STATUS %h after the clk reset that follows FATAL", status));
         check_counters($sformatf("after the reset that cleared FATAL, target %0d", target));
         prime_entries(base, 8);
+      end
+    endtask
+
+    // In-design deposits
+
+    function bit inside_ready();
+      if (!inside_bound)
+        fail("this run deposits values inside the block and needs tb/kokopu_pfp_inside.sv bound in");
+      return inside_bound;
+    endfunction
+
+    task load_counter(input int unsigned index, input logic [31:0] value);
+      longint unsigned start;
+      count_load_index = index;
+      count_load_value = value;
+      count_load_requests++;
+      start = cycle;
+      while (count_loads != count_load_requests && cycle - start < 4)
+        tick();
+      if (count_loads != count_load_requests) begin
+        fail($sformatf("counter %0d was never loaded", index));
+        count_load_requests = count_loads;
+      end
+    endtask
+
+    task flip_east_word(input line_t line, input logic [43:0] mask);
+      east_flip_line = line;
+      east_flip_mask = mask;
+      east_flip_requests++;
+    endtask
+
+    task wait_east_flip(input string what);
+      longint unsigned start;
+      start = cycle;
+      while (east_flips != east_flip_requests && cycle - start < 5000)
+        tick();
+      if (east_flips != east_flip_requests) begin
+        fail($sformatf("%s: the W event of line %h never reached eastbound word 1", what, east_flip_line));
+        east_flip_requests = east_flips;
+      end
+    endtask
+
+    // Syndrome of one flip in a shortened control word: data bits 0 to 35, then check bits 0 to 7
+    function logic [7:0] word_syndrome(input int position);
+      return position < 36 ? util::flip_syndrome(position) : util::flip_syndrome(64 + position - 36);
+    endfunction
+
+    task wait_fatal(input string what);
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      read_status(status);
+      while (!status[STATUS_FATAL] && polls < 40) begin
+        read_status(status);
+        polls++;
+      end
+      if (!status[STATUS_FATAL])
+        fail($sformatf("%s: FATAL not set", what));
+    endtask
+
+    task reset_after_fatal(input string what);
+      logic [31:0] status;
+      int polls;
+      write_orders.delete();
+      read_queue.delete();
+      clk_reset(8);
+      check_phy_release();
+      polls = 0;
+      read_status(status);
+      while ((status[STATUS_FATAL] || !status[STATUS_CLK_READY]) && polls < 8) begin
+        read_status(status);
+        polls++;
+      end
+      if (status[STATUS_FATAL] || !status[STATUS_CLK_READY])
+        fail($sformatf("%s: STATUS %h after the clk reset that follows FATAL", what, status));
+      check_counters($sformatf("%s: after the reset that cleared FATAL", what));
+    endtask
+
+    function codewords_t lane_flips(input logic [7:0] corrected, input logic [7:0] uncorrectable);
+      codewords_t flip;
+      flip = '0;
+      for (int w = 0; w < WORDS; w++) begin
+        if (corrected[w])
+          flip |= util::flip_bit(w, 17 + w);
+        if (uncorrectable[w])
+          flip |= util::flip_bit(w, 10) | util::flip_bit(w, 11);
+      end
+      return flip;
+    endfunction
+
+    // Counters at the top
+
+    // Each counter is loaded a few counts below 0xFFFF_FFFF, because 2^32 events take far too long,
+    // and then counts up to the top and past it. The reference counters start from the same values.
+    task test_counter_saturation();
+      logic [31:0] start [6];
+      entry_t base;
+      line_t line;
+      fill_t duplicate;
+      longint unsigned requests;
+      longint unsigned sent;
+
+      if (!inside_ready())
+        return;
+      base = 31'h000B_0000;
+      calibrate(line_of(31'h7FFF_0000, 0));
+      for (int i = 0; i < 16; i++)
+        write_line(line_of(base, 0) + line_t'(i), random_line_data());
+      wait_quiet("lines for the counters");
+      clear_counters();
+
+      // CORR_CW, UNCORR_CW, CORR_CTRL, UNCORR_CTRL, DROPPED_FILLS, POISON_READS
+      start = '{32'hFFFF_FFF9, 32'hFFFF_FFFB, 32'hFFFF_FFFE, 32'hFFFF_FFFE, 32'hFFFF_FFFE, 32'hFFFF_FFFE};
+      foreach (start[c])
+        load_counter(c, start[c]);
+      count_corrected_cw = start[0];
+      count_uncorrectable_cw = start[1];
+      count_corrected_ctrl = start[2];
+      count_uncorrectable_ctrl = start[3];
+      count_dropped_fills = start[4];
+      count_poison_reads = start[5];
+      check_counters("counters loaded below the top");
+
+      // Codeword counters and POISON_READS. The first line leaves POISON_READS exactly at the top,
+      // the second takes all three past it with several counts in one cycle.
+      read_line(line_of(base, 0), lane_flips(8'b0000_0111, 8'b0011_0000));
+      wait_quiet("errors up to the top");
+      check_counters("errors up to the top");
+      read_line(line_of(base, 1), lane_flips(8'b0001_1111, 8'b1110_0000));
+      for (int i = 2; i < 10; i++)
+        read_line(line_of(base, 0) + line_t'(i), i % 2 == 0 ? lane_flips(8'hFF, 8'h00) : lane_flips(8'h00, 8'hFF));
+      wait_quiet("errors past the top");
+      check_counters("errors past the top");
+      if (count_corrected_cw != 32'hFFFF_FFFF || count_uncorrectable_cw != 32'hFFFF_FFFF ||
+          count_poison_reads != 32'hFFFF_FFFF)
+        fail("the reference codeword counters did not reach the top");
+
+      // CORR_CTRL
+      for (int i = 0; i < 2; i++) begin
+        line = line_of(base, 0) + line_t'(10 + i);
+        inject(TARGET_ADDRESS, 21);
+        control_trigger(TARGET_ADDRESS, line);
+        wait_quiet("corrected address word");
+        expect_injection_applied("corrected address word");
+        count_corrected_ctrl = counted(count_corrected_ctrl, 1);
+        capture_error(CORRECTED, BUS_ADDRESS, 0, util::flip_syndrome(21), line);
+      end
+      check_counters("corrected control words past the top");
+
+      // DROPPED_FILLS, from fills that repeat one already installed
+      for (int i = 0; i < 2; i++) begin
+        requests = fill_requests_taken;
+        read_line(line_of(base + 8 + entry_t'(i), 3));
+        wait_fill_request(requests);
+        duplicate = fills[0];
+        wait_quiet("fill before its repeat");
+        stale_fills.push_back(duplicate);
+        send_stale_fill = 1'b1;
+        sent = fills_sent;
+        wait_fill_sent(sent);
+        tick(10);
+      end
+      wait_quiet("repeated fills");
+      check_counters("dropped fills past the top");
+      if (count_dropped_fills != 32'hFFFF_FFFF)
+        fail($sformatf("the testbench counted %h dropped fills, expected FFFFFFFF", count_dropped_fills));
+
+      // UNCORR_CTRL, last because its first count sets FATAL
+      fatal_expected = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        line = line_of(base, 0) + line_t'(12 + i);
+        inject(TARGET_ADDRESS, 65, 70);
+        control_trigger(TARGET_ADDRESS, line);
+        wait_fatal("uncorrectable address word");
+        tick(40);
+        expect_injection_applied("uncorrectable address word");
+        count_uncorrectable_ctrl = counted(count_uncorrectable_ctrl, 1);
+        capture_error(UNCORRECTABLE, BUS_ADDRESS, 0, util::flip_syndrome(65) ^ util::flip_syndrome(70), line);
+      end
+      fatal_confirmed = 1'b1;
+      tick(100);
+      check_counters("uncorrectable control words past the top");
+      if (count_uncorrectable_ctrl != 32'hFFFF_FFFF)
+        fail("the reference UNCORR_CTRL did not reach the top");
+      reset_after_fatal("counters at the top");
+    endtask
+
+    // Eastbound word 1
+
+    // INJECT reaches only word 0 of the eastbound pair, so these flips are deposited into word 1, the
+    // W event, on its way from the PHY input registers to the read path's check.
+    task test_east_word();
+      int positions [3];
+      entry_t base;
+      line_t line;
+      line_t received;
+      logic [43:0] mask;
+      longint unsigned updates;
+      longint unsigned epochs_before;
+      logic [7:0] syndrome;
+
+      if (!inside_ready())
+        return;
+      base = 31'h000C_0000;
+      calibrate(line_of(31'h7FFF_0000, 0));
+      prime_entries(base, 4);
+
+      // One flip is corrected and counted, and the W event goes on. The flips hit a set bit of the
+      // line (the op is reissued with the corrected set), the poison flag and check bit 4.
+      positions = '{3, 35, 40};
+      foreach (positions[p]) begin
+        line = p == 0 ? line_of(base + 16, 2) : line_of(base + entry_t'(p), 4 + p);
+        clear_counters();
+        flip_east_word(line, 44'd1 << positions[p]);
+        write_line(line, random_line_data(), 1'b1);
+        wait_east_flip($sformatf("single flip of bit %0d", positions[p]));
+        wait_quiet($sformatf("W event with bit %0d flipped", positions[p]));
+        read_line(line);
+        wait_quiet($sformatf("read after a flip of bit %0d", positions[p]));
+        if (last_host_poison !== 1'b1)
+          fail($sformatf("line %h returned unpoisoned after its W event was corrected", line));
+        count_corrected_ctrl = counted(count_corrected_ctrl, 1);
+        capture_error(CORRECTED, BUS_EAST, 1, word_syndrome(positions[p]), line);
+        check_counters($sformatf("single flip of bit %0d in eastbound word 1", positions[p]));
+      end
+
+      // Two flips are uncorrectable. The W event is dropped, so neither the miss nor the poison
+      // change sends an update, the epoch it closes is never reported, and FATAL is set. The first
+      // write misses the cache and is hit in two check bits, the second hits a cached line whose
+      // poison it would change and is hit in two line bits, which the capture keeps as received.
+      for (int variant = 0; variant < 2; variant++) begin
+        line = variant == 0 ? line_of(base + 17, 6) : line_of(base + 2, 1);
+        mask = variant == 0 ? (44'd1 << 37) | (44'd1 << 42) : (44'd1 << 4) | (44'd1 << 5);
+        syndrome = variant == 0 ? word_syndrome(37) ^ word_syndrome(42) : word_syndrome(4) ^ word_syndrome(5);
+        received = variant == 0 ? line : line ^ 34'h30;
+        clear_counters();
+        fatal_expected = 1'b1;
+        updates = updates_taken;
+        epochs_before = epochs_reported;
+        flip_east_word(line, mask);
+        write_line(line, random_line_data(), 1'b1, 1'b1);
+        wait_east_flip($sformatf("double flip, variant %0d", variant));
+        wait_fatal($sformatf("double flip in eastbound word 1, variant %0d", variant));
+        tick(200);
+        fatal_confirmed = 1'b1;
+        if (updates_taken != updates)
+          fail($sformatf("the W event of an uncorrectable eastbound word sent %0d metadata updates",
+                         updates_taken - updates));
+        if (epochs_reported != epochs_before)
+          fail("an epoch closed by a dropped W event was reported");
+        count_uncorrectable_ctrl = counted(count_uncorrectable_ctrl, 1);
+        capture_error(UNCORRECTABLE, BUS_EAST, 1, syndrome, received);
+
+        // Every line is now returned poisoned, a cached clean one too.
+        read_line(line_of(base + 3, 0));
+        wait_reads_returned("read after FATAL");
+        check_counters($sformatf("double flip in eastbound word 1, variant %0d", variant));
+        reset_after_fatal($sformatf("double flip in eastbound word 1, variant %0d", variant));
+        prime_entries(base, 4);
       end
     endtask
 

@@ -230,6 +230,20 @@ package tb_pkg;
   int unsigned late_timed_reads;
   codewords_t memory [line_t];             // lines that have reached memory
 
+  // In-design access
+
+  // Served by tb/kokopu_pfp_inside.sv, which only the in-design runs compile. A request is pending
+  // while its count is ahead of the count served, and each side writes only its own count.
+  bit inside_bound;
+  int unsigned count_load_requests;
+  int unsigned count_loads;
+  int unsigned count_load_index;
+  logic [31:0] count_load_value;
+  int unsigned east_flip_requests;
+  int unsigned east_flips;
+  line_t east_flip_line;                   // W event whose eastbound word 1 is hit
+  logic [43:0] east_flip_mask;             // {check[7:0], data[35:0]} of that word
+
   // Host write driver
 
   typedef struct {
@@ -401,6 +415,11 @@ package tb_pkg;
   int unsigned count_dropped_fills;
   int unsigned count_poison_reads;
 
+  // The block's counters stop at 0xFFFF_FFFF, and so do these.
+  function automatic int unsigned counted(input int unsigned count, input int unsigned events);
+    return count > 32'hFFFF_FFFF - events ? 32'hFFFF_FFFF : count + events;
+  endfunction
+
   typedef struct {
     code_class_e klass;
     error_bus_e bus;
@@ -527,8 +546,8 @@ package tb_pkg;
       read.poisoned[w] = klass == UNCORRECTABLE && util::syndrome_of(data[72 * w +: 72]) == 8'hFF;
       read.uncorrectable[w] = klass == UNCORRECTABLE && !read.poisoned[w];
     end
-    count_corrected_cw += $countones(read.corrected);
-    count_uncorrectable_cw += $countones(read.uncorrectable);
+    count_corrected_cw = counted(count_corrected_cw, $countones(read.corrected));
+    count_uncorrectable_cw = counted(count_uncorrectable_cw, $countones(read.uncorrectable));
     for (int w = 0; w < WORDS; w++)
       if (read.uncorrectable[w]) begin
         capture_error(UNCORRECTABLE, BUS_DATA, w, util::syndrome_of(data[72 * w +: 72]), line);
