@@ -2,7 +2,7 @@ Static drop at the SRAM rows
 ============================
 
 The mesh run (``power_grid.rst``, whole sign-off of commit f163261 in
-``release.rst``) left one open class, the static drop: 4.61% on VDD and
+``mesh_release.rst``) left one open class, the static drop: 4.61% on VDD and
 4.85% on VSS, against 2% (14 mV at the analysis corner's 0.7 V). The
 sign-off loads each SRAM with 8.0 mW, the 6.2 mW of the kit's typical
 Liberty at the workload plus the 1.8 mW of the specification's limits, and
@@ -133,5 +133,6 @@ The worst points are now the PHY's pins, the SRAMs that stand alone, and
 the cells at the mouths of the channels (y 28 to 42), which are fed through
 the channels' M9 straps. The remaining margin is about 4 mV.
 
-Not judged in this run: timing, DRC, LVS and the other checks, which the
-whole sign-off from a clean checkout of this commit judges (``runs.csv``).
+Not judged in this run: timing, DRC, LVS and the other checks. The whole
+sign-off of release 1.0 (``release.rst``) judged them on the same layout,
+with the same drop figures.

@@ -2,7 +2,7 @@ Power grid mesh
 ===============
 
 The layouts up to the run ``scan_enable_fix`` left a static drop of about 32%
-on both rails (``release.rst``). This run rebuilt the grid as a mesh of M8
+on both rails (``mesh_release.rst``). This run rebuilt the grid as a mesh of M8
 and M9 straps, ran the layout through the GDS again with ``make final``, and
 ran the sign-off's ``power`` and ``ir`` checks on it
 (``signoff run signoff/kokopu_pfp.toml --only power,ir``).
@@ -72,4 +72,4 @@ straps.
 The flow's final reports of this layout give setup slack +23.8 ps at SS and
 hold slack +8.6 ps at FF, and the router ends with no violation. Timing, LVS,
 DRC and antenna checks on this grid come from the whole sign-off run
-recorded in ``release.rst``.
+recorded in ``mesh_release.rst``.

@@ -8,3 +8,4 @@ release,2026-12-21,9c59a6f,signoff,32.5,0,4.2,0,0,10386,64.2,make signoff from a
 power_grid,2026-12-21,uncommitted,final,23.8,0,8.6,0,0,,,M8/M9 mesh; flow's final reports; sign-off power and ir only: IR drop 4.61% VDD / 4.85% VSS with SRAMs at 8.0 mW
 mesh_release,2026-12-21,f163261,signoff,29.2,0,8.2,0,0,10370,64.1,make signoff from a clean checkout: SIGNOFF OPEN (27 checks pass; IR drop 4.61% VDD and 4.85% VSS open); own checks pass, IR at the PHY 1.39% and 1.37%
 ir_attempt1,2026-12-21,uncommitted,final,23.8,0,8.6,0,0,,,two bump sites on every SRAM and back-to-back SRAM M8 joined; flow's final reports; sign-off power and ir only: IR drop 1.39% VDD / 1.47% VSS
+release_1_0,2026-12-21,a97c484,signoff,29.2,0,8.2,0,0,10370,64.1,make signoff from a clean checkout: SIGNOFF PASS (30 checks pass; 4 N/A with reasons); own checks pass; IR drop 1.39% VDD / 1.47% VSS; then signoff --release on the same build: SIGNOFF PASS

@@ -12,36 +12,40 @@ box whose views we write from its interface sheet.
 
 ![kokopu_pfp after routing](doc/layout.png)
 
-The picture is the routed design of commit f163261 (`make final`, drawn by
-`flow/layout_picture.tcl`): the PHY at the origin, the write-queue macros
-along the south edge, the metadata macros along the north edge, and the logic
-in the band between them.
+The picture is the routed design of release 1.0, commit a97c484 (`make final`,
+drawn by `flow/layout_picture.tcl`): the PHY at the origin, the write-queue
+macros along the south edge, the metadata macros along the north edge, and the
+logic in the band between them.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run gives SIGNOFF
-OPEN: every check of the sign-off command passes except the static IR drop,
-4.61% on VDD and 4.85% on VSS against a limit of 2%, which stands in
-`signoff/pending` with its cause. All of our own checks pass, the IR drop at
-the PHY's supply pins included. The drop peaks at the SRAMs and the cells in
-their channels, and reaches 8 to 13 mV in the logic band beside them: the
-sign-off counts each SRAM at 8.0 mW (its typical Liberty's 6.2 mW plus the
-specification's 1.8 mW, which the limits add on top), where the
-requirements give 1.8 mW, and the M9 straps over the SRAM rows are fed from
-one end (`runs/power_grid.rst`).
+**Release 1.0 is commit a97c484, and it is signed off.** `make signoff` on a
+clean checkout of that commit gives SIGNOFF PASS: 30 checks pass, and four
+read N/A with their reasons (nothing frozen, no antenna rules in ASAP7, no
+hardened block inside, no planted fault). All of our own checks pass.
+`signoff run signoff/kokopu_pfp.toml --release` on the same build gives
+SIGNOFF PASS as well, with no check left out. Both runs are recorded in
+`runs/release.rst`.
+
+The static IR drop, the last open item, was closed by giving every SRAM a
+bump of each net over its own straps and joining the M8 of back-to-back SRAMs
+(`runs/ir_closure.rst`). The sign-off loads each SRAM with 8.0 mW (the 6.2 mW
+of its typical Liberty plus the 1.8 mW of the specification's limits, which
+add to the macro's own views), so the grid is signed off at a load that
+covers the requirements' 1.8 mW per SRAM with margin. No item is pending,
+and `signoff/pending` is gone.
 
 RTL freeze is declared at commit b070b29. The outline is fixed at that commit
 at 205.848 x 138.240 um (core 205.848 x 133.920 um, from 2.16 to 136.08 um),
 which gives 53.00% utilization with the synthesized cells (7,434.7 um2), the
-SRAMs and the PHY (7,175.2 um2). Later RTL changes need a reason from a
-report, a review or a failing test.
+SRAMs and the PHY (7,175.2 um2), and the specification's limits hold it there
+as a goal. Since the freeze the RTL has changed only in its assertions, with
+the synthesized netlist the same byte for byte.
 
-Figures come from `make signoff` on a clean checkout of commit f163261
-(every stage to GDS, the whole sign-off run in both modes at SS, TT and FF
-with extracted parasitics, then `make checks`), recorded in
-`runs/release.rst`, unless the row says otherwise. The sign-off's `rebuilt`
-check of the committed PHY views was configured after that run; it passes on
-its own (`make rebuilt`, in CI) and is part of `make signoff` from then on.
+Figures come from `make signoff` on a clean checkout of commit a97c484
+(every stage to GDS, the hand-off views, the whole sign-off run in both modes
+at SS, TT and FF with extracted parasitics, then `make checks`), recorded in
+`runs/release.rst`, unless the row says otherwise.
 
 | Target (the specification's) | Limit | Measured |
 |---|---|---|
@@ -57,25 +61,54 @@ its own (`make rebuilt`, in CI) and is part of `make signoff` from then on.
 | Planned size | about 49,000 cells | 39,994 cells synthesized, 17,492 flops at `LANES` = 8; the specification gives the corrected plan |
 | Starting utilization | 53% | 53.00% (`make check-cell-mix`) |
 | SLVT share of cells | 25% or less | 4.08% of 57,637 placed cells |
-| Static IR drop per rail | 2% or less | **4.61% on VDD, 4.85% on VSS (open)**, with each SRAM at 8.0 mW |
-| IR drop at the PHY's supply pins | 2% or less | 1.39% on VDD, 1.37% on VSS, `make check-ir-phy` |
+| Static IR drop per rail | 2% or less | 1.39% on VDD, 1.47% on VSS, with each SRAM at 8.0 mW |
+| IR drop at the PHY's supply pins | 2% or less | 1.39% on VDD, 1.37% on VSS (`make check-ir-phy`) |
 | Router markers, DRC and LVS | none | 0, pass, pass |
 | Equivalence and RTL match of the final netlist | proved | pass |
 | Line and branch coverage | 90% | 99.4%, 99.0% |
-| Mutants caught, all modules and control logic | 85%, 70% | 93.3%, 90.0% |
+| Mutants caught, all modules and control logic | 85%, 70% | 93.3%, 90.0%; two of the four survivors are caught by our own runs inside the block |
 
 The workload draws 188.1 mW at TT, of which 161.3 mW is in the macros: the
-sign-off adds the specification's 1.8 mW per SRAM to the 6.2 mW that the
-SRAM's typical-only timing view already gives, and the PHY's 25 mW. Timing
-through the SRAMs rests on that typical-only view with a 10% derate, so it is
-an estimate.
+17 SRAMs at 8.0 mW each and the PHY's 25 mW. Timing through the SRAMs rests
+on their typical-only timing view with a 10% derate, so it is an estimate.
+
+## What is closed and open
+
+Every target of the specification is met and signed off. What stays open is
+listed in `runs/release.rst`:
+
+- Mutant survivors. Two (`out_present` stuck at 1 in the metadata port, and
+  a tag macro's read enable stuck at 1) change no output as far as reading
+  the RTL shows, though the sign-off's proof did not decide them. Two (`~m3_error` stuck at 1, and the error counters'
+  saturation) can't be reached from the ports. Our own runs
+  `east_word` and `counter_saturation` reach inside the block and catch
+  them, but the sign-off counts port-level benches only.
+- Known weaknesses, left as they are: tag-word check errors of the metadata
+  cache are repaired by a refill but counted nowhere (`tag_error` is
+  unconnected); a `clk` reset while a command's acknowledge is on its way to
+  `hclk` runs the command twice; a host-poisoned codeword with one more bit
+  error is miscorrected in 16 of 72 positions (the line stays poisoned); the
+  read latency is at its limit of 7 cycles; the timing model's clock to
+  output is about 30 ps optimistic at SS; and the bump sites over the SRAM
+  rows stand as close as 7.5 um.
+- Not run for the release: the Murphi models (`make model`, outside CI).
+
+## Hand-off views
+
+`make views` (part of `make signoff`) writes the hand-off views into
+`build/kokopu_pfp/views/` and checks them: the GDS with the PHY left as its
+abstract, the abstract LEF (every port on its edge and layer, supply pins as
+M9 squares at the bump points, M1 to M8 obstructed), the Liberty model at SS,
+TT and FF, the netlist, the SPEF, the SDC of both modes, the scan chains, and
+the PHY's views and pin order. `doc/integration.rst` is written for the chip
+team, and `doc/poison_ordering.rst` is the one-page note on poison ordering.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It checks the generated sources and views, runs the sign-off's
 `rebuilt` check on the committed PHY views (`make rebuilt`), runs the Python
-tests of the model and of our own checks, runs the bench, coverage and mutants through the
+tests of the model and of our own checks (with the assertion runs from random starts and the two runs inside the block), runs the bench, coverage and mutants through the
 sign-off command, synthesizes, runs the layout through detailed placement with
 the floorplan check, proves the placed netlist equal to the RTL and runs the
 early sign-off on the placed DEF.
@@ -86,9 +119,10 @@ Other targets:
 |---|---|
 | `make placed` | synthesis, floorplan, grid, scan swap, placement, stitching, detailed placement and a picture |
 | `make final` | everything through the clock tree, routing, ECO, fill, the final DEF, the GDS and the picture |
-| `make views` | the hand-off views in `build/kokopu_pfp/views/`: Liberty at SS, TT and FF, abstract LEF, SDC of both modes, and the final GDS, DEF, netlist and SPEF |
+| `make views` | the hand-off views in `build/kokopu_pfp/views/` and their checks (see above) |
+| `make integration-tables RUN="..."` | rewrites the pin, supply, clock, arc and scan tables of `doc/integration.rst` from the build, naming the run |
 | `make signoff` | `make final`, `make views`, the whole sign-off run and `make checks`, from a clean checkout |
-| `make checks` | our own scripts for targets the sign-off command does not measure: scan shift through every chain, reset X, clock insertion and skew, cell mix and utilization, latency, IR at the PHY |
+| `make checks` | our own scripts for targets the sign-off command does not measure: scan shift through every chain, reset X, clock insertion and skew, cell mix and utilization, latency, IR at the PHY, and the bump points against the layout |
 | `make model` | the two Murphi models of the protocol and of the metadata pipeline (outside CI) |
 
 ## What the project needs
@@ -114,7 +148,7 @@ Other targets:
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | one layout script per stage, driven by `flow/flow.mk` |
 | `scripts/` | our own checks, the GDS merge and the bump points |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review, integration notes, poison ordering |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | Python tests; `tests/cases/` holds the inputs we wrote |
