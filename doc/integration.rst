@@ -98,7 +98,7 @@ place of each pin.
 
 .. begin pin_table
 
-.. list-table:: Signal pins of the abstract LEF, the layout of commit 24062bb
+.. list-table:: Signal pins of the abstract LEF, the layout of release 1.0, commit a97c484
    :header-rows: 1
    :widths: 34 10 18 12 26
 
@@ -163,7 +163,7 @@ chip must provide a fine pitch there.
 
 .. begin supply_table
 
-.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, the layout of commit 24062bb
+.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, the layout of release 1.0, commit a97c484
    :header-rows: 1
    :widths: 10 14 76
 
@@ -250,9 +250,9 @@ bump points to every load, the PHY's supply pins included. That is the
 block's share of the chip's budget. The drop above the bumps (package, bumps
 and any chip wiring) belongs to the chip and must fit in what is left.
 
-The sign-off's power and ir checks on the layout of commit 24062bb read
-1.39% on VDD and 1.47% on VSS, with each SRAM at 8.0 mW, and 1.39% and 1.37%
-at the PHY's supply pins (``runs/ir_closure.rst``).
+The whole sign-off of release 1.0 (commit a97c484) reads 1.39% on VDD and
+1.47% on VSS, with each SRAM at 8.0 mW, and 1.39% and 1.37% at the PHY's
+supply pins (``runs/release.rst``).
 
 Clocks
 ======
@@ -266,7 +266,7 @@ SRAM clock pin hangs on that tree. The chip never sees ``clk`` itself.
 
 .. begin clock_table
 
-.. list-table:: Insertion of clk from u_phy/clk_out (ps), the layout of commit 24062bb
+.. list-table:: Insertion of clk from u_phy/clk_out (ps), the layout of release 1.0, commit a97c484
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -293,7 +293,7 @@ must balance against. The earliest of those paths ends at the PHY's own
 
 .. begin model_clock_table
 
-.. list-table:: Clock tree paths of the models (ps), the layout of commit 24062bb
+.. list-table:: Clock tree paths of the models (ps), the layout of release 1.0, commit a97c484
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -354,7 +354,7 @@ of our constraints plus the pin capacitance that the model declares.
 
 .. begin arc_table
 
-.. list-table:: Worst port arcs (ps), model against flat timing, the layout of commit 24062bb
+.. list-table:: Worst port arcs (ps), model against flat timing, the layout of release 1.0, commit a97c484
    :header-rows: 1
    :widths: 8 14 14 26 26 12
 
@@ -551,7 +551,7 @@ delay against their chain's clock.
 
 .. begin scan_table
 
-.. list-table:: Scan chains, the layout of commit 24062bb
+.. list-table:: Scan chains, the layout of release 1.0, commit a97c484
    :header-rows: 1
    :widths: 40 12 14 34
 
