@@ -264,6 +264,11 @@ large buffers runs north out of the halo and east to the middle of the
 registers, and the tree is balanced from its end. Every ``clk`` register and
 SRAM clock pin hangs on that tree. The chip never sees ``clk`` itself.
 
+The table below is the flow's final clock report, on the flow's own
+parasitics. ``make check-clock-tree`` on the sign-off's parasitics of the
+same layout reads 324.5 ps of insertion and 63.2 ps of skew at SS, and
+195.2 ps and 41.7 ps at FF (``runs/release.rst``).
+
 .. begin clock_table
 
 .. list-table:: Insertion of clk from u_phy/clk_out (ps), the layout of release 1.0, commit a97c484
