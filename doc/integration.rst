@@ -348,14 +348,47 @@ and the reserved bits of ``ahb_hwdata``) and outputs that are constant
 arcs. Each model gives its early times in the timing groups that carry an
 ``sdf_cond`` and its late times in the others.
 
-We compared the worst arcs of the model with flat timing of the routed
-netlist and SPEF at the same corner. The flat run used the ``func``
-constraints with ideal inputs, as the model does, and timed each port from
-the edge at ``ref_clk`` or ``hclk`` with zero external delay. Setup in the
-flat column is the data arrival less the capture clock arrival plus the
-register's setup time. Neither column holds the clock uncertainty, which the
-chip's constraints add. The model's clock to output is read at the 5 fF load
-of our constraints plus the pin capacitance that the model declares.
+Every arc carries our on-chip variation, the derates of 0.95 (early) and 1.05
+(late) from our constraints. The router writes setup and hold with them, but
+leaves them off its delay tables, so ``scripts/derate_model.py`` scales every
+late clock to output table by 1.05 and every early one by 0.95 before the
+model becomes a view. No path to an output passes through an SRAM, whose
+own derate is 10%, so one factor serves every delay arc. The chip should
+therefore set a derate of 1.0 on the block's instance. Its own derates on
+top would count the block's clock to output 5% long twice, which is safe but
+costs about 30 ps at SS.
+
+The router's tables hold each output at a few loads, for example 14.7, 23.0,
+46.1 and 92.2 fF at ``host_rd_data[61]`` (its inner net and three more
+points), and a timer interpolates between them. Between the points the
+scaled tables read up to 0.9 ps below flat timing (``host_rd_data[455]`` at
+SS with 5 fF outside the pin). The script therefore also moves every delay
+1.5 ps away from flat timing, later in the late tables and earlier in the
+early ones, which leaves at least 0.6 ps in hand at every output and load
+that we compare. The clock tree paths of ``ref_clk`` and ``hclk`` are left
+as the router writes them, without derates, since the chip's clock tree
+balances against them.
+
+We hold every arc of each model to flat timing of the routed netlist and
+SPEF at the same corner (``make check-views``, which ``make views`` runs). The
+flat run uses the ``func`` constraints with ideal inputs, as the model does,
+and times every port from the ``ref_clk`` or ``hclk`` edge at the port with
+zero external delay. An input's setup is the data arrival less the capture
+clock arrival plus the register's setup time, and its hold is the capture
+clock arrival plus the hold time less the data arrival, each the worst over
+every check that the input reaches. An output's clock to output is its
+latest and its earliest arrival at the port. Outputs are compared with 0, 5
+(the load of our constraints), 20 and 80 fF outside the pin, and the model
+is read at that load plus the pin capacitance that it declares. Neither side
+holds the clock uncertainty, which the chip's constraints add. The check
+fails when any arc is less pessimistic than flat timing by more than 0.01 ps
+(the last digit of the model's tables), and when the worst arc of an
+interface is more than 5 ps more pessimistic than flat timing.
+
+The table gives the worst arc of each interface at each corner, with 5 fF
+outside each output. Pessimism is the model less flat timing, with the sign
+turned for the earliest clock to output, so a positive figure is on the safe
+side.
 
 .. begin arc_table
 
@@ -368,7 +401,7 @@ of our constraints plus the pin capacitance that the model declares.
      - Arc
      - Model: port, ps
      - Flat: port, ps
-     - Model less flat
+     - Pessimism
    * - SS
      - host (ref_clk)
      - setup
@@ -377,10 +410,22 @@ of our constraints plus the pin capacitance that the model declares.
      - 0.0
    * - SS
      - host (ref_clk)
-     - clock to output
-     - host_rd_data[61]: 616.5
+     - hold
+     - host_wr_valid: 252.7
+     - host_wr_valid: 252.7
+     - 0.0
+   * - SS
+     - host (ref_clk)
+     - clock to output, max
+     - host_rd_data[61]: 648.8
      - host_rd_data[61]: 647.5
-     - -31.1
+     - +1.3
+   * - SS
+     - host (ref_clk)
+     - clock to output, min
+     - host_rd_data[276]: 440.7
+     - host_rd_data[276]: 442.5
+     - +1.8
    * - SS
      - md (ref_clk)
      - setup
@@ -389,22 +434,118 @@ of our constraints plus the pin capacitance that the model declares.
      - 0.0
    * - SS
      - md (ref_clk)
-     - clock to output
-     - md_req_addr[20]: 594.9
+     - hold
+     - md_req_ready: 256.4
+     - md_req_ready: 256.4
+     - 0.0
+   * - SS
+     - md (ref_clk)
+     - clock to output, max
+     - md_req_addr[20]: 626.2
      - md_req_addr[20]: 624.2
-     - -29.2
+     - +2.0
+   * - SS
+     - md (ref_clk)
+     - clock to output, min
+     - md_req_mask[3]: 424.2
+     - md_req_mask[3]: 425.8
+     - +1.6
    * - SS
      - ahb (hclk)
      - setup
      - ahb_haddr[6]: 310.6
-     - ahb_haddr[6]: 310.5
+     - ahb_haddr[6]: 310.6
      - 0.0
    * - SS
      - ahb (hclk)
-     - clock to output
-     - ahb_hrdata[30]: 621.8
+     - hold
+     - ahb_hwdata[31]: -2.1
+     - ahb_hwdata[31]: -2.1
+     - 0.0
+   * - SS
+     - ahb (hclk)
+     - clock to output, max
+     - ahb_hrdata[30]: 654.4
      - ahb_hrdata[30]: 652.4
-     - -30.6
+     - +2.0
+   * - SS
+     - ahb (hclk)
+     - clock to output, min
+     - ahb_hresp: 155.0
+     - ahb_hresp: 156.5
+     - +1.5
+   * - TT
+     - host (ref_clk)
+     - setup
+     - host_rd_ready: -0.7
+     - host_rd_ready: -0.7
+     - 0.0
+   * - TT
+     - host (ref_clk)
+     - hold
+     - host_wr_valid: 213.0
+     - host_wr_valid: 213.0
+     - 0.0
+   * - TT
+     - host (ref_clk)
+     - clock to output, max
+     - host_rd_data[61]: 482.7
+     - host_rd_data[61]: 481.1
+     - +1.6
+   * - TT
+     - host (ref_clk)
+     - clock to output, min
+     - host_rd_data[276]: 334.9
+     - host_rd_data[463]: 336.6
+     - +1.7
+   * - TT
+     - md (ref_clk)
+     - setup
+     - md_req_ready: -14.0
+     - md_req_ready: -14.0
+     - 0.0
+   * - TT
+     - md (ref_clk)
+     - hold
+     - md_req_ready: 207.8
+     - md_req_ready: 207.8
+     - 0.0
+   * - TT
+     - md (ref_clk)
+     - clock to output, max
+     - md_req_addr[20]: 460.8
+     - md_req_addr[20]: 458.8
+     - +2.0
+   * - TT
+     - md (ref_clk)
+     - clock to output, min
+     - md_req_mask[3]: 321.1
+     - md_req_mask[3]: 322.9
+     - +1.8
+   * - TT
+     - ahb (hclk)
+     - setup
+     - ahb_haddr[6]: 195.1
+     - ahb_haddr[6]: 195.1
+     - 0.0
+   * - TT
+     - ahb (hclk)
+     - hold
+     - ahb_hwdata[31]: 5.6
+     - ahb_hwdata[31]: 5.6
+     - 0.0
+   * - TT
+     - ahb (hclk)
+     - clock to output, max
+     - ahb_hrdata[30]: 450.6
+     - ahb_hrdata[30]: 448.6
+     - +2.0
+   * - TT
+     - ahb (hclk)
+     - clock to output, min
+     - ahb_hresp: 109.4
+     - ahb_hresp: 110.9
+     - +1.5
    * - FF
      - host (ref_clk)
      - setup
@@ -413,10 +554,22 @@ of our constraints plus the pin capacitance that the model declares.
      - 0.0
    * - FF
      - host (ref_clk)
-     - clock to output
-     - host_rd_data[46]: 374.5
+     - hold
+     - host_wr_valid: 188.7
+     - host_wr_valid: 188.7
+     - 0.0
+   * - FF
+     - host (ref_clk)
+     - clock to output, max
+     - host_rd_data[46]: 394.7
      - host_rd_data[46]: 393.1
-     - -18.6
+     - +1.6
+   * - FF
+     - host (ref_clk)
+     - clock to output, min
+     - host_rd_data[302]: 274.7
+     - host_rd_data[302]: 276.3
+     - +1.6
    * - FF
      - md (ref_clk)
      - setup
@@ -425,44 +578,78 @@ of our constraints plus the pin capacitance that the model declares.
      - 0.0
    * - FF
      - md (ref_clk)
-     - clock to output
-     - md_req_addr[20]: 348.5
+     - hold
+     - md_fill_data[16]: 183.8
+     - md_fill_data[16]: 183.8
+     - 0.0
+   * - FF
+     - md (ref_clk)
+     - clock to output, max
+     - md_req_addr[20]: 367.5
      - md_req_addr[20]: 365.4
-     - -16.9
+     - +2.0
+   * - FF
+     - md (ref_clk)
+     - clock to output, min
+     - md_req_mask[3]: 263.5
+     - md_req_mask[3]: 265.0
+     - +1.5
    * - FF
      - ahb (hclk)
      - setup
      - ahb_haddr[6]: 132.6
      - ahb_haddr[6]: 132.6
-     - +0.1
+     - 0.0
    * - FF
      - ahb (hclk)
-     - clock to output
-     - ahb_hrdata[30]: 317.0
+     - hold
+     - ahb_hwdata[31]: 12.6
+     - ahb_hwdata[31]: 12.6
+     - 0.0
+   * - FF
+     - ahb (hclk)
+     - clock to output, max
+     - ahb_hrdata[30]: 334.4
      - ahb_hrdata[30]: 332.5
-     - -15.4
+     - +1.9
+   * - FF
+     - ahb (hclk)
+     - clock to output, min
+     - ahb_hresp: 82.9
+     - ahb_hresp: 84.4
+     - +1.5
 
 .. end arc_table
 
-Setup at the inputs agrees to a tenth of a picosecond, because the model
-holds exactly the paths and parasitics that the flat run times. Clock to
-output does not. The model stores each output as a delay table over the total
-load, and counts the block's own net behind the pin as a plain capacitance on
-the pin. In the routed block that net is a resistive wire. At
-``host_rd_data[61]`` in the layout of commit f163261 it is 72 um long from
-the last buffer to the pin and carries 14.7 fF, and flat timing sees about
-19 ps of wire delay on it and a slower buffer, which the model does not. The
-model's clock to output is therefore optimistic, by about 30 ps at SS and
-15 to 19 ps at FF in that layout. The chip must allow for this, for example
-by timing the outputs 35 ps tighter than the model says at SS, until the
-block's output buffers stand closer to their pins.
+Setup and hold agree to the last digit, because the model holds exactly the
+paths and parasitics that the flat run times. The clock to output arcs are
+1.3 to 2.0 ps later (latest) or earlier (earliest) than flat timing at the
+worst port, which is the guard and what is left of the interpolation.
 
-The model also has arcs from ``ref_clk`` to ``ahb_hrdata``, up to 682 ps in
-the SS model of the layout of commit f163261. They come from the error log's
-held snapshot, which ``hclk`` reads while a handshake keeps it still. Inside
-the block that path is bounded to one ``hclk`` period, but the model leaves
-the bound out. The chip must treat ``ref_clk`` and ``hclk`` as asynchronous,
-or bound those arcs to 2.5 ns.
+The models of release 1.0 lacked the derates on their clock to output arcs,
+so their latest clock to output was 5% early and their earliest 5% late.
+At SS ``host_rd_data[61]`` read 616.5 ps against 647.5 ps of flat timing,
+and the earliest host output 465.5 ps against 442.5 ps, and the error was
+about 23 ps at TT and 19 ps at FF. We first put it down to the resistive
+wire between each output's last buffer and its pin, but the router's tables
+do follow that wire. Timed without derates, the model and flat timing agree
+to about 1 ps at every output, at loads from 0 to 80 fF and clock slews up
+to 150 ps.
+
+The setup arcs of ``rst_n`` and ``hresetn`` are not compared. Both inputs
+are asynchronous and enter through a synchronizer, and flat timing bounds
+them only by a maximum delay that leaves out the clock latency, which an arc
+cannot carry. The model's arcs there are taken from the synchronizer's first
+flop with the whole latency (-263.7 ps for ``rst_n`` at SS), so the chip
+must time both as asynchronous inputs and not from these arcs.
+
+The model also has arcs from ``ref_clk`` to ``ahb_hrdata``, up to 717.4 ps
+in the SS model of the layout of release 1.0 (commit a97c484). They come
+from the error log's held snapshot, which ``hclk`` reads while a handshake
+keeps it still. They are compared with flat timing like every other arc.
+Inside the block that path is bounded to one ``hclk`` period, but the model
+leaves the bound out. The chip must treat ``ref_clk`` and ``hclk`` as
+asynchronous, or bound those arcs to 2.5 ns.
 
 Resets
 ======

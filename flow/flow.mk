@@ -142,6 +142,7 @@ FLOW_VIEW_INPUTS = flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_PHY_V
 	$(FLOW_BUILD)/final/kokopu_pfp.odb $(FLOW_BUILD)/final/kokopu_pfp.spef
 VIEW_DIR := $(FLOW_BUILD)/views
 VIEW_CORNERS := SS TT FF
+VIEW_RAW_DIR := $(FLOW_BUILD)/timing_model
 VIEW_CONFIG := signoff/kokopu_pfp.toml
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/kokopu_pfp_$(corner).lib)
 VIEW_SDCS := $(foreach mode,func shift,$(VIEW_DIR)/kokopu_pfp_$(mode).sdc)
@@ -162,8 +163,21 @@ define flow_view
 		{ tail -n 30 $(FLOW_BUILD)/logs/views_$(1).log; exit 1; }
 endef
 
-$(VIEW_DIR)/kokopu_pfp_%.lib: $(FLOW_BUILD)/stamps/views.sha
+VIEW_RAW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_RAW_DIR)/kokopu_pfp_$(corner).lib)
+
+$(VIEW_RAW_LIBS): $(VIEW_RAW_DIR)/kokopu_pfp_%.lib: $(FLOW_BUILD)/stamps/views.sha
 	$(call flow_view,$*)
+
+# The router's model leaves the on-chip variation derates off its delay arcs.
+# They are put back from the constraints, and every delay moves 1.5 ps away
+# from flat timing, which covers the error of the model's tables between their
+# points (Kokopu-PFP integration notes, section "Timing model").
+VIEW_MODEL_GUARD := 1.5
+
+$(VIEW_LIBS): $(VIEW_DIR)/kokopu_pfp_%.lib: $(VIEW_RAW_DIR)/kokopu_pfp_%.lib scripts/derate_model.py scripts/liberty.py \
+		$(FLOW_SDC_FILES)
+	@mkdir -p $(@D)
+	python3 scripts/derate_model.py --model $< --sdc $(FLOW_SDC_FILES) --guard $(VIEW_MODEL_GUARD) --out $@
 
 $(VIEW_DIR)/kokopu_pfp_%.sdc: $(FLOW_BUILD)/stamps/views.sha
 	$(call flow_view,$*)
@@ -193,23 +207,26 @@ $(VIEW_SCAN): $(VIEW_DIR)/%: $(FLOW_BUILD)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# pins on their edges and layers, and every port arc at every corner
-check-views: $(VIEW_DIR)/kokopu_pfp.lef $(VIEW_LIBS)
+# Flat timing of every port at every corner, which the models are held to
+VIEW_FLAT := $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/reports/flat_ports_$(corner).rpt)
+
+# pins on their edges and layers, and every port arc at every corner, no less
+# pessimistic than flat timing
+check-views: $(VIEW_DIR)/kokopu_pfp.lef $(VIEW_LIBS) $(VIEW_DIR)/kokopu_pfp_func.sdc $(VIEW_FLAT)
 	python3 scripts/pin_table.py --lef $(VIEW_DIR)/kokopu_pfp.lef --rtl rtl/kokopu_pfp.sv --check-only
-	python3 scripts/arc_table.py --lib $(VIEW_LIBS) --config $(VIEW_CONFIG) --rtl rtl/kokopu_pfp.sv
+	python3 scripts/arc_table.py --lib $(VIEW_LIBS) --config $(VIEW_CONFIG) --rtl rtl/kokopu_pfp.sv \
+		--report $(VIEW_FLAT) --sdc $(VIEW_DIR)/kokopu_pfp_func.sdc
 
 views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/kokopu_pfp.lef $(VIEW_COPIES) $(VIEW_PHY) $(VIEW_SCAN) check-views
 
 # The generated tables of doc/integration.rst, rewritten from this build:
 #   make integration-tables RUN="the layout of commit f163261"
-TABLE_REPORTS := $(foreach corner,SS FF,$(FLOW_BUILD)/reports/flat_ports_$(corner).rpt)
-
-integration-tables: $(VIEW_DIR)/kokopu_pfp.lef $(VIEW_LIBS) $(VIEW_DIR)/kokopu_pfp_func.sdc $(TABLE_REPORTS)
+integration-tables: $(VIEW_DIR)/kokopu_pfp.lef $(VIEW_LIBS) $(VIEW_DIR)/kokopu_pfp_func.sdc $(VIEW_FLAT)
 	$(if $(RUN),,$(error name the run that built the views, as RUN="the layout of commit ..."))
 	python3 scripts/pin_table.py --lef $(VIEW_DIR)/kokopu_pfp.lef --rtl rtl/kokopu_pfp.sv \
 		--run "$(RUN)" --update doc/integration.rst
 	python3 scripts/arc_table.py --lib $(VIEW_LIBS) --config $(VIEW_CONFIG) --rtl rtl/kokopu_pfp.sv \
-		--report $(TABLE_REPORTS) --sdc $(VIEW_DIR)/kokopu_pfp_func.sdc \
+		--report $(VIEW_FLAT) --sdc $(VIEW_DIR)/kokopu_pfp_func.sdc \
 		--run "$(RUN)" --update doc/integration.rst
 	python3 scripts/layout_figures.py --clock $(FLOW_BUILD)/reports/final_clock.txt \
 		--chains $(FLOW_BUILD)/scan_chains.txt --run "$(RUN)" --update doc/integration.rst

@@ -60,37 +60,127 @@ if {$view in {func shift}} {
   puts "wrote $build/abstract/$design.lef"
 
 } elseif {[regexp {^flat_(\w+)$} $view -> corner]} {
-  # Each interface's ports are timed from the ref_clk or hclk edge at the
-  # port, with zero input and output delay, so an input's worst slack gives its
-  # setup and an output's arrival its clock to output, as the model counts them.
+  # Every port is timed from the ref_clk or hclk edge at the port with zero
+  # external delay, so that the worst check of an input gives its setup and
+  # hold, and the arrival at an output its clock to output, as the model counts
+  # them. The scan chain on hclk is the one that settings.tcl names.
   read_corner $corner
-  file mkdir $build/reports
-  set report $build/reports/flat_ports_$corner.rpt
-  proc add_line {file text} {
-    set handle [open $file a]
-    puts $handle $text
-    close $handle
+  set hclk_scan [list "scan_in\[$scan_hclk_chain\]" "scan_out\[$scan_hclk_chain\]"]
+  foreach port [get_ports {host_* md_* ahb_* scan_in* scan_out*}] {
+    set name [get_full_name $port]
+    set clock [expr {[string match ahb_* $name] || $name in $hclk_scan ? "hclk" : "clk"}]
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay 0 -clock $clock $port
+    } else {
+      set_output_delay 0 -clock $clock $port
+    }
   }
-  file delete $report
-  add_line $report "corner $corner"
+  # The timing update prints to the log here, so the reports get the paths alone.
+  report_worst_slack -max
+  report_worst_slack -min
 
+  file mkdir $build/reports
+  set clock_ports [dict create]
+  foreach clock [all_clocks] {
+    dict set clock_ports [get_name $clock] [get_full_name [get_property $clock sources]]
+  }
+
+  # the worst path of each interface and arc, for reading
+  set report $build/reports/flat_paths_$corner.rpt
+  file delete $report
   foreach {interface clock} {host clk md clk ahb hclk} {
     set inputs [get_ports ${interface}_* -filter "direction == input"]
     set outputs [get_ports ${interface}_* -filter "direction == output"]
-    set_input_delay 0 -clock $clock $inputs
-    set_output_delay 0 -clock $clock $outputs
-    # The timing update prints to the log here, so the report gets the paths alone.
-    report_worst_slack -max
-
-    add_line $report "interface $interface input"
-    report_checks -from $inputs -path_delay max -group_path_count 1 -digits 2 >> $report
-    add_line $report "interface $interface output"
-    report_checks -from [get_clocks $clock] -to $outputs -path_delay max -group_path_count 1 -digits 2 >> $report
+    foreach {arc delay from to} [list setup max $inputs {} hold min $inputs {} \
+                                   max_clock_to_output max [get_clocks $clock] $outputs \
+                                   min_clock_to_output min [get_clocks $clock] $outputs] {
+      set handle [open $report a]
+      puts $handle "interface $interface $arc"
+      close $handle
+      set options [list -from $from -path_delay $delay -group_path_count 1 -digits 2]
+      if {$to ne {}} {
+        lappend options -to $to
+      }
+      report_checks {*}$options >> $report
+    }
   }
   puts "wrote $report"
 
+  # One line a port, clock and arc: the worst setup and hold over every check
+  # that the input reaches, and the latest and earliest arrival at the output.
+  # An input whose paths to a clock are bounded only by a path exception
+  # (rst_n and hresetn) gets the word exception, because the model cannot
+  # carry such a bound.
+  set report $build/reports/flat_ports_$corner.rpt
+  set handle [open $report w]
+  puts $handle "corner $corner"
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in [dict values $clock_ports]} {
+      continue
+    }
+    foreach {delay arc} {max setup min hold} {
+      set figures [dict create]
+      foreach end [find_timing_paths -from $port -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+        set clock [dict get $clock_ports [get_name [$end target_clk]]]
+        if {[$end is_path_delay]} {
+          if {![dict exists $figures $clock]} {
+            dict set figures $clock exception
+          }
+          continue
+        }
+        if {![$end is_check]} {
+          error "a path from [get_full_name $port] ends at [get_full_name [get_property $end endpoint]], no check"
+        }
+        set capture [expr {[$end target_clk_delay] * 1e12}]
+        set margin [expr {[$end margin] * 1e12}]
+        set arrival [expr {[$end data_arrival_time] * 1e12}]
+        set figure [expr {$delay eq "max" ? $arrival - $capture + $margin : $capture + $margin - $arrival}]
+        set known [expr {[dict exists $figures $clock] ? [dict get $figures $clock] : "exception"}]
+        if {$known eq "exception" || $figure > $known} {
+          dict set figures $clock $figure
+        }
+      }
+      dict for {clock figure} $figures {
+        puts $handle [format "%s %s %s - %s" [get_full_name $port] $clock $arc \
+                        [expr {$figure eq "exception" ? $figure : [format %.3f $figure]}]]
+      }
+    }
+  }
+
+  # Outputs are timed at several loads besides the 5 fF of the constraints,
+  # so that the check holds the model's tables over their range and not at
+  # one point of them.
+  set arrival_line {^\((\w+) \^\) r (\S+):(\S+) f (\S+):(\S+)$}
+  foreach load {0 5 20 80} {
+    set_load $load [all_outputs]
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      with_output_to_variable arrivals {
+        report_arrival -digits 3 $port
+      }
+      foreach line [split [string trim $arrivals] "\n"] {
+        if {$line eq ""} {
+          continue
+        }
+        if {![regexp $arrival_line $line -> clock rise_early rise_late fall_early fall_late]} {
+          error "unread arrival at $name: $line"
+        }
+        set clock [dict get $clock_ports $clock]
+        set latest [expr {max($rise_late, $fall_late)}]
+        set earliest [expr {min($rise_early, $fall_early)}]
+        puts $handle [format "%s %s max_clock_to_output %g %.3f" $name $clock $load $latest]
+        puts $handle [format "%s %s min_clock_to_output %g %.3f" $name $clock $load $earliest]
+      }
+    }
+  }
+  close $handle
+  puts "wrote $report"
+
 } else {
+  # The writer leaves the derates off the delay arcs, so this model goes to
+  # scripts/derate_model.py before it becomes a view (flow/flow.mk).
   read_corner $view
-  write_timing_model -library_name ${design}_$view -cell_name $design $out/${design}_$view.lib
-  puts "wrote $out/${design}_$view.lib"
+  file mkdir $build/timing_model
+  write_timing_model -library_name ${design}_$view -cell_name $design $build/timing_model/${design}_$view.lib
+  puts "wrote $build/timing_model/${design}_$view.lib"
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks the port arcs of the block's Liberty models and compares the worst of them with flat routed timing."""
+"""Checks the port arcs of the block's Liberty models, and holds every one of them to flat routed timing."""
 
 import argparse
 import re
@@ -15,6 +15,15 @@ from rst_table import list_table, replace_block
 INTERFACES = [("host", "ref_clk"), ("md", "ref_clk"), ("ahb", "hclk")]
 INPUT_ARCS = ("setup_rising", "hold_rising")
 OUTPUT_ARC = "rising_edge"
+CLOCK_PIN_ARCS = ("min_pulse_width", "minimum_period", "max_clock_tree_path", "min_clock_tree_path")
+ARCS = ("setup", "hold", "max_clock_to_output", "min_clock_to_output")
+ARC_NAMES = {"setup": "setup", "hold": "hold", "max_clock_to_output": "clock to output, max",
+             "min_clock_to_output": "clock to output, min"}
+
+# The model's tables carry two decimals, so an arc may fall short of flat timing by one unit of the last.
+TOLERANCE = 0.01
+# The worst arc of each interface may be this much more pessimistic than flat timing.
+WITHIN = 5.0
 
 
 class ReportError(Exception):
@@ -88,34 +97,41 @@ def check_library(library, exempt, ports):
     return missing
 
 
-def model_worst(library, loads):
-    """Worst setup of each interface's inputs and worst clock to output of its outputs, at ideal slews."""
-    worst = {}
+def model_arcs(library, load):
+    """{(port, clock port, arc, load): ps} of every setup, hold and clock to output arc of the model, at ideal
+    slews and with load fF outside each output (None for an input). A timer takes the latest table of an
+    output for its late arrival and the earliest for its early one."""
+    figures = {}
     for pin in pins_of(library):
         name = pin.args[0]
-        interface, clock = interface_of(name)
-        if interface is None:
-            continue
         direction = pin.attributes.get("direction")
-        values = []
-        if direction == "input":
-            point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
-            for timing in arcs(pin, clock, "setup_rising"):
-                values += [liberty.lookup(library, table, point) for table in timing.groups
-                           if table.kind in ("rise_constraint", "fall_constraint")]
-        elif direction == "output":
-            timings = arcs(pin, clock, OUTPUT_ARC)
-            if timings and name not in loads:
-                raise liberty.LibertyError("the constraints set no load on %s" % name)
-            # A timer adds the model pin's own capacitance, its inner net, to the load.
-            load = loads.get(name, 0.0) + float(pin.attributes.get("capacitance", 0.0))
-            point = {"input_net_transition": 0.0, "total_output_net_capacitance": load}
-            for timing in timings:
-                values += [liberty.lookup(library, table, point) for table in timing.groups
-                           if table.kind in ("cell_rise", "cell_fall")]
-        if values and ((interface, direction) not in worst or max(values) > worst[(interface, direction)][1]):
-            worst[(interface, direction)] = (name, max(values))
-    return worst
+        values = defaultdict(list)
+        for timing in pin.find("timing"):
+            clock = timing.attributes.get("related_pin")
+            kind = timing.attributes.get("timing_type")
+            if kind in CLOCK_PIN_ARCS:
+                continue
+            if direction == "input" and kind in INPUT_ARCS:
+                point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+                tables = [table for table in timing.groups if table.kind in ("rise_constraint", "fall_constraint")]
+                keys = [(kind.split("_")[0], None)]
+            elif direction == "output" and kind == OUTPUT_ARC:
+                if load is None:
+                    continue
+                # A timer adds the model pin's own capacitance, its inner net, to the load.
+                total = load + float(pin.attributes.get("capacitance", 0.0))
+                point = {"input_net_transition": 0.0, "total_output_net_capacitance": total}
+                tables = [table for table in timing.groups if table.kind in ("cell_rise", "cell_fall")]
+                keys = [("max_clock_to_output", load), ("min_clock_to_output", load)]
+            else:
+                raise liberty.LibertyError("pin %s has a %s arc, which this script does not compare" % (name, kind))
+            if not tables:
+                raise liberty.LibertyError("a %s arc of pin %s has no table" % (kind, name))
+            for key in keys:
+                values[(clock,) + key] += [liberty.lookup(library, table, point) for table in tables]
+        for (clock, arc, at), found in values.items():
+            figures[(name, clock, arc, at)] = min(found) if arc == "min_clock_to_output" else max(found)
+    return figures
 
 
 def clock_tree_paths(library):
@@ -146,78 +162,74 @@ def read_loads(path):
     return loads
 
 
-NUMBER = r"-?\d+(?:\.\d+)?"
-PATH_LINE = re.compile(r"^\s*(?:(%s)\s+)?(%s)\s+(?:[\^v]\s+)?(\S.*?)\s*$" % (NUMBER, NUMBER))
-HEADER_LINES = [r"Startpoint: .*", r"Endpoint: .*", r"\(.*\)", r"Path Group: .*", r"Path Type: max", r"Corner: .*",
-                r"Delay\s+Time\s+Description", r"-+", r"No paths found\."]
+FLAT_LINE = re.compile(r"(\S+) (\w+) (%s) (-|\d+(?:\.\d+)?) (-?\d+(?:\.\d+)?|exception)" % "|".join(ARCS))
 
 
-def read_report(path):
-    """{(interface, direction): (port, figure)} from the flat port timing of views.tcl, and its corner."""
+def read_flat(path):
+    """The corner and {(port, clock port, arc, load): ps} of the flat port timing of views.tcl. The load is
+    None at an input, and an input that only a path exception bounds has None for its figure."""
     with open(path) as handle:
         lines = handle.read().splitlines()
     if not lines or not re.fullmatch(r"corner (\w+)", lines[0]):
         raise ReportError("%s does not begin with its corner" % path)
-    corner = lines[0].split()[1]
-    sections = defaultdict(list)
-    key = None
-    for number, line in enumerate(lines[1:], 2):
-        found = re.fullmatch(r"interface (\w+) (input|output)", line)
-        if found:
-            key = (found.group(1), found.group(2))
-            sections[key].append([])
-            continue
-        text = line.strip()
-        if not text:
-            continue
-        if key is None:
-            raise ReportError("%s:%d: a line before the first interface" % (path, number))
-        if text.startswith("Startpoint:"):
-            sections[key][-1].append([])
-        if not sections[key][-1] and not re.fullmatch(r"No paths found\.", text):
-            raise ReportError("%s:%d: a line outside a path: %s" % (path, number, text))
-        if not PATH_LINE.match(line) and not any(re.fullmatch(pattern, text) for pattern in HEADER_LINES):
-            raise ReportError("%s:%d: unread line: %s" % (path, number, text))
-        if sections[key][-1]:
-            sections[key][-1][-1].append(text)
     figures = {}
-    for (interface, direction), runs in sections.items():
-        if len(runs) != 1:
-            raise ReportError("%s: interface %s %s reported %d times" % (path, interface, direction, len(runs)))
-        paths = [path_figure(block, direction, path) for block in runs[0]]
-        if not paths:
-            raise ReportError("%s: no path for the %s %ss" % (path, interface, direction))
-        figures[(interface, direction)] = max(paths, key=lambda item: item[1])
-    for interface, _ in INTERFACES:
-        for direction in ("input", "output"):
-            if (interface, direction) not in figures:
-                raise ReportError("%s: no section for the %s %ss" % (path, interface, direction))
-    return corner, figures
+    for number, line in enumerate(lines[1:], 2):
+        found = FLAT_LINE.fullmatch(line)
+        if not found:
+            raise ReportError("%s:%d: unread line: %s" % (path, number, line))
+        port, clock, arc, load, figure = found.groups()
+        if (load == "-") != (arc in ("setup", "hold")):
+            raise ReportError("%s:%d: a %s figure %s a load" % (path, number, arc,
+                                                                  "with" if load != "-" else "without"))
+        key = (port, clock, arc, None if load == "-" else float(load))
+        if key in figures:
+            raise ReportError("%s:%d: %s is reported twice" % (path, number, describe(key)))
+        figures[key] = None if figure == "exception" else float(figure)
+    if not figures:
+        raise ReportError("%s holds no figure" % path)
+    return lines[0].split()[1], figures
 
 
-def path_figure(block, direction, path):
-    """(port, figure): setup as the model counts it for an input path, the arrival for an output path."""
-    point = "Startpoint" if direction == "input" else "Endpoint"
-    line = next((line for line in block if line.startswith(point + ":")), "")
-    port = re.match(r"%s: (\S+) \(%s port clocked by \w+\)" % (point, direction), line)
-    if not port:
-        raise ReportError("%s: a %s path that does not %s at a port: %s" % (path, direction,
-                          "start" if direction == "input" else "end", line))
-    values = defaultdict(list)
-    for line in block:
-        found = PATH_LINE.match(line)
-        if found:
-            values[found.group(3)].append((found.group(1), found.group(2)))
-    try:
-        arrival = float(values["data arrival time"][0][1])
-        if direction == "output":
-            return port.group(1), arrival
-        # Capture side: the second clock network delay, and the check's own time.
-        capture = float(values["clock network delay (propagated)"][1][0])
-        setup = -float(values["library setup time"][0][0])
-    except (IndexError, TypeError) as error:
-        raise ReportError("%s: a path of %s lacks a figure (%s)" % (path, port.group(1), error))
-    return port.group(1), arrival - capture + setup
+def describe(key):
+    port, clock, arc, load = key
+    return "%s %s from %s%s" % (port, ARC_NAMES[arc], clock, "" if load is None else " at %g fF" % load)
+
+
+def in_order(key):
+    return key[:3] + (-1.0 if key[3] is None else key[3],)
+
+
+def compare(model, flat):
+    """[(key, model, flat, pessimism)], the model arcs that an exception leaves uncompared, and the arcs
+    that only one side has. Pessimism is positive where the model is on the safe side: later for the latest
+    clock to output, earlier for the earliest, larger for setup and hold."""
+    rows, skipped, faults = [], [], []
+    for key in sorted(set(model) | set(flat), key=in_order):
+        if key not in flat:
+            faults.append("%s is in the model and not in flat timing" % describe(key))
+        elif flat[key] is None:
+            if key in model:
+                skipped.append(key)
+        elif key not in model:
+            faults.append("%s is in flat timing and not in the model" % describe(key))
+        else:
+            sign = -1 if key[2] == "min_clock_to_output" else 1
+            rows.append((key, model[key], flat[key], sign * (model[key] - flat[key])))
+    return rows, skipped, faults
+
+
+def worst_arcs(rows, interface, clock, arc, loads):
+    """(model port, model ps, flat port, flat ps, pessimism) of the interface's worst arc on each side, with
+    each output at the load of the constraints."""
+    own = [row for row in rows if row[0][1] == clock and row[0][2] == arc
+           and interface_of(row[0][0]) == (interface, clock) and row[0][3] == loads.get(row[0][0])]
+    if not own:
+        return None
+    pick = min if arc == "min_clock_to_output" else max
+    model_row = pick(own, key=lambda row: row[1])
+    flat_row = pick(own, key=lambda row: row[2])
+    sign = -1 if arc == "min_clock_to_output" else 1
+    return model_row[0][0], model_row[1], flat_row[0][0], flat_row[2], sign * (model_row[1] - flat_row[2])
 
 
 def main():
@@ -254,27 +266,60 @@ def main():
             sys.exit("FAIL: --report needs --sdc for the output loads")
         loads = read_loads(args.sdc)
         rows = []
+        faults = []
         for report in args.report:
-            corner, flat = read_report(report)
+            corner, flat = read_flat(report)
             if corner not in libraries:
                 sys.exit("FAIL: %s is of corner %s, and no model of that corner was given" % (report, corner))
-            model = model_worst(libraries[corner], loads)
+            model = {}
+            for load in sorted({key[3] for key in flat if key[3] is not None}) or [None]:
+                model.update(model_arcs(libraries[corner], load))
+            compared, skipped, missing = compare(model, flat)
+            faults += ["%s: %s" % (corner, text) for text in missing]
+            for port in sorted({key[0] for key in model if key[3] is not None}):
+                if port not in loads:
+                    faults.append("%s: the constraints set no load on %s" % (corner, port))
+                elif not any(key[0] == port and key[3] == loads[port] for key in flat):
+                    faults.append("%s: no flat figure of %s at the load of the constraints" % (corner, port))
+            faults += ["%s: %s is optimistic, model %.2f ps against flat %.2f ps"
+                       % (corner, describe(key), mine, theirs)
+                       for key, mine, theirs, pessimism in compared if pessimism < -TOLERANCE]
+            for arc in ARCS:
+                own = [row for row in compared if row[0][2] == arc]
+                if own:
+                    least = min(own, key=lambda row: row[3])
+                    print("%s %s: %d arcs, pessimism %.3f ps (%s) to %.3f ps" % (
+                        corner, ARC_NAMES[arc], len(own), least[3], describe(least[0]), max(row[3] for row in own)))
+            for key in skipped:
+                print("%s: %s not compared, as flat timing bounds it only by a path exception"
+                      % (corner, describe(key)))
             for interface, clock in INTERFACES:
-                for direction, arc in (("input", "setup"), ("output", "clock to output")):
-                    if (interface, direction) not in model:
-                        sys.exit("FAIL: the %s model has no %s arc at any %s %s" % (corner, arc, interface, direction))
-                    model_port, model_value = model[(interface, direction)]
-                    flat_port, flat_value = flat[(interface, direction)]
-                    difference = round(model_value - flat_value, 1)
-                    rows.append([corner, "%s (%s)" % (interface, clock), arc, "%s: %.1f" % (model_port, model_value),
-                                 "%s: %.1f" % (flat_port, flat_value), "%+.1f" % difference if difference else "0.0"])
+                for arc in ARCS:
+                    found = worst_arcs(compared, interface, clock, arc, loads)
+                    if found is None:
+                        faults.append("%s: no %s arc at the %s ports" % (corner, ARC_NAMES[arc], interface))
+                        continue
+                    model_port, model_value, flat_port, flat_value, pessimism = found
+                    if pessimism > WITHIN:
+                        faults.append("%s: the worst %s of the %s ports is %.2f ps more pessimistic than flat "
+                                      "timing, over %.1f ps" % (corner, ARC_NAMES[arc], interface, pessimism, WITHIN))
+                    rows.append([corner, "%s (%s)" % (interface, clock), ARC_NAMES[arc],
+                                 "%s: %.1f" % (model_port, model_value), "%s: %.1f" % (flat_port, flat_value),
+                                 "%+.1f" % pessimism if round(pessimism, 1) else "0.0"])
+            if not [text for text in faults if text.startswith(corner + ":")]:
+                print("PASS %s: %d arcs no less pessimistic than flat timing, and each interface's worst arcs "
+                      "within %.1f ps of it" % (corner, len(compared), WITHIN))
+        if faults:
+            for text in faults[:10]:
+                print("FAIL %s" % text)
+            sys.exit("arc check: FAIL, %d faults against flat timing" % len(faults))
         clock_rows = [[corner] + ["%.1f" % value for value in clock_tree_paths(library)]
                       for corner, library in libraries.items()]
     except (OSError, ValueError, liberty.LibertyError, ReportError) as error:
         sys.exit("FAIL: %s" % error)
 
     arc_text = list_table("Worst port arcs (ps), model against flat timing, %s" % args.run,
-                          ["Corner", "Ports (clock)", "Arc", "Model: port, ps", "Flat: port, ps", "Model less flat"],
+                          ["Corner", "Ports (clock)", "Arc", "Model: port, ps", "Flat: port, ps", "Pessimism"],
                           rows, [8, 14, 14, 26, 26, 12])
     clock_text = list_table("Clock tree paths of the models (ps), %s" % args.run,
                             ["Corner", "ref_clk, latest", "ref_clk, earliest", "hclk, latest"], clock_rows,

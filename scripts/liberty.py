@@ -16,6 +16,8 @@ class Group:
         self.args = args
         self.attributes = {}
         self.complex = {}
+        # where each complex attribute's parenthesized list stands in the text, as (start, end)
+        self.spans = {}
         self.groups = []
 
     def find(self, kind):
@@ -23,7 +25,9 @@ class Group:
 
 
 def tokens(text, path):
-    text = re.sub(r"/\*.*?\*/", lambda found: "\n" * found.group(0).count("\n"), text, flags=re.DOTALL)
+    """(token, line, start, end) for each token. Comments and line continuations are blanked at their own
+    length, so that start and end stay offsets into the text as read."""
+    text = re.sub(r"/\*.*?\*/", lambda found: re.sub(r"[^\n]", " ", found.group(0)), text, flags=re.DOTALL)
     text = text.replace("\\\n", " \n")
     line = 1
     position = 0
@@ -33,13 +37,18 @@ def tokens(text, path):
         if found.group(1):
             raise LibertyError("%s:%d: unread character %r" % (path, line, found.group(1)))
         token = found.group(0)
-        yield (token[1:-1] if token.startswith('"') else token), line
+        yield (token[1:-1] if token.startswith('"') else token), line, found.start(), found.end()
 
 
 def read(path):
     """The file's top group (the library)."""
     with open(path) as handle:
-        stream = list(tokens(handle.read(), path))
+        return parse(handle.read(), path)
+
+
+def parse(text, path):
+    """The top group of a library given as text. Spans count in that text."""
+    stream = list(tokens(text, path))
     top, position = parse_statement(stream, 0, path)
     if not isinstance(top, Group) or position != len(stream):
         raise LibertyError("%s: not one library group" % path)
@@ -56,7 +65,7 @@ def expect(stream, position, token, path):
 def parse_statement(stream, position, path):
     if position + 1 >= len(stream):
         raise LibertyError("%s: the file ends inside a statement" % path)
-    name, line = stream[position]
+    name = stream[position][0]
     if stream[position + 1][0] == ":":
         position += 2
         words = []
@@ -64,15 +73,17 @@ def parse_statement(stream, position, path):
             words.append(stream[position][0])
             position += 1
         return (name, " ".join(words)), expect(stream, position, ";", path)
+    opening = stream[position + 1][2] if stream[position + 1][0] == "(" else None
     position = expect(stream, position + 1, "(", path)
     args = []
     while position < len(stream) and stream[position][0] != ")":
         if stream[position][0] != ",":
             args.append(stream[position][0])
         position += 1
+    closing = stream[position][3] if position < len(stream) else None
     position = expect(stream, position, ")", path)
     if position < len(stream) and stream[position][0] == ";":
-        return (name, args), position + 1
+        return (name, args, (opening, closing)), position + 1
     position = expect(stream, position, "{", path)
     group = Group(name, args)
     while position < len(stream) and stream[position][0] != "}":
@@ -81,6 +92,7 @@ def parse_statement(stream, position, path):
             group.groups.append(item)
         elif isinstance(item[1], list):
             group.complex[item[0]] = item[1]
+            group.spans[item[0]] = item[2]
         else:
             group.attributes[item[0]] = item[1]
     return group, expect(stream, position, "}", path)
@@ -92,7 +104,9 @@ def numbers(text):
 
 def lookup(library, table, point):
     """The table's value at point, a dict of template variables, by linear interpolation."""
-    templates = {group.args[0]: group for group in library.groups if group.kind.endswith("_template")}
+    if not hasattr(library, "templates"):
+        library.templates = {group.args[0]: group for group in library.groups if group.kind.endswith("_template")}
+    templates = library.templates
     name = table.args[0] if table.args else "scalar"
     if name == "scalar":
         return numbers(table.complex["values"][0])[0]

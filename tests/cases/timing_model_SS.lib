@@ -1,5 +1,7 @@
-/* Written by hand for tests/test_arc_table.py: a cut-down model of kokopu_pfp at SS. */
+/* Written by hand for tests/test_derate_model.py and tests/test_arc_table.py: a cut-down model of kokopu_pfp at SS, laid out as the router writes it. */
 library (kokopu_pfp_SS) {
+  comment : "";
+  /* Early times stand in the groups with an sdf_cond. */
   delay_model : table_lookup;
   capacitive_load_unit (1,fF);
   time_unit : "1ps";
@@ -13,7 +15,17 @@ library (kokopu_pfp_SS) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1("0,20");
-    index_2("4,8");
+    index_2("2,12");
+  }
+  lu_table_template(delay_small_2x2) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1("0,20");
+    index_2("0.5,10.5");
+  }
+  lu_table_template(transition_2) {
+    variable_1 : total_output_net_capacitance;
+    index_1("2,12");
   }
   lu_table_template(clock_2) {
     variable_1 : input_net_transition;
@@ -25,15 +37,24 @@ library (kokopu_pfp_SS) {
       clock : true;
       capacitance : 1.0;
       timing() {
-        timing_type : min_clock_tree_path;
-        cell_rise(clock_2) {
-          values("16.5,18");
+        related_pin : "ref_clk";
+        timing_type : min_pulse_width;
+        rise_constraint(clock_2) {
+ values("80,82");
         }
       }
       timing() {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(clock_2) {
+ values("16.5,18");
+        }
+      }
+      timing() {
+        timing_sense : positive_unate;
         timing_type : max_clock_tree_path;
         cell_rise(clock_2) {
-          values("388.8,392");
+ values("388.8,392");
         }
       }
     }
@@ -42,15 +63,29 @@ library (kokopu_pfp_SS) {
       clock : true;
       capacitance : 1.0;
       timing() {
+        timing_sense : positive_unate;
         timing_type : min_clock_tree_path;
         cell_rise(clock_2) {
-          values("47.2,49");
+ values("47.2,49");
         }
       }
       timing() {
+        timing_sense : positive_unate;
         timing_type : max_clock_tree_path;
         cell_rise(clock_2) {
-          values("57,59");
+ values("57,59");
+        }
+      }
+    }
+    pin("rst_n") {
+      direction : input;
+      capacitance : 0.9;
+      timing() {
+        related_pin : "ref_clk";
+        timing_type : setup_rising;
+        rise_constraint(constraint_2x2) {
+ values("-263.67,-262",\
+ "-264,-263");
         }
       }
     }
@@ -61,24 +96,24 @@ library (kokopu_pfp_SS) {
         related_pin : "ref_clk";
         timing_type : hold_rising;
         rise_constraint(constraint_2x2) {
-          values("200,201",\
-                 "202,203");
+ values("200,201",\
+ "202,203");
         }
         fall_constraint(constraint_2x2) {
-          values("190,191",\
-                 "192,193");
+ values("190,191",\
+ "192,193");
         }
       }
       timing() {
         related_pin : "ref_clk";
         timing_type : setup_rising;
         rise_constraint(constraint_2x2) {
-          values("21.4,25",\
-                 "22,26");
+ values("21.4,25",\
+ "22,26");
         }
         fall_constraint(constraint_2x2) {
-          values("10,12",\
-                 "11,13");
+ values("10,12",\
+ "11,13");
         }
       }
     }
@@ -90,24 +125,36 @@ library (kokopu_pfp_SS) {
         timing_type : rising_edge;
         sdf_cond : "1'b1";
         cell_rise(delay_2x2) {
-          values("500,540",\
-                 "510,550");
+ values("500,540",\
+ "510,550");
+        }
+        rise_transition(transition_2) {
+ values("30,70");
         }
         cell_fall(delay_2x2) {
-          values("490,530",\
-                 "500,540");
+ values("490,530",\
+ "500,540");
+        }
+        fall_transition(transition_2) {
+ values("25,60");
         }
       }
       timing() {
         related_pin : "ref_clk";
         timing_type : rising_edge;
         cell_rise(delay_2x2) {
-          values("600,640",\
-                 "610,650");
+ values("600,640",\
+ "610,650");
+        }
+        rise_transition(transition_2) {
+ values("30,70");
         }
         cell_fall(delay_2x2) {
-          values("590,630",\
-                 "600,640");
+ values("590,630",\
+ "600,640");
+        }
+        fall_transition(transition_2) {
+ values("25,60");
         }
       }
     }
@@ -118,16 +165,16 @@ library (kokopu_pfp_SS) {
         related_pin : "ref_clk";
         timing_type : hold_rising;
         rise_constraint(constraint_2x2) {
-          values("210,211",\
-                 "212,213");
+ values("210,211",\
+ "212,213");
         }
       }
       timing() {
         related_pin : "ref_clk";
         timing_type : setup_rising;
         rise_constraint(constraint_2x2) {
-          values("6.2,8",\
-                 "7,9");
+ values("6.2,8",\
+ "7,9");
         }
       }
     }
@@ -139,14 +186,14 @@ library (kokopu_pfp_SS) {
           related_pin : "ref_clk";
           timing_type : hold_rising;
           rise_constraint(scalar) {
-            values("205");
+ values("205");
           }
         }
         timing() {
           related_pin : "ref_clk";
           timing_type : setup_rising;
           rise_constraint(scalar) {
-            values("1.5");
+ values("1.5");
           }
         }
       }
@@ -156,27 +203,36 @@ library (kokopu_pfp_SS) {
           related_pin : "ref_clk";
           timing_type : hold_rising;
           rise_constraint(scalar) {
-            values("206");
+ values("206");
           }
         }
         timing() {
           related_pin : "ref_clk";
           timing_type : setup_rising;
           rise_constraint(scalar) {
-            values("2.5");
+ values("2.5");
           }
         }
       }
     }
     pin("md_req_valid") {
       direction : output;
-      capacitance : 1.0;
+      capacitance : 2.0;
+      timing() {
+        related_pin : "ref_clk";
+        timing_type : rising_edge;
+        sdf_cond : "1'b1";
+        cell_rise(delay_2x2) {
+ values("480,520",\
+ "490,530");
+        }
+      }
       timing() {
         related_pin : "ref_clk";
         timing_type : rising_edge;
         cell_rise(delay_2x2) {
-          values("580,620",\
-                 "590,630");
+ values("580,620",\
+ "590,630");
         }
       }
     }
@@ -187,27 +243,53 @@ library (kokopu_pfp_SS) {
         related_pin : "hclk";
         timing_type : hold_rising;
         rise_constraint(scalar) {
-          values("50");
+ values("50");
         }
       }
       timing() {
         related_pin : "hclk";
         timing_type : setup_rising;
         rise_constraint(constraint_2x2) {
-          values("310.6,312",\
-                 "311,313");
+ values("310.6,312",\
+ "311,313");
         }
       }
     }
-    pin("ahb_hreadyout") {
+    pin("ahb_hrdata") {
       direction : output;
-      capacitance : 1.0;
+      capacitance : 0.5;
       timing() {
         related_pin : "hclk";
         timing_type : rising_edge;
-        cell_rise(delay_2x2) {
-          values("600,640",\
-                 "610,650");
+        sdf_cond : "1'b1";
+        cell_rise(delay_small_2x2) {
+ values("160,200",\
+ "170,210");
+        }
+      }
+      timing() {
+        related_pin : "hclk";
+        timing_type : rising_edge;
+        cell_rise(delay_small_2x2) {
+ values("190,230",\
+ "200,240");
+        }
+      }
+      timing() {
+        related_pin : "ref_clk";
+        timing_type : rising_edge;
+        sdf_cond : "1'b1";
+        cell_rise(delay_small_2x2) {
+ values("480,520",\
+ "490,530");
+        }
+      }
+      timing() {
+        related_pin : "ref_clk";
+        timing_type : rising_edge;
+        cell_rise(delay_small_2x2) {
+ values("620,660",\
+ "630,670");
         }
       }
     }
