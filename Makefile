@@ -59,15 +59,26 @@ early: $(FLOW_BUILD)/$(TOP).placed.def
 model:
 	$(MAKE) -C formal
 
-# whole sign-off from a clean checkout: every stage to GDS and the hand-off views, the command,
-# then our own scripts
-signoff: check-generated final views
+# Release 1.1 from a clean checkout: release 1.0's layout with its own scripts,
+# the grid ECO on it, the hand-off views of the ECO, the sign-off command with
+# the ECO's configuration, then our own checks on the ECO's layout
+ECO_CONFIG := signoff/kokopu_pfp_eco.toml
+
+signoff: check-generated final eco-final
+	@status=0; \
+	$(MAKE) --no-print-directory views VIEW_BUILD=$(ECO_BUILD) VIEW_CONFIG=$(ECO_CONFIG) || status=1; \
+	signoff run $(ECO_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Release 1.0 as it was signed off: its layout, views, configuration and checks
+signoff-1.0: check-generated final views
 	@status=0; \
 	signoff run $(CONFIG) -j 8 || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) --no-print-directory checks-1.0 || status=1; \
 	exit $$status
 
 # what continuous integration runs on every landing
-ci: check-generated rebuilt test-python function synth placed check_floorplan equivalence early
+ci: check-generated rebuilt test-python function synth placed check_floorplan equivalence early eco check-bumps
 
-.PHONY: check-generated rebuilt test-python function synth synth-units equivalence early model signoff ci
+.PHONY: check-generated rebuilt test-python function synth synth-units equivalence early model signoff signoff-1.0 ci

@@ -138,12 +138,13 @@ final: $(FLOW_BUILD)/final/kokopu_pfp.gds $(FLOW_BUILD)/final/kokopu_pfp.png
 # Hand-off views of the routed block in views/: the Liberty model of each
 # corner, the abstract LEF, the constraints of each mode, the final GDS, DEF,
 # netlist and SPEF, the scan chains, and the PHY's views as the sign-off reads them.
+VIEW_BUILD ?= $(FLOW_BUILD)
 FLOW_VIEW_INPUTS = flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_PHY_VIEWS) \
-	$(FLOW_BUILD)/final/kokopu_pfp.odb $(FLOW_BUILD)/final/kokopu_pfp.spef
-VIEW_DIR := $(FLOW_BUILD)/views
+	$(VIEW_BUILD)/final/kokopu_pfp.odb $(VIEW_BUILD)/final/kokopu_pfp.spef
+VIEW_DIR := $(VIEW_BUILD)/views
 VIEW_CORNERS := SS TT FF
-VIEW_RAW_DIR := $(FLOW_BUILD)/timing_model
-VIEW_CONFIG := signoff/kokopu_pfp.toml
+VIEW_RAW_DIR := $(VIEW_BUILD)/timing_model
+VIEW_CONFIG ?= signoff/kokopu_pfp.toml
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/kokopu_pfp_$(corner).lib)
 VIEW_SDCS := $(foreach mode,func shift,$(VIEW_DIR)/kokopu_pfp_$(mode).sdc)
 VIEW_PHY := $(addprefix $(VIEW_DIR)/,$(notdir $(FLOW_PHY_LEF) $(FLOW_PHY_VIEWS)) ddr5_phy_pins.csv)
@@ -152,20 +153,20 @@ VIEW_PHY := $(addprefix $(VIEW_DIR)/,$(notdir $(FLOW_PHY_LEF) $(FLOW_PHY_VIEWS))
 # serves every corner.
 VIEW_COPIES := $(foreach kind,gds def v spef,$(VIEW_DIR)/kokopu_pfp.$(kind))
 
-$(FLOW_BUILD)/stamps/views.sha: $(FLOW_VIEW_INPUTS)
+$(VIEW_BUILD)/stamps/views.sha: $(FLOW_VIEW_INPUTS)
 
 $(FLOW_BUILD)/final/kokopu_pfp.spef: $(FLOW_BUILD)/final/kokopu_pfp.odb
 
 define flow_view
-	@mkdir -p $(FLOW_BUILD)/logs
+	@mkdir -p $(VIEW_BUILD)/logs
 	@echo "flow: views $(1)"
-	@VIEW=$(1) $(FLOW_ENV) $(PNR) flow/views.tcl > $(FLOW_BUILD)/logs/views_$(1).log 2>&1 || \
-		{ tail -n 30 $(FLOW_BUILD)/logs/views_$(1).log; exit 1; }
+	@VIEW=$(1) $(FLOW_ENV) FLOW_BUILD=$(VIEW_BUILD) $(PNR) flow/views.tcl > $(VIEW_BUILD)/logs/views_$(1).log 2>&1 || \
+		{ tail -n 30 $(VIEW_BUILD)/logs/views_$(1).log; exit 1; }
 endef
 
 VIEW_RAW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_RAW_DIR)/kokopu_pfp_$(corner).lib)
 
-$(VIEW_RAW_LIBS): $(VIEW_RAW_DIR)/kokopu_pfp_%.lib: $(FLOW_BUILD)/stamps/views.sha
+$(VIEW_RAW_LIBS): $(VIEW_RAW_DIR)/kokopu_pfp_%.lib: $(VIEW_BUILD)/stamps/views.sha
 	$(call flow_view,$*)
 
 # The router's model leaves the on-chip variation derates off its delay arcs.
@@ -179,21 +180,21 @@ $(VIEW_LIBS): $(VIEW_DIR)/kokopu_pfp_%.lib: $(VIEW_RAW_DIR)/kokopu_pfp_%.lib scr
 	@mkdir -p $(@D)
 	python3 scripts/derate_model.py --model $< --sdc $(FLOW_SDC_FILES) --guard $(VIEW_MODEL_GUARD) --out $@
 
-$(VIEW_DIR)/kokopu_pfp_%.sdc: $(FLOW_BUILD)/stamps/views.sha
+$(VIEW_DIR)/kokopu_pfp_%.sdc: $(VIEW_BUILD)/stamps/views.sha
 	$(call flow_view,$*)
 
-$(FLOW_BUILD)/abstract/kokopu_pfp.lef: $(FLOW_BUILD)/stamps/views.sha
+$(VIEW_BUILD)/abstract/kokopu_pfp.lef: $(VIEW_BUILD)/stamps/views.sha
 	$(call flow_view,abstract)
 
-$(FLOW_BUILD)/reports/flat_ports_%.rpt: $(FLOW_BUILD)/stamps/views.sha
+$(VIEW_BUILD)/reports/flat_ports_%.rpt: $(VIEW_BUILD)/stamps/views.sha
 	$(call flow_view,flat_$*)
 
-$(VIEW_DIR)/kokopu_pfp.lef: $(FLOW_BUILD)/abstract/kokopu_pfp.lef scripts/abstract_lef.py \
-		$(FLOW_BUILD)/final/kokopu_pfp.def $(VIEW_CONFIG) design.json
-	python3 scripts/abstract_lef.py --abstract $< --def $(FLOW_BUILD)/final/kokopu_pfp.def \
+$(VIEW_DIR)/kokopu_pfp.lef: $(VIEW_BUILD)/abstract/kokopu_pfp.lef scripts/abstract_lef.py \
+		$(VIEW_BUILD)/final/kokopu_pfp.def $(VIEW_CONFIG) design.json
+	python3 scripts/abstract_lef.py --abstract $< --def $(VIEW_BUILD)/final/kokopu_pfp.def \
 		--config $(VIEW_CONFIG) --design design.json --out $@
 
-$(VIEW_COPIES): $(VIEW_DIR)/kokopu_pfp.%: $(FLOW_BUILD)/final/kokopu_pfp.%
+$(VIEW_COPIES): $(VIEW_DIR)/kokopu_pfp.%: $(VIEW_BUILD)/final/kokopu_pfp.%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -203,12 +204,12 @@ $(VIEW_PHY): $(VIEW_DIR)/%: $(dir $(FLOW_PHY_LEF))%
 
 VIEW_SCAN := $(VIEW_DIR)/scan_chains.txt $(VIEW_DIR)/scan_order.txt
 
-$(VIEW_SCAN): $(VIEW_DIR)/%: $(FLOW_BUILD)/%
+$(VIEW_SCAN): $(VIEW_DIR)/%: $(VIEW_BUILD)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Flat timing of every port at every corner, which the models are held to
-VIEW_FLAT := $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/reports/flat_ports_$(corner).rpt)
+VIEW_FLAT := $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/reports/flat_ports_$(corner).rpt)
 
 # pins on their edges and layers, and every port arc at every corner, no less
 # pessimistic than flat timing
@@ -228,7 +229,51 @@ integration-tables: $(VIEW_DIR)/kokopu_pfp.lef $(VIEW_LIBS) $(VIEW_DIR)/kokopu_p
 	python3 scripts/arc_table.py --lib $(VIEW_LIBS) --config $(VIEW_CONFIG) --rtl rtl/kokopu_pfp.sv \
 		--report $(VIEW_FLAT) --sdc $(VIEW_DIR)/kokopu_pfp_func.sdc \
 		--run "$(RUN)" --update doc/integration.rst
-	python3 scripts/layout_figures.py --clock $(FLOW_BUILD)/reports/final_clock.txt \
-		--chains $(FLOW_BUILD)/scan_chains.txt --run "$(RUN)" --update doc/integration.rst
+	python3 scripts/layout_figures.py --clock $(VIEW_BUILD)/reports/final_clock.txt \
+		--chains $(VIEW_BUILD)/scan_chains.txt --run "$(RUN)" --update doc/integration.rst
 
 .PHONY: views check-views integration-tables
+
+# Release 1.1: metal-only ECO of the supply grid on release 1.0's routed
+# layout. The ECO has a build folder of its own with the same layout of files,
+# so that the GDS merge, the picture and the views run on it unchanged.
+ECO_BUILD ?= build/kokopu_pfp_eco
+ECO_ENV = $(FLOW_ENV) FLOW_BUILD=$(ECO_BUILD)
+ECO_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+ECO_PHY_HALO = $(shell sed -n 's/^set phy_halo //p' flow/settings.tcl)
+
+$(ECO_BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/stamps/grid_eco.sha: scripts/grid_eco.py flow/grid_eco.tcl $(FLOW_LATE_SCRIPTS) $(FLOW_SDC_FILES) \
+	$(FLOW_PHY_VIEWS) $(FLOW_BUILD)/final/kokopu_pfp.odb $(FLOW_BUILD)/final/kokopu_pfp.def
+$(ECO_BUILD)/stamps/gds.sha: scripts/gds_merge.py flow/settings.tcl $(FLOW_PHY_LEF) $(ECO_BUILD)/final/kokopu_pfp.def
+$(ECO_BUILD)/stamps/layout_picture.sha: flow/layout_picture.tcl flow/settings.tcl $(FLOW_PHY_LEF) $(ECO_BUILD)/final/kokopu_pfp.def
+
+$(ECO_BUILD)/final/kokopu_pfp.odb $(ECO_BUILD)/final/kokopu_pfp.def $(ECO_BUILD)/final/kokopu_pfp.v \
+		$(ECO_BUILD)/final/kokopu_pfp.spef &: \
+		$(ECO_BUILD)/stamps/grid_eco.sha
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "flow: grid ECO"
+	python3 scripts/grid_eco.py --def $(FLOW_BUILD)/final/kokopu_pfp.def --sram-lef $(ECO_SRAM_LEF) \
+		--phy-lef $(FLOW_PHY_LEF) --halo $(ECO_PHY_HALO) --out $(ECO_BUILD)/grid_changes.txt
+	@ECO_START=$(FLOW_BUILD)/final/kokopu_pfp.odb ECO_CHANGES=$(ECO_BUILD)/grid_changes.txt ECO_OUT=$(ECO_BUILD) \
+		$(ECO_ENV) $(PNR) flow/grid_eco.tcl > $(ECO_BUILD)/logs/grid_eco.log 2>&1 || \
+		{ tail -n 30 $(ECO_BUILD)/logs/grid_eco.log; exit 1; }
+	cp $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_order.txt $(ECO_BUILD)/
+
+$(ECO_BUILD)/final/kokopu_pfp.gds: $(ECO_BUILD)/stamps/gds.sha
+	@echo "flow: gds of the grid ECO"
+	@$(ECO_ENV) $(KLAYOUT) -r scripts/gds_merge.py > $(ECO_BUILD)/logs/gds.log 2>&1 || \
+		{ tail -n 30 $(ECO_BUILD)/logs/gds.log; exit 1; }
+
+$(ECO_BUILD)/final/kokopu_pfp.png: $(ECO_BUILD)/stamps/layout_picture.sha
+	@echo "flow: layout picture of the grid ECO"
+	@$(ECO_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_picture.tcl > $(ECO_BUILD)/logs/layout_picture.log 2>&1 || \
+		{ tail -n 30 $(ECO_BUILD)/logs/layout_picture.log; exit 1; }
+
+.PHONY: eco eco-final
+eco: $(ECO_BUILD)/final/kokopu_pfp.def
+eco-final: $(ECO_BUILD)/final/kokopu_pfp.gds $(ECO_BUILD)/final/kokopu_pfp.png

@@ -1,11 +1,15 @@
 # Own sign-off checks of kokopu_pfp, for the targets that the sign-off command does not measure.
 # The Makefile includes this file after tools/tools.mk and flow/flow.mk.
 
-CHECK_BUILD ?= $(FLOW_BUILD)/checks
-CHECK_NETLIST ?= $(FLOW_BUILD)/final/kokopu_pfp.v
-CHECK_DEF ?= $(FLOW_BUILD)/final/kokopu_pfp.def
+# The checks judge release 1.1, the grid ECO, unless CHECK_LAYOUT and
+# CHECK_CONFIG name release 1.0's build and configuration (make checks-1.0).
+CHECK_LAYOUT ?= $(ECO_BUILD)
+CHECK_CONFIG ?= signoff/kokopu_pfp_eco.toml
+CHECK_BUILD ?= $(CHECK_LAYOUT)/checks
+CHECK_NETLIST ?= $(CHECK_LAYOUT)/final/kokopu_pfp.v
+CHECK_DEF ?= $(CHECK_LAYOUT)/final/kokopu_pfp.def
 CHECK_SYNTH ?= $(FLOW_BUILD)/synth/kokopu_pfp.v
-SIGNOFF_OUT ?= build/signoff/kokopu_pfp
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(CHECK_CONFIG)))
 
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_LEFS := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
@@ -52,9 +56,26 @@ check-latency:
 check-ir-phy: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv
 	python3 scripts/ir_phy.py --ir $(SIGNOFF_OUT)/ir --supply $(IR_SUPPLY_V)
 
+# Release 1.1 is fed from one regular array of each net, release 1.0 from its
+# irregular sites.
+BUMP_PITCH := 25.090
+BUMP_ORIGIN := 64.507 21.000
+BUMP_OFFSET := -2.509 -9.500
+BUMP_MIN_SPACING := 9.0
+
 check-bumps: $(CHECK_DEF)
+ifeq ($(CHECK_CONFIG),signoff/kokopu_pfp.toml)
 	python3 scripts/bump_sources.py --def $(CHECK_DEF) --sram-lef $(CHECK_KIT)/lef/fakeregfile_128x64.lef \
-		--check signoff/kokopu_pfp.toml
+		--check $(CHECK_CONFIG)
+else
+	python3 scripts/bump_array.py --def $(CHECK_DEF) --phy-lef views/ddr5_phy.lef --pitch $(BUMP_PITCH) \
+		--origin $(BUMP_ORIGIN) --offset $(BUMP_OFFSET) --min-spacing $(BUMP_MIN_SPACING) --check $(CHECK_CONFIG)
+endif
+
+# the [power] sources of release 1.1's configuration, from the ECO's layout
+bump-array: $(ECO_BUILD)/final/kokopu_pfp.def
+	python3 scripts/bump_array.py --def $< --phy-lef views/ddr5_phy.lef --pitch $(BUMP_PITCH) \
+		--origin $(BUMP_ORIGIN) --offset $(BUMP_OFFSET) --min-spacing $(BUMP_MIN_SPACING)
 
 # Every check runs, and the target fails if any of them failed.
 CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-latency check-ir-phy check-bumps
@@ -67,4 +88,7 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
 
-.PHONY: checks $(CHECKS)
+checks-1.0:
+	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(FLOW_BUILD) CHECK_CONFIG=signoff/kokopu_pfp.toml
+
+.PHONY: checks checks-1.0 bump-array $(CHECKS)

@@ -1,0 +1,43 @@
+"""Release 1.1's sign-off configuration repeats release 1.0's, apart from the layout, the frozen start, its goals and the bumps."""
+
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+OWN = {"frozen", "goal", "power"}
+
+
+def differences(base_text, eco_text):
+    base = tomllib.loads(base_text)
+    eco = tomllib.loads(eco_text)
+    found = []
+    for key in sorted(set(base) | set(eco)):
+        if key in OWN:
+            continue
+        if key == "files":
+            if base["files"].get("synth") != eco["files"].get("synth"):
+                found.append("files.synth")
+            if eco["files"].get("def") == base["files"].get("def"):
+                found.append("files.def names release 1.0's layout")
+            continue
+        if base.get(key) != eco.get(key):
+            found.append(key)
+    if "power" in base and "power" in eco and set(base["power"]) != set(eco["power"]):
+        found.append("power keys")
+    return found
+
+
+def test_configurations_agree():
+    base = (ROOT / "signoff" / "kokopu_pfp.toml").read_text()
+    eco = (ROOT / "signoff" / "kokopu_pfp_eco.toml").read_text()
+    assert differences(base, eco) == []
+    assert tomllib.loads(eco)["frozen"]["start"] == tomllib.loads(base)["files"]["def"]
+
+
+def test_a_changed_table_is_found():
+    base = (ROOT / "signoff" / "kokopu_pfp.toml").read_text()
+    eco = (ROOT / "signoff" / "kokopu_pfp_eco.toml").read_text()
+    changed = eco.replace('name = "scan_*"\nmodes = ["shift"]\ninput_ns = [0.0, 2.0]',
+                          'name = "scan_*"\nmodes = ["shift"]\ninput_ns = [0.0, 1.0]', 1)
+    assert changed != eco
+    assert differences(base, changed) == ["timing"]
