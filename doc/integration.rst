@@ -18,11 +18,14 @@ they can be renewed after each layout.
 Hand-off
 ========
 
-``make views`` writes the views into ``build/kokopu_pfp/views/`` from the
-routed database and checks them: every RTL port must be a pin on its edge and
-layer, M1 to M7 must be obstructed, the supply pins must sit on M9 at the bump
-points, and every Liberty corner must carry the port arcs listed under
-`Timing model`_.
+Release 1.1 is release 1.0's routed layout with a metal-only ECO of the
+supply grid on M8 and V8 (Kokopu-PFP specification, section "Power grid").
+Its cells, signal wiring, pins and timing are release 1.0's. ``make signoff``
+writes its views into ``build/kokopu_pfp_eco/views/`` from the ECO's
+database and checks them: every RTL port must be a pin on its edge and
+layer, M1 to M7 must be obstructed, the supply pins must sit on M9 at the
+bump points, and every Liberty corner must carry the port arcs listed under
+`Timing model`_, none of them optimistic against flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +50,8 @@ points, and every Liberty corner must carry the port arcs listed under
      - ``kokopu_pfp_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Timing model of each corner, each written in a session of its own
        from the routed parasitics and the ``func`` constraints, with ideal
-       inputs. The level above brings its own drivers and slews.
+       inputs, and carrying our on-chip variation derates. The level above
+       brings its own drivers and slews.
    * - Netlist
      - ``kokopu_pfp.v``
      - The routed netlist with its scan chains, taps and fill.
@@ -151,15 +155,36 @@ Supplies and IR drop
 The block has one supply, VDD, and its ground, VSS. The PHY's digital supply
 pins are tied to our grid inside the block. The grid is a mesh of M8 and M9
 straps over the rails, and the chip feeds it only through bumps on the M9
-squares below. Between the SRAM rows each net has its bumps on a 36 um array
-(the VSS array 18 um east of the VDD array). Over the two SRAM rows every SRAM
-has one bump of each net over its own straps, at a quarter and three
-quarters of its height, VDD and VSS changing places from one SRAM to the
-next, because an SRAM draws about seven times the die's mean current. There
-is no bump over the PHY, and seven more pairs sit in our part of the PHY's
-halo, near its supply strips. Each square is 1.5 um, as wide as the strap
-under it. The closest two bumps over the SRAM rows stand 7.5 um apart, so the
-chip must provide a fine pitch there.
+squares below.
+
+The bumps of each net lie on one regular array over the whole block, logic
+band and SRAM rows alike:
+
+.. list-table:: Bump array of release 1.1
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Pitch, in x and in y
+     - 25.090 um
+   * - VDD sites
+     - (64.507 + 25.090 i, 21.000 + 25.090 j) um
+   * - VSS sites
+     - the VDD array offset by (-2.509, -9.500) um
+   * - Left out
+     - every site over the PHY's footprint (60 x 40 um at the origin), whose
+       bump sites are the PHY's own
+   * - Sites
+     - 38 VDD, 44 VSS, each a 1.5 um square as wide as the M9 strap under it
+   * - Closest two sites
+     - 9.83 um, a VDD and a VSS site one offset apart, the PHY's halo included
+
+Release 1.0 asked for 78 sites on no single array: two on every SRAM, 7.5 um
+apart at the closest, and seven VDD and VSS pairs in our part of the PHY's
+halo, 2.5 um apart. Release 1.1 replaces them with the array above. The chip
+can place its bumps on a grid of 25.090 um for each net, with the two grids
+offset as the table gives.
 
 .. begin supply_table
 
@@ -326,8 +351,8 @@ small. All crossings between the two clocks are inside the block.
 
 Every model arc from ``ref_clk`` or ``hclk`` includes the insertion, so the
 block must be timed with propagated clocks. A timer with ideal clocks takes
-the clock tree path out of the arcs again. In the SS model of the layout of
-commit f163261, ``host_rd_data[61]`` then reads 228 ps instead of 616 ps.
+the clock tree path of the table above out of the arcs again, and every
+clock to output then reads that much too short.
 
 The host ports, the persist status and the metadata port are synchronous to
 ``clk``. Because the model counts them from ``ref_clk``, the chip's host and
@@ -833,6 +858,4 @@ What is estimate
   be checked again.
 * The SRAM power, which rests on their typical Liberty plus the
   specification's 1.8 mW.
-* The model's clock to output, which is optimistic by about 30 ps at SS (see
-  `Timing model`_).
 * The GDS, which holds no layout for the PHY or the SRAMs.

@@ -1043,35 +1043,55 @@ and one more of each near its ends, and every SRAM is crossed by two straps
 of each net. The gaps are 1.009 um, the M9 spacing that straps over 1 um
 wide need.
 
-The M8 straps over the rows lie in the gaps between the rails, 0.13 um wide,
-one in each gap, VDD and VSS in turn, so each net has one every 0.54 um. A
-horizontal strap on a rail would lie over the whole rail, and the grid
-builder drops every stack that passes through a strap, whatever its net, so
-the straps keep off the rails and their stacks. Stacks of two cuts join each
-rail to every M9 strap of its net that crosses it.
+Release 1.0 had M8 straps in the gaps between the rails, 0.13 um wide, one
+in each gap, VDD and VSS in turn, because the grid builder drops every stack
+that passes through a strap, whatever its net. Release 1.1 replaces them by a
+metal-only ECO on the routed layout (``flow/grid_eco.tcl``, to the plan of
+``scripts/grid_eco.py``), which draws the layer itself:
 
-Over each SRAM the core's M8 stops, since the SRAM's own stacks pass through
-that layer. The SRAM gets M8 straps of its own, 0.2 um wide in the gaps
-between its M4 supply bars (each net every 0.768 um), and stacks of six cuts
-in a row join the bars to the M9 straps over it; M7 may be no wider than
-0.64 um across, which six cuts 0.1 um apart keep to. Over the PHY the M8
-straps lie on the PHY's own M8 supply bars with their width, pitch and order
-(1.6 um every 8.0 um, VSS first), and the bars on its east edge are carried
-on across the halo on M8 to the M9 straps and the bumps there.
+* Each rail gets an M8 line of its own net, 0.18 um tall and centred on it,
+  so each net has a line every 0.54 um and neighbouring lines stand 0.09 um
+  apart. A line takes in the tops of its rail's stacks.
+* A line runs the die's width and stops only where it must: 1.0 um short of
+  a shape of the other net that is 1 um wide or more, 0.5 um short of one
+  0.5 um wide or more, 0.1 um short of anything narrower, and as far short
+  of a shape of its own net that it does not take in. It takes in a narrow
+  shape of its own net where each step that the two leave is flush or at
+  least 40 nm, the minimum step. A step of 80 to 120 nm makes the rules ask
+  80 nm of spacing around the whole shape, which the 0.09 um between lines
+  and the 0.1 um beside other shapes keep to.
+* So the lines cross the channels and, wherever the bars allow, the SRAMs
+  themselves, where they take in the macro grids' own M8 of their net. This
+  joins the SRAMs' M8 to the core's across the channels, which release 1.0
+  lacked.
+* Every line is joined to each M9 strap of its net that it crosses by a V8
+  array of 13 cuts 0.114 um apart, which takes the place of the rail stack's
+  two-cut top there. A piece of line that meets no strap of its net is left
+  out.
+* At the west and east edges the old gap straps keep a stub out to the first
+  M9 strap of their net, with its V8 array, because the block's supply pins
+  on M8 sit on their ends.
+
+Each net's M8 then acts as 0.401 x 0.54 / 0.18 = 1.20 ohm per square east-west
+over the rows, where release 1.0 had 1.67 ohm per square and no joins across
+the channels. Nothing below M8 changes, and the M9 straps stay as they are.
+
+Over each SRAM the core's grid builder left M8 to the macro, since the
+SRAM's own stacks pass through that layer. The SRAM has M8 straps of its own,
+0.2 um wide in the gaps between its M4 supply bars (each net every 0.768
+um), and stacks of six cuts in a row join the bars to the M9 straps over it;
+M7 may be no wider than 0.64 um across, which six cuts 0.1 um apart keep to.
+Two SRAMs that stand back to back lie on the same bar positions, and the flow
+closes the 80 nm gap that their two macro grids leave between their straps.
+Over the PHY the M8 straps lie on the PHY's own M8 supply bars with their
+width, pitch and order (1.6 um every 8.0 um, VSS first), and the bars on its
+east edge are carried on across the halo on M8 to the M9 straps there.
 
 Cuts stand 0.1 um apart in the stacks, for the 45 nm that V6 and V7 need and
 the 57 nm of V8, and 0.114 um apart between M8 and M9. Bumps on M9, one
-source point each, cover the die outside the PHY, because the PHY owns the
-bump sites over its footprint.
-
-The SRAMs' M8 and the core's M8 lie on different pitches and do not meet at
-the SRAMs' edges, so an SRAM's M9 straps are fed from the logic band along
-the 33.6 um of the macro row, unless a bump lands on them. Two SRAMs that
-stand back to back lie on the same bar positions, though, and their straps
-meet end to end: the flow closes the 80 nm gap that the two macro grids leave
-between them, so each pair spreads its current over both macros' M8 and
-shares the bumps over both. The bumps over the SRAM rows are placed so that
-every SRAM has one of each net over its own straps (see Bump pitch below).
+source point each, feed the grid from one regular array of each net (see Bump
+pitch below), with no site over the PHY's footprint, because the PHY owns
+the bump sites there.
 
 Power estimate
 --------------
@@ -1104,74 +1124,99 @@ workload's activity gives the real figure later.
 Bump pitch
 ----------
 
-The static drop must stay within 2% of each rail. The sign-off analyses it
-at the typical corner, where 2% of 0.7 V is 14 mV. We size the array with
-the slow corner's currents, which are 11% higher, against 12.6 mV (2% of
-0.63 V) for VDD and for VSS, from the bump source points to
-every load, the PHY's supply pins included. As designed for, the cells and
-macros draw 100.6 mW / 0.63 V = 160 mA over the 26,019 um² outside the PHY,
-which is J = 6.1 uA per um².
-
-The plan sized the bump array for a mesh of 2 um straps with each net every
-12 um on both M8 and M9. At 0.3 ohm per square for M8 and M9 (an estimate,
-as the kit's RC table governs), each net's mesh then acts as a sheet of
-0.3 x 12 / 2 = 1.8 ohm per square.
-
-A square array of source points at pitch *p* feeds cells of area *p*², each
-drawing I = J *p*². Treating each cell as a disk of radius a = *p* / sqrt(pi)
-fed at a contact of radius r0 = 1 um, the largest drop is:
-
-.. code-block:: text
-
-   dV = R * I / (2 pi) * (ln(a / r0) - 1/2)
-
-   p = 36 um:  I = 8.0 mA,  a = 20.3 um,  dV = 1.8 * 8.0 mA / 6.28 * 2.51 = 5.7 mV
-   p = 48 um:  I = 14.1 mA, a = 27.1 um,  dV = 1.8 * 14.1 mA / 6.28 * 2.80 = 11.3 mV
-
-The plan put the rails and single-cut stacks at a further 2.2 mV. At 36 um
-the total is 7.9 mV, which leaves 4.7 mV for uneven load (the return
-buffer's density, macro pins at the row edges). At 48 um it would be
-13.5 mV, over the limit. We therefore place **VDD and VSS bumps each on a
-36 um array**, the VSS array shifted 18 um east of the VDD array, with no
-site over the PHY's footprint. Each source point sits on the nearest M9
-strap of its net.
-
-As built (see Power grid above), each net's M9 straps cover 1.5 of every
-5.018 um and its M8 straps 0.13 of every 0.54 um. At the 0.401 ohm per square
-that the sign-off uses for M8 and M9, that is 0.401 x 5.018 / 1.5 = 1.34 ohm
-per square north-south and 0.401 x 0.54 / 0.13 = 1.67 ohm per square
-east-west, within the 1.8 ohm per square of the estimate above.
-
-The sustained workload confirms the load (sign-off ``power`` of the run
-``mesh_release``, at TT): the cells draw 26.8 mW, and with 1.8 mW per SRAM
-the cells and macros outside the PHY then draw 57.4 mW, well under the
-100.6 mW that the pitch was derived for. The 36 um array therefore stands
-between the SRAM rows.
-
-The SRAM rows do not follow the sheet model. The sign-off loads each SRAM
-with 8.0 mW, the 6.2 mW that the kit's typical Liberty gives at the workload
+The static drop must stay within 2% of each rail, from the bump source
+points to every load, the PHY's supply pins included. The sign-off analyses
+it at the typical corner, where 2% of 0.7 V is 14 mV, and loads each SRAM
+with 8.0 mW: the 6.2 mW that the kit's typical Liberty gives at the workload
 (its read and write clocks carry 1.345 pJ an edge) plus the 1.8 mW that the
 specification's limits add to the macro's own views. That is the load at
 which the grid is signed off, and it covers the requirements' 1.8 mW per SRAM
-with margin. At 0.63 V an SRAM then draws 12.7 mA on each rail from its
-281 um², 45 uA per um² or seven times the mean. Fed from the 36 um array
-alone, the SRAMs with a bump over one of their own straps sat at 8.6 to
-12 mV and the others at 23 to 34 mV, along the M9 straps over them
-(``runs/power_grid.rst``).
+with margin. The workload draws 188 mW in all, of which the 17 SRAMs take
+136 mW and the PHY 25 mW.
 
-Over the SRAM rows the 36 um array therefore gives way to two bump sites on
-each SRAM, at a quarter and three quarters of its height (16.8 um apart), one
-VDD and one VSS, which change places from one SRAM to the next along the
-row. Each site sits on the SRAM's nearest M9 strap of its net. The 17 SRAMs
-take 34 sites, and the closest two stand 7.5 um apart, across a back-to-back
-join. The chip must provide that fine pitch over the two rows
-(``runs/ir_closure.rst``).
+The plan sized a 36 um array for the logic band, with the sheet model below
+(a mesh of 1.8 ohm per square, a cell of area p² drawing I = J p² at
+J = 6.1 uA per um², fed at a contact of radius 1 um):
 
-The PHY draws 25 mW / 0.63 V = 40 mA at its strips, in one corner. Seven
-extra bump pairs sit in our part of its halo, four along its north edge and
-three along its east edge, each within 5 um of a strip. Each then carries
-about 5.7 mA for the PHY, and the drop to the strip is about
-1.8 x 5.7 mA / 6.28 x ln(5) = 2.6 mV.
+.. code-block:: text
+
+   dV = R * I / (2 pi) * (ln(a / r0) - 1/2),   a = p / sqrt(pi)
+
+   p = 36 um:  I = 8.0 mA,  a = 20.3 um,  dV = 1.8 * 8.0 mA / 6.28 * 2.51 = 5.7 mV
+
+That holds for the logic band, but the SRAM rows do not follow it. An SRAM
+draws 11.4 mA on each rail from its 281 um², seven times the mean current
+density, and release 1.0 could meet 2% only with two bump sites on every
+SRAM, 7.5 um apart at the closest, and seven pairs 2.5 um apart in the PHY's
+halo. Release 1.1 feeds the grid from one regular array of each net instead.
+
+**Sites on the array.** A site must lie on an M9 strap of its net with its
+whole 1.5 um footprint. The straps of each net repeat every 5.018 um, so the
+array's pitch is a whole number of strap pitches, and the VSS array is offset
+from the VDD array by an odd number of half pitches (2.509 um) in x. No two
+sites of either net may stand closer than 9 um. The candidates are 15.054,
+20.072, 25.090, 30.108, 35.126 (next to the planned 36 um) and 40.144 um.
+
+**Strengthening first.** With release 1.0's grid the regular arrays missed by
+far: 3.2% to 4.4% on the worse rail at 25.090 and 35.126 um in re-solves of the sign-off's own
+analysis (``runs/grid_eco.rst``; those figures are not sign-off figures). The
+maps put the worst drop on SRAMs with no site over them. Their current had to
+come along the M9 straps from the logic band, because their M8 met neither
+the core's nor the next pair's. The M8 lines of the grid ECO (see Power grid
+above) join them across the channels, and they were drawn before any pitch
+was judged.
+
+**The pitch.** On the ECO's grid the sign-off measured (``runs/grid_eco.rst``;
+the 35.126 um run was on the ECO's first layout, whose lines were 0.2 um tall
+and stood 0.07 um apart, which the rules' 80 nm beside short steps does not
+allow):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Array (VDD origin; VSS offset)
+     - VDD
+     - VSS
+     - Worst point
+   * - 35.126 um (64.507, 16.5; -2.509, -9.0)
+     - 2.83% (19.8 mV)
+     - 2.35% (16.4 mV)
+     - logic east of ``g_data[7]``; ``g_way[2].u_tag``
+   * - 25.090 um (64.507, 21.0; -2.509, -9.5)
+     - 1.76% (12.3 mV)
+     - 1.74% (12.1 mV)
+     - the PHY's pins; the top of the north row's channel at 105 to 110 um
+
+Re-solves on the ECO's first layout put the worse rail at 2.5% to 2.6% for
+30.108 um (three phases) and 2.9% for 40.144 um (two phases), and on the
+final layout 3.2% for 35.126 um. We therefore place **VDD and VSS bumps each
+on a 25.090 um array**, VDD from (64.507, 21.0) um and VSS offset by (-2.509,
+-9.5) um, with no site over the PHY's footprint: 38 VDD and 44 VSS sites, the
+closest two 9.83 um apart. 25.090 um is also the period of one SRAM pair and
+its channel, and the two SRAM rows' centres stand 100.32 um, four pitches,
+apart. So every pair sees the same sites, and both rows have a row of sites
+through their middle.
+
+**The PHY.** It draws 25 mW / 0.7 V = 36 mA at its supply pins, which are
+M8 bars on its east edge. The offset of -2.509 um in x puts a VDD column
+(64.507 um) and a VSS column (61.998 um) both in the PHY's 5 um east halo,
+on the M8 bars that the grid carries across it, with sites of each net
+every 25.09 um up that edge. The square 15.054 um array cannot do this: the
+9 um spacing forces a VSS offset of half a pitch in x there, one net loses its
+halo column, and its drop at the PHY's pins rose to 2.1%. At 25.090 um the
+drop at the PHY's pins is 12.3 mV on VDD and 11.0 mV on VSS. The worst SRAM
+is ``g_way[0].u_tag``, which stands alone at the west end of the north row,
+at 12.0 mV and 11.4 mV.
+
+**Limits of this figure.** The grid is signed off at the workload's cell
+power, 26.8 mW. A re-solve with the cells scaled to the 70 mW that the grid
+was first designed for reads 2.96% on VDD, at the logic on the east edge,
+16 um from the last VDD column, so a heavier workload needs the grid looked
+at again. The sign-off analyses at TT, 0.7 V. At SS the currents are about
+11% higher, which would take the worst point near 13.7 mV, within the 14 mV
+of 2% at TT but over the 12.6 mV of 2% at 0.63 V. The kit gives no current
+density limits, and none is judged.
 
 In a hierarchy the drops of the levels add. Our 2% is counted from our own
 bump source points, and whatever drop lies above them belongs to the chip.

@@ -27,12 +27,11 @@ Against the grid before, setup slack at SS went from +32.5 to +29.2 ps and
 hold slack at FF from +4.2 to +8.2 ps; signal wire grew from 555,057 to
 565,070 um, as the stacks under the denser M9 take tracks.
 
-Sign-off summary, as printed (the open items' reasons and the figures line
-cut short)::
+Sign-off summary, as printed, without the lock check's N/A line (the open
+items' reasons and the figures line cut short)::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 44 s
    PASS  size         2 of 2 items passed, 57 s

@@ -81,9 +81,10 @@ def inside(x, y, boxes):
 
 
 def spacing(box):
-    """Spacing that a narrow line keeps to this shape, from the technology's width table (with margin)."""
+    """Spacing that a line keeps to this shape: the technology's width table, and
+    at least the 80 nm that the rules ask beside a step of 80 to 120 nm."""
     width = min(box[2] - box[0], box[3] - box[1])
-    return 1000 if width >= 1000 else 500 if width >= 500 else 60
+    return 1000 if width >= 1000 else 500 if width >= 500 else 100
 
 
 def read_supplies(text, vias, macros):
@@ -266,14 +267,29 @@ def plan(text, vias, sizes, halo, line_height, die, phy_lef):
         # into one would need the wide shape's spacing to its neighbours.
         near = [(box, grow, False) for box, grow in blocking[other].near(low - 1000, high + 1000)]
         near += [(box, grow, True) for box, grow in blocking[net].near(low - 1000, high + 1000)]
+        mergeable = []
         for box, grow, own in near:
             if own and grow < 500 and box[1] < high and box[3] > low and all(
                     step == 0 or step >= MIN_STEP for step in (abs(box[1] - low), abs(box[3] - high))):
+                mergeable.append((box, grow))
                 continue
             if box[1] - grow < high and box[3] + grow > low:
                 start, end = box[0] - grow, box[2] + grow
                 spans = [piece for left, right in spans
                          for piece in ((left, min(right, start)), (max(left, end), right)) if piece[1] > piece[0]]
+        # A piece that ends short of a shape it could have taken in keeps its spacing from it.
+        trimmed = []
+        for left, right in spans:
+            for box, grow in mergeable:
+                if left < box[2] and right > box[0]:
+                    continue
+                if box[2] <= left < box[2] + grow:
+                    left = box[2] + grow
+                if box[0] - grow < right <= box[0]:
+                    right = box[0] - grow
+            if right > left:
+                trimmed.append((left, right))
+        spans = trimmed
         for left, right in spans:
             if right - left < MIN_SEGMENT:
                 continue
@@ -312,7 +328,7 @@ def main():
     parser.add_argument("--sram-lef", required=True)
     parser.add_argument("--phy-lef", required=True)
     parser.add_argument("--halo", type=float, required=True, help="the PHY's halo in um")
-    parser.add_argument("--line", type=float, default=0.2, help="height of the M8 lines in um")
+    parser.add_argument("--line", type=float, default=0.18, help="height of the M8 lines in um")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 

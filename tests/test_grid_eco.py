@@ -29,8 +29,8 @@ def edited(tmp_path, old, new):
 def test_lines_keep_clear_of_the_other_net(tmp_path):
     result, lines = plan(tmp_path)
     assert result.returncode == 0, result.stderr
-    assert "wire VDD M8 0 16900 32500 17100" in lines
-    assert "wire VDD M8 35500 16900 60000 17100" in lines
+    assert "wire VDD M8 0 16910 32500 17090" in lines
+    assert "wire VDD M8 35500 16910 60000 17090" in lines
     # The VSS line ends short of its only strap, so it would float and is left out.
     assert not any(line.startswith("wire VSS") for line in lines)
 
