@@ -66,7 +66,7 @@ ECO_CONFIG := signoff/kokopu_pfp_eco.toml
 
 signoff: check-generated final eco-final
 	@status=0; \
-	$(MAKE) --no-print-directory views VIEW_BUILD=$(ECO_BUILD) VIEW_CONFIG=$(ECO_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
 	signoff run $(ECO_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

@@ -265,3 +265,129 @@ Second review
        which returns poison 1. It fails on the RTL without the pattern and
        passes with it. The Murphi message model finds no error with the
        pattern and finds the case again when it is left out.
+
+Review of the release 1.1 power plan
+====================================
+
+Release 1.1 changed the power plan: a metal-only ECO of the M8 layer and one
+regular bump array of each net in place of release 1.0's irregular sites. A
+reviewer who had no part in it read only the requirements and the revised
+"Power grid" and "Bump pitch" sections of the specification, and worked the
+worst SRAM, the PHY's pins and a site in the PHY's halo through them. The
+runs named below are in ``runs/grid_eco.rst`` and ``runs/release_1_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - P1
+     - The sections do not show how the PHY's 36 mA reaches its pins. With
+       one VDD site beside its 40 um east edge and a 1.6 um M8 bar 4.5 um
+       long (1.13 ohm), a bar that carried half of it would drop 20 mV.
+     - high
+     - The PHY's pins are four M8 bars of each net on its east edge (4 um
+       long, 1.6 um tall, one of each net every 8 um) and one bar of each
+       net across its width near its north edge. The grid carries the east
+       bars across the halo, where a VDD column (64.507 um) and a VSS
+       column (61.998 um) of the array stand, with sites every 25.09 um up
+       that edge, and the M9 straps over the PHY meet every bar. The
+       sign-off loads the PHY's 25 mW on its instance and reports the drop
+       at its pins' nodes.
+     - Sign-off ``ir``, attempt 3, and ``make check-ir-phy``: 12.31 mV
+       (1.76%) on VDD and 10.99 mV (1.57%) on VSS at the PHY's pins. The
+       split of the current between the bars is not reported.
+   * - P2
+     - The PHY owns the bump sites over its footprint, but its site map is
+       not known. Our VSS column stands 2.0 um east of its edge and our VDD
+       sites 6.1 um above its north edge, so a PHY site within 7 to 3 um of
+       those edges would break the 9 um rule, and our M9 straps run over
+       its footprint.
+     - high
+     - Open, at the interface. The integration notes give our sites nearest
+       the PHY and ask the PHY's sites to keep 9 um from them. The M9
+       straps over the PHY are already listed for the PHY team.
+     - ``make check-bumps`` checks our own sites only (9.83 um at the
+       closest). The joint check waits for the PHY's site map.
+   * - P3
+     - The 9 um rule and the PHY's outline are not defined in the sections.
+       The halo site (61.998, 11.5) is 9.83 um from its VDD neighbour
+       centre to centre but 8.33 um edge to edge, and clears the PHY only
+       if the PHY's east edge is at 60 um.
+     - low
+     - The spacing is between site centres, as the specification's limits
+       place a bump at a point. The PHY is 60 x 40 um at the die's origin,
+       with a 5 um halo on its east and north sides. Both are stated in
+       the integration notes' bump table.
+     - ``make check-bumps`` (every site's 1.5 um footprint on a strap of
+       its net, none over the PHY, centres 9 um apart or more).
+   * - P4
+     - The drop is analysed at TT, 0.7 V, while the targets stand at SS.
+       At SS the currents are about 11% higher, which takes 12.3 mV to
+       about 13.7 mV, over the 12.6 mV of 2% at 0.63 V.
+     - medium
+     - The sign-off judges static drop at its typical corner, and that is
+       the figure signed off. The SS estimate is written into the
+       specification as a limit of the figure.
+     - Not run at SS. The kit has one RC rule set, so metal resistance at
+       100 C is not modelled either.
+   * - P5
+     - The grid is signed off at the workload's 26.8 mW of cells, well
+       under the 70 mW the grid was first designed for.
+     - medium
+     - Listed as a limit of the figure. At 70 mW of cells the 25.090 um
+       array would not hold 2%.
+     - Re-solve of attempt 3's layout with the cells scaled to 70 mW:
+       2.96% on VDD, 2.82% on VSS (not a sign-off figure).
+   * - P6
+     - The power estimate's table gives 30.6 mW of SRAM and 126 mW in
+       all, while the grid is signed off at 136 mW of SRAM and 188 mW.
+     - low
+     - The table is the plan's estimate. The signed-off load, its parts
+       and why 8.0 mW stands for each SRAM are given under Bump pitch.
+     - Sign-off ``power``: 188.07 mW at TT.
+   * - P7
+     - The worst SRAM is not named, and one of the 17 macros has no
+       back-to-back partner, so "every pair sees the same sites" does not
+       cover it.
+     - medium
+     - Three SRAMs stand alone. The worst macro is ``g_way[0].u_tag``,
+       alone at the west end of the north row, and it is now named in the
+       specification.
+     - Sign-off ``ir``, attempt 3: 11.96 mV on VDD and 11.44 mV on VSS at
+       ``g_way[0].u_tag``, the worst macro of each rail.
+   * - P8
+     - The requirements share the IR limit between the levels of a
+       hierarchy. The sections take the whole 2% for the block and do not
+       say what the chip must provide at each site.
+     - medium
+     - The block's figure is counted from ideal sources at its sites, and
+       the integration notes give the chip the array and the block's
+       worst figure, so the chip can budget its own share on top.
+     - Document only.
+   * - P9
+     - Electromigration is not mentioned: 36 mA into the PHY's bars, and
+       11.4 mA into each SRAM through six-cut stacks.
+     - medium
+     - The kit's technology LEF gives no current density limits, and the
+       sign-off judges none. Listed as not judged.
+     - Not run.
+   * - P10
+     - The M8 is finished after routing, over the signal wires on M7.
+     - low
+     - The sign-off extracts the ECO's layout and times it at every corner
+       in both modes. The early check of continuous integration still sees
+       release 1.0's grid, since it runs on the placed layout.
+     - Sign-off ``slack``, ``electrical``, ``corners`` on release 1.1;
+       the flow's slack before and after the ECO is the same.
+   * - P11
+     - Only square arrays were tried. A 15.054 um pitch in x with 17.3 um
+       or more in y would meet the 9 um rule.
+     - low
+     - The array must have the same pitch in x and in y, as the chip's
+       bump technology asks. 20.072 um was tried on release 1.0's grid.
+     - Re-solves listed in ``runs/grid_eco.rst``.

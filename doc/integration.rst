@@ -178,7 +178,17 @@ band and SRAM rows alike:
    * - Sites
      - 38 VDD, 44 VSS, each a 1.5 um square as wide as the M9 strap under it
    * - Closest two sites
-     - 9.83 um, a VDD and a VSS site one offset apart, the PHY's halo included
+     - 9.83 um between centres, a VDD and a VSS site one offset apart, the
+       PHY's halo included
+   * - Sites nearest the PHY
+     - the VSS column at x = 61.998 um (2.0 um east of the PHY's edge, at
+       y = 11.5 and 36.59 um), the VDD column at x = 64.507 um (4.5 um
+       east, at y = 21.0 um), and the VDD row at y = 46.09 um (6.1 um north
+       of the PHY, at x = 14.327 and 39.417 um)
+
+The PHY is 60 x 40 um at the die's origin, with a 5 um halo on its east and
+north sides. Its own bump sites must keep 9 um from ours, which the PHY
+team's site map has to be checked against once it is known.
 
 Release 1.0 asked for 78 sites on no single array: two on every SRAM, 7.5 um
 apart at the closest, and seven VDD and VSS pairs in our part of the PHY's

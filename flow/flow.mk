@@ -274,6 +274,15 @@ $(ECO_BUILD)/final/kokopu_pfp.png: $(ECO_BUILD)/stamps/layout_picture.sha
 	@$(ECO_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_picture.tcl > $(ECO_BUILD)/logs/layout_picture.log 2>&1 || \
 		{ tail -n 30 $(ECO_BUILD)/logs/layout_picture.log; exit 1; }
 
-.PHONY: eco eco-final
+# The views and the integration notes' tables of release 1.1
+ECO_VIEW_VARS = VIEW_BUILD=$(ECO_BUILD) VIEW_CONFIG=signoff/kokopu_pfp_eco.toml
+
+eco-views: eco-final
+	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
+
+eco-tables: eco-final
+	$(MAKE) --no-print-directory integration-tables $(ECO_VIEW_VARS) RUN="$(RUN)"
+
+.PHONY: eco eco-final eco-views eco-tables
 eco: $(ECO_BUILD)/final/kokopu_pfp.def
 eco-final: $(ECO_BUILD)/final/kokopu_pfp.gds $(ECO_BUILD)/final/kokopu_pfp.png

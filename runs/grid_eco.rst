@@ -205,7 +205,7 @@ Worst bins, VDD then VSS::
 ``make check-ir-phy`` gives 12.31 mV (1.76%) on VDD and 10.99 mV (1.57%) on
 VSS at the PHY's pins. The thinner lines cost about 0.7 mV against attempt 2,
 and 1.7 mV is left on each rail. The whole sign-off of release 1.1 on this
-layout is in ``release.rst``.
+layout is in ``release_1_1.rst``.
 
 .. list-table::
    :header-rows: 1

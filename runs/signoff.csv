@@ -25,3 +25,29 @@ kokopu_pfp,synth_cells,39994
 kokopu_pfp,timed_endpoints,75508
 kokopu_pfp,wire_length_um,565068
 kokopu_pfp,write_gbps_per_lane,9.00125
+kokopu_pfp_eco,bench_cycles,22505
+kokopu_pfp_eco,bench_lanes,8
+kokopu_pfp_eco,bench_mixed_lines_per_cycle,1
+kokopu_pfp_eco,bench_power_from_ns,328.1
+kokopu_pfp_eco,bench_power_to_ns,17196.6
+kokopu_pfp_eco,bench_read_gbps,72.01
+kokopu_pfp_eco,bench_read_latency_cycles,7
+kokopu_pfp_eco,bench_stream_read_bound,0.32
+kokopu_pfp_eco,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_eco,bench_write_gbps,72.01
+kokopu_pfp_eco,bench_write_latency_cycles,3
+kokopu_pfp_eco,cell_area_um2,10369.7
+kokopu_pfp_eco,core_area_um2,27567.2
+kokopu_pfp_eco,die_area_um2,28456.4
+kokopu_pfp_eco,excepted_endpoints,1412
+kokopu_pfp_eco,exceptions,13
+kokopu_pfp_eco,hold_slack_ns,0.007957
+kokopu_pfp_eco,max_delays_ns,13.3888
+kokopu_pfp_eco,period_ns,0.8888
+kokopu_pfp_eco,power_mw,188.074
+kokopu_pfp_eco,read_gbps_per_lane,9.00125
+kokopu_pfp_eco,setup_slack_ns,0.029271
+kokopu_pfp_eco,synth_cells,39994
+kokopu_pfp_eco,timed_endpoints,75508
+kokopu_pfp_eco,wire_length_um,565068
+kokopu_pfp_eco,write_gbps_per_lane,9.00125

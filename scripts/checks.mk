@@ -77,8 +77,15 @@ bump-array: $(ECO_BUILD)/final/kokopu_pfp.def
 	python3 scripts/bump_array.py --def $< --phy-lef views/ddr5_phy.lef --pitch $(BUMP_PITCH) \
 		--origin $(BUMP_ORIGIN) --offset $(BUMP_OFFSET) --min-spacing $(BUMP_MIN_SPACING)
 
+# Release 1.1's layout against release 1.0's: the same cells and signal wiring
+check-eco-nets: $(ECO_BUILD)/final/kokopu_pfp.def $(FLOW_BUILD)/final/kokopu_pfp.def
+	python3 scripts/eco_nets.py --start $(FLOW_BUILD)/final/kokopu_pfp.def --final $(ECO_BUILD)/final/kokopu_pfp.def
+
 # Every check runs, and the target fails if any of them failed.
 CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-latency check-ir-phy check-bumps
+ifneq ($(CHECK_CONFIG),signoff/kokopu_pfp.toml)
+CHECKS += check-eco-nets
+endif
 
 checks:
 	@failed=""; \
@@ -91,4 +98,4 @@ checks:
 checks-1.0:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(FLOW_BUILD) CHECK_CONFIG=signoff/kokopu_pfp.toml
 
-.PHONY: checks checks-1.0 bump-array $(CHECKS)
+.PHONY: checks checks-1.0 bump-array check-eco-nets $(CHECKS)

@@ -179,9 +179,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The figure counts the supply nets too, and the ECO rewrites VDD and VSS by
+# design. make check-eco-nets shows that those are the two and that every
+# signal net's wiring is the same as release 1.0's.
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 2
 
 # Bumps on M9: one regular array of each net, the VSS array at a fixed offset
 # from the VDD array, none over the PHY's footprint. Written by
