@@ -20,7 +20,8 @@ Hand-off
 
 Release 1.1 is release 1.0's routed layout with a metal-only ECO of the
 supply grid on M8 and V8 (Kokopu-PFP specification, section "Power grid").
-Its cells, signal wiring, pins and timing are release 1.0's. ``make signoff``
+Its cells, signal wiring and pins are release 1.0's, and its timing moved by
+about 1 ps with the new M8 above the signal wires. ``make signoff``
 writes its views into ``build/kokopu_pfp_eco/views/`` from the ECO's
 database and checks them: every RTL port must be a pin on its edge and
 layer, M1 to M7 must be obstructed, the supply pins must sit on M9 at the
@@ -102,7 +103,7 @@ place of each pin.
 
 .. begin pin_table
 
-.. list-table:: Signal pins of the abstract LEF, the layout of release 1.0, commit a97c484
+.. list-table:: Signal pins of the abstract LEF, the layout of release 1.1, commit fa6aa08
    :header-rows: 1
    :widths: 34 10 18 12 26
 
@@ -198,7 +199,7 @@ offset as the table gives.
 
 .. begin supply_table
 
-.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, the layout of release 1.0, commit a97c484
+.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, the layout of release 1.1, commit fa6aa08
    :header-rows: 1
    :widths: 10 14 76
 
@@ -206,77 +207,38 @@ offset as the table gives.
      - y (um)
      - x of each square's centre (um)
    * - VDD
-     - 6.667
-     - 64.507
+     - 21.000
+     - 64.507, 89.597, 114.687, 139.777, 164.867, 189.957
    * - VDD
-     - 10.560
-     - 89.597, 114.687, 139.777, 164.867, 189.957
+     - 46.090
+     - 14.327, 39.417, 64.507, 89.597, 114.687, 139.777, 164.867, 189.957
    * - VDD
-     - 18.000
-     - 199.993
+     - 71.180
+     - 14.327, 39.417, 64.507, 89.597, 114.687, 139.777, 164.867, 189.957
    * - VDD
-     - 20.000
-     - 64.507
+     - 96.270
+     - 14.327, 39.417, 64.507, 89.597, 114.687, 139.777, 164.867, 189.957
    * - VDD
-     - 27.360
-     - 99.633, 124.723, 149.813, 174.903
-   * - VDD
-     - 33.333
-     - 64.507
-   * - VDD
-     - 42.500
-     - 9.309, 24.363, 39.417, 54.471
-   * - VDD
-     - 54.000
-     - 19.345, 54.471, 89.597, 124.723, 159.849, 199.993
-   * - VDD
-     - 90.000
-     - 19.345, 54.471, 89.597, 124.723, 159.849, 199.993
-   * - VDD
-     - 110.880
-     - 99.633, 124.723, 149.813, 174.903
-   * - VDD
-     - 126.000
-     - 19.345, 54.471, 89.597, 199.993
-   * - VDD
-     - 127.680
-     - 114.687, 139.777, 164.867, 189.957
+     - 121.360
+     - 14.327, 39.417, 64.507, 89.597, 114.687, 139.777, 164.867, 189.957
    * - VSS
-     - 6.667
-     - 61.998
+     - 11.500
+     - 61.998, 87.088, 112.178, 137.268, 162.358, 187.448
    * - VSS
-     - 10.560
-     - 97.124, 122.214, 147.304, 172.394
+     - 36.590
+     - 61.998, 87.088, 112.178, 137.268, 162.358, 187.448
    * - VSS
-     - 18.000
-     - 72.034
+     - 61.680
+     - 11.818, 36.908, 61.998, 87.088, 112.178, 137.268, 162.358, 187.448
    * - VSS
-     - 20.000
-     - 61.998
+     - 86.770
+     - 11.818, 36.908, 61.998, 87.088, 112.178, 137.268, 162.358, 187.448
    * - VSS
-     - 27.360
-     - 87.088, 112.178, 137.268, 162.358, 187.448
+     - 111.860
+     - 11.818, 36.908, 61.998, 87.088, 112.178, 137.268, 162.358, 187.448
    * - VSS
-     - 33.333
-     - 61.998
-   * - VSS
-     - 42.500
-     - 6.800, 21.854, 36.908, 51.962
-   * - VSS
-     - 54.000
-     - 36.908, 72.034, 107.160, 142.286, 182.430
-   * - VSS
-     - 90.000
-     - 36.908, 72.034, 107.160, 142.286, 182.430
-   * - VSS
-     - 110.880
-     - 112.178, 137.268, 162.358, 187.448
-   * - VSS
-     - 126.000
-     - 36.908, 72.034
-   * - VSS
-     - 127.680
-     - 97.124, 122.214, 147.304, 172.394
+     - 136.950
+     - 11.818, 36.908, 61.998, 87.088, 112.178, 137.268, 162.358, 187.448
 
 .. end supply_table
 
@@ -285,9 +247,10 @@ bump points to every load, the PHY's supply pins included. That is the
 block's share of the chip's budget. The drop above the bumps (package, bumps
 and any chip wiring) belongs to the chip and must fit in what is left.
 
-The whole sign-off of release 1.0 (commit a97c484) reads 1.39% on VDD and
-1.47% on VSS, with each SRAM at 8.0 mW, and 1.39% and 1.37% at the PHY's
-supply pins (``runs/release.rst``).
+The whole sign-off of release 1.1 (commit fa6aa08) reads 1.76% on VDD and
+1.74% on VSS, with each SRAM at 8.0 mW, and 1.76% and 1.57% at the PHY's
+supply pins (``runs/release_1_1.rst``). That leaves 0.24% of each rail below
+the 2% that the block may take.
 
 Clocks
 ======
@@ -301,12 +264,12 @@ SRAM clock pin hangs on that tree. The chip never sees ``clk`` itself.
 
 The table below is the flow's final clock report, on the flow's own
 parasitics. ``make check-clock-tree`` on the sign-off's parasitics of the
-same layout reads 324.5 ps of insertion and 63.2 ps of skew at SS, and
-195.2 ps and 41.7 ps at FF (``runs/release.rst``).
+same layout reads 325.9 ps of insertion and 63.9 ps of skew at SS, and
+195.9 ps and 42.0 ps at FF (``runs/release_1_1.rst``).
 
 .. begin clock_table
 
-.. list-table:: Insertion of clk from u_phy/clk_out (ps), the layout of release 1.0, commit a97c484
+.. list-table:: Insertion of clk from u_phy/clk_out (ps), the layout of release 1.1, commit fa6aa08
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -315,13 +278,13 @@ same layout reads 324.5 ps of insertion and 63.2 ps of skew at SS, and
      - Earliest sink
      - Skew
    * - SS
-     - 316.4
-     - 253.6
-     - 62.7 over 17,463 sinks
+     - 317.6
+     - 254.1
+     - 63.5 over 17,463 sinks
    * - FF
-     - 190.3
-     - 150.1
-     - 40.2 over 17,463 sinks
+     - 191.0
+     - 150.4
+     - 40.6 over 17,463 sinks
 
 .. end clock_table
 
@@ -333,7 +296,7 @@ must balance against. The earliest of those paths ends at the PHY's own
 
 .. begin model_clock_table
 
-.. list-table:: Clock tree paths of the models (ps), the layout of release 1.0, commit a97c484
+.. list-table:: Clock tree paths of the models (ps), the layout of release 1.1, commit fa6aa08
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -342,17 +305,17 @@ must balance against. The earliest of those paths ends at the PHY's own
      - ref_clk, earliest
      - hclk, latest
    * - SS
-     - 398.8
-     - 16.5
-     - 61.9
+     - 400.4
+     - 17.0
+     - 62.0
    * - TT
-     - 308.7
-     - 12.0
-     - 47.3
+     - 309.9
+     - 12.4
+     - 47.4
    * - FF
-     - 258.9
-     - 9.5
-     - 38.9
+     - 259.9
+     - 9.7
+     - 39.0
 
 .. end model_clock_table
 
@@ -427,7 +390,7 @@ side.
 
 .. begin arc_table
 
-.. list-table:: Worst port arcs (ps), model against flat timing, the layout of release 1.0, commit a97c484
+.. list-table:: Worst port arcs (ps), model against flat timing, the layout of release 1.1, commit fa6aa08
    :header-rows: 1
    :widths: 8 14 14 26 26 12
 
@@ -440,56 +403,56 @@ side.
    * - SS
      - host (ref_clk)
      - setup
-     - host_rd_ready: 21.4
-     - host_rd_ready: 21.4
+     - host_rd_ready: 20.3
+     - host_rd_ready: 20.3
      - 0.0
    * - SS
      - host (ref_clk)
      - hold
-     - host_wr_valid: 252.7
-     - host_wr_valid: 252.7
+     - host_wr_valid: 253.9
+     - host_wr_valid: 253.9
      - 0.0
    * - SS
      - host (ref_clk)
      - clock to output, max
+     - host_rd_data[61]: 650.0
      - host_rd_data[61]: 648.8
-     - host_rd_data[61]: 647.5
      - +1.3
    * - SS
      - host (ref_clk)
      - clock to output, min
-     - host_rd_data[276]: 440.7
-     - host_rd_data[276]: 442.5
+     - host_rd_data[276]: 442.2
+     - host_rd_data[276]: 443.9
      - +1.8
    * - SS
      - md (ref_clk)
      - setup
-     - md_req_ready: 6.2
-     - md_req_ready: 6.2
+     - md_req_ready: 5.2
+     - md_req_ready: 5.2
      - 0.0
    * - SS
      - md (ref_clk)
      - hold
-     - md_req_ready: 256.4
-     - md_req_ready: 256.4
+     - md_req_ready: 257.6
+     - md_req_ready: 257.6
      - 0.0
    * - SS
      - md (ref_clk)
      - clock to output, max
-     - md_req_addr[20]: 626.2
-     - md_req_addr[20]: 624.2
+     - md_req_addr[20]: 628.2
+     - md_req_addr[20]: 626.1
      - +2.0
    * - SS
      - md (ref_clk)
      - clock to output, min
-     - md_req_mask[3]: 424.2
-     - md_req_mask[3]: 425.8
+     - md_req_mask[3]: 425.3
+     - md_req_mask[3]: 426.9
      - +1.6
    * - SS
      - ahb (hclk)
      - setup
-     - ahb_haddr[6]: 310.6
-     - ahb_haddr[6]: 310.6
+     - ahb_haddr[6]: 310.4
+     - ahb_haddr[6]: 310.4
      - 0.0
    * - SS
      - ahb (hclk)
@@ -500,68 +463,68 @@ side.
    * - SS
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[30]: 654.4
-     - ahb_hrdata[30]: 652.4
+     - ahb_hrdata[30]: 654.5
+     - ahb_hrdata[30]: 652.5
      - +2.0
    * - SS
      - ahb (hclk)
      - clock to output, min
-     - ahb_hresp: 155.0
-     - ahb_hresp: 156.5
+     - ahb_hresp: 154.9
+     - ahb_hresp: 156.4
      - +1.5
    * - TT
      - host (ref_clk)
      - setup
-     - host_rd_ready: -0.7
-     - host_rd_ready: -0.7
+     - host_rd_ready: -1.4
+     - host_rd_ready: -1.4
      - 0.0
    * - TT
      - host (ref_clk)
      - hold
-     - host_wr_valid: 213.0
-     - host_wr_valid: 213.0
+     - host_wr_valid: 213.8
+     - host_wr_valid: 213.8
      - 0.0
    * - TT
      - host (ref_clk)
      - clock to output, max
-     - host_rd_data[61]: 482.7
-     - host_rd_data[61]: 481.1
+     - host_rd_data[61]: 483.5
+     - host_rd_data[61]: 481.9
      - +1.6
    * - TT
      - host (ref_clk)
      - clock to output, min
-     - host_rd_data[276]: 334.9
-     - host_rd_data[463]: 336.6
+     - host_rd_data[276]: 335.8
+     - host_rd_data[463]: 337.6
      - +1.7
    * - TT
      - md (ref_clk)
      - setup
-     - md_req_ready: -14.0
-     - md_req_ready: -14.0
+     - md_req_ready: -14.7
+     - md_req_ready: -14.7
      - 0.0
    * - TT
      - md (ref_clk)
      - hold
-     - md_req_ready: 207.8
-     - md_req_ready: 207.8
+     - md_req_ready: 208.6
+     - md_req_ready: 208.6
      - 0.0
    * - TT
      - md (ref_clk)
      - clock to output, max
-     - md_req_addr[20]: 460.8
-     - md_req_addr[20]: 458.8
+     - md_req_addr[20]: 462.2
+     - md_req_addr[20]: 460.2
      - +2.0
    * - TT
      - md (ref_clk)
      - clock to output, min
-     - md_req_mask[3]: 321.1
-     - md_req_mask[3]: 322.9
+     - md_req_mask[3]: 321.9
+     - md_req_mask[3]: 323.7
      - +1.8
    * - TT
      - ahb (hclk)
      - setup
-     - ahb_haddr[6]: 195.1
-     - ahb_haddr[6]: 195.1
+     - ahb_haddr[6]: 195.0
+     - ahb_haddr[6]: 195.0
      - 0.0
    * - TT
      - ahb (hclk)
@@ -573,78 +536,78 @@ side.
      - ahb (hclk)
      - clock to output, max
      - ahb_hrdata[30]: 450.6
-     - ahb_hrdata[30]: 448.6
+     - ahb_hrdata[30]: 448.7
      - +2.0
    * - TT
      - ahb (hclk)
      - clock to output, min
-     - ahb_hresp: 109.4
-     - ahb_hresp: 110.9
+     - ahb_hresp: 109.3
+     - ahb_hresp: 110.8
      - +1.5
    * - FF
      - host (ref_clk)
      - setup
-     - host_rd_ready: -11.0
-     - host_rd_ready: -11.0
+     - host_rd_ready: -11.5
+     - host_rd_ready: -11.5
      - 0.0
    * - FF
      - host (ref_clk)
      - hold
-     - host_wr_valid: 188.7
-     - host_wr_valid: 188.7
+     - host_wr_valid: 189.3
+     - host_wr_valid: 189.3
      - 0.0
    * - FF
      - host (ref_clk)
      - clock to output, max
-     - host_rd_data[46]: 394.7
-     - host_rd_data[46]: 393.1
+     - host_rd_data[46]: 395.3
+     - host_rd_data[46]: 393.7
      - +1.6
    * - FF
      - host (ref_clk)
      - clock to output, min
-     - host_rd_data[302]: 274.7
-     - host_rd_data[302]: 276.3
-     - +1.6
+     - host_rd_data[302]: 275.5
+     - host_rd_data[302]: 277.1
+     - +1.7
    * - FF
      - md (ref_clk)
      - setup
-     - md_req_ready: -22.6
-     - md_req_ready: -22.6
+     - md_req_ready: -23.1
+     - md_req_ready: -23.1
      - 0.0
    * - FF
      - md (ref_clk)
      - hold
-     - md_fill_data[16]: 183.8
-     - md_fill_data[16]: 183.8
+     - md_fill_data[16]: 184.6
+     - md_fill_data[16]: 184.6
      - 0.0
    * - FF
      - md (ref_clk)
      - clock to output, max
-     - md_req_addr[20]: 367.5
-     - md_req_addr[20]: 365.4
+     - md_req_addr[20]: 368.5
+     - md_req_addr[20]: 366.4
      - +2.0
    * - FF
      - md (ref_clk)
      - clock to output, min
-     - md_req_mask[3]: 263.5
-     - md_req_mask[3]: 265.0
+     - md_req_mask[3]: 264.1
+     - md_req_mask[3]: 265.6
      - +1.5
    * - FF
      - ahb (hclk)
      - setup
-     - ahb_haddr[6]: 132.6
-     - ahb_haddr[6]: 132.6
+     - ahb_haddr[6]: 132.5
+     - ahb_haddr[6]: 132.5
      - 0.0
    * - FF
      - ahb (hclk)
      - hold
-     - ahb_hwdata[31]: 12.6
-     - ahb_hwdata[31]: 12.6
+     - ahb_hwdata[31]: 12.7
+     - ahb_hwdata[31]: 12.7
      - 0.0
    * - FF
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[30]: 334.4
+     - ahb_hrdata[30]: 334.5
      - ahb_hrdata[30]: 332.5
      - +1.9
    * - FF
@@ -678,9 +641,9 @@ cannot carry. The model's arcs there are taken from the synchronizer's first
 flop with the whole latency (-263.7 ps for ``rst_n`` at SS), so the chip
 must time both as asynchronous inputs and not from these arcs.
 
-The model also has arcs from ``ref_clk`` to ``ahb_hrdata``, up to 717.4 ps
-in the SS model of the layout of release 1.0 (commit a97c484). They come
-from the error log's held snapshot, which ``hclk`` reads while a handshake
+The model also has arcs from ``ref_clk`` to ``ahb_hrdata``, up to 718.8 ps
+(``ahb_hrdata[4]`` with 5 fF outside the pin) in the SS model of the layout
+of release 1.1, commit fa6aa08. They come from the error log's held snapshot, which ``hclk`` reads while a handshake
 keeps it still. They are compared with flat timing like every other arc.
 Inside the block that path is bounded to one ``hclk`` period, but the model
 leaves the bound out. The chip must treat ``ref_clk`` and ``hclk`` as
@@ -778,7 +741,7 @@ delay against their chain's clock.
 
 .. begin scan_table
 
-.. list-table:: Scan chains, the layout of release 1.0, commit a97c484
+.. list-table:: Scan chains, the layout of release 1.1, commit fa6aa08
    :header-rows: 1
    :widths: 40 12 14 34
 

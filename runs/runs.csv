@@ -12,3 +12,4 @@ release_1_0,2026-12-21,a97c484,signoff,29.2,0,8.2,0,0,10370,64.1,make signoff fr
 grid_attempt1,2026-12-21,61d11f5,eco,23.7,0,8.6,0,0,,,grid ECO of M8 lines on the rails with a regular 35.126 um bump array; flow's reports after the ECO; sign-off power and ir only: IR drop 2.83% VDD / 2.35% VSS (misses 2%)
 grid_attempt2,2026-12-21,61d11f5,eco,23.7,0,8.6,0,0,,,same layout with the regular 25.090 um array that release 1.1 commits; sign-off power and ir only: IR drop 1.66% VDD / 1.56% VSS
 grid_attempt3,2026-12-21,uncommitted,eco,23.8,0,8.6,0,0,,,final ECO layout (lines 0.18 um tall and 0.09 um apart after the DRC fix) with the 25.090 um array; sign-off power and ir only: IR drop 1.76% VDD / 1.74% VSS; drc, frozen and routing pass on the same layout
+release_1_1,2026-12-21,fa6aa08,signoff,29.3,0,8.0,0,0,10370,64.1,make signoff from a clean checkout (release 1.0's layout, the grid ECO, the ECO's views and configuration): SIGNOFF PASS (31 checks pass; 3 N/A with reasons); own checks pass; IR drop 1.76% VDD / 1.74% VSS from the 25.090 um array; then signoff --release on the same build: SIGNOFF PASS; make model passes
