@@ -150,6 +150,16 @@ finds its counterexample, in 166 s::
    PASS messages_read_path_fills (counterexample found)
    PASS messages_plain_codewords (counterexample found)
 
+Release 1.0 on the same clone
+-----------------------------
+
+``make signoff-1.0`` on the same clone rebuilt release 1.0's views and ran
+its own configuration and checks, in 22.3 minutes::
+
+   SIGNOFF PASS kokopu_pfp: 30 passed; not applicable: frozen, antenna, levels, faults
+   bump sources: signoff/kokopu_pfp.toml matches this layout (41 VDD and 37 VSS points)
+   checks passed
+
 What stays open
 ---------------
 
