@@ -27,9 +27,6 @@ check_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(CHECK_KIT)/lib/NLDM/asap7sc
 CHECK_SLOW_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef)
 CHECK_FAST_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/FF.spef)
 
-# The sign-off run analyses static IR drop at the typical corner, whose supply is 0.7 V.
-IR_SUPPLY_V ?= 0.70
-
 # A saved workload log, given on the command line, is read in place of a new run.
 LATENCY_LOG ?=
 
@@ -53,8 +50,9 @@ check-latency:
 	python3 scripts/latency.py $(if $(LATENCY_LOG),--log $(LATENCY_LOG),--work $(CHECK_BUILD)/latency) \
 		--simulator "$(SIMULATE)"
 
+# The drop at the PHY's supply pins, judged at the corner and supply of the limits' [power] table
 check-ir-phy: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv
-	python3 scripts/ir_phy.py --ir $(SIGNOFF_OUT)/ir --supply $(IR_SUPPLY_V)
+	python3 scripts/ir_phy.py --ir $(SIGNOFF_OUT)/ir
 
 # Release 1.1 is fed from one regular array of each net, release 1.0 from its
 # irregular sites.

@@ -11,6 +11,7 @@ top_layer = "M7"                   # signals on M1-M7
 top_supply_layer = "M9"            # power straps on M8-M9
 
 [power]
+corner = "SS"                      # power and static drop at SS, 0.63 V, like every other target
 # Each figure is added to the power that the macro's own views give.
 macro_mw.fakeregfile_128x64 = 1.8  # each SRAM macro
 macro_mw.ddr5_phy = 25.0           # PHY digital supply, tied to the block's grid
