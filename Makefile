@@ -59,26 +59,29 @@ early: $(FLOW_BUILD)/$(TOP).placed.def
 model:
 	$(MAKE) -C formal
 
-# Release 1.1 from a clean checkout: release 1.0's layout with its own scripts,
-# the grid ECO on it, the hand-off views of the ECO, the sign-off command with
-# the ECO's configuration, then our own checks on the ECO's layout
+# Release 1.2 from a clean checkout: release 1.0's layout with its own scripts,
+# release 1.1's grid ECO on it, the second grid ECO on that, the hand-off views
+# of the second ECO, the sign-off command with its configuration, then our own
+# checks on its layout
 ECO_CONFIG := signoff/kokopu_pfp_eco.toml
+ECO2_CONFIG := signoff/kokopu_pfp_eco2.toml
 
-signoff: check-generated final eco-final
+signoff: check-generated final eco-final eco2-final
 	@status=0; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
-	signoff run $(ECO_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory eco2-views || status=1; \
+	signoff run $(ECO2_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
-# Release 1.0 as it was signed off: its layout, views, configuration and checks
-signoff-1.0: check-generated final views
+# Release 1.1 as it was signed off: its layout, views, configuration and checks
+signoff-1.1: check-generated final eco-final
 	@status=0; \
-	signoff run $(CONFIG) -j 8 || status=1; \
-	$(MAKE) --no-print-directory checks-1.0 || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	signoff run $(ECO_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks-1.1 || status=1; \
 	exit $$status
 
 # what continuous integration runs on every landing
-ci: check-generated rebuilt test-python function synth placed check_floorplan equivalence early eco check-bumps
+ci: check-generated rebuilt test-python function synth placed check_floorplan equivalence early eco eco2 check-bumps
 
-.PHONY: check-generated rebuilt test-python function synth synth-units equivalence early model signoff signoff-1.0 ci
+.PHONY: check-generated rebuilt test-python function synth synth-units equivalence early model signoff signoff-1.1 signoff-1.0 ci

@@ -286,3 +286,62 @@ eco-tables: eco-final
 .PHONY: eco eco-final eco-views eco-tables
 eco: $(ECO_BUILD)/final/kokopu_pfp.def
 eco-final: $(ECO_BUILD)/final/kokopu_pfp.gds $(ECO_BUILD)/final/kokopu_pfp.png
+
+# Release 1.2: a second metal-only ECO of the supply grid, on release 1.1's
+# routed layout: keep-outs around the PHY's own supply sites and M9 bridges
+# through our own sites (scripts/grid_eco2.py). Its bump array is the one that
+# the plan and the configuration share.
+ECO2_BUILD ?= build/kokopu_pfp_eco2
+ECO2_ENV = $(FLOW_ENV) FLOW_BUILD=$(ECO2_BUILD)
+ECO2_PITCH := 25.090
+ECO2_ORIGIN := 64.507 21.000
+ECO2_OFFSET := -2.509 -9.500
+ECO2_SPAN := 1
+ECO2_BRIDGE := 2.0
+
+$(ECO2_BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2_BUILD)/stamps/grid_eco2.sha: scripts/grid_eco2.py scripts/grid_eco.py scripts/bump_array.py flow/grid_eco2.tcl \
+	flow/flow.mk $(FLOW_LATE_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_PHY_VIEWS) \
+	$(ECO_BUILD)/final/kokopu_pfp.odb $(ECO_BUILD)/final/kokopu_pfp.def
+$(ECO2_BUILD)/stamps/gds.sha: scripts/gds_merge.py flow/settings.tcl $(FLOW_PHY_LEF) $(ECO2_BUILD)/final/kokopu_pfp.def
+$(ECO2_BUILD)/stamps/layout_picture.sha: flow/layout_picture.tcl flow/settings.tcl $(FLOW_PHY_LEF) $(ECO2_BUILD)/final/kokopu_pfp.def
+
+$(ECO2_BUILD)/final/kokopu_pfp.odb $(ECO2_BUILD)/final/kokopu_pfp.def $(ECO2_BUILD)/final/kokopu_pfp.v \
+		$(ECO2_BUILD)/final/kokopu_pfp.spef &: \
+		$(ECO2_BUILD)/stamps/grid_eco2.sha
+	@mkdir -p $(ECO2_BUILD)/logs
+	@echo "flow: grid ECO 2"
+	python3 scripts/grid_eco2.py --def $(ECO_BUILD)/final/kokopu_pfp.def --phy-lef $(FLOW_PHY_LEF) \
+		--pitch $(ECO2_PITCH) --origin $(ECO2_ORIGIN) --offset $(ECO2_OFFSET) --span $(ECO2_SPAN) \
+		--height $(ECO2_BRIDGE) --out $(ECO2_BUILD)/grid_changes.txt
+	@ECO_START=$(ECO_BUILD)/final/kokopu_pfp.odb ECO_CHANGES=$(ECO2_BUILD)/grid_changes.txt ECO_OUT=$(ECO2_BUILD) \
+		$(ECO2_ENV) $(PNR) flow/grid_eco2.tcl > $(ECO2_BUILD)/logs/grid_eco2.log 2>&1 || \
+		{ tail -n 30 $(ECO2_BUILD)/logs/grid_eco2.log; exit 1; }
+	cp $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/scan_order.txt $(ECO2_BUILD)/
+
+$(ECO2_BUILD)/final/kokopu_pfp.gds: $(ECO2_BUILD)/stamps/gds.sha
+	@echo "flow: gds of grid ECO 2"
+	@$(ECO2_ENV) $(KLAYOUT) -r scripts/gds_merge.py > $(ECO2_BUILD)/logs/gds.log 2>&1 || \
+		{ tail -n 30 $(ECO2_BUILD)/logs/gds.log; exit 1; }
+
+$(ECO2_BUILD)/final/kokopu_pfp.png: $(ECO2_BUILD)/stamps/layout_picture.sha
+	@echo "flow: layout picture of grid ECO 2"
+	@$(ECO2_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_picture.tcl > $(ECO2_BUILD)/logs/layout_picture.log 2>&1 || \
+		{ tail -n 30 $(ECO2_BUILD)/logs/layout_picture.log; exit 1; }
+
+# The views and the integration notes' tables of release 1.2
+ECO2_VIEW_VARS = VIEW_BUILD=$(ECO2_BUILD) VIEW_CONFIG=signoff/kokopu_pfp_eco2.toml
+
+eco2-views: eco2-final
+	$(MAKE) --no-print-directory views $(ECO2_VIEW_VARS)
+
+eco2-tables: eco2-final
+	$(MAKE) --no-print-directory integration-tables $(ECO2_VIEW_VARS) RUN="$(RUN)"
+
+.PHONY: eco2 eco2-final eco2-views eco2-tables
+eco2: $(ECO2_BUILD)/final/kokopu_pfp.def
+eco2-final: $(ECO2_BUILD)/final/kokopu_pfp.gds $(ECO2_BUILD)/final/kokopu_pfp.png

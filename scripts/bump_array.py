@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Prints the [power] sources of one regular bump array of each net, or checks a configuration's sources against it."""
+"""Prints the [power] sources of one regular bump array of each net, or checks a configuration's sources against it.
+
+The array's points over the PHY's footprint are the PHY's own supply sites.
+With --keepout, no M8 or M9 of our supplies may come within a pad of our
+sites' size and the given spacing around each of them.
+"""
 
 import argparse
 import itertools
@@ -57,6 +62,66 @@ def array(die, phy, pitch, origin, offset):
     return points
 
 
+def phy_sites(die, phy, pitch, origin, offset):
+    """The array's points over the PHY's footprint: the PHY's own supply sites."""
+    everywhere = array(die, (-1.0, -1.0, -1.0, -1.0), pitch, origin, offset)
+    return sorted((net, x, y) for net, sites in everywhere.items() for x, y in sites
+                  if phy[0] <= x <= phy[2] and phy[1] <= y <= phy[3])
+
+
+def supply_shapes(path):
+    """Every VDD and VSS shape on M8 and M9, wires and the metal of vias alike, in um."""
+    from grid_eco import parse_vias
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    vias = parse_vias(text)
+    shapes = []
+    special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+    wire = re.compile(r"(M\d) (\d+) \+ SHAPE (\w+) \( (\d+) (\d+) \) \( (\S+) (\S+) \)")
+    via = re.compile(r"(M\d) 0 \+ SHAPE (\w+) \( (\d+) (\d+) \) (\S+)\s*;?\s*$")
+    for block in re.split(r"\n\s*- ", special)[1:]:
+        net = block.split()[0]
+        if net not in ("VDD", "VSS"):
+            continue
+        for line in block.splitlines()[1:]:
+            found = wire.search(line)
+            if found:
+                layer, width = found.group(1), int(found.group(2))
+                x1, y1 = int(found.group(4)), int(found.group(5))
+                x2 = x1 if found.group(6) == "*" else int(found.group(6))
+                y2 = y1 if found.group(7) == "*" else int(found.group(7))
+                if x1 == x2:
+                    box = (x1 - width // 2, min(y1, y2), x1 + width // 2, max(y1, y2))
+                else:
+                    box = (min(x1, x2), y1 - width // 2, max(x1, x2), y1 + width // 2)
+                if layer in ("M8", "M9"):
+                    shapes.append((net, layer, tuple(value / units for value in box)))
+                continue
+            found = via.search(line)
+            if found and found.group(5) in vias:
+                x, y = int(found.group(3)), int(found.group(4))
+                for layer, box in vias[found.group(5)].items():
+                    if layer in ("M8", "V8", "M9"):
+                        shapes.append((net, layer, ((x + box[0]) / units, (y + box[1]) / units,
+                                                    (x + box[2]) / units, (y + box[3]) / units)))
+    return shapes
+
+
+def keepout_faults(sites, shapes, spacing):
+    """Our M8, V8 and M9 inside a pad of our sites' size, grown by the spacing, at each PHY site."""
+    found = []
+    half = EDGE + spacing
+    for net, x, y in sites:
+        box = (x - half, y - half, x + half, y + half)
+        inside = [(each, layer, shape) for each, layer, shape in shapes
+                  if shape[0] < box[2] - GRID and box[0] + GRID < shape[2] and shape[1] < box[3] - GRID and box[1] + GRID < shape[3]]
+        for each, layer, shape in inside[:3]:
+            found.append("the PHY's %s site (%.3f, %.3f) has our %s %s (%.3f, %.3f, %.3f, %.3f) within %.2f um of its pad"
+                         % (net, x, y, each, layer, *shape, spacing))
+    return found
+
+
 def faults(points, straps, minimum):
     found = []
     for net, sites in points.items():
@@ -106,12 +171,17 @@ def main():
                         help="the VSS array from the VDD array")
     parser.add_argument("--min-spacing", type=float, default=9.0, help="closest two sites of either net, um")
     parser.add_argument("--check", metavar="TOML", help="compare with the sources that this configuration holds")
+    parser.add_argument("--keepout", type=float, metavar="SPACING",
+                        help="keep our M8 and M9 this far from a pad of our sites' size at each of the PHY's sites, um")
     arguments = parser.parse_args()
 
     try:
         die, straps, phy = read_layout(arguments.def_file, arguments.phy_lef)
         points = array(die, phy, arguments.pitch, arguments.origin, arguments.offset)
         problems, closest = faults(points, straps, arguments.min_spacing)
+        phy_own = phy_sites(die, phy, arguments.pitch, arguments.origin, arguments.offset)
+        if arguments.keepout is not None:
+            problems += keepout_faults(phy_own, supply_shapes(arguments.def_file), arguments.keepout)
         if arguments.check:
             with open(arguments.check, "rb") as handle:
                 held = tomllib.load(handle).get("power", {}).get("sources", {})
@@ -132,6 +202,9 @@ def main():
         sys.exit("bump array: " + "\n".join(problems))
     summary = ("pitch %.3f um, VDD from (%.3f, %.3f), VSS offset (%.3f, %.3f), %d VDD and %d VSS sites, closest two %.2f um apart"
                % (arguments.pitch, *arguments.origin, *arguments.offset, len(points["VDD"]), len(points["VSS"]), closest))
+    summary += "; the PHY's own sites: %s" % (", ".join("%s (%.3f, %.3f)" % site for site in phy_own) or "none")
+    if arguments.keepout is not None:
+        summary += ", each clear of our M8 and M9 by %.2f um around a %.2f um pad" % (arguments.keepout, 2 * EDGE)
     if arguments.check:
         print("bump array: %s matches this layout: %s" % (arguments.check, summary))
         return

@@ -1,10 +1,11 @@
 # Own sign-off checks of kokopu_pfp, for the targets that the sign-off command does not measure.
 # The Makefile includes this file after tools/tools.mk and flow/flow.mk.
 
-# The checks judge release 1.1, the grid ECO, unless CHECK_LAYOUT and
-# CHECK_CONFIG name release 1.0's build and configuration (make checks-1.0).
-CHECK_LAYOUT ?= $(ECO_BUILD)
-CHECK_CONFIG ?= signoff/kokopu_pfp_eco.toml
+# The checks judge release 1.2, the second grid ECO, unless CHECK_LAYOUT and
+# CHECK_CONFIG name an earlier release's build and configuration (make
+# checks-1.1, make checks-1.0).
+CHECK_LAYOUT ?= $(ECO2_BUILD)
+CHECK_CONFIG ?= signoff/kokopu_pfp_eco2.toml
 CHECK_BUILD ?= $(CHECK_LAYOUT)/checks
 CHECK_NETLIST ?= $(CHECK_LAYOUT)/final/kokopu_pfp.v
 CHECK_DEF ?= $(CHECK_LAYOUT)/final/kokopu_pfp.def
@@ -54,20 +55,26 @@ check-latency:
 check-ir-phy: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv
 	python3 scripts/ir_phy.py --ir $(SIGNOFF_OUT)/ir
 
-# Release 1.1 is fed from one regular array of each net, release 1.0 from its
-# irregular sites.
+# Release 1.0 is fed from its irregular sites, releases 1.1 and 1.2 from one
+# regular array of each net. Release 1.2 also keeps our M8 and M9 clear of the
+# PHY's own sites, by the deck's 1 um beside a pad of our sites' size.
 BUMP_PITCH := 25.090
 BUMP_ORIGIN := 64.507 21.000
 BUMP_OFFSET := -2.509 -9.500
 BUMP_MIN_SPACING := 9.0
+BUMP_KEEPOUT := 1.0
 
 check-bumps: $(CHECK_DEF)
 ifeq ($(CHECK_CONFIG),signoff/kokopu_pfp.toml)
 	python3 scripts/bump_sources.py --def $(CHECK_DEF) --sram-lef $(CHECK_KIT)/lef/fakeregfile_128x64.lef \
 		--check $(CHECK_CONFIG)
-else
+else ifeq ($(CHECK_CONFIG),signoff/kokopu_pfp_eco.toml)
 	python3 scripts/bump_array.py --def $(CHECK_DEF) --phy-lef views/ddr5_phy.lef --pitch $(BUMP_PITCH) \
 		--origin $(BUMP_ORIGIN) --offset $(BUMP_OFFSET) --min-spacing $(BUMP_MIN_SPACING) --check $(CHECK_CONFIG)
+else
+	python3 scripts/bump_array.py --def $(CHECK_DEF) --phy-lef views/ddr5_phy.lef --pitch $(ECO2_PITCH) \
+		--origin $(ECO2_ORIGIN) --offset $(ECO2_OFFSET) --min-spacing $(BUMP_MIN_SPACING) --check $(CHECK_CONFIG) \
+		--keepout $(BUMP_KEEPOUT)
 endif
 
 # the [power] sources of release 1.1's configuration, from the ECO's layout
@@ -75,9 +82,11 @@ bump-array: $(ECO_BUILD)/final/kokopu_pfp.def
 	python3 scripts/bump_array.py --def $< --phy-lef views/ddr5_phy.lef --pitch $(BUMP_PITCH) \
 		--origin $(BUMP_ORIGIN) --offset $(BUMP_OFFSET) --min-spacing $(BUMP_MIN_SPACING)
 
-# Release 1.1's layout against release 1.0's: the same cells and signal wiring
-check-eco-nets: $(ECO_BUILD)/final/kokopu_pfp.def $(FLOW_BUILD)/final/kokopu_pfp.def
-	python3 scripts/eco_nets.py --start $(FLOW_BUILD)/final/kokopu_pfp.def --final $(ECO_BUILD)/final/kokopu_pfp.def
+# An ECO's layout against the one it starts from: the same cells and signal wiring
+ECO_START_LAYOUT ?= $(if $(filter signoff/kokopu_pfp_eco.toml,$(CHECK_CONFIG)),$(FLOW_BUILD),$(ECO_BUILD))
+
+check-eco-nets: $(CHECK_DEF) $(ECO_START_LAYOUT)/final/kokopu_pfp.def
+	python3 scripts/eco_nets.py --start $(ECO_START_LAYOUT)/final/kokopu_pfp.def --final $(CHECK_DEF)
 
 # Every check runs, and the target fails if any of them failed.
 CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-latency check-ir-phy check-bumps
@@ -93,7 +102,10 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
 
+checks-1.1:
+	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO_BUILD) CHECK_CONFIG=signoff/kokopu_pfp_eco.toml
+
 checks-1.0:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(FLOW_BUILD) CHECK_CONFIG=signoff/kokopu_pfp.toml
 
-.PHONY: checks checks-1.0 bump-array check-eco-nets $(CHECKS)
+.PHONY: checks checks-1.1 checks-1.0 bump-array check-eco-nets $(CHECKS)

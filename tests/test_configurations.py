@@ -1,4 +1,4 @@
-"""Release 1.1's sign-off configuration repeats release 1.0's, apart from the layout, the frozen start, its goals and the bumps."""
+"""The sign-off configurations of the releases repeat each other, apart from the layout, the frozen start, the goals and the bumps."""
 
 import tomllib
 from pathlib import Path
@@ -41,3 +41,16 @@ def test_a_changed_table_is_found():
                           'name = "scan_*"\nmodes = ["shift"]\ninput_ns = [0.0, 1.0]', 1)
     assert changed != eco
     assert differences(base, changed) == ["timing"]
+
+
+def test_release_1_2_repeats_release_1_1():
+    eco = tomllib.loads((ROOT / "signoff" / "kokopu_pfp_eco.toml").read_text())
+    eco2 = tomllib.loads((ROOT / "signoff" / "kokopu_pfp_eco2.toml").read_text())
+    for key in sorted(set(eco) | set(eco2)):
+        if key not in ("files", "frozen"):
+            assert eco.get(key) == eco2.get(key), key
+    assert eco2["files"]["synth"] == eco["files"]["synth"]
+    assert eco2["files"]["def"] != eco["files"]["def"]
+    assert eco2["frozen"]["start"] == eco["files"]["def"]
+    assert eco2["frozen"]["keep"] == eco["frozen"]["keep"]
+    assert set(["M%d" % level for level in range(1, 8)] + ["V%d" % level for level in range(1, 8)]) <= set(eco2["frozen"]["layers"])
