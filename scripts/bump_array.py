@@ -75,7 +75,7 @@ def supply_shapes(path):
     with open(path) as handle:
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    vias = parse_vias(text)
+    vias = parse_vias(text) if "\nVIAS" in text else {}
     shapes = []
     special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
     wire = re.compile(r"(M\d) (\d+) \+ SHAPE (\w+) \( (\d+) (\d+) \) \( (\S+) (\S+) \)")
@@ -99,12 +99,23 @@ def supply_shapes(path):
                     shapes.append((net, layer, tuple(value / units for value in box)))
                 continue
             found = via.search(line)
-            if found and found.group(5) in vias:
-                x, y = int(found.group(3)), int(found.group(4))
-                for layer, box in vias[found.group(5)].items():
+            if found:
+                name, x, y = found.group(5), int(found.group(3)), int(found.group(4))
+                if name in vias:
+                    layers = vias[name]
+                else:
+                    # a technology via, taken as a point on its two metals
+                    technology = re.fullmatch(r"VIA(\d)(\d)", name)
+                    if not technology:
+                        raise ArrayError("via %s of %s is neither in the DEF's VIAS nor a technology via" % (name, net))
+                    layers = {"M" + level: (0, 0, 0, 0) for level in technology.groups()}
+                for layer, box in layers.items():
                     if layer in ("M8", "V8", "M9"):
                         shapes.append((net, layer, ((x + box[0]) / units, (y + box[1]) / units,
                                                     (x + box[2]) / units, (y + box[3]) / units)))
+                continue
+            if line.strip() not in ("", ";") and not line.strip().startswith(("- ", "+ USE", "( *")):
+                raise ArrayError("cannot read this line of %s: %s" % (net, line.strip()))
     return shapes
 
 

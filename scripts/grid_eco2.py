@@ -157,6 +157,11 @@ def plan(def_file, phy_lef, pitch, origin, offset, span, height):
             if any(overlaps(clear, keep[3]) for keep in keepouts):
                 raise PlanError("the %s bridge at (%.3f, %.3f) reaches a PHY site's keep-out" % (net, x, y))
             bridges.append((net, box, clear))
+    for first in bridges:
+        for second in bridges:
+            if first[0] == "VDD" and second[0] == "VSS" and overlaps(first[2], second[1]):
+                raise PlanError("the VDD bridge %s and the VSS bridge %s come closer than the spacing"
+                                % (first[1], second[1]))
 
     # Bridges whose cuts would cut off a region of the other net are dropped, and the plan is made again.
     before = {net: unreached(supplies, net, site_boxes[net]) for net in NETS}
