@@ -92,7 +92,9 @@ The PHY (``ddr5_phy``, 60 x 40 um) stands at the origin in ``R0``. A halo of
 x = 65 um and y = 45 um. The PHY owns M1 to M7 over its footprint and the bump
 sites above it for its own supplies. Our M8 straps lie on its M8 supply bars
 and are carried across the east halo, and our M9 straps of both nets cross
-its footprint, since they run the full height of the die.
+its footprint, since they run the full height of the die, except around the
+PHY's own supply sites (see `Supplies and IR drop`_), where none of our
+metal comes.
 
 Pins
 ====
@@ -159,9 +161,9 @@ straps over the rails, and the chip feeds it only through bumps on the M9
 squares below.
 
 The bumps of each net lie on one regular array over the whole block, logic
-band and SRAM rows alike:
+band and SRAM rows alike. Release 1.2 keeps release 1.1's array:
 
-.. list-table:: Bump array of release 1.1
+.. list-table:: Bump array of releases 1.1 and 1.2
    :header-rows: 1
    :widths: 40 60
 
@@ -173,14 +175,19 @@ band and SRAM rows alike:
      - (64.507 + 25.090 i, 21.000 + 25.090 j) um
    * - VSS sites
      - the VDD array offset by (-2.509, -9.500) um
-   * - Left out
-     - every site over the PHY's footprint (60 x 40 um at the origin), whose
-       bump sites are the PHY's own
-   * - Sites
-     - 38 VDD, 44 VSS, each a 1.5 um square as wide as the M9 strap under it
+   * - Our sites
+     - 38 VDD, 44 VSS, each a 1.5 um square as wide as the M9 strap under it,
+       none over the PHY's footprint (60 x 40 um at the origin)
+   * - The PHY's own sites
+     - the array's points over its footprint: VDD at (14.327, 21.000) and
+       (39.417, 21.000) um, VSS at (11.818, 11.500), (11.818, 36.590),
+       (36.908, 11.500) and (36.908, 36.590) um
+   * - Keep-out at each PHY site (release 1.2)
+     - a 3.5 um square centred on the site, a 1.5 um pad and 1.0 um of M8
+       and M9 spacing around it, with no M8, V8 or M9 of ours
    * - Closest two sites
      - 9.83 um between centres, a VDD and a VSS site one offset apart, the
-       PHY's halo included
+       PHY's sites and halo included
    * - Sites nearest the PHY
      - the VSS column at x = 61.998 um (2.0 um east of the PHY's edge, at
        y = 11.5 and 36.59 um), the VDD column at x = 64.507 um (4.5 um
@@ -188,14 +195,20 @@ band and SRAM rows alike:
        of the PHY, at x = 14.327 and 39.417 um)
 
 The PHY is 60 x 40 um at the die's origin, with a 5 um halo on its east and
-north sides. Its own bump sites must keep 9 um from ours, which the PHY
-team's site map has to be checked against once it is known.
+north sides. Its own supply sites are the points of the same array over its
+footprint, so they keep our sites' pitch and spacing, and a PHY supply pad of
+our sites' size placed on any of them touches none of our nets (``make
+check-bumps`` checks the keep-outs). The PHY team must confirm that its pads
+lie on these points and are no larger than 1.5 um, or say which it needs.
 
 Release 1.0 asked for 78 sites on no single array: two on every SRAM, 7.5 um
 apart at the closest, and seven VDD and VSS pairs in our part of the PHY's
-halo, 2.5 um apart. Release 1.1 replaces them with the array above. The chip
-can place its bumps on a grid of 25.090 um for each net, with the two grids
-offset as the table gives.
+halo, 2.5 um apart. Releases 1.1 and 1.2 replace them with the array above.
+The chip can place its bumps on a grid of 25.090 um for each net, with the two
+grids offset as the table gives. In release 1.2 each of our sites carries an
+M9 bar of its net, 2.0 um tall, across the three straps of its net around it
+(Kokopu-PFP specification, section "Power grid"), so our M9 is no longer
+straps alone.
 
 .. begin supply_table
 

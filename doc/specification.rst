@@ -1093,6 +1093,36 @@ source point each, feed the grid from one regular array of each net (see Bump
 pitch below), with no site over the PHY's footprint, because the PHY owns
 the bump sites there.
 
+Release 1.2 changes M8, V8 and M9 once more, by a second metal-only ECO on
+release 1.1's routed layout (``flow/grid_eco2.tcl``, to the plan of
+``scripts/grid_eco2.py``):
+
+* **M9 bridges.** Each of our bump sites gets an M9 bar of its net, 2.0 um
+  tall (the widest M9 that the deck allows) and centred on the site. It runs
+  from the west edge of the net's strap 5.018 um west of the site to the
+  east edge of the one 5.018 um east, so a bump feeds three straps of its
+  net on M9. The 11.5 um bar is 2.3 ohm at 0.401 ohm a square, against about
+  7 ohm for the net's M8 lines under the same 2 um (3.7 lines of 0.18 um). The two straps of the other net that the bar crosses
+  are cut 1.0 um above and below it, the M9 spacing beside long edges, and
+  their V8 joins in the gap go. Their M8 lines and the stacks below stay, so
+  a stack under a gap ends on its M8 pad, still joined to its rail or SRAM
+  pin. The other net's bars lie 9.5 um away, so the two never meet.
+* **Keep-outs at the PHY's own sites.** The array's points over the PHY's
+  footprint (two VDD and four VSS, listed in the integration notes) are the
+  PHY's own supply sites. Around each, over a 1.5 um pad like ours and the
+  deck's 1.0 um of M8 and M9 spacing beside it, a square of 3.5 um holds no M8,
+  V8 or M9 of ours, so that a PHY supply pad there touches none of our nets.
+  The straps and the M8 bars that our grid lays on the PHY's pins are cut
+  around it.
+* The block's supply pins on M9 are the straps themselves, and they follow
+  the cut straps, so that no pin shape is left without metal.
+
+The plan checks each net's connectivity over every layer, wires and vias,
+from the bump sites down to the rails. A piece of M8 or M9 that the cuts
+leave with no path to a site is taken out, and a bridge whose cuts would
+leave a rail of the other net with no path is left out. With one strap each
+side, none is: all 82 sites have their bridges.
+
 Power estimate
 --------------
 
@@ -1125,14 +1155,15 @@ Bump pitch
 ----------
 
 The static drop must stay within 2% of each rail, from the bump source
-points to every load, the PHY's supply pins included. The sign-off analyses
-it at the typical corner, where 2% of 0.7 V is 14 mV, and loads each SRAM
-with 8.0 mW: the 6.2 mW that the kit's typical Liberty gives at the workload
-(its read and write clocks carry 1.345 pJ an edge) plus the 1.8 mW that the
-specification's limits add to the macro's own views. That is the load at
-which the grid is signed off, and it covers the requirements' 1.8 mW per SRAM
-with margin. The workload draws 188 mW in all, of which the 17 SRAMs take
-136 mW and the PHY 25 mW.
+points to every load, the PHY's supply pins included, and like every other
+target it is judged at SS: 2% of 0.63 V is 12.6 mV. Releases 1.0 and 1.1 were
+judged at TT (14 mV). The sign-off loads each SRAM with 8.0 mW: the 6.2 mW
+that the kit's Liberty gives at the workload (its read and write clocks carry
+1.345 pJ an edge) plus the 1.8 mW that the specification's limits add to the
+macro's own views. That covers the requirements' 1.8 mW per SRAM with
+margin. At SS the workload draws 183.6 mW, of which the macros take 161.3 mW
+(the 17 SRAMs and the PHY's 25 mW) and the cells 22.3 mW, 2.9 mW of that
+leakage. The PHY alone draws 25 mW / 0.63 V = 40 mA.
 
 The plan sized a 36 um array for the logic band, with the sheet model below
 (a mesh of 1.8 ohm per square, a cell of area p² drawing I = J p² at
@@ -1144,11 +1175,12 @@ J = 6.1 uA per um², fed at a contact of radius 1 um):
 
    p = 36 um:  I = 8.0 mA,  a = 20.3 um,  dV = 1.8 * 8.0 mA / 6.28 * 2.51 = 5.7 mV
 
-That holds for the logic band, but the SRAM rows do not follow it. An SRAM
-draws 11.4 mA on each rail from its 281 um², seven times the mean current
-density, and release 1.0 could meet 2% only with two bump sites on every
-SRAM, 7.5 um apart at the closest, and seven pairs 2.5 um apart in the PHY's
-halo. Release 1.1 feeds the grid from one regular array of each net instead.
+That holds for the logic band, but the SRAM rows and the PHY do not follow
+it. An SRAM draws 12.7 mA on each rail at SS from its 281 um², seven times
+the mean current density, and the PHY draws its 40 mA at five M8 pins.
+Release 1.0 met 2% only with two bump sites on every SRAM, 7.5 um apart at
+the closest, and seven pairs 2.5 um apart in the PHY's halo. Release 1.1 fed
+the grid from one regular array of each net instead.
 
 **Sites on the array.** A site must lie on an M9 strap of its net with its
 whole 1.5 um footprint. The straps of each net repeat every 5.018 um, so the
@@ -1156,67 +1188,79 @@ array's pitch is a whole number of strap pitches, and the VSS array is offset
 from the VDD array by an odd number of half pitches (2.509 um) in x. No two
 sites of either net may stand closer than 9 um. The candidates are 15.054,
 20.072, 25.090, 30.108, 35.126 (next to the planned 36 um) and 40.144 um.
+The array's points over the PHY's footprint are the PHY's own supply sites,
+and our metal keeps clear of them (see Power grid above).
 
-**Strengthening first.** With release 1.0's grid the regular arrays missed by
-far: 3.2% to 4.4% on the worse rail at 25.090 and 35.126 um in re-solves of the sign-off's own
-analysis (``runs/grid_eco.rst``; those figures are not sign-off figures). The
-maps put the worst drop on SRAMs with no site over them. Their current had to
-come along the M9 straps from the logic band, because their M8 met neither
-the core's nor the next pair's. The M8 lines of the grid ECO (see Power grid
-above) join them across the channels, and they were drawn before any pitch
-was judged.
-
-**The pitch.** On the ECO's grid the sign-off measured (``runs/grid_eco.rst``;
-the 35.126 um run was on the ECO's first layout, whose lines were 0.2 um tall
-and stood 0.07 um apart, which the rules' 80 nm beside short steps does not
-allow):
+**Strengthening first.** On release 1.1's grid the sign-off measured, at SS,
+13.6 mV on VDD at the PHY's pins and 12.6 mV on VSS at ``g_way[0].u_tag``
+with the 25.090 um array (``runs/ss_drop.rst``). The map puts both on M8:
+every M9 strap of a net but the one under a site is fed through the 0.18 um
+M8 lines, the PHY's pins through a 1.6 um M8 bar 6.5 um long, and the lone
+SRAM ``g_way[0].u_tag`` through 5 to 10 um of lines. M9 cannot be widened at
+its pitch. Re-solves of the sign-off's own analysis at SS (not sign-off
+figures) compared the remedies on release 1.1's layout:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 52 16 16 16
 
-   * - Array (VDD origin; VSS offset)
+   * - Candidate, 25.090 um array unless named
+     - VDD (mV)
+     - VSS (mV)
+     - PHY pins, VDD (mV)
+   * - release 1.1
+     - 13.6
+     - 12.6
+     - 13.6
+   * - two rows of V8 cuts at every line join
+     - 13.3
+     - 13.5
+     - 13.3
+   * - 20.072 um array, no other change
+     - 12.0
+     - 13.8
+     - 10.3
+   * - M9 bridges of one strap each side, keep-outs
+     - 10.3
+     - 9.8
+     - 9.5
+
+The bridges gain about 3 mV on each rail, where a finer array alone does not
+meet 2%. So release 1.2 keeps release 1.1's array and adds the bridges.
+
+**The pitch.** With the bridges, the coarser arrays miss by far in the same
+re-solves: 22.5 mV on VDD at 30.108 um, 21.9 mV at 35.126 um and 25.2 mV at
+40.144 um, each at SRAMs that no column of sites crosses. At 25.090 um the
+pitch equals the period of one SRAM pair and its channel, and the two SRAM
+rows' centres stand 100.32 um, four pitches, apart, so every pair sees the
+same sites and both rows have a row of sites through their middle. We
+therefore keep **VDD and VSS bumps each on a 25.090 um array**, VDD from
+(64.507, 21.0) um and VSS offset by (-2.509, -9.5) um: 38 VDD and 44 VSS
+sites, the closest two 9.83 um apart, and six PHY sites over its footprint.
+The sign-off's own figures for it are in the table below.
+
+.. list-table:: Static drop at SS, sign-off ``ir`` (limit 12.6 mV)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Grid and array
      - VDD
      - VSS
-     - Worst point
-   * - 35.126 um (64.507, 16.5; -2.509, -9.0)
-     - 2.83% (19.8 mV)
-     - 2.35% (16.4 mV)
-     - logic east of ``g_data[7]``; ``g_way[2].u_tag``
-   * - 25.090 um (64.507, 21.0; -2.509, -9.5)
-     - 1.76% (12.3 mV)
-     - 1.74% (12.1 mV)
-     - the PHY's pins; the top of the north row's channel at 105 to 110 um
-
-Re-solves on the ECO's first layout put the worse rail at 2.5% to 2.6% for
-30.108 um (three phases) and 2.9% for 40.144 um (two phases), and on the
-final layout 3.2% for 35.126 um. We therefore place **VDD and VSS bumps each
-on a 25.090 um array**, VDD from (64.507, 21.0) um and VSS offset by (-2.509,
--9.5) um, with no site over the PHY's footprint: 38 VDD and 44 VSS sites, the
-closest two 9.83 um apart. 25.090 um is also the period of one SRAM pair and
-its channel, and the two SRAM rows' centres stand 100.32 um, four pitches,
-apart. So every pair sees the same sites, and both rows have a row of sites
-through their middle.
-
-**The PHY.** It draws 25 mW / 0.7 V = 36 mA at its supply pins, which are
-M8 bars on its east edge. The offset of -2.509 um in x puts a VDD column
-(64.507 um) and a VSS column (61.998 um) both in the PHY's 5 um east halo,
-on the M8 bars that the grid carries across it, with sites of each net
-every 25.09 um up that edge. The square 15.054 um array cannot do this: the
-9 um spacing forces a VSS offset of half a pitch in x there, one net loses its
-halo column, and its drop at the PHY's pins rose to 2.1%. At 25.090 um the
-drop at the PHY's pins is 12.3 mV on VDD and 11.0 mV on VSS. The worst SRAM
-is ``g_way[0].u_tag``, which stands alone at the west end of the north row,
-at 12.0 mV and 11.4 mV.
+     - PHY pins, VDD / VSS
+   * - release 1.1, 25.090 um
+     - 13.6 mV (2.15%)
+     - 12.6 mV (1.99%)
+     - 13.57 / 12.11 mV
+   * - release 1.2, 25.090 um with bridges (attempt 1)
+     - 10.6 mV (1.68%)
+     - 9.7 mV (1.55%)
+     - 10.04 / 9.27 mV
 
 **Limits of this figure.** The grid is signed off at the workload's cell
-power, 26.8 mW. A re-solve with the cells scaled to the 70 mW that the grid
-was first designed for reads 2.96% on VDD, at the logic on the east edge,
-16 um from the last VDD column, so a heavier workload needs the grid looked
-at again. The sign-off analyses at TT, 0.7 V. At SS the currents are about
-11% higher, which would take the worst point near 13.7 mV, within the 14 mV
-of 2% at TT but over the 12.6 mV of 2% at 0.63 V. The kit gives no current
-density limits, and none is judged.
+power, 22.3 mW at SS. The cells are a small part of the load, but a
+heavier workload needs the grid looked at again: at TT, a re-solve of
+release 1.1 with the cells scaled to 70 mW read 2.96%. The kit gives no
+current density limits, and none is judged.
 
 In a hierarchy the drops of the levels add. Our 2% is counted from our own
 bump source points, and whatever drop lies above them belongs to the chip.
