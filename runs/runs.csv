@@ -15,4 +15,4 @@ grid_attempt3,2026-12-21,uncommitted,eco,23.8,0,8.6,0,0,,,final ECO layout (line
 release_1_1,2026-12-21,fa6aa08,signoff,29.3,0,8.0,0,0,10370,64.1,make signoff from a clean checkout (release 1.0's layout, the grid ECO, the ECO's views and configuration): SIGNOFF PASS (31 checks pass; 3 N/A with reasons); own checks pass; IR drop 1.76% VDD / 1.74% VSS from the 25.090 um array; then signoff --release on the same build: SIGNOFF PASS; make model passes
 ss_drop_1_0,2026-12-21,d9880b7,final,,,,0,0,,,release 1.0's layout and configuration with the limits that judge power and drop at SS; sign-off power and ir only: 183.6 mW at SS; IR drop 1.70% VDD / 1.81% VSS; PHY pins 1.70% / 1.68% (passes)
 ss_drop_1_1,2026-12-21,d9880b7,eco,,,,0,0,,,release 1.1's layout and configuration with the limits that judge power and drop at SS; sign-off power and ir only: 183.6 mW at SS; IR drop 2.15% VDD (fails at the PHY's pins) / 1.99% VSS; PHY pins 2.15% / 1.92%
-eco2_attempt1,2026-12-21,2fe7237,eco,23.9,0,8.6,0,0,,,second grid ECO: M9 bridges through every site and keep-outs at the PHY's six sites, 25.090 um array; flow's reports after the ECO; sign-off power and ir at SS: IR drop 1.68% VDD / 1.55% VSS; PHY pins 1.59% / 1.47%; frozen, grid, routing, drc and lvs pass on the same layout
+eco2_attempt1,2026-12-21,8eed0cb,eco,23.9,0,8.6,0,0,,,second grid ECO: M9 bridges through every site and keep-outs at the PHY's six sites, 25.090 um array; flow's reports after the ECO; sign-off power and ir at SS: IR drop 1.68% VDD / 1.55% VSS; PHY pins 1.59% / 1.47%; frozen, grid, routing, drc and lvs pass on the same layout
