@@ -81,6 +81,13 @@ signoff-1.1: check-generated final eco-final
 	$(MAKE) --no-print-directory checks-1.1 || status=1; \
 	exit $$status
 
+# Release 1.0 as it was signed off: its layout, views, configuration and checks
+signoff-1.0: check-generated final views
+	@status=0; \
+	signoff run $(CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks-1.0 || status=1; \
+	exit $$status
+
 # what continuous integration runs on every landing
 ci: check-generated rebuilt test-python function synth placed check_floorplan equivalence early eco eco2 check-bumps
 
