@@ -329,12 +329,15 @@ runs named below are in ``runs/grid_eco.rst`` and ``runs/release_1_1.rst``.
      - The drop is analysed at TT, 0.7 V, while the targets stand at SS.
        At SS the currents are about 11% higher, which takes 12.3 mV to
        about 13.7 mV, over the 12.6 mV of 2% at 0.63 V.
-     - medium
-     - The sign-off judges static drop at its typical corner, and that is
-       the figure signed off. The SS estimate is written into the
-       specification as a limit of the figure.
-     - Not run at SS. The kit has one RC rule set, so metal resistance at
-       100 C is not modelled either.
+     - high
+     - Confirmed by a run at SS: release 1.1 misses 2% on VDD at the PHY's
+       pins. The specification's limits now judge power and static drop at
+       SS, and release 1.2 adds M9 bridges through the sites to meet it.
+       Release 1.1's records say that its drop was judged at TT.
+     - Sign-off ``power`` and ``ir`` at SS on release 1.1
+       (``runs/ss_drop.rst``): 13.6 mV (2.15%) on VDD at the PHY's pins,
+       12.6 mV (1.99%) on VSS at ``g_way[0].u_tag``, 183.6 mW. The kit has
+       one RC rule set, so metal resistance at 100 C is not modelled.
    * - P5
      - The grid is signed off at the workload's 26.8 mW of cells, well
        under the 70 mW the grid was first designed for.

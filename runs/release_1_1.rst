@@ -6,6 +6,12 @@ layout with the metal-only grid ECO of ``grid_eco.rst``, fed from one regular
 bump array of each net, and hand-off views whose timing models are nowhere
 optimistic against flat timing.
 
+Its static drop and power were judged at TT, 0.7 V, the sign-off's default
+corner, where 2% is 14 mV: 1.76% on VDD and 1.74% on VSS, at 188.1 mW. The
+specification states the drop at SS, 0.63 V (12.6 mV), and at SS release 1.1
+misses it on VDD at the PHY's supply pins, 13.6 mV (2.15%). See "At SS" below
+and ``ss_drop.rst``. Everything else below was judged as it stands.
+
 On a fresh clone of that commit beside the specification's lock folder,
 ``make signoff`` built release 1.0's database with its unchanged scripts,
 ran the grid ECO on it, wrote the ECO's GDS and hand-off views with their
@@ -160,14 +166,42 @@ its own configuration and checks, in 22.3 minutes::
    bump sources: signoff/kokopu_pfp.toml matches this layout (41 VDD and 37 VSS points)
    checks passed
 
+At SS
+-----
+
+The specification's limits now judge power and static drop at SS. ``make
+signoff-1.1`` on a fresh clone of commit 8eed0cb beside the lock folder
+rebuilt release 1.1's layout and views with its own scripts and ran its own
+configuration, unchanged, with those limits, then ``make checks-1.1``, in
+21.9 minutes::
+
+   PASS  power        4 of 4 items passed, 520 s
+   FAIL  ir           1 of 2 items passed, 625 s
+         fail drop/VDD: 2.1543 % (at most 2), 13.6 mV at u_phy (52.4, 22.996)
+   FAIL  record       27 of 28 items passed, 0 s
+         fail power_mw: 183.62, recorded as 188.07 (within 3.76)
+   SIGNOFF FAIL kokopu_pfp_eco (not signed off): 29 passed; failed: ir, record; not applicable: antenna, levels, faults
+
+   FAIL VDD at u_phy/VDD: 13.57 mV (2.15%): over 12.6 mV
+   PASS VSS at u_phy/VSS: 12.11 mV (1.92%)
+   checks failed: check-ir-phy
+
+Every other check passed as before, with the same timing (+29.3 ps of setup,
++8.0 ps of hold). The VSS rail meets 2% at SS by 0.03 mV (12.6 mV, 1.99%, at
+``g_way[0].u_tag``). The record check compares the run with the figures of
+release 1.1's recording run, which was at TT: the workload draws 183.6 mW at
+SS against 188.1 mW at TT, 2.4% less, beyond the check's 2%. The recorded
+figures are left as release 1.1's, so this miss stays. Release 1.1 is not
+signed off at SS, and release 1.2 takes its place.
+
 What stays open
 ---------------
 
-* The static drop is signed off at the workload's cell power and at TT, as
-  the sign-off analyses it. At the 70 mW of cells that the grid was first
-  designed for, a re-solve reads 2.96%, and at SS the currents are about 11%
-  higher (design review P4 and P5). The kit gives no current density limits,
-  and none is judged (P9).
+* The static drop was signed off at TT, and at SS release 1.1 misses 2% on
+  VDD at the PHY's pins (above). It was signed off at the workload's cell
+  power: at the 70 mW of cells that the grid was first designed for, a
+  re-solve at TT reads 2.96% (design review P4 and P5). The kit gives no
+  current density limits, and none is judged (P9).
 * The PHY's own bump sites are not known, and must keep 9 um from ours,
   which stand as close as 2.0 um to its east edge (P2). Our M9 straps cross
   its footprint.

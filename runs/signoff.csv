@@ -51,3 +51,29 @@ kokopu_pfp_eco,synth_cells,39994
 kokopu_pfp_eco,timed_endpoints,75508
 kokopu_pfp_eco,wire_length_um,565068
 kokopu_pfp_eco,write_gbps_per_lane,9.00125
+kokopu_pfp_eco2,bench_cycles,22505
+kokopu_pfp_eco2,bench_lanes,8
+kokopu_pfp_eco2,bench_mixed_lines_per_cycle,1
+kokopu_pfp_eco2,bench_power_from_ns,328.1
+kokopu_pfp_eco2,bench_power_to_ns,17196.6
+kokopu_pfp_eco2,bench_read_gbps,72.01
+kokopu_pfp_eco2,bench_read_latency_cycles,7
+kokopu_pfp_eco2,bench_stream_read_bound,0.32
+kokopu_pfp_eco2,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_eco2,bench_write_gbps,72.01
+kokopu_pfp_eco2,bench_write_latency_cycles,3
+kokopu_pfp_eco2,cell_area_um2,10369.7
+kokopu_pfp_eco2,core_area_um2,27567.2
+kokopu_pfp_eco2,die_area_um2,28456.4
+kokopu_pfp_eco2,excepted_endpoints,1412
+kokopu_pfp_eco2,exceptions,13
+kokopu_pfp_eco2,hold_slack_ns,0.007959
+kokopu_pfp_eco2,max_delays_ns,13.3888
+kokopu_pfp_eco2,period_ns,0.8888
+kokopu_pfp_eco2,power_mw,183.621
+kokopu_pfp_eco2,read_gbps_per_lane,9.00125
+kokopu_pfp_eco2,setup_slack_ns,0.027879
+kokopu_pfp_eco2,synth_cells,39994
+kokopu_pfp_eco2,timed_endpoints,75508
+kokopu_pfp_eco2,wire_length_um,565068
+kokopu_pfp_eco2,write_gbps_per_lane,9.00125
