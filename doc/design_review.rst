@@ -394,3 +394,130 @@ runs named below are in ``runs/grid_eco.rst`` and ``runs/release_1_1.rst``.
      - The array must have the same pitch in x and in y, as the chip's
        bump technology asks. 20.072 um was tried on release 1.0's grid.
      - Re-solves listed in ``runs/grid_eco.rst``.
+
+Review of the release 1.2 power plan
+====================================
+
+Release 1.2 judges the static drop at SS and adds M9 bridges through the bump
+sites and keep-outs at the PHY's own sites. A reviewer who had no part in it
+read only the requirements, the revised "Power grid", "Power estimate" and
+"Bump pitch" sections of the specification and the integration notes' supply
+section, checked their numbers against release 1.2's routed DEF, the PHY's
+LEF and the deck, and worked the worst SRAM, the PHY's pins and the PHY's
+sites through them with a resistor model of M8 and M9 of its own (figures
+marked "model" are from it, with the PHY's or one SRAM's current as the only
+load, and are not sign-off figures). The runs named below are in
+``runs/ss_drop.rst`` and ``runs/release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - S1
+     - The sections read gave no sign-off figure for release 1.2, and none
+       for VSS at the PHY's pins, where release 1.1 had 0.49 mV in hand at
+       SS.
+     - high
+     - The sign-off figures were written in after the reading: both rails
+       and both rails at the PHY's pins, at SS.
+     - Sign-off ``ir`` at SS, attempt 1 and release run: 10.6 mV (1.68%)
+       VDD, 9.7 mV (1.55%) VSS; ``make check-ir-phy``: 10.04 and 9.27 mV.
+   * - S2
+     - How the PHY's 40 mA divides between its five pins is not stated. In
+       the model the drop at the pins moves by 2 to 5 mV with the split,
+       and the bridges near the PHY cut the other net's straps beside its
+       pins, which helps one rail and costs the other, depending on the
+       split.
+     - high
+     - The sign-off attaches the PHY's power at nodes on each of its pin
+       shapes, as its current files show, and that is the figure signed
+       off. The PHY's real split is the PHY team's to give, and is now
+       asked for in the integration notes.
+     - Not run with other splits. Open at the interface.
+   * - S3
+     - Two PHY sites, VSS at (11.818, 36.59) and (36.908, 36.59) um, lie
+       44 nm from the PHY's own VSS bar and 0.86 um from its VDD bar on M8,
+       which are pins of our nets. A PHY pad landing on M8 there would break
+       M8.S.8 against the PHY's own pins.
+     - high
+     - Our metal keeps 1.0 um clear of each site's pad, which the check
+       shows. The PHY's pins are the PHY's layout: the integration notes
+       name the two sites and ask the PHY team to land them without M8 or
+       to move its bars.
+     - ``make check-bumps`` (our M8, V8 and M9 only). The PHY's own shapes
+       are not checked against its sites.
+   * - S4
+     - Nothing gives the PHY's own sites a net or a path down to the PHY:
+       its LEF has no M8 or M9 there, and our grid keeps out.
+     - medium
+     - The landing inside the keep-out, from the pad down to the PHY's M7,
+       belongs to the PHY, as does the net of each site. Stated in the
+       integration notes.
+     - Document only.
+   * - S5
+     - The integration notes still gave release 1.1's TT figures with
+       0.24% in hand, and tables titled with release 1.1.
+     - high
+     - The notes now give release 1.2's figures at SS and release 1.1's at
+       SS beside its TT ones, and the tables are written again from the
+       release 1.2 build.
+     - ``make eco2-tables`` on the release build.
+   * - S6
+     - The worst SRAM ``g_way[0].u_tag``: the specification said every SRAM
+       is crossed by two straps of each net, but one net has only a strap
+       overlapping its edge by 0.33 um. No VSS bridge reaches a VSS strap
+       over it, and in the model its worst VDD point moves to its north
+       end, fed 13 um up an M9 strap from the bridge at y = 121.36 um. The
+       model puts its limit near 10 mW per SRAM.
+     - medium
+     - The specification now says how the straps cross an SRAM. The
+       sign-off loads every SRAM with 8.0 mW, which covers the
+       requirements' 1.8 mW. The 10 mW estimate is the model's and is
+       listed as the SRAM's margin.
+     - Sign-off ``ir`` at SS: 9.7 mV on VSS at ``g_way[0].u_tag``, the
+       worst point of that rail. Not run at 10 mW per SRAM.
+   * - S7
+     - The grid is signed off at the workload's 22.3 mW of cells at SS, not
+       at the 70 mW that the cells were designed for.
+     - medium
+     - Listed as a limit of the figure. A re-solve at SS with the cells
+       scaled to 70 mW was run on release 1.2.
+     - Re-solve of the attempt 1 layout at SS, cells at 70 mW (not a
+       sign-off figure): 18.3 mV (2.91%) on VDD at the logic on the east
+       edge, 16.7 mV (2.64%) on VSS. The grid does not hold 2% at that load.
+   * - S8
+     - The requirements share the IR limit between the levels of a
+       hierarchy. The block takes the whole 2% and gives the chip no
+       figure.
+     - medium
+     - The specification's limits give the block 2% per rail, counted from
+       ideal sources at its sites, and the block is held to that. The
+       chip's own budget is not in the requirements, so its share is the
+       chip's to set above the sites (as P8).
+     - Document only.
+   * - S9
+     - The pitch is shown coarsest only among square arrays, and for VDD
+       only. One re-solve with more V8 cuts raised VSS without explanation.
+     - low
+     - The bump rules ask one pitch in x and in y. The VSS figures of the
+       coarser arrays are now given (21.9 mV at 35.126 um, 21.8 mV at
+       40.144 um). The V8 result is listed as not traced, and the V8 change
+       was not used.
+     - Re-solves in ``runs/ss_drop.rst``.
+   * - S10
+     - Smaller points: by the review's count the macros lose 12 to 16 of
+       their 88 stacks a net to V8 removed under the other net's bars; the die's width was given as
+       205.578 um in the specification's outline section, against the
+       layout's 205.848 um; four pitches are 100.36 um, not the rows'
+       100.32 um; by a reading of the deck, M8.S.6 asks 0.12 um between the
+       0.18 um lines, which stand 0.09 um apart.
+     - low
+     - The stacks are part of the figure signed off. The outline section and
+       the pitch sentence are corrected. The sign-off's DRC, which runs the
+       deck, passes with no class of marker beyond a stock block's.
+     - Sign-off ``drc`` on release 1.2: pass.

@@ -18,12 +18,13 @@ they can be renewed after each layout.
 Hand-off
 ========
 
-Release 1.1 is release 1.0's routed layout with a metal-only ECO of the
-supply grid on M8 and V8 (Kokopu-PFP specification, section "Power grid").
-Its cells, signal wiring and pins are release 1.0's, and its timing moved by
-about 1 ps with the new M8 above the signal wires. ``make signoff``
-writes its views into ``build/kokopu_pfp_eco/views/`` from the ECO's
-database and checks them: every RTL port must be a pin on its edge and
+Release 1.2 is release 1.0's routed layout with two metal-only ECOs of the
+supply grid on M8, V8 and M9 (Kokopu-PFP specification, section "Power
+grid"). Its cells, signal wiring and signal pins are release 1.0's, and its
+setup slack moved from +29.3 to +27.9 ps at SS with the new metal above the
+signal wires. ``make signoff`` writes its views into
+``build/kokopu_pfp_eco2/views/`` from the second ECO's database and checks
+them: every RTL port must be a pin on its edge and
 layer, M1 to M7 must be obstructed, the supply pins must sit on M9 at the
 bump points, and every Liberty corner must carry the port arcs listed under
 `Timing model`_, none of them optimistic against flat timing.
@@ -105,7 +106,7 @@ place of each pin.
 
 .. begin pin_table
 
-.. list-table:: Signal pins of the abstract LEF, the layout of release 1.1, commit fa6aa08
+.. list-table:: Signal pins of the abstract LEF, the layout of release 1.2, commit e64b280
    :header-rows: 1
    :widths: 34 10 18 12 26
 
@@ -197,9 +198,19 @@ band and SRAM rows alike. Release 1.2 keeps release 1.1's array:
 The PHY is 60 x 40 um at the die's origin, with a 5 um halo on its east and
 north sides. Its own supply sites are the points of the same array over its
 footprint, so they keep our sites' pitch and spacing, and a PHY supply pad of
-our sites' size placed on any of them touches none of our nets (``make
-check-bumps`` checks the keep-outs). The PHY team must confirm that its pads
-lie on these points and are no larger than 1.5 um, or say which it needs.
+our sites' size placed on any of them touches none of our metal (``make
+check-bumps`` checks the keep-outs). The PHY team must confirm:
+
+* that its pads lie on these points and are no larger than 1.5 um, and which
+  of its supplies each one carries;
+* that it draws the landing from each pad down to its own M7 inside the
+  keep-out, where we draw nothing;
+* how it lands the two VSS sites at y = 36.59 um. Their pads stand 44 nm
+  from the PHY's own VSS bar (y = 34.196 to 35.796 um) and 0.86 um from its
+  VDD bar (from 38.196 um) on M8, and those bars are pins on our grid;
+* how its 25 mW divides between its supply pins. The sign-off places it on
+  its five pins of each net (four 4 um bars on its east edge and one bar
+  across its width), and a different split moves the drop at the pins.
 
 Release 1.0 asked for 78 sites on no single array: two on every SRAM, 7.5 um
 apart at the closest, and seven VDD and VSS pairs in our part of the PHY's
@@ -212,7 +223,7 @@ straps alone.
 
 .. begin supply_table
 
-.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, the layout of release 1.1, commit fa6aa08
+.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, the layout of release 1.2, commit e64b280
    :header-rows: 1
    :widths: 10 14 76
 
@@ -260,10 +271,12 @@ bump points to every load, the PHY's supply pins included. That is the
 block's share of the chip's budget. The drop above the bumps (package, bumps
 and any chip wiring) belongs to the chip and must fit in what is left.
 
-The whole sign-off of release 1.1 (commit fa6aa08) reads 1.76% on VDD and
-1.74% on VSS, with each SRAM at 8.0 mW, and 1.76% and 1.57% at the PHY's
-supply pins (``runs/release_1_1.rst``). That leaves 0.24% of each rail below
-the 2% that the block may take.
+The drop is judged at SS, 0.63 V, where 2% is 12.6 mV. The whole sign-off of
+release 1.2 (commit e64b280) reads 1.68% on VDD and 1.55% on VSS, with each
+SRAM at 8.0 mW, and 1.59% and 1.47% at the PHY's supply pins
+(``runs/release_1_2.rst``). That leaves 0.32% of VDD and 0.45% of VSS below
+the 2% that the block may take. Release 1.1's figures (1.76% and 1.74%) were
+judged at TT, and at SS release 1.1 reads 2.15% on VDD at the PHY's pins.
 
 Clocks
 ======
@@ -282,7 +295,7 @@ same layout reads 325.9 ps of insertion and 63.9 ps of skew at SS, and
 
 .. begin clock_table
 
-.. list-table:: Insertion of clk from u_phy/clk_out (ps), the layout of release 1.1, commit fa6aa08
+.. list-table:: Insertion of clk from u_phy/clk_out (ps), the layout of release 1.2, commit e64b280
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -292,7 +305,7 @@ same layout reads 325.9 ps of insertion and 63.9 ps of skew at SS, and
      - Skew
    * - SS
      - 317.6
-     - 254.1
+     - 254.0
      - 63.5 over 17,463 sinks
    * - FF
      - 191.0
@@ -309,7 +322,7 @@ must balance against. The earliest of those paths ends at the PHY's own
 
 .. begin model_clock_table
 
-.. list-table:: Clock tree paths of the models (ps), the layout of release 1.1, commit fa6aa08
+.. list-table:: Clock tree paths of the models (ps), the layout of release 1.2, commit e64b280
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -403,7 +416,7 @@ side.
 
 .. begin arc_table
 
-.. list-table:: Worst port arcs (ps), model against flat timing, the layout of release 1.1, commit fa6aa08
+.. list-table:: Worst port arcs (ps), model against flat timing, the layout of release 1.2, commit e64b280
    :header-rows: 1
    :widths: 8 14 14 26 26 12
 
@@ -428,7 +441,7 @@ side.
    * - SS
      - host (ref_clk)
      - clock to output, max
-     - host_rd_data[61]: 650.0
+     - host_rd_data[61]: 650.1
      - host_rd_data[61]: 648.8
      - +1.3
    * - SS
@@ -452,8 +465,8 @@ side.
    * - SS
      - md (ref_clk)
      - clock to output, max
-     - md_req_addr[20]: 628.2
-     - md_req_addr[20]: 626.1
+     - md_req_addr[20]: 628.3
+     - md_req_addr[20]: 626.2
      - +2.0
    * - SS
      - md (ref_clk)
@@ -476,8 +489,8 @@ side.
    * - SS
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[30]: 654.5
-     - ahb_hrdata[30]: 652.5
+     - ahb_hrdata[30]: 654.4
+     - ahb_hrdata[30]: 652.4
      - +2.0
    * - SS
      - ahb (hclk)
@@ -506,7 +519,7 @@ side.
    * - TT
      - host (ref_clk)
      - clock to output, min
-     - host_rd_data[276]: 335.8
+     - host_rd_data[276]: 335.9
      - host_rd_data[463]: 337.6
      - +1.7
    * - TT
@@ -524,7 +537,7 @@ side.
    * - TT
      - md (ref_clk)
      - clock to output, max
-     - md_req_addr[20]: 462.2
+     - md_req_addr[20]: 462.3
      - md_req_addr[20]: 460.2
      - +2.0
    * - TT
@@ -549,7 +562,7 @@ side.
      - ahb (hclk)
      - clock to output, max
      - ahb_hrdata[30]: 450.6
-     - ahb_hrdata[30]: 448.7
+     - ahb_hrdata[30]: 448.6
      - +2.0
    * - TT
      - ahb (hclk)
@@ -580,7 +593,7 @@ side.
      - clock to output, min
      - host_rd_data[302]: 275.5
      - host_rd_data[302]: 277.1
-     - +1.7
+     - +1.6
    * - FF
      - md (ref_clk)
      - setup
@@ -590,14 +603,14 @@ side.
    * - FF
      - md (ref_clk)
      - hold
-     - md_fill_data[16]: 184.6
-     - md_fill_data[16]: 184.6
+     - md_fill_data[16]: 184.7
+     - md_fill_data[16]: 184.7
      - 0.0
    * - FF
      - md (ref_clk)
      - clock to output, max
      - md_req_addr[20]: 368.5
-     - md_req_addr[20]: 366.4
+     - md_req_addr[20]: 366.5
      - +2.0
    * - FF
      - md (ref_clk)
@@ -620,7 +633,7 @@ side.
    * - FF
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[30]: 334.5
+     - ahb_hrdata[30]: 334.4
      - ahb_hrdata[30]: 332.5
      - +1.9
    * - FF
@@ -754,7 +767,7 @@ delay against their chain's clock.
 
 .. begin scan_table
 
-.. list-table:: Scan chains, the layout of release 1.1, commit fa6aa08
+.. list-table:: Scan chains, the layout of release 1.2, commit e64b280
    :header-rows: 1
    :widths: 40 12 14 34
 

@@ -801,7 +801,10 @@ netlist until the outline is frozen at RTL freeze.
    * - **total**
      - **14,592**
 
-At 53% the core needs 14,592 / 0.53 = 27,533 um². Heights go in steps of
+At RTL freeze the synthesized cells and the macros came to 14,609.9 um²
+(7,434.7 um² of cells and 7,175.2 um² of SRAMs and PHY, a little over the
+table's estimate), so at 53% the core needs 14,609.9 / 0.53 = 27,566 um².
+Heights go in steps of
 2.16 um, the least common multiple of the 0.27 um row and the 0.048 um M4
 pitch, so that both SRAM rows stand flush with the core and their M4 pins
 still sit on tracks. The core is one step inside the die at the south and
@@ -809,9 +812,9 @@ north edges, because the rails of the outer rows and the vias on them reach
 past the row edge, and the inset keeps them inside the die. A 3:2 die with
 that inset is 137.66 um tall, which rounds to 64 steps, 138.240 um, and
 leaves a core 133.920 um tall. The width is the core area over that height,
-rounded to the 0.054 um site, 205.578 um.
+rounded to the 0.054 um site, 205.848 um (3,812 sites).
 
-The die is therefore **205.578 x 138.240 um** (aspect 1.487), the core runs
+The die is therefore **205.848 x 138.240 um** (aspect 1.489), the core runs
 from y = 2.160 to 136.080 um, and the utilization is 53.00%. The cell area
 counts the flops as synthesis maps them, before the swap to scan flops.
 After the swap and repair, detailed placement reports 59.4%.
@@ -1039,9 +1042,10 @@ The M9 straps are 1.5 um wide, with VDD and VSS alternating so that each
 net has a strap every 5.018 um (VDD first, 4.291 um from the west edge).
 The pitch is a fifth of one SRAM pair and its channel, (2 x 8.36 + 8.37) / 5
 = 5.018 um, so each channel holds a VDD and a VSS strap around its middle
-and one more of each near its ends, and every SRAM is crossed by two straps
-of each net. The gaps are 1.009 um, the M9 spacing that straps over 1 um
-wide need.
+and one more of each near its ends. Every SRAM is crossed by two straps of
+one net and one of the other, and a second strap of that other net overlaps
+its edge by 0.33 um. The gaps are 1.009 um, the M9 spacing that straps over
+1 um wide need.
 
 Release 1.0 had M8 straps in the gaps between the rails, 0.13 um wide, one
 in each gap, VDD and VSS in turn, because the grid builder drops every stack
@@ -1102,7 +1106,8 @@ release 1.1's routed layout (``flow/grid_eco2.tcl``, to the plan of
   from the west edge of the net's strap 5.018 um west of the site to the
   east edge of the one 5.018 um east, so a bump feeds three straps of its
   net on M9. The 11.5 um bar is 2.3 ohm at 0.401 ohm a square, against about
-  7 ohm for the net's M8 lines under the same 2 um (3.7 lines of 0.18 um). The two straps of the other net that the bar crosses
+  7 ohm for the net's M8 lines under the same 2 um (3.7 lines of 0.18 um).
+  The two straps of the other net that the bar crosses
   are cut 1.0 um above and below it, the M9 spacing beside long edges, and
   their V8 joins in the gap go. Their M8 lines and the stacks below stay, so
   a stack under a gap ends on its M8 pad, still joined to its rail or SRAM
@@ -1232,7 +1237,7 @@ meet 2%. So release 1.2 keeps release 1.1's array and adds the bridges.
 re-solves: 22.5 mV on VDD at 30.108 um, 21.9 mV at 35.126 um and 25.2 mV at
 40.144 um, each at SRAMs that no column of sites crosses. At 25.090 um the
 pitch equals the period of one SRAM pair and its channel, and the two SRAM
-rows' centres stand 100.32 um, four pitches, apart, so every pair sees the
+rows' centres stand 100.32 um apart, within 0.04 um of four pitches, so every pair sees the
 same sites and both rows have a row of sites through their middle. We
 therefore keep **VDD and VSS bumps each on a 25.090 um array**, VDD from
 (64.507, 21.0) um and VSS offset by (-2.509, -9.5) um: 38 VDD and 44 VSS
@@ -1257,10 +1262,13 @@ The sign-off's own figures for it are in the table below.
      - 10.04 / 9.27 mV
 
 **Limits of this figure.** The grid is signed off at the workload's cell
-power, 22.3 mW at SS. The cells are a small part of the load, but a
-heavier workload needs the grid looked at again: at TT, a re-solve of
-release 1.1 with the cells scaled to 70 mW read 2.96%. The kit gives no
-current density limits, and none is judged.
+power, 22.3 mW at SS. A heavier workload needs the grid looked at again: a
+re-solve of release 1.2 at SS with the cells scaled to the 70 mW of the power
+estimate reads 18.3 mV (2.91%) on VDD, at the logic on the east edge, 15 um
+from the last VDD column, and 16.7 mV (2.64%) on VSS. How the PHY's current
+divides between its pins is the PHY's, and the sign-off places it on each
+of its five pins of a net. The kit gives no current density limits, and none
+is judged.
 
 In a hierarchy the drops of the levels add. Our 2% is counted from our own
 bump source points, and whatever drop lies above them belongs to the chip.

@@ -1,7 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``kokopu_pfp`` is commit a97c484. On a fresh clone of that
+Release 1.0 of ``kokopu_pfp`` is commit a97c484. Its static drop and power
+were judged at TT, 0.7 V, the sign-off's default corner, where 2% is 14 mV:
+1.39% on VDD and 1.47% on VSS, at 188.1 mW. The specification states the drop
+at SS, 0.63 V (12.6 mV). At SS release 1.0 reads 1.70% and 1.81% and meets
+it; see "At SS" below. On a fresh clone of that
 commit beside the specification's lock folder, ``make signoff`` ran
 synthesis, every layout stage to the GDS, the hand-off views with their
 checks, the whole sign-off run in both modes at SS, TT and FF with extracted
@@ -93,6 +97,34 @@ items as in ``make signoff`` above. Its last lines, as printed::
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       28 of 28 items passed, 0 s
    SIGNOFF PASS kokopu_pfp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+At SS
+-----
+
+The specification's limits now judge power and static drop at SS. ``make
+signoff-1.0`` on a fresh clone of commit cdc85c7 beside the lock folder
+rebuilt release 1.0's layout and views with its own scripts and ran its own
+configuration, unchanged, with those limits::
+
+   PASS  power        4 of 4 items passed, 902 s
+   PASS  ir           2 of 2 items passed, 1013 s
+         drop/VDD: 1.6997 % (at most 2), 10.7 mV at u_phy (52.4, 22.996)
+         drop/VSS: 1.8056 % (at most 2), 11.4 mV at u_write_queue.g_data[7].u_data.u_macro (189.54, 18.72)
+   FAIL  record       27 of 28 items passed, 0 s
+         fail power_mw: 183.61, recorded as 188.06 (within 3.76)
+   SIGNOFF FAIL kokopu_pfp (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+
+Every other check passed, with the same timing (+29.2 ps of setup, +8.2 ps of
+hold). The record check compares the run with release 1.0's recording run,
+which was at TT: the workload draws 183.6 mW at SS, 2.4% under the 188.1 mW
+recorded, beyond the check's 2%. The recorded figures are left as release
+1.0's, so this miss stays, and release 1.0 is not signed off at SS as it
+stands, though its drop meets 2% there.
+
+The make of that run was stopped before it reached its checks (the sign-off
+run went on to its end), so ``make checks-1.0`` then ran on the same clone and
+build. It passed, with 10.71 mV (1.70%) on VDD and 10.58 mV
+(1.68%) on VSS at the PHY's pins, judged at SS.
 
 Not run
 -------

@@ -16,3 +16,4 @@ release_1_1,2026-12-21,fa6aa08,signoff,29.3,0,8.0,0,0,10370,64.1,make signoff fr
 ss_drop_1_0,2026-12-21,d9880b7,final,,,,0,0,,,release 1.0's layout and configuration with the limits that judge power and drop at SS; sign-off power and ir only: 183.6 mW at SS; IR drop 1.70% VDD / 1.81% VSS; PHY pins 1.70% / 1.68% (passes)
 ss_drop_1_1,2026-12-21,d9880b7,eco,,,,0,0,,,release 1.1's layout and configuration with the limits that judge power and drop at SS; sign-off power and ir only: 183.6 mW at SS; IR drop 2.15% VDD (fails at the PHY's pins) / 1.99% VSS; PHY pins 2.15% / 1.92%
 eco2_attempt1,2026-12-21,8eed0cb,eco,23.9,0,8.6,0,0,,,second grid ECO: M9 bridges through every site and keep-outs at the PHY's six sites, 25.090 um array; flow's reports after the ECO; sign-off power and ir at SS: IR drop 1.68% VDD / 1.55% VSS; PHY pins 1.59% / 1.47%; frozen, grid, routing, drc and lvs pass on the same layout
+release_1_2,2026-12-21,e64b280,signoff,27.9,0,8.0,0,0,10370,64.1,make signoff from a clean checkout (release 1.0's layout, both grid ECOs, the second ECO's views and configuration): SIGNOFF PASS (31 checks pass; 3 N/A with reasons); own checks pass; IR drop at SS 1.68% VDD / 1.55% VSS; PHY pins 1.59% / 1.47%; then signoff --release on the same build: SIGNOFF PASS

@@ -258,4 +258,10 @@ release 1.1, with only VDD and VSS rewritten.
      - 9.83 um
      - 9.83 um
 
+A re-solve of this layout at SS with every cell's power scaled by 70 / 22.35,
+to the 70 mW of cells that the grid was first designed for, reads 18.3 mV
+(2.91%) on VDD at the logic on the east edge and 16.7 mV (2.64%) on VSS (not
+a sign-off figure). The grid holds 2% at the workload's load, not at that
+one.
+
 The whole sign-off of release 1.2 on this layout is in ``release_1_2.rst``.
