@@ -800,8 +800,9 @@ follows the shifted data during shift. In functional use ``test_mode`` and
 Power
 =====
 
-The sign-off's power run on the layout of commit f163261 (the sustained
-workload at TT, 1.125 GHz) gives:
+The sign-off's power run on the layout of release 1.2, commit e64b280 (the
+sustained workload at SS, 0.63 V and 1.125 GHz, the corner at which the
+specification's limits judge power and static drop) gives:
 
 .. list-table::
    :header-rows: 1
@@ -809,17 +810,18 @@ workload at TT, 1.125 GHz) gives:
 
    * - Load
      - Power (mW)
-   * - cells
-     - 26.8
-   * - 17 SRAM macros at 8.0 mW (6.2 mW from the kit's typical Liberty,
-       plus the 1.8 mW that the specification's limits add)
-     - 136.0
+   * - cells, of which 2.9 mW leakage
+     - 22.3
+   * - 17 SRAM macros at 8.0 mW (6.2 mW from the kit's Liberty, plus the
+       1.8 mW that the specification's limits add)
+     - 136.3
    * - PHY digital supply
      - 25
    * - **total**
-     - **188**
+     - **183.6**
 
-The SRAM figure is the load at which the grid is signed off. It counts the
+At TT the same workload drew 188.1 mW, 26.8 mW of it in the cells. The SRAM
+figure is the load at which the grid is signed off. It counts the
 specification's 1.8 mW on top of what the SRAM's own view gives, so it covers
 the 1.8 mW per SRAM of the requirements with margin.
 
@@ -831,9 +833,10 @@ What the block leaves to the chip
 * Clock uncertainty, and the drivers and slews of the inputs, which the model
   leaves out. Its arcs already carry our own 5% derates.
 * The bumps on the M9 squares and all the drop above them.
-* The PHY's own supplies, its bump sites over its footprint and its layout.
-  Our M9 straps cross that footprint, so the PHY team must confirm that its
-  bumps there can land between or on them.
+* The PHY's own supplies, its layout, and the landing of its pads at its own
+  sites over its footprint, inside the keep-outs that our M8 and M9 leave
+  (see `Supplies and IR drop`_). Elsewhere our M9 straps and bars still cross
+  its footprint.
 * ``test_mode``. No logic in the block reads it, and it only names the mode
   in our constraints. The chip must drive it (to 0 in functional use), and
   whatever a test mode has to hold at the chip level, such as the PHY, the

@@ -112,8 +112,13 @@ of the power plans:
 
 - The static drop is signed off at the workload's cell power (22.3 mW at SS).
   At the 70 mW of cells that the grid was first designed for, a re-solve of
-  release 1.1 at TT read 2.96%; release 1.2 has not been re-solved at that
-  load. The kit gives no current density limits, and none is judged.
+  release 1.2 at SS reads 2.91% on VDD and 2.64% on VSS (not a sign-off
+  figure), so a heavier workload needs the grid again. The kit gives no
+  current density limits, and none is judged.
+- How the PHY's 25 mW divides between its supply pins is the PHY's to give,
+  and the sign-off places it on each of its pins. Two of the PHY's own sites
+  stand 44 nm from its own VSS bar on M8. The integration notes ask the PHY
+  team about both.
 - The PHY's own sites are defined as the array's points over its footprint,
   with our metal kept clear of them. The PHY team has still to confirm that its
   pads lie there and are no larger than our 1.5 um sites. Our M9 straps still
