@@ -1,6 +1,12 @@
 Regular bump array: the grid ECO of release 1.1
 ===============================================
 
+.. note::
+
+   Every static drop in this record was judged at TT, 0.7 V, the sign-off's
+   default corner then, where 2% is 14 mV. The specification judges it at
+   SS, 0.63 V (12.6 mV), and ``ss_drop.rst`` gives the figures there.
+
 Release 1.0 (commit a97c484) met the 2% static drop only with 78 bump sites
 on no single array: two on every SRAM, 7.5 um apart at the closest, and seven
 VDD and VSS pairs 2.5 um apart in the PHY's halo. Release 1.1 feeds the grid

@@ -1,6 +1,12 @@
 Static drop at the SRAM rows
 ============================
 
+.. note::
+
+   Every static drop in this record was judged at TT, 0.7 V, the sign-off's
+   default corner then, where 2% is 14 mV. The specification judges it at
+   SS, 0.63 V (12.6 mV), and ``ss_drop.rst`` gives the figures there.
+
 The mesh run (``power_grid.rst``, whole sign-off of commit f163261 in
 ``mesh_release.rst``) left one open class, the static drop: 4.61% on VDD and
 4.85% on VSS, against 2% (14 mV at the analysis corner's 0.7 V). The

@@ -1,6 +1,12 @@
 Whole sign-off of the mesh grid from a clean checkout
 =====================================================
 
+.. note::
+
+   Every static drop in this record was judged at TT, 0.7 V, the sign-off's
+   default corner then, where 2% is 14 mV. The specification judges it at
+   SS, 0.63 V (12.6 mV), and ``ss_drop.rst`` gives the figures there.
+
 ``make signoff`` ran on a fresh clone of commit f163261, the first with the
 M8/M9 mesh of ``power_grid.rst``: synthesis, every layout stage to the GDS,
 the whole sign-off run in both modes at SS, TT and FF with extracted

@@ -1,6 +1,12 @@
 Power grid mesh
 ===============
 
+.. note::
+
+   Every static drop in this record was judged at TT, 0.7 V, the sign-off's
+   default corner then, where 2% is 14 mV. The specification judges it at
+   SS, 0.63 V (12.6 mV), and ``ss_drop.rst`` gives the figures there.
+
 The layouts up to the run ``scan_enable_fix`` left a static drop of about 32%
 on both rails (``mesh_release.rst``). This run rebuilt the grid as a mesh of M8
 and M9 straps, ran the layout through the GDS again with ``make final``, and
