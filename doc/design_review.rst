@@ -477,10 +477,14 @@ load, and are not sign-off figures). The runs named below are in
      - medium
      - The specification now says how the straps cross an SRAM. The
        sign-off loads every SRAM with 8.0 mW, which covers the
-       requirements' 1.8 mW. The 10 mW estimate is the model's and is
-       listed as the SRAM's margin.
+       requirements' 1.8 mW. The margin per SRAM was measured by a
+       re-solve (next column).
      - Sign-off ``ir`` at SS: 9.7 mV on VSS at ``g_way[0].u_tag``, the
-       worst point of that rail. Not run at 10 mW per SRAM.
+       worst point of that rail. A re-solve of release 1.2 at SS with every
+       SRAM at 10 mW (not a sign-off figure) reads 13.1 mV (2.08%) on VDD at
+       the south row's ``g_data[4]`` and 12.1 mV (1.92%) on VSS at
+       ``g_way[0].u_tag``, so the margin ends just under 10 mW per SRAM, and
+       at the south row first.
    * - S7
      - The grid is signed off at the workload's 22.3 mW of cells at SS, not
        at the 70 mW that the cells were designed for.

@@ -264,4 +264,9 @@ to the 70 mW of cells that the grid was first designed for, reads 18.3 mV
 a sign-off figure). The grid holds 2% at the workload's load, not at that
 one.
 
+With every SRAM at 10 mW in place of 8.0 mW, a re-solve of this layout at SS
+reads 13.1 mV (2.08%) on VDD at ``g_data[4]`` in the south row and 12.1 mV
+(1.92%) on VSS at ``g_way[0].u_tag`` (not a sign-off figure), so the SRAMs'
+margin ends just under 10 mW each.
+
 The whole sign-off of release 1.2 on this layout is in ``release_1_2.rst``.

@@ -113,8 +113,10 @@ of the power plans:
 - The static drop is signed off at the workload's cell power (22.3 mW at SS).
   At the 70 mW of cells that the grid was first designed for, a re-solve of
   release 1.2 at SS reads 2.91% on VDD and 2.64% on VSS (not a sign-off
-  figure), so a heavier workload needs the grid again. The kit gives no
-  current density limits, and none is judged.
+  figure), so a heavier workload needs the grid again. With every SRAM at
+  10 mW in place of 8.0 mW, a re-solve reads 2.08% on VDD, so the SRAMs'
+  margin ends just under 10 mW each. The kit gives no current density limits,
+  and none is judged.
 - How the PHY's 25 mW divides between its supply pins is the PHY's to give,
   and the sign-off places it on each of its pins. Two of the PHY's own sites
   stand 44 nm from its own VSS bar on M8. The integration notes ask the PHY
