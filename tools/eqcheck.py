@@ -24,9 +24,9 @@ def kit_libraries():
     return [KIT / name for name in names]
 
 
-def sources():
-    first = ROOT / "rtl" / "hsiao_pkg.sv"
-    return [first] + sorted(path for path in (ROOT / "rtl").glob("*.sv") if path != first)
+def sources(rtl):
+    first = rtl / "hsiao_pkg.sv"
+    return [first] + sorted(path for path in rtl.glob("*.sv") if path != first)
 
 
 def without_scan_outputs(text):
@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--stages", type=Path, help="the synthesis run's stages folder, as hints")
     parser.add_argument("--work", type=Path, required=True, help="a folder of its own for the check")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="the RTL folder, or a patched copy of it")
     args = parser.parse_args()
 
     # The checker refuses paths through links and inputs in its working folder.
@@ -63,7 +64,7 @@ def main():
     reference = ["gatesyn", "ref", "--top", TOP, "--blackbox", "ddr5_phy", "--remove-port", "scan_out",
                  "--threads", "4", "-o", str(inputs / "ref.v"), "--findings", str(inputs / "ref.findings")]
     reference += [word for library in libraries for word in ("--lib", str(library))]
-    if subprocess.run(reference + [str(path) for path in sources()]).returncode != 0:
+    if subprocess.run(reference + [str(path) for path in sources(args.rtl.resolve())]).returncode != 0:
         sys.exit("eqcheck: the reference could not be written")
 
     # An undriven net of the RTL reads as x, which the proof may not settle; name them up front.

@@ -1,4 +1,4 @@
-# Synthesis of kokopu_pfp at the slow corner: gatesyn tools/synth.tcl OUT_DIR [by_unit]
+# Synthesis of kokopu_pfp at the slow corner: [SYNTH_RTL=DIR] gatesyn tools/synth.tcl OUT_DIR [by_unit]
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set out [file normalize [lindex $argv 0]]
@@ -8,9 +8,13 @@ file mkdir $out
 
 set_thread_count 4
 
-# sources
-set sources [list $root/rtl/hsiao_pkg.sv]
-foreach file [lsort [glob $root/rtl/*.sv]] {
+# sources: the project's RTL, or a patched copy of it named by SYNTH_RTL
+set rtl $root/rtl
+if {[info exists ::env(SYNTH_RTL)]} {
+  set rtl [file normalize $::env(SYNTH_RTL)]
+}
+set sources [list $rtl/hsiao_pkg.sv]
+foreach file [lsort [glob $rtl/*.sv]] {
   if {$file ni $sources} { lappend sources $file }
 }
 read_rtl -top kokopu_pfp -blackbox ddr5_phy {*}$sources
@@ -50,6 +54,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+
+# A functional ECO's synthesis may give the paths of its new logic a margin, because that logic
+# takes leftover sites in a routed layout: SYNTH_ECO_SDC names the file.
+if {[info exists ::env(SYNTH_ECO_SDC)]} {
+  read_sdc [file normalize $::env(SYNTH_ECO_SDC)]
+}
 
 synthesize -stages $out/stages
 
