@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--work", type=Path, required=True, help="a folder of its own for the check")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="the RTL folder, or a patched copy of it")
+    parser.add_argument("--golden", type=Path, help="a synthesized netlist to compare with, register by register, "
+                        "in place of the RTL")
     args = parser.parse_args()
 
     # The checker refuses paths through links and inputs in its working folder.
@@ -61,17 +63,20 @@ def main():
         (work / stale).unlink(missing_ok=True)
     libraries = kit_libraries()
 
+    if args.golden:
+        (inputs / "ref.v").write_text(without_scan_outputs(args.golden.resolve().read_text()))
     reference = ["gatesyn", "ref", "--top", TOP, "--blackbox", "ddr5_phy", "--remove-port", "scan_out",
                  "--threads", "4", "-o", str(inputs / "ref.v"), "--findings", str(inputs / "ref.findings")]
     reference += [word for library in libraries for word in ("--lib", str(library))]
-    if subprocess.run(reference + [str(path) for path in sources(args.rtl.resolve())]).returncode != 0:
-        sys.exit("eqcheck: the reference could not be written")
+    if not args.golden:
+        if subprocess.run(reference + [str(path) for path in sources(args.rtl.resolve())]).returncode != 0:
+            sys.exit("eqcheck: the reference could not be written")
 
-    # An undriven net of the RTL reads as x, which the proof may not settle; name them up front.
-    open_nets = [line.split(None, 1)[1] for line in (inputs / "ref.findings").read_text().splitlines()
-                 if line.startswith("undriven ")]
-    if open_nets:
-        print(f"eqcheck: the RTL leaves {len(open_nets)} nets undriven: {', '.join(open_nets[:8])}")
+        # An undriven net of the RTL reads as x, which the proof may not settle; name them up front.
+        open_nets = [line.split(None, 1)[1] for line in (inputs / "ref.findings").read_text().splitlines()
+                     if line.startswith("undriven ")]
+        if open_nets:
+            print(f"eqcheck: the RTL leaves {len(open_nets)} nets undriven: {', '.join(open_nets[:8])}")
 
     (inputs / "net.v").write_text(without_scan_outputs(args.netlist.resolve().read_text()))
     hints = ""
@@ -80,7 +85,9 @@ def main():
         hints = "'in/stages'"
     # The PHY is a cell of its Liberty in both designs and in the stages alike.
     job_libraries = libraries[:-1] + [ROOT / "views" / "ddr5_phy_SS.lib", libraries[-1]]
-    job = Template((ROOT / "tools" / "eqcheck_job.yaml").read_text()).substitute(
+    # Two netlists of one synthesis keep every register's name, so they are paired one to one.
+    template = "eqcheck_netlists.yaml" if args.golden else "eqcheck_job.yaml"
+    job = Template((ROOT / "tools" / template).read_text()).substitute(
         liberty_files=", ".join(f"'{library}'" for library in job_libraries), hints=hints, budget=args.budget)
     (work / "job.yaml").write_text(job)
 
