@@ -37,6 +37,11 @@ test-python:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
+# the same on release 1.3's patched RTL and bench, with the patched model's tests
+function-1.3: eco3-source
+	python3 -m pytest -q $(ECO3_SOURCE)/tests
+	signoff run $(ECO3_CONFIG) --only design,bench,coverage,mutants --out build/signoff/function_1_3 -j 8
+
 # synthesis
 $(SYNTH_DIR)/$(TOP).v: $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc) views/ddr5_phy_SS.lib
 	@mkdir -p build/$(TOP)/logs
@@ -59,18 +64,31 @@ early: $(FLOW_BUILD)/$(TOP).placed.def
 model:
 	$(MAKE) -C formal
 
-# Release 1.2 from a clean checkout: release 1.0's layout with its own scripts,
-# release 1.1's grid ECO on it, the second grid ECO on that, the hand-off views
-# of the second ECO, the sign-off command with its configuration, then our own
-# checks on its layout
+# release 1.3's models, from the patched copy
+model-1.3: eco3-source
+	$(MAKE) -C $(ECO3_SOURCE)/formal
+
+# Release 1.3 from a clean checkout: release 1.0's layout with its own scripts,
+# release 1.1's grid ECO on it, the second grid ECO on that, the functional ECO
+# on that, the hand-off views of the functional ECO, the sign-off command with
+# its configuration, then our own checks on its layout
 ECO_CONFIG := signoff/kokopu_pfp_eco.toml
 ECO2_CONFIG := signoff/kokopu_pfp_eco2.toml
+ECO3_CONFIG := signoff/kokopu_pfp_eco3.toml
 
-signoff: check-generated final eco-final eco2-final
+signoff: check-generated final eco-final eco2-final eco3-final
+	@status=0; \
+	$(MAKE) --no-print-directory eco3-views || status=1; \
+	signoff run $(ECO3_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Release 1.2 as it was signed off: its layout, views, configuration and checks
+signoff-1.2: check-generated final eco-final eco2-final
 	@status=0; \
 	$(MAKE) --no-print-directory eco2-views || status=1; \
 	signoff run $(ECO2_CONFIG) -j 8 || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-1.2 || status=1; \
 	exit $$status
 
 # Release 1.1 as it was signed off: its layout, views, configuration and checks
@@ -89,6 +107,12 @@ signoff-1.0: check-generated final views
 	exit $$status
 
 # what continuous integration runs on every landing
-ci: check-generated rebuilt test-python function synth placed check_floorplan equivalence early eco eco2 check-bumps
+ci: check-generated rebuilt test-python function function-1.3 synth placed check_floorplan equivalence early eco eco2 \
+	check-bumps-1.2
 
-.PHONY: check-generated rebuilt test-python function synth synth-units equivalence early model signoff signoff-1.1 signoff-1.0 ci
+# the bump array and the PHY sites' keep-outs on release 1.2's layout
+check-bumps-1.2:
+	$(MAKE) --no-print-directory check-bumps CHECK_LAYOUT=$(ECO2_BUILD) CHECK_CONFIG=$(ECO2_CONFIG)
+
+.PHONY: check-generated rebuilt test-python function function-1.3 synth synth-units equivalence early model model-1.3 signoff \
+	signoff-1.2 signoff-1.1 signoff-1.0 ci check-bumps-1.2

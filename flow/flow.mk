@@ -345,3 +345,135 @@ eco2-tables: eco2-final
 .PHONY: eco2 eco2-final eco2-views eco2-tables
 eco2: $(ECO2_BUILD)/final/kokopu_pfp.def
 eco2-final: $(ECO2_BUILD)/final/kokopu_pfp.gds $(ECO2_BUILD)/final/kokopu_pfp.png
+
+# Release 1.3: a functional ECO on release 1.2's routed layout. The RTL, bench,
+# model and design file of release 1.3 are release 1.2's with eco/tag_errors.patch
+# applied, in a copy under build/. Synthesis of that copy gives the logic;
+# scripts/eco_patch.py finds the changed cones and plans the cells, places,
+# clock leaves and scan positions; the stages below apply the plan, repair the
+# new logic, move cells off shut-in sites, route only the new and changed nets
+# and hold every other net to release 1.2.
+ECO3_PATCH := eco/tag_errors.patch
+ECO3_SDC := eco/tag_errors.sdc
+ECO3_SOURCE := build/eco3/src
+ECO3_BUILD ?= build/kokopu_pfp_eco3
+ECO3_ENV = $(FLOW_ENV) FLOW_BUILD=$(ECO3_BUILD)
+ECO3_KIT := $(FLOW_HOME)/platforms/asap7
+ECO3_TECH_LEF := $(ECO3_KIT)/lef/asap7_tech_1x_201209.lef
+ECO3_LEFS := $(ECO3_TECH_LEF) $(foreach vt,L R SL,$(ECO3_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ECO3_KIT)/lef/fakeregfile_128x64.lef $(FLOW_PHY_LEF)
+ECO3_SOURCES := $(wildcard rtl/*.sv tb/*.sv model/*.py formal/*) design.json
+
+$(ECO3_BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO3_BUILD)/stamps/source.sha: $(ECO3_PATCH) $(ECO3_SOURCES)
+$(ECO3_BUILD)/stamps/synth.sha: $(ECO3_BUILD)/stamps/source.sha $(ECO3_SDC) tools/synth.tcl $(wildcard constraints/*.sdc) \
+	$(FLOW_PHY_LIB)
+$(ECO3_BUILD)/stamps/plan.sha: scripts/eco_patch.py scripts/scan_shift.py tools/eqcheck.py tools/eqcheck_netlists.yaml \
+	$(ECO3_BUILD)/synth/kokopu_pfp.v \
+	$(ECO2_BUILD)/final/kokopu_pfp.v $(ECO2_BUILD)/final/kokopu_pfp.def $(ECO2_BUILD)/scan_chains.txt
+$(ECO3_BUILD)/stamps/apply.sha: flow/eco3_apply.tcl $(FLOW_SCRIPTS) $(ECO3_BUILD)/plan/changes.tsv \
+	$(ECO2_BUILD)/final/kokopu_pfp.odb
+$(ECO3_BUILD)/stamps/repair.sha: flow/eco3_repair.tcl $(FLOW_LATE_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_PHY_VIEWS) \
+	$(ECO3_BUILD)/eco3_placed.odb
+$(ECO3_BUILD)/stamps/place.sha: flow/eco3_place.tcl scripts/eco_place.py $(FLOW_SCRIPTS) $(ECO3_BUILD)/eco3_repaired.odb
+$(ECO3_BUILD)/stamps/route.sha: flow/eco3_route.tcl scripts/eco_route.py $(FLOW_LATE_SCRIPTS) $(ECO3_BUILD)/eco3_moved.def
+$(ECO3_BUILD)/stamps/finish.sha: flow/eco3_finish.tcl $(FLOW_LATE_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_PHY_VIEWS) \
+	$(ECO3_BUILD)/spliced.def
+$(ECO3_BUILD)/stamps/gds.sha: scripts/gds_merge.py flow/settings.tcl $(FLOW_PHY_LEF) $(ECO3_BUILD)/final/kokopu_pfp.def
+$(ECO3_BUILD)/stamps/layout_picture.sha: flow/layout_picture.tcl flow/settings.tcl $(FLOW_PHY_LEF) \
+	$(ECO3_BUILD)/final/kokopu_pfp.def
+
+# the patched copy of the sources
+$(ECO3_SOURCE)/design.json: $(ECO3_BUILD)/stamps/source.sha
+	rm -rf $(ECO3_SOURCE)
+	@mkdir -p $(ECO3_SOURCE)/tests
+	cp -r rtl tb model formal design.json $(ECO3_SOURCE)/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO3_SOURCE) < $(ECO3_PATCH)
+
+eco3-source: $(ECO3_SOURCE)/design.json
+
+$(ECO3_BUILD)/synth/kokopu_pfp.v: $(ECO3_BUILD)/stamps/synth.sha $(ECO3_SOURCE)/design.json
+	@mkdir -p $(ECO3_BUILD)/logs
+	@echo "flow: synthesis of the ECO's RTL"
+	@SYNTH_RTL=$(ECO3_SOURCE)/rtl SYNTH_ECO_SDC=$(ECO3_SDC) $(SYNTHESIS) $(ECO3_BUILD)/synth \
+		> $(ECO3_BUILD)/logs/synth.log 2>&1 || { tail -30 $(ECO3_BUILD)/logs/synth.log; exit 1; }
+
+$(ECO3_BUILD)/plan/changes.tsv: $(ECO3_BUILD)/stamps/plan.sha
+	@mkdir -p $(ECO3_BUILD)/logs
+	@echo "flow: ECO plan"
+	python3 scripts/eco_patch.py --old $(ECO2_BUILD)/final/kokopu_pfp.v --def $(ECO2_BUILD)/final/kokopu_pfp.def \
+		--chains $(ECO2_BUILD)/scan_chains.txt --order $(ECO2_BUILD)/scan_order.txt \
+		--new $(ECO3_BUILD)/synth/kokopu_pfp.v --kit $(ECO3_KIT) --phy-lib $(FLOW_PHY_LIB) --out $(ECO3_BUILD)/plan
+	$(EQUIVALENCE) $(ECO3_BUILD)/plan/patched.v --golden $(ECO3_BUILD)/synth/kokopu_pfp.v \
+		--work $(ECO3_BUILD)/plan_equivalence --budget 900
+	cp $(ECO3_BUILD)/plan/scan_chains.txt $(ECO3_BUILD)/plan/scan_order.txt $(ECO3_BUILD)/
+
+define eco3_run
+	@mkdir -p $(ECO3_BUILD)/logs
+	@echo "flow: ECO $(1)"
+	@$(2) $(ECO3_ENV) $(PNR) flow/eco3_$(1).tcl > $(ECO3_BUILD)/logs/eco3_$(1).log 2>&1 || \
+		{ tail -n 30 $(ECO3_BUILD)/logs/eco3_$(1).log; exit 1; }
+endef
+
+$(ECO3_BUILD)/eco3_placed.odb: $(ECO3_BUILD)/stamps/apply.sha
+	$(call eco3_run,apply,ECO_START=$(ECO2_BUILD)/final/kokopu_pfp.odb ECO_CHANGES=$(ECO3_BUILD)/plan/changes.tsv \
+		ECO_OUT=$(ECO3_BUILD))
+
+$(ECO3_BUILD)/eco3_repaired.odb $(ECO3_BUILD)/eco3_repaired.def &: $(ECO3_BUILD)/stamps/repair.sha
+	$(call eco3_run,repair,ECO_PLACED=$(ECO3_BUILD)/eco3_placed.odb ECO_CHANGES=$(ECO3_BUILD)/plan/changes.tsv \
+		ECO_OUT=$(ECO3_BUILD))
+
+$(ECO3_BUILD)/eco3_moved.def: $(ECO3_BUILD)/stamps/place.sha
+	python3 scripts/eco_place.py --def $(ECO3_BUILD)/eco3_repaired.def \
+		--cells $(ECO3_BUILD)/plan/changes.tsv $(ECO3_BUILD)/repair_cells.txt \
+		--repair-removed $(ECO3_BUILD)/repair_removed.txt --kit $(ECO3_KIT) --out $(ECO3_BUILD)/moves.tsv
+	$(call eco3_run,place,ECO_REPAIRED=$(ECO3_BUILD)/eco3_repaired.odb ECO_MOVES=$(ECO3_BUILD)/moves.tsv \
+		ECO_OUT=$(ECO3_BUILD))
+
+# The route holds every other net as fixed special wiring, and the check after
+# the splice holds every net outside the plan, and M8, V8 and M9, to release 1.2.
+$(ECO3_BUILD)/spliced.def: $(ECO3_BUILD)/stamps/route.sha
+	python3 scripts/eco_route.py hold --def $(ECO3_BUILD)/eco3_moved.def --nets $(ECO3_BUILD)/route_nets.txt \
+		--lef $(ECO3_TECH_LEF) --out $(ECO3_BUILD)/scratch.def
+	$(call eco3_run,route,ECO_SCRATCH=$(ECO3_BUILD)/scratch.def ECO_OUT=$(ECO3_BUILD))
+	python3 scripts/eco_route.py splice --def $(ECO3_BUILD)/eco3_moved.def --routed $(ECO3_BUILD)/routed.def \
+		--nets $(ECO3_BUILD)/route_nets.txt --lef $(ECO3_TECH_LEF) --out $(ECO3_BUILD)/spliced.def
+	python3 scripts/eco_route.py compare --start $(ECO2_BUILD)/final/kokopu_pfp.def --final $(ECO3_BUILD)/spliced.def \
+		--nets $(ECO3_BUILD)/route_nets.txt --removed $(ECO3_BUILD)/plan/removed_nets.txt --lef $(ECO3_TECH_LEF)
+	python3 scripts/eco_route.py connect --def $(ECO3_BUILD)/spliced.def --nets $(ECO3_BUILD)/route_nets.txt \
+		--lef $(ECO3_LEFS)
+
+$(ECO3_BUILD)/final/kokopu_pfp.odb $(ECO3_BUILD)/final/kokopu_pfp.def $(ECO3_BUILD)/final/kokopu_pfp.v \
+		$(ECO3_BUILD)/final/kokopu_pfp.spef &: $(ECO3_BUILD)/stamps/finish.sha
+	$(call eco3_run,finish,ECO_ROUTED=$(ECO3_BUILD)/spliced.def ECO_OUT=$(ECO3_BUILD))
+	$(EQUIVALENCE) $(ECO3_BUILD)/final/kokopu_pfp.v --golden $(ECO3_BUILD)/synth/kokopu_pfp.v \
+		--work $(ECO3_BUILD)/final_equivalence --budget 900
+
+$(ECO3_BUILD)/final/kokopu_pfp.gds: $(ECO3_BUILD)/stamps/gds.sha
+	@echo "flow: gds of the functional ECO"
+	@$(ECO3_ENV) $(KLAYOUT) -r scripts/gds_merge.py > $(ECO3_BUILD)/logs/gds.log 2>&1 || \
+		{ tail -n 30 $(ECO3_BUILD)/logs/gds.log; exit 1; }
+
+$(ECO3_BUILD)/final/kokopu_pfp.png: $(ECO3_BUILD)/stamps/layout_picture.sha
+	@echo "flow: layout picture of the functional ECO"
+	@$(ECO3_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_picture.tcl > $(ECO3_BUILD)/logs/layout_picture.log 2>&1 || \
+		{ tail -n 30 $(ECO3_BUILD)/logs/layout_picture.log; exit 1; }
+
+# The views and the integration notes' tables of release 1.3
+ECO3_VIEW_VARS = VIEW_BUILD=$(ECO3_BUILD) VIEW_CONFIG=signoff/kokopu_pfp_eco3.toml
+
+eco3-views: eco3-final
+	$(MAKE) --no-print-directory views $(ECO3_VIEW_VARS)
+
+eco3-tables: eco3-final
+	$(MAKE) --no-print-directory integration-tables $(ECO3_VIEW_VARS) RUN="$(RUN)"
+
+.PHONY: eco3-source eco3-synth eco3-plan eco3 eco3-final eco3-views eco3-tables
+eco3-synth: $(ECO3_BUILD)/synth/kokopu_pfp.v
+eco3-plan: $(ECO3_BUILD)/plan/changes.tsv
+eco3: $(ECO3_BUILD)/final/kokopu_pfp.def
+eco3-final: $(ECO3_BUILD)/final/kokopu_pfp.gds $(ECO3_BUILD)/final/kokopu_pfp.png

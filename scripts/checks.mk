@@ -1,15 +1,19 @@
 # Own sign-off checks of kokopu_pfp, for the targets that the sign-off command does not measure.
 # The Makefile includes this file after tools/tools.mk and flow/flow.mk.
 
-# The checks judge release 1.2, the second grid ECO, unless CHECK_LAYOUT and
+# The checks judge release 1.3, the functional ECO, unless CHECK_LAYOUT and
 # CHECK_CONFIG name an earlier release's build and configuration (make
-# checks-1.1, make checks-1.0).
-CHECK_LAYOUT ?= $(ECO2_BUILD)
-CHECK_CONFIG ?= signoff/kokopu_pfp_eco2.toml
+# checks-1.2, checks-1.1, checks-1.0).
+CHECK_LAYOUT ?= $(ECO3_BUILD)
+CHECK_CONFIG ?= signoff/kokopu_pfp_eco3.toml
 CHECK_BUILD ?= $(CHECK_LAYOUT)/checks
 CHECK_NETLIST ?= $(CHECK_LAYOUT)/final/kokopu_pfp.v
 CHECK_DEF ?= $(CHECK_LAYOUT)/final/kokopu_pfp.def
-CHECK_SYNTH ?= $(FLOW_BUILD)/synth/kokopu_pfp.v
+CHECK_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
+CHECK_ORDER ?= $(CHECK_LAYOUT)/scan_order.txt
+CHECK_RELEASE_1_3 := $(filter signoff/kokopu_pfp_eco3.toml,$(CHECK_CONFIG))
+CHECK_SYNTH ?= $(if $(CHECK_RELEASE_1_3),$(ECO3_BUILD),$(FLOW_BUILD))/synth/kokopu_pfp.v
+CHECK_DESIGN ?= $(if $(CHECK_RELEASE_1_3),$(ECO3_SOURCE)/design.json,design.json)
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(CHECK_CONFIG)))
 
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
@@ -31,12 +35,12 @@ CHECK_FAST_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/FF.spef)
 # A saved workload log, given on the command line, is read in place of a new run.
 LATENCY_LOG ?=
 
-check-scan: $(CHECK_NETLIST) $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_order.txt
-	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(FLOW_BUILD)/scan_chains.txt \
-		--order $(FLOW_BUILD)/scan_order.txt --work $(CHECK_BUILD)/scan --simulator "$(SIMULATE)"
+check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_ORDER)
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+		--order $(CHECK_ORDER) --work $(CHECK_BUILD)/scan --simulator "$(SIMULATE)"
 
-check-reset-x:
-	python3 scripts/reset_x.py --work $(CHECK_BUILD)/reset_x --simulator "$(SIMULATE)"
+check-reset-x: $(CHECK_DESIGN)
+	python3 scripts/reset_x.py --design $(CHECK_DESIGN) --work $(CHECK_BUILD)/reset_x --simulator "$(SIMULATE)"
 
 check-clock-tree: $(CHECK_DEF)
 	python3 scripts/clock_tree.py --layout $(CHECK_DEF) --lef $(CHECK_LEFS) \
@@ -47,9 +51,9 @@ check-clock-tree: $(CHECK_DEF)
 check-cell-mix: $(CHECK_DEF) $(CHECK_SYNTH)
 	python3 scripts/cell_mix.py --def $(CHECK_DEF) --synth $(CHECK_SYNTH) --lef $(CHECK_LEFS)
 
-check-latency:
-	python3 scripts/latency.py $(if $(LATENCY_LOG),--log $(LATENCY_LOG),--work $(CHECK_BUILD)/latency) \
-		--simulator "$(SIMULATE)"
+check-latency: $(CHECK_DESIGN)
+	python3 scripts/latency.py --design $(CHECK_DESIGN) \
+		$(if $(LATENCY_LOG),--log $(LATENCY_LOG),--work $(CHECK_BUILD)/latency) --simulator "$(SIMULATE)"
 
 # The drop at the PHY's supply pins, judged at the corner and supply of the limits' [power] table
 check-ir-phy: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv
@@ -82,16 +86,31 @@ bump-array: $(ECO_BUILD)/final/kokopu_pfp.def
 	python3 scripts/bump_array.py --def $< --phy-lef views/ddr5_phy.lef --pitch $(BUMP_PITCH) \
 		--origin $(BUMP_ORIGIN) --offset $(BUMP_OFFSET) --min-spacing $(BUMP_MIN_SPACING)
 
-# An ECO's layout against the one it starts from: the same cells and signal wiring
-ECO_START_LAYOUT ?= $(if $(filter signoff/kokopu_pfp_eco.toml,$(CHECK_CONFIG)),$(FLOW_BUILD),$(ECO_BUILD))
+# An ECO's layout against the one it starts from. The grid ECOs keep every cell
+# and signal net; the functional ECO keeps every signal net outside its plan,
+# and M8, V8 and M9, byte for byte.
+ECO_START_LAYOUT ?= $(if $(filter signoff/kokopu_pfp_eco.toml,$(CHECK_CONFIG)),$(FLOW_BUILD),\
+	$(if $(CHECK_RELEASE_1_3),$(ECO2_BUILD),$(ECO_BUILD)))
 
 check-eco-nets: $(CHECK_DEF) $(ECO_START_LAYOUT)/final/kokopu_pfp.def
+ifneq ($(CHECK_RELEASE_1_3),)
+	python3 scripts/eco_route.py compare --start $(ECO_START_LAYOUT)/final/kokopu_pfp.def --final $(CHECK_DEF) \
+		--nets $(CHECK_LAYOUT)/route_nets.txt --removed $(CHECK_LAYOUT)/plan/removed_nets.txt --lef $(ECO3_TECH_LEF)
+else
 	python3 scripts/eco_nets.py --start $(ECO_START_LAYOUT)/final/kokopu_pfp.def --final $(CHECK_DEF)
+endif
+
+# The functional ECO's own counts against the goals of its configuration
+check-eco-counts:
+	python3 scripts/eco_counts.py --build $(CHECK_LAYOUT) --check $(CHECK_CONFIG)
 
 # Every check runs, and the target fails if any of them failed.
 CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-latency check-ir-phy check-bumps
 ifneq ($(CHECK_CONFIG),signoff/kokopu_pfp.toml)
 CHECKS += check-eco-nets
+endif
+ifneq ($(CHECK_RELEASE_1_3),)
+CHECKS += check-eco-counts
 endif
 
 checks:
@@ -102,10 +121,13 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
 
+checks-1.2:
+	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO2_BUILD) CHECK_CONFIG=signoff/kokopu_pfp_eco2.toml
+
 checks-1.1:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO_BUILD) CHECK_CONFIG=signoff/kokopu_pfp_eco.toml
 
 checks-1.0:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(FLOW_BUILD) CHECK_CONFIG=signoff/kokopu_pfp.toml
 
-.PHONY: checks checks-1.1 checks-1.0 bump-array check-eco-nets $(CHECKS)
+.PHONY: checks checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts $(CHECKS)

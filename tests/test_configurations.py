@@ -54,3 +54,21 @@ def test_release_1_2_repeats_release_1_1():
     assert eco2["frozen"]["start"] == eco["files"]["def"]
     assert eco2["frozen"]["keep"] == eco["frozen"]["keep"]
     assert set(["M%d" % level for level in range(1, 8)] + ["V%d" % level for level in range(1, 8)]) <= set(eco2["frozen"]["layers"])
+
+
+def test_release_1_3_repeats_release_1_2():
+    eco2 = tomllib.loads((ROOT / "signoff" / "kokopu_pfp_eco2.toml").read_text())
+    eco3 = tomllib.loads((ROOT / "signoff" / "kokopu_pfp_eco3.toml").read_text())
+    for key in ("include", "patience", "mode", "macro", "rebuilt", "inserted", "timing", "power"):
+        assert eco3.get(key) == eco2.get(key), key
+    assert eco3["design"] == "build/eco3/src/design.json"
+    assert eco3["frozen"]["start"] == eco2["files"]["def"]
+    assert eco3["frozen"]["keep"] == ["ports", "pins", "pin_order", "outline"]
+    assert eco3["frozen"]["layers"] == ["M8", "V8", "M9"]
+    assert {goal["figure"] for goal in eco3["goal"]} >= {"cells_moved", "cells_added", "cells_removed", "nets_rerouted"}
+
+    # revision 0x02 reads ahb_hwdata[18], and the held tag counter crosses like the other held copies
+    unread = [name for entry in eco3["allow"] if entry["what"] == "unread_input" for name in entry["names"]]
+    assert "ahb_hwdata[18]" not in unread
+    assert "ahb_hwdata[18]" in [name for entry in eco2["allow"] for name in entry["names"]]
+    assert any("u_error_log.held_tag_count_q" in entry["from"] for entry in eco3["crossing"])

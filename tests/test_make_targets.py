@@ -8,7 +8,8 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 
 TARGETS = {
-    "signoff": ("$(ECO2_CONFIG)", "checks"),
+    "signoff": ("$(ECO3_CONFIG)", "checks"),
+    "signoff-1.2": ("$(ECO2_CONFIG)", "checks-1.2"),
     "signoff-1.1": ("$(ECO_CONFIG)", "checks-1.1"),
     "signoff-1.0": ("$(CONFIG)", "checks-1.0"),
 }
