@@ -525,3 +525,180 @@ load, and are not sign-off figures). The runs named below are in
        the pitch sentence are corrected. The sign-off's DRC, which runs the
        deck, passes with no class of marker beyond a stock block's.
      - Sign-off ``drc`` on release 1.2: pass.
+
+Review of revision 0x02 and the functional ECO
+==============================================
+
+Release 1.3 adds ``TAG_ERRORS`` and the tag word injection as a functional
+ECO on release 1.2's layout. A reviewer who had no part in the change read
+only the requirements, the revised interface sections (metadata port,
+registers, error counters, snapshot, ``INJECT``, requests that meet, resets)
+and the plan of the ECO, and worked concrete cases through them. The
+decisions below were taken against the RTL of revision 0x02. The runs are
+in ``runs/release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - T1
+     - With a tag injection armed, two reads of a new entry come back to
+       back. The text left open whether the second read, issued again
+       after the injected install, hits or finds the bad word.
+     - high
+     - The macro takes the install on the edge that the missed op reads,
+       so only that op takes the clean word. Every op issued after it reads
+       the stored word, counts it and, for a read, misses once more. The
+       requests-that-meet row now says so.
+     - The pipeline model of revision 0x02 (installs may store a bad word;
+       the missed op takes the installed word). ``+test=tag_errors``
+       (install, then W then R).
+   * - T2
+     - The plan's "not stopped and not a replay" reads differently from the
+       interface's rules for repeated lookups.
+     - medium
+     - The interface's rules are the definition. The pulse counts a lookup
+       in the cycle its tags are compared unless an older miss stops it or
+       its tags were read at another set, which is what the rules say. Two
+       bad ways in one set cannot be made from the ports.
+     - ``+test=tag_errors`` (stopped lookups, a replayed lookup, R then R).
+   * - T3
+     - It was not said whether a stall for ``md_req_ready`` repeats a
+       lookup.
+     - medium
+     - Ops are held before their lookup, so a stall repeats none. Added to
+       "Tag errors".
+     - ``+test=tag_errors`` with ``+test=backpressure`` on the same RTL.
+   * - T4
+     - The back-to-back cases were stated for the entry behind the bad word
+       only.
+     - low
+     - Ops of other entries of the set follow the same rules. A miss for
+       another entry repairs the set, which the interface states.
+     - ``+test=tag_errors`` (miss for another entry of the set).
+   * - T5
+     - An injection with no install coming cannot be cancelled, and
+       ``INJ_BUSY`` stays 1.
+     - medium
+     - Kept, as for the other targets when no word of their kind comes.
+       The interface says that an ``hclk`` reset followed by a ``clk``
+       reset withdraws it, and any read of an uncached line brings an
+       install.
+     - ``+test=tag_errors`` (armed with no install, second write ignored).
+   * - T6
+     - A ``clk`` reset with the tag injection armed was described in three
+       ways.
+     - medium
+     - The request stays up on ``hclk``, so the injection is armed again
+       after the reset and applied to the first install after it. The
+       reset section says so for ``TARGET`` 4.
+     - ``+test=tag_errors`` (injection across a ``clk`` reset).
+   * - T7
+     - After a reset the flag could flip the words of the tag clear.
+     - low
+     - The clear writes zeros through its own select, and the flag clears
+       only on an install.
+     - ``+test=tag_errors`` (first install after the reset carries the
+       flip).
+   * - T8
+     - An ``hclk`` reset leaves the ``clk`` side armed, and a later
+       ``INJECT`` then ends with the old flip.
+     - medium
+     - Kept, as for every target of revision 0x01. The interface tells
+       software to reset ``clk`` too.
+     - Not run. Listed as open.
+   * - T9
+     - The clear's rule for a count in its own cycle was loose.
+     - low
+     - A clear keeps the events of its own cycle, for ``TAG_ERRORS`` as for
+       the others.
+     - ``+test=tag_errors`` (stream of 48 W ops, snapshot and clear swept
+       over it).
+   * - T10
+     - The plan did not say which new registers a ``clk`` reset clears.
+     - low
+     - The event, increment and count registers have a reset. The held
+       copy has none and keeps its value, as the others.
+     - ``+test=tag_errors`` (reads after each reset).
+   * - T11
+     - Saturation cannot be reached by traffic in a test.
+     - low
+     - Accepted. The counter is a plain saturating incrementer.
+     - Mutants on the patched RTL. Not reached by a port test.
+   * - T12
+     - One section said the W event of an uncorrectable eastbound word is
+       dropped, another that it passes the cache.
+     - medium
+     - Both hold: the op sends no update and changes no poison, but its
+       lookup is made. "Tag errors" now says so.
+     - Reading of the RTL.
+   * - T13
+     - Reserved bits were not required to be written as 0.
+     - low
+     - Added to the revision 0x01 section. ``TARGET`` 4 to 6 on revision
+       0x01 arm the other targets, so software reads ``ID`` first.
+     - ``+test=ahb`` on both revisions.
+   * - T14
+     - The plan did not say that the old targets now decode three bits and
+       that ``TARGET`` 3 and 5 to 7 raise no request.
+     - low
+     - Both hold in the RTL. No request means no acknowledge is awaited.
+     - ``+test=tag_errors`` (``TARGET`` 5 to 7 arm nothing).
+   * - T15
+     - The plan compared register, macro and port inputs only, so a changed
+       clock gate enable could be missed.
+     - high
+     - Clock gate enables are endpoints of the comparison too. The patched
+       netlist is proved equal to the new synthesis register by register,
+       clock gates included, before and after layout.
+     - Equivalence of the plan's and the final netlist, and the sign-off's
+       ``equiv``.
+   * - T16
+     - New loads on held drivers, on clock leaves and on the fill path can
+       cost timing.
+     - medium
+     - Judged by the sign-off's timing at every corner in both modes and by
+       the clock tree check.
+     - Sign-off ``slack``, ``electrical``, ``make check-clock-tree``.
+   * - T17
+     - Random simulation cannot tell functions that differ on rare inputs.
+     - high
+     - Seen in the first plan: reads of the snapshot registers differed at
+       small addresses. The patterns now give registers small values and
+       their complements together, and the plan's netlist must be proved
+       equal to the new synthesis before layout.
+     - Equivalence of the plan's netlist (``plan_equivalence``), and the
+       sign-off's ``equiv`` and ``gatesim``.
+   * - T18
+     - The scan chains change length.
+     - low
+     - Chains stay within one flop of each other, and the hand-off carries
+       the new chain record.
+     - ``make check-scan``; sign-off ``slack`` in shift mode.
+   * - T19
+     - The new crossings were not named.
+     - medium
+     - The held tag counter has an entry of its own, and ``TARGET``'s third
+       bit crosses under the existing injection entry.
+     - Sign-off ``crossings``.
+   * - T20
+     - The count of 174 changed endpoints was not explained.
+     - low
+     - 132 are the four tag macros' 33 data inputs and 32 the read data
+       ports. The other 10 are registers: the AHB slave's three phase flags
+       (it now answers 13 words), the injection flags of the register file,
+       the error log and each site, which read ``TARGET``'s third bit, and
+       one bit of the drain's beat count, which its injection start feeds.
+     - The plan's ``plan.json``.
+   * - T21 to T23
+     - Notes on the synchronizers' reset, AHB transfers during reset, and
+       a double flip of one bit.
+     - low
+     - Unchanged from revision 0x01. ``DOUBLE`` with equal bits flips one
+       bit, as for the other targets.
+     - None beyond the existing runs.

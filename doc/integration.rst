@@ -734,12 +734,85 @@ never writes it back.
 Registers
 =========
 
-The AHB-Lite slave has twelve 32-bit registers at 0x000 to 0x02C, with no
-wait states, and answers every other address with ERROR. Their fields, reset
-values and access rules are in the Kokopu-PFP port interface document
-(sections "AHB-Lite slave" and "Registers"). Software reads the error
-counters and the error capture through a snapshot that it requests in
-``COMMAND``.
+The AHB-Lite slave answers its 32-bit registers with no wait states and
+every other address with ERROR. Their fields, reset values and access rules
+are in the Kokopu-PFP port interface document (sections "AHB-Lite slave"
+and "Registers"). Software reads the error counters and the error capture
+through a snapshot that it requests in ``COMMAND``. Releases 1.0 to 1.2,
+and so the hand-off above, carry revision 0x01 of the register map, with
+twelve registers at 0x000 to 0x02C. Release 1.3 carries revision 0x02.
+
+Register map, revision 0x02
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Address
+     - Name
+     - Access
+   * - 0x000
+     - ``ID``
+     - RO
+   * - 0x004
+     - ``STATUS``
+     - RO
+   * - 0x008
+     - ``COMMAND``
+     - WO
+   * - 0x00C
+     - ``INJECT``
+     - RW
+   * - 0x010
+     - ``CORR_CW``
+     - RO, snapshot
+   * - 0x014
+     - ``UNCORR_CW``
+     - RO, snapshot
+   * - 0x018
+     - ``CORR_CTRL``
+     - RO, snapshot
+   * - 0x01C
+     - ``UNCORR_CTRL``
+     - RO, snapshot
+   * - 0x020
+     - ``DROPPED_FILLS``
+     - RO, snapshot
+   * - 0x024
+     - ``POISON_READS``
+     - RO, snapshot
+   * - 0x028
+     - ``ERR_LINE``
+     - RO, snapshot
+   * - 0x02C
+     - ``ERR_INFO``
+     - RO, snapshot
+   * - 0x030
+     - ``TAG_ERRORS``
+     - RO, snapshot
+   * - 0x034 to 0xFFF
+     - unmapped
+     - ERROR response
+
+For software, revision 0x02 changes three things:
+
+* ``ID`` reads revision 0x02, 0x4B50_0208 for ``LANES`` = 8 (0x4B50_0108
+  in revision 0x01).
+* ``TAG_ERRORS`` is new. It counts the lookups of the metadata cache that
+  find a tag word failing its check, and it is read through the snapshot
+  and cleared like the other counters. In revision 0x01, 0x030 is unmapped.
+* ``INJECT.TARGET`` is widened into bit 18, and the reserved bits are now
+  30:19. ``TARGET`` 4 flips bits of the tag word written by the next
+  install of the metadata cache, and 5 to 7 arm nothing. Revision 0x01
+  ignores bit 18, so ``TARGET`` 4 written there arms a westbound
+  injection. Software that may meet either revision must read ``ID``
+  before it uses ``TARGET`` 4.
+
+Every other register and field, every port, and every timing and reset
+rule stay as they are in revision 0x01. Software that leaves bit 18 of
+``INJECT`` at 0 and does not read 0x030 sees no difference but the
+revision in ``ID``.
 
 Scan
 ====

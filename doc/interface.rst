@@ -408,7 +408,10 @@ sends a request in these cases, and in no other:
 Every update carries the line's poison as it stands after its op under the
 `Poison rule`_, so the scheduler's store always matches it once the
 updates have been taken. Requests leave in the order of the ops that made
-them. Which way is replaced on a fill is free.
+them. Which way is replaced on a fill is free, except that a way whose tag
+word is bad goes first (see `Tag errors`_). A test that must predict
+``TAG_ERRORS`` exactly therefore keeps every set it uses below four
+entries, so that no valid entry is evicted.
 
 A fill whose ``md_fill_addr`` equals the EA of the outstanding fill request
 is installed, and the stopped op and the ops behind it go on. Any other
@@ -629,6 +632,10 @@ single transfers.
 Registers
 =========
 
+This is revision 0x02 of the register map, which the block carries from
+release 1.3 on. Releases 1.0 to 1.2 carry revision 0x01 (see
+`Revision 0x01`_).
+
 All registers are 32 bits. The counters and the error capture live on
 ``clk``. Software reads them through a snapshot (see `Snapshot`_).
 
@@ -644,8 +651,8 @@ All registers are 32 bits. The counters and the error capture live on
    * - 0x000
      - ``ID``
      - RO
-     - 0x4B50_0108
-     - [31:16] 0x4B50, [15:8] revision 0x01, [7:0] ``LANES``
+     - 0x4B50_0208
+     - [31:16] 0x4B50, [15:8] revision 0x02, [7:0] ``LANES``
    * - 0x004
      - ``STATUS``
      - RO
@@ -701,8 +708,13 @@ All registers are 32 bits. The counters and the error capture live on
      - RO, snapshot
      - 0x0000_0000
      - See `ERR_INFO`_
+   * - 0x030
+     - ``TAG_ERRORS``
+     - RO, snapshot
+     - 0x0000_0000
+     - Metadata cache lookups that found a bad tag word
 
-Addresses 0x030 to 0xFFF are unmapped. The reset value of ``ID`` is shown
+Addresses 0x034 to 0xFFF are unmapped. The reset value of ``ID`` is shown
 for ``LANES`` = 8, and that of ``STATUS`` with the ``clk`` domain running
 (``CLK_READY`` = 1).
 
@@ -728,7 +740,9 @@ STATUS
      - A snapshot has completed since the last ``hresetn``.
    * - 3
      - ``INJ_BUSY``
-     - An injection is armed and has not yet been applied.
+     - An injection is armed and has not yet been applied. With
+       ``TARGET`` 4 it stays 1 until an install comes (see
+       `Tag injection`_).
    * - 4
      - ``CLK_READY``
      - The ``clk`` domain is out of reset.
@@ -763,6 +777,8 @@ a reset of the ``clk`` domain and after a clear.
 * ``DROPPED_FILLS`` counts fills taken on ``md_fill`` that were not
   installed.
 * ``POISON_READS`` counts host read transfers with ``host_rd_poison`` = 1.
+* ``TAG_ERRORS`` counts lookups of the metadata cache that find a bad tag
+  word (see `Tag errors`_).
 
 A single error in a control word is corrected and its transfer goes on
 unchanged. A control word with an uncorrectable syndrome is counted,
@@ -771,13 +787,84 @@ credit, a read, a W event or a write credit) is dropped. The block's credit
 counts are then no longer trusted, so after ``FATAL`` it reports no epoch
 and poisons every line it returns. Software must reset the ``clk`` domain.
 
+Tag errors
+~~~~~~~~~~
+
+The metadata cache holds a tag word for every way of each of its 128 sets
+(the set is ``LA[9:3]`` and the tag ``LA[33:10]``). The word is a shortened
+Hsiao codeword ``{check[7:0], valid, tag[23:0]}``, with the tag in data bits
+0 to 23, the valid bit in data bit 24 and the check bits of
+``check_bits()`` over those 25 bits. A way whose word fails its check never
+hits. The entry it held is then lost to the cache, but not to the system,
+because the cache is written through and the scheduler's store has every
+poison that the cache had.
+
+Every metadata op (the R op of each line read and the W op of each write,
+see `Poison rule`_) looks up its set. ``TAG_ERRORS`` adds 1 for each lookup
+that finds one or more bad words in the set, however many there are and
+whether or not the op hits in another way. W ops count like R ops. What
+follows the lookup depends on the op:
+
+* A W op does not refill. If its entry is behind a bad word, it is a write
+  miss and sends its update on ``md_req`` like any other, and the bad word
+  stays.
+* An R op whose entry is behind a bad word misses and requests a fill. The
+  fill is installed into a bad way of the set, so every R miss in the set
+  repairs one bad word, whichever entry of the set it is for.
+* A set whose lookups all hit in other ways keeps its bad word and counts
+  again at every lookup.
+
+Some lookups are not counted. An R op that misses stops the op stream, and
+the ops behind it that had already started their lookup are issued again
+after the install. Only their repeated lookup counts, and it normally finds
+the repaired word. The op that missed is itself issued again in the install
+cycle and takes the installed word directly, so its second lookup counts
+only if another way of the set is bad. An op that the block repeats
+internally (when the correction of a control word changed the op's valid
+bit or set after its lookup had started) is counted at its repeat alone.
+In short, an op counts at most once, except an R op that misses, which can
+count a second time when two ways of its set are bad. An op that is held
+back by ``md_req_ready`` or a full request buffer waits before its lookup,
+so such a stall repeats no lookup. After ``FATAL`` the count is no longer
+exact. The op of a W event that came in an uncorrectable eastbound word is
+dropped, so it sends no update and changes no poison, but its lookup is
+still made at whatever set its received address names and may count.
+
+A tag error is counted but not captured. ``ERR_INFO`` and ``ERR_LINE``
+keep the first codeword or control word error, as before. The bad word's
+own tag bits are in doubt, so there is no line address to capture, and the
+error costs only a refill, never data or poison.
+
+The count reaches the counter 4 ``clk`` cycles after the lookup, and
+software sees it only through a snapshot.
+
+For example, take entry E in set *s*, with set *s* empty after a reset.
+Software writes ``INJECT`` = 0x8004_0003 (``GO``, ``TARGET`` 4, ``BIT_A`` 3)
+and waits two ``hclk`` cycles.
+
+1. The PHY returns line L of E. Its R op finds only invalid ways, misses
+   without a count and requests a fill. The fill is installed into way 0
+   with tag bit 3 of the stored word inverted, while the R op takes the
+   clean word and completes. ``INJ_BUSY`` falls, and ``TAG_ERRORS`` is 0.
+2. The host writes a line of E. Its W op finds way 0 bad and misses, so
+   ``TAG_ERRORS`` is 1 and the write-miss update leaves on ``md_req``.
+3. The PHY returns L again. Its R op finds way 0 bad, which takes
+   ``TAG_ERRORS`` to 2. It misses and requests a fill, which is installed
+   into way 0 with a clean word. The scheduler applies the update of step
+   2 before it reads this fill (rule 1), so E's poison is intact.
+4. The PHY returns L a third time. The R op hits, with no count and no
+   request.
+
+The example ends with ``TAG_ERRORS`` = 2 and two fill requests.
+
 ERR_INFO
 --------
 
 The capture holds the first error seen since the last reset or clear. An
 uncorrectable error replaces a captured corrected one, once. When several
 errors come in one cycle the capture takes an uncorrectable one before a
-corrected one, then the lowest ``BUS`` value, then the lowest lane.
+corrected one, then the lowest ``BUS`` value, then the lowest lane. Tag
+errors are not captured (see `Tag errors`_).
 
 .. list-table::
    :header-rows: 1
@@ -826,7 +913,7 @@ answers within 16 ``hclk`` cycles, and ``SNAP_VALID`` then rises if the
 command held ``SNAPSHOT``. A ``COMMAND`` write while ``SNAP_BUSY`` is 1, or
 with both bits 0, is ignored with OKAY.
 
-A read of a snapshot register (0x010 to 0x02C) returns the held copy when
+A read of a snapshot register (0x010 to 0x030) returns the held copy when
 ``SNAP_VALID`` is 1 and ``SNAP_BUSY`` is 0, and 0 otherwise. The held copy
 changes only when a snapshot completes, and a reset of the ``clk`` domain
 leaves it as it was.
@@ -841,30 +928,35 @@ should wait for ``SNAP_BUSY`` and ``INJ_BUSY`` to be 0 first.
 INJECT
 ------
 
-Writing ``INJECT`` with ``GO`` = 1 and a ``TARGET`` other than 3 arms one
-injection. The next control word of the chosen kind then has bit ``BIT_A``,
-and if ``DOUBLE`` = 1 also bit ``BIT_B``, inverted as it is sent, and is
-checked as usual at the far end. A write while ``INJ_BUSY`` is 1 is
-ignored, fields included.
+Writing ``INJECT`` with ``GO`` = 1 and a ``TARGET`` of 0, 1, 2 or 4 arms
+one injection. The next word of the chosen kind then has bit ``BIT_A``, and
+if ``DOUBLE`` = 1 also bit ``BIT_B``, inverted. A control word (``TARGET`` 0
+to 2) is inverted as it is sent and checked as usual at the far end. A tag
+word of the metadata cache (``TARGET`` 4) is inverted as it is stored (see
+`Tag injection`_). A write while ``INJ_BUSY`` is 1 is ignored, fields
+included.
 
 The request crosses to ``clk`` by request and acknowledge. The injection is
 armed at the site that builds the word (the drain for ``TARGET`` 0, the PHY
-input registers for 1, the write queue for 2) by the fifth ``clk`` edge after
-the ``hclk`` edge that ends the write's data phase. Two of those edges are
-the synchronizer, one covers a late resolution, and the last two are the
-error log's register and the site's own. At 1.125 GHz that is at most
-4.5 ns, less than two ``hclk`` cycles. A test can rely on this rule: a word
-that starts on its way two ``hclk`` cycles or more after the write's data
-phase carries the flip, if no other word of the chosen kind has passed the
-site since. For ``TARGET`` 0 and 2 that word comes from a host write taken
-after that time, and for ``TARGET`` 1 from a line at the PHY read pins after
-that time, with no ``wr_credit`` pulse and no write crossing the PHY pins in
-between. While the ``clk`` domain is in reset the injection waits, and it is
-armed when the domain runs again.
+input registers for 1, the write queue for 2, the cache's install logic for
+4) by the fifth ``clk`` edge after the ``hclk`` edge that ends the write's
+data phase. Two of those edges are the synchronizer, one covers a late
+resolution, and the last two are the error log's register and the site's
+own. At 1.125 GHz that is at most 4.5 ns, less than two ``hclk`` cycles. A
+test can rely on this rule: a word that starts on its way two ``hclk``
+cycles or more after the write's data phase carries the flip, if no other
+word of the chosen kind has passed the site since. For ``TARGET`` 0 and 2
+that word comes from a host write taken after that time, and for ``TARGET``
+1 from a line at the PHY read pins after that time, with no ``wr_credit``
+pulse and no write crossing the PHY pins in between. For ``TARGET`` 4 it is
+the install of a fill that transfers on ``md_fill`` after that time. While
+the ``clk`` domain is in reset the injection waits, and it is armed when the
+domain runs again.
 
 ``INJ_BUSY`` is 1 from the cycle after the write's data phase until the
 flip has been applied and the acknowledge has come back to ``hclk``, which
-is at most 10 ``hclk`` cycles after the word passed its site.
+is at most 10 ``hclk`` cycles after the word passed its site (for
+``TARGET`` 4, after the install).
 
 .. list-table::
    :header-rows: 1
@@ -885,14 +977,16 @@ is at most 10 ``hclk`` cycles after the word passed its site.
    * - 15
      - ``DOUBLE``
      - 1 inverts two bits.
-   * - 17:16
+   * - 18:16
      - ``TARGET``
      - 0 the next westbound control word that carries a write, 1 the
        first word (read and write credit) of the next eastbound pair that
        carries a read, a write credit or a W event, 2 the address word of
        the next line written into the write queue, 3 nothing (no
-       injection is armed).
-   * - 30:18
+       injection is armed), 4 the tag word written by the next install of
+       the metadata cache, 5 to 7 nothing, as 3. The field reads back as
+       written.
+   * - 30:19
      -
      - Reserved, 0.
    * - 31
@@ -905,6 +999,47 @@ free.
 A single flip at position *p* gives the syndrome ``COLUMN[p]`` for *p* < 64
 and ``1 << (p - 64)`` otherwise, and a double flip is always uncorrectable,
 so a test can predict the counters and the capture exactly.
+
+Tag injection
+~~~~~~~~~~~~~
+
+For ``TARGET`` 4, ``BIT_A`` and ``BIT_B`` number the bits of the tag word as
+in a codeword: 0 to 23 are the tag, 24 the valid bit and 64 to 71 check bits
+0 to 7. These 33 bits are stored, and any single or double flip among them
+makes the word fail its check. A position from 25 to 63 or above 71 reaches
+no stored bit. The install then writes a clean word, the injection is used
+up all the same, and nothing is counted.
+
+The injection is applied to the first install after it is armed. An install
+is a fill on ``md_fill`` that matches the outstanding read miss, so a
+dropped fill leaves the injection armed, and so does the tag clear after a
+reset. Only the stored word is flipped. The R op that missed takes the
+clean word and hits, so its line and poison are not affected, and the next
+lookup of the set finds the bad word (see `Tag errors`_). A later install
+in that set replaces the bad way first, so a set holds at most one word
+made bad by injection.
+
+Installs come only from R misses, and a read of any line whose entry is not
+in the cache brings one. Until an install comes, the injection stays armed,
+``INJ_BUSY`` stays 1 and ``INJECT`` writes are ignored. A reset of the
+``clk`` domain alone may not end this (see `Resets`_). A reset of the
+``hclk`` domain followed by one of the ``clk`` domain always withdraws the
+injection.
+
+Revision 0x01
+-------------
+
+Releases 1.0 to 1.2 read 0x4B50_0108 in ``ID``. Their register map differs
+from revision 0x02 in two points only, so software that must run on both
+reads ``ID`` first:
+
+* There is no ``TAG_ERRORS``. 0x030 is unmapped and gets the ERROR
+  response, and tag errors are repaired by a refill but counted nowhere.
+* ``TARGET`` is bits 17:16, and bit 18 is reserved and reads 0. A write
+  takes bits 17:16 alone, so ``TARGET`` 4 arms a westbound injection there,
+  and 5 and 6 arm an eastbound and a write-queue one.
+
+Reserved bits must be written as 0 in both revisions.
 
 Requests that meet
 ==================
@@ -932,13 +1067,29 @@ Requests that meet
        stream is stopped. The missing R op and every op behind it that had
        already read the old tags are issued again after the install, and
        see the installed entry with the effects of the ops before them.
-       Any other fill is dropped and has no effect on the cache.
+       Any other fill is dropped and has no effect on the cache. When the
+       install carries a tag injection, the missing R op still takes the
+       clean word, but the ops behind it find the flipped word, count it and
+       miss (see `Tag errors`_).
    * - A write-miss update and a later fill of that entry
      - The update leaves on ``md_req`` before the fill request, and the
        scheduler applies it before it reads the fill (rule 1), so the
        fill carries it.
    * - An update and a fill request of one entry waiting together
      - They leave in the order of their ops. Neither overtakes the other.
+   * - A tag injection on an entry whose poison update is still on its way
+       to the scheduler
+     - The refill that the bad word causes is requested on ``md_req``
+       after the update, and the scheduler applies the update before it
+       reads the fill (rule 1), so the entry's poison comes back intact.
+   * - Back-to-back ops to a set with a bad tag word, before the refill
+       lands
+     - W then R counts 2, with one fill request. R then R counts 1,
+       because the second R is stopped by the first one's miss and looks up
+       again after the repair. It then hits, or, for another entry of the
+       set, misses with a second fill request and no count. R then W, and
+       R and W crossing the PHY pins in one cycle, count 1, and the W op
+       hits after the repair.
    * - Two epochs done in one cycle
      - The pulses come one a cycle, in order. This happens when the later
        epoch's last update is taken in the same cycle as the earlier
@@ -947,10 +1098,12 @@ Requests that meet
      - A counter update on ``clk`` never changes what a read returns. Only
        a completed snapshot does, and it changes every snapshot register
        together. A read during ``SNAP_BUSY`` returns 0.
-   * - A counted event in the cycle of a clear or a snapshot
+   * - A counted event in the cycle of a clear or a snapshot, a tag
+       lookup included
      - The order is free. The event is either in the copy and cleared, or
        left out of the copy and counted after the clear, never both and
-       never lost from both.
+       never lost from both. ``TAG_ERRORS`` is copied in the same ``clk``
+       cycle as the other counters.
    * - An armed injection and a real error in one word
      - Both flips apply. The word is checked as received.
 
@@ -991,7 +1144,9 @@ Reset of the clk domain alone
 * Counters, capture, ``FATAL`` and any armed injection are cleared. An
   injection that was armed from ``hclk`` and not yet applied is applied
   after the reset or discarded. Which one is free, and ``INJ_BUSY`` falls
-  in either case.
+  in either case. With ``TARGET`` 4, an injection applied after the reset
+  waits for the first install after it, and ``INJ_BUSY`` stays 1 until
+  then.
 * The ``hclk`` side goes on. ``STATUS.CLK_READY`` falls, the held snapshot
   keeps its values, and a ``COMMAND`` written during the reset is carried
   out after it (a snapshot then shows cleared counters).
@@ -1004,7 +1159,11 @@ Reset of the hclk domain alone
 
 * ``INJECT``, ``SNAP_VALID`` and the pending state of any command are
   cleared. A command or injection already passed to the ``clk`` domain
-  may still be carried out there.
+  may still be carried out there. A ``TARGET`` 4 injection left armed on
+  ``clk`` still flips the next install, and an ``INJECT`` written before
+  that install completes with it without arming a flip of its own.
+  Software that resets ``hclk`` with an injection armed should reset
+  ``clk`` as well.
 * The counters, the capture and ``FATAL`` on ``clk`` are kept and go on
   counting. A snapshot after the reset shows them.
 * The datapath holds no setting from the register file, so host traffic,

@@ -356,8 +356,8 @@ op queue:
    * - M1
      - Macro outputs registered (four tag words, four data words).
    * - M2
-     - Tag check bits corrected, tags compared, way selected. A read miss
-       is found here.
+     - Tag words checked, tags compared, way selected. A read miss and a
+       bad tag word are found here.
    * - M3
      - The line's byte is modified, taking the entry from the bypass when
        one of the four ops ahead wrote it. The result is registered at the
@@ -408,9 +408,10 @@ An R op that misses stops the stream. The ops behind it in M0 and M1 read
 the old tags, so they are squashed. Every op stays in the op queue until it
 has passed M2, so the queue simply rewinds its issue pointer to the missing
 op. The fill request is queued behind any older requests. When the fill
-whose ``md_fill_addr`` matches arrives, it is installed in an invalid way,
-or else in a victim way (the choice is free). The missing op is then issued
-again at M0, followed by the ops that had been squashed. Without the squash,
+whose ``md_fill_addr`` matches arrives, it is installed in a way whose tag
+word is bad, else in the lowest invalid way, else in the round-robin way.
+The missing op is then issued again at M0, followed by the ops that had
+been squashed. Without the squash,
 a write to the same entry right behind the miss would miss again and could
 install a second copy of the entry in another way, from which a later read
 could take a stale poison.
@@ -570,6 +571,18 @@ live on ``clk``, and ``hclk`` reads a held snapshot taken in one ``clk``
 cycle. Counting on ``hclk`` behind synchronizers would miss most events and
 could log an address mixed from two reads.
 
+The tag words of the metadata cache carry 8 check bits of the shortened
+code, and the cache uses them to detect errors only. A way whose word fails
+its check never hits, so a read of its entry misses and the refill is
+installed in that way, which repairs it. A write to the entry goes out as a
+write miss. No poison is lost, because the cache is written through. In
+revision 0x02 of the register map (release 1.3), every lookup that finds a
+bad tag word adds 1 to ``TAG_ERRORS``. ``INJECT`` with ``TARGET`` 4 flips
+bits of the tag word written by the next install, so the path can be tested
+from the ports (port interface document, sections "Tag errors" and "Tag
+injection"). A tag error is not captured, because the word's own tag bits
+are in doubt and it names no line.
+
 Known weaknesses
 ----------------
 
@@ -590,6 +603,10 @@ Known weaknesses
 * One more bit error in a host-poisoned codeword can be miscorrected, and a
   double error on a complementary pair of a clean codeword is not counted
   (section "Poisoned codewords").
+* A bad tag word is repaired only by a read miss in its set. A set whose
+  lookups all hit in other ways keeps it, loses a way, and adds to
+  ``TAG_ERRORS`` at every lookup. Revision 0x01 (releases 1.0 to 1.2)
+  repairs tag errors the same way but counts them nowhere.
 
 Memories
 ========
@@ -767,7 +784,8 @@ percent of cells. Only 44 registers were removed, all of them without a
 reader: 20 bits of the injection mask, the 16 checked flags of the return
 buffer, which only ``LANES`` = 4 reads, 7 bits of the bypass history and the
 tag error flag. The count holds none of the buffers that layout adds later
-for fan-out and hold.
+for fan-out and hold. These figures are of revision 0x01. In revision 0x02
+the tag error flag drives ``TAG_ERRORS`` and is kept.
 
 ``LANES`` = 8 is the lane count that is built and measured. With
 ``LANES`` = 4 a read would reach the host read registers at edge 11
@@ -1372,6 +1390,10 @@ deposit values inside the block:
        every later read is poisoned. A reset of the ``clk`` domain clears
        ``FATAL`` and the counters.
 
+``counter_saturation`` loads the six counters of revision 0x01.
+``TAG_ERRORS`` of revision 0x02 is a saturating incrementer of its own and
+is not loaded by it.
+
 The deposits are hierarchical blocking assignments in
 ``tb/kokopu_pfp_inside.sv``, which is bound into ``kokopu_pfp_tb`` only for
 these runs. They are made on the falling edge of ``clk``. The next rising
@@ -1510,7 +1532,12 @@ Writing the models settled these points:
   registers, a forward that the model does not cover.
 * The bypass history shifts every edge, bubbles included, and matches on
   the way.
-* The victim is the lowest invalid way, else the round-robin way.
+* The victim is the lowest invalid way, else the round-robin way. The
+  models of revision 0x01 have no tag errors, and the RTL takes a way with
+  a bad tag word before either. Release 1.3's pipeline model (applied from
+  ``eco/tag_errors.patch`` with the RTL) lets any install store a bad tag
+  word, gives the missed op the installed word, takes the bad way first and
+  checks that a set never holds two bad words.
 * An epoch end rides on the youngest update waiting for ``md_req`` and
   counts when that update is taken, or at once when none waits.
 
