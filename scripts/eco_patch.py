@@ -573,7 +573,7 @@ class Patch:
             found = self.match(self.new_values[net], self.new_support[net])
             if found is None and self.ports_buffered:
                 found = self.new_net(f"port_{net}")
-                self.added[re.sub(r"[^\w]", "_", f"{self.prefix}_port_{net}")] = (PORT_BUFFER, {"A": net, "Y": found})
+                self.added[re.sub(r"[^\w]", "_", f"{self.prefix}_input_{net}")] = (PORT_BUFFER, {"A": net, "Y": found})
             self.realized[net] = found or net
             return self.realized[net]
         if driver is not None and driver[0] in self.old.instances and self.is_source(net):
@@ -676,6 +676,12 @@ class Patch:
             raise PatchError(f"registers or macros of the old design are gone: {missing[:5]}")
         self.changed = changed
         self.sweep()
+
+        # A cell may not share its name with a net, which netlist readers refuse.
+        nets = set(self.old_values) | self.new_nets
+        clashes = sorted(name for name in self.added if name in nets)
+        if clashes:
+            raise PatchError(f"new cells named like nets: {clashes[:5]}")
 
     def sweep(self):
         """Cells whose outputs nothing reads once the changed pins have moved, which were read before."""

@@ -686,7 +686,7 @@ def test_a_port_read_for_the_first_time_gets_its_own_buffer(tmp_path):
     patch = eco_patch.Patch(netlist(tmp_path / "old.v"), netlist(tmp_path / "new.v"), "eco3")
     patch.build([])
     buffers = {name: pins for name, (master, pins) in patch.added.items() if master == eco_patch.PORT_BUFFER}
-    assert list(buffers.values()) == [{"A": "b", "Y": "eco3_port_b"}]
+    assert buffers == {"eco3_input_b": {"A": "b", "Y": "eco3_port_b"}}
     gate = next(pins for master, pins in patch.added.values() if master.startswith("AND2"))
     assert sorted((gate["A"], gate["B"])) == ["a_buffered", "eco3_port_b"]
 
