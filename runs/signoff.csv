@@ -77,3 +77,29 @@ kokopu_pfp_eco2,synth_cells,39994
 kokopu_pfp_eco2,timed_endpoints,75508
 kokopu_pfp_eco2,wire_length_um,565068
 kokopu_pfp_eco2,write_gbps_per_lane,9.00125
+kokopu_pfp_eco3,bench_cycles,22505
+kokopu_pfp_eco3,bench_lanes,8
+kokopu_pfp_eco3,bench_mixed_lines_per_cycle,1
+kokopu_pfp_eco3,bench_power_from_ns,328.1
+kokopu_pfp_eco3,bench_power_to_ns,17196.6
+kokopu_pfp_eco3,bench_read_gbps,72.01
+kokopu_pfp_eco3,bench_read_latency_cycles,7
+kokopu_pfp_eco3,bench_stream_read_bound,0.32
+kokopu_pfp_eco3,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_eco3,bench_write_gbps,72.01
+kokopu_pfp_eco3,bench_write_latency_cycles,3
+kokopu_pfp_eco3,cell_area_um2,10439.1
+kokopu_pfp_eco3,core_area_um2,27567.2
+kokopu_pfp_eco3,die_area_um2,28456.4
+kokopu_pfp_eco3,excepted_endpoints,1544
+kokopu_pfp_eco3,exceptions,13
+kokopu_pfp_eco3,hold_slack_ns,0.00672
+kokopu_pfp_eco3,max_delays_ns,13.3888
+kokopu_pfp_eco3,period_ns,0.8888
+kokopu_pfp_eco3,power_mw,183.72
+kokopu_pfp_eco3,read_gbps_per_lane,9.00125
+kokopu_pfp_eco3,setup_slack_ns,0.024605
+kokopu_pfp_eco3,synth_cells,40333
+kokopu_pfp_eco3,timed_endpoints,75800
+kokopu_pfp_eco3,wire_length_um,586628
+kokopu_pfp_eco3,write_gbps_per_lane,9.00125
