@@ -18,13 +18,19 @@ they can be renewed after each layout.
 Hand-off
 ========
 
-Release 1.2 is release 1.0's routed layout with two metal-only ECOs of the
-supply grid on M8, V8 and M9 (Kokopu-PFP specification, section "Power
-grid"). Its cells, signal wiring and signal pins are release 1.0's, and its
-setup slack moved from +29.3 to +27.9 ps at SS with the new metal above the
-signal wires. ``make signoff`` writes its views into
-``build/kokopu_pfp_eco2/views/`` from the second ECO's database and checks
-them: every RTL port must be a pin on its edge and
+Release 1.3 is release 1.2's routed layout with a functional ECO that adds
+``TAG_ERRORS`` and the tag word injection (revision 0x02 of the register map,
+see "Register map, revision 0x02" below). It keeps every cell of release 1.2
+in place and size, every other signal net's wiring, every pin and every M8,
+V8 and M9 shape, and its abstract LEF is the same as release 1.2's. Its setup
+slack is +24.6 ps at SS against +27.9 ps for release 1.2, and the scan chains
+are now 1,167 or 1,168 flops on ``clk`` and 47 on ``hclk``, so the chip's
+scan patterns must be written again from the new chain record. Release 1.2
+is release 1.0's routed layout with two metal-only ECOs of the supply grid on
+M8, V8 and M9 (Kokopu-PFP specification, section "Power grid"). ``make
+signoff`` writes release 1.3's views into ``build/kokopu_pfp_eco3/views/``
+from the functional ECO's database (``make eco2-views`` writes release 1.2's
+into ``build/kokopu_pfp_eco2/views/``) and checks them: every RTL port must be a pin on its edge and
 layer, M1 to M7 must be obstructed, the supply pins must sit on M9 at the
 bump points, and every Liberty corner must carry the port arcs listed under
 `Timing model`_, none of them optimistic against flat timing.
@@ -106,7 +112,7 @@ place of each pin.
 
 .. begin pin_table
 
-.. list-table:: Signal pins of the abstract LEF, the layout of release 1.2, commit e64b280
+.. list-table:: Signal pins of the abstract LEF, the layout of commit 7d5af5a (release 1.3)
    :header-rows: 1
    :widths: 34 10 18 12 26
 
@@ -223,7 +229,7 @@ straps alone.
 
 .. begin supply_table
 
-.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, the layout of release 1.2, commit e64b280
+.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, the layout of commit 7d5af5a (release 1.3)
    :header-rows: 1
    :widths: 10 14 76
 
@@ -295,7 +301,7 @@ same layout reads 325.9 ps of insertion and 63.9 ps of skew at SS, and
 
 .. begin clock_table
 
-.. list-table:: Insertion of clk from u_phy/clk_out (ps), the layout of release 1.2, commit e64b280
+.. list-table:: Insertion of clk from u_phy/clk_out (ps), the layout of commit 7d5af5a (release 1.3)
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -304,13 +310,13 @@ same layout reads 325.9 ps of insertion and 63.9 ps of skew at SS, and
      - Earliest sink
      - Skew
    * - SS
-     - 317.6
-     - 254.0
-     - 63.5 over 17,463 sinks
+     - 317.8
+     - 255.3
+     - 62.5 over 17,533 sinks
    * - FF
-     - 191.0
-     - 150.4
-     - 40.6 over 17,463 sinks
+     - 191.1
+     - 150.8
+     - 40.3 over 17,533 sinks
 
 .. end clock_table
 
@@ -322,7 +328,7 @@ must balance against. The earliest of those paths ends at the PHY's own
 
 .. begin model_clock_table
 
-.. list-table:: Clock tree paths of the models (ps), the layout of release 1.2, commit e64b280
+.. list-table:: Clock tree paths of the models (ps), the layout of commit 7d5af5a (release 1.3)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -331,17 +337,17 @@ must balance against. The earliest of those paths ends at the PHY's own
      - ref_clk, earliest
      - hclk, latest
    * - SS
-     - 400.4
+     - 400.6
      - 17.0
-     - 62.0
+     - 65.0
    * - TT
-     - 309.9
+     - 310.1
      - 12.4
-     - 47.4
+     - 50.2
    * - FF
-     - 259.9
+     - 260.1
      - 9.7
-     - 39.0
+     - 42.0
 
 .. end model_clock_table
 
@@ -416,7 +422,7 @@ side.
 
 .. begin arc_table
 
-.. list-table:: Worst port arcs (ps), model against flat timing, the layout of release 1.2, commit e64b280
+.. list-table:: Worst port arcs (ps), model against flat timing, the layout of commit 7d5af5a (release 1.3)
    :header-rows: 1
    :widths: 8 14 14 26 26 12
 
@@ -429,176 +435,176 @@ side.
    * - SS
      - host (ref_clk)
      - setup
-     - host_rd_ready: 20.3
-     - host_rd_ready: 20.3
+     - host_rd_ready: 21.3
+     - host_rd_ready: 21.3
      - 0.0
    * - SS
      - host (ref_clk)
      - hold
-     - host_wr_valid: 253.9
-     - host_wr_valid: 253.9
+     - host_wr_valid: 254.2
+     - host_wr_valid: 254.2
      - 0.0
    * - SS
      - host (ref_clk)
      - clock to output, max
-     - host_rd_data[61]: 650.1
-     - host_rd_data[61]: 648.8
+     - host_rd_data[61]: 650.8
+     - host_rd_data[61]: 649.5
      - +1.3
    * - SS
      - host (ref_clk)
      - clock to output, min
-     - host_rd_data[276]: 442.2
-     - host_rd_data[276]: 443.9
+     - host_rd_data[276]: 442.4
+     - host_rd_data[276]: 444.1
      - +1.8
    * - SS
      - md (ref_clk)
      - setup
-     - md_req_ready: 5.2
-     - md_req_ready: 5.2
+     - md_req_ready: 4.1
+     - md_req_ready: 4.1
      - 0.0
    * - SS
      - md (ref_clk)
      - hold
-     - md_req_ready: 257.6
-     - md_req_ready: 257.6
+     - md_req_ready: 259.2
+     - md_req_ready: 259.2
      - 0.0
    * - SS
      - md (ref_clk)
      - clock to output, max
-     - md_req_addr[20]: 628.3
-     - md_req_addr[20]: 626.2
+     - md_req_addr[16]: 651.5
+     - md_req_addr[16]: 649.5
      - +2.0
    * - SS
      - md (ref_clk)
      - clock to output, min
-     - md_req_mask[3]: 425.3
-     - md_req_mask[3]: 426.9
+     - md_req_mask[3]: 428.5
+     - md_req_mask[3]: 430.1
      - +1.6
    * - SS
      - ahb (hclk)
      - setup
-     - ahb_haddr[6]: 310.4
-     - ahb_haddr[6]: 310.4
+     - ahb_haddr[4]: 309.9
+     - ahb_haddr[4]: 309.8
      - 0.0
    * - SS
      - ahb (hclk)
      - hold
-     - ahb_hwdata[31]: -2.1
-     - ahb_hwdata[31]: -2.1
+     - ahb_hwdata[18]: 5.8
+     - ahb_hwdata[18]: 5.9
      - 0.0
    * - SS
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[30]: 654.4
-     - ahb_hrdata[30]: 652.4
-     - +2.0
+     - ahb_hrdata[1]: 842.2
+     - ahb_hrdata[1]: 839.8
+     - +2.5
    * - SS
      - ahb (hclk)
      - clock to output, min
-     - ahb_hresp: 154.9
-     - ahb_hresp: 156.4
+     - ahb_hreadyout: 157.7
+     - ahb_hreadyout: 159.2
      - +1.5
    * - TT
      - host (ref_clk)
      - setup
-     - host_rd_ready: -1.4
-     - host_rd_ready: -1.4
+     - host_rd_ready: -0.7
+     - host_rd_ready: -0.7
      - 0.0
    * - TT
      - host (ref_clk)
      - hold
-     - host_wr_valid: 213.8
-     - host_wr_valid: 213.8
+     - host_wr_valid: 214.1
+     - host_wr_valid: 214.1
      - 0.0
    * - TT
      - host (ref_clk)
      - clock to output, max
-     - host_rd_data[61]: 483.5
-     - host_rd_data[61]: 481.9
+     - host_rd_data[61]: 484.0
+     - host_rd_data[61]: 482.4
      - +1.6
    * - TT
      - host (ref_clk)
      - clock to output, min
-     - host_rd_data[276]: 335.9
-     - host_rd_data[463]: 337.6
+     - host_rd_data[276]: 336.0
+     - host_rd_data[463]: 337.7
      - +1.7
    * - TT
      - md (ref_clk)
      - setup
-     - md_req_ready: -14.7
-     - md_req_ready: -14.7
+     - md_req_ready: -15.6
+     - md_req_ready: -15.6
      - 0.0
    * - TT
      - md (ref_clk)
      - hold
-     - md_req_ready: 208.6
-     - md_req_ready: 208.6
+     - md_req_ready: 209.7
+     - md_req_ready: 209.7
      - 0.0
    * - TT
      - md (ref_clk)
      - clock to output, max
-     - md_req_addr[20]: 462.3
-     - md_req_addr[20]: 460.2
-     - +2.0
+     - md_req_addr[16]: 475.5
+     - md_req_addr[16]: 473.7
+     - +1.8
    * - TT
      - md (ref_clk)
      - clock to output, min
-     - md_req_mask[3]: 321.9
-     - md_req_mask[3]: 323.7
+     - md_req_mask[3]: 324.2
+     - md_req_mask[3]: 326.0
      - +1.8
    * - TT
      - ahb (hclk)
      - setup
-     - ahb_haddr[6]: 195.0
-     - ahb_haddr[6]: 195.0
+     - ahb_haddr[4]: 194.7
+     - ahb_haddr[4]: 194.7
      - 0.0
    * - TT
      - ahb (hclk)
      - hold
-     - ahb_hwdata[31]: 5.6
-     - ahb_hwdata[31]: 5.6
+     - ahb_hwdata[18]: 10.1
+     - ahb_hwdata[18]: 10.1
      - 0.0
    * - TT
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[30]: 450.6
-     - ahb_hrdata[30]: 448.6
+     - ahb_hrdata[1]: 565.8
+     - ahb_hrdata[1]: 563.8
      - +2.0
    * - TT
      - ahb (hclk)
      - clock to output, min
-     - ahb_hresp: 109.3
-     - ahb_hresp: 110.8
+     - ahb_hreadyout: 111.4
+     - ahb_hreadyout: 112.9
      - +1.5
    * - FF
      - host (ref_clk)
      - setup
-     - host_rd_ready: -11.5
-     - host_rd_ready: -11.5
+     - host_rd_ready: -11.0
+     - host_rd_ready: -11.0
      - 0.0
    * - FF
      - host (ref_clk)
      - hold
-     - host_wr_valid: 189.3
-     - host_wr_valid: 189.3
+     - host_wr_valid: 189.5
+     - host_wr_valid: 189.5
      - 0.0
    * - FF
      - host (ref_clk)
      - clock to output, max
-     - host_rd_data[46]: 395.3
-     - host_rd_data[46]: 393.7
+     - host_rd_data[46]: 395.6
+     - host_rd_data[46]: 394.0
      - +1.6
    * - FF
      - host (ref_clk)
      - clock to output, min
-     - host_rd_data[302]: 275.5
-     - host_rd_data[302]: 277.1
+     - host_rd_data[302]: 275.6
+     - host_rd_data[302]: 277.2
      - +1.6
    * - FF
      - md (ref_clk)
      - setup
-     - md_req_ready: -23.1
-     - md_req_ready: -23.1
+     - md_req_ready: -23.7
+     - md_req_ready: -23.7
      - 0.0
    * - FF
      - md (ref_clk)
@@ -609,38 +615,38 @@ side.
    * - FF
      - md (ref_clk)
      - clock to output, max
-     - md_req_addr[20]: 368.5
-     - md_req_addr[20]: 366.5
-     - +2.0
+     - md_req_addr[16]: 375.9
+     - md_req_addr[16]: 374.1
+     - +1.8
    * - FF
      - md (ref_clk)
      - clock to output, min
-     - md_req_mask[3]: 264.1
-     - md_req_mask[3]: 265.6
+     - md_req_mask[3]: 265.7
+     - md_req_mask[3]: 267.2
      - +1.5
    * - FF
      - ahb (hclk)
      - setup
-     - ahb_haddr[6]: 132.5
-     - ahb_haddr[6]: 132.5
+     - ahb_haddr[4]: 132.7
+     - ahb_haddr[4]: 132.6
      - 0.0
    * - FF
      - ahb (hclk)
      - hold
-     - ahb_hwdata[31]: 12.7
-     - ahb_hwdata[31]: 12.7
+     - ahb_hwdata[18]: 15.4
+     - ahb_hwdata[18]: 15.5
      - 0.0
    * - FF
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[30]: 334.4
-     - ahb_hrdata[30]: 332.5
-     - +1.9
+     - ahb_hrdata[18]: 416.2
+     - ahb_hrdata[18]: 414.1
+     - +2.1
    * - FF
      - ahb (hclk)
      - clock to output, min
-     - ahb_hresp: 82.9
-     - ahb_hresp: 84.4
+     - ahb_hreadyout: 84.9
+     - ahb_hreadyout: 86.4
      - +1.5
 
 .. end arc_table
@@ -840,7 +846,7 @@ delay against their chain's clock.
 
 .. begin scan_table
 
-.. list-table:: Scan chains, the layout of release 1.2, commit e64b280
+.. list-table:: Scan chains, the layout of commit 7d5af5a (release 1.3)
    :header-rows: 1
    :widths: 40 12 14 34
 
@@ -848,18 +854,18 @@ delay against their chain's clock.
      - Clock
      - Flops
      - scan_out shows scan_in
-   * - 0 to 13
+   * - 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 14
      - clk
-     - 1,163
-     - inverted
-   * - 14
-     - clk
-     - 1,164
+     - 1,168
      - as shifted in
+   * - 10 to 13
+     - clk
+     - 1,167
+     - inverted
    * - 15
      - hclk
-     - 46
-     - as shifted in
+     - 47
+     - inverted
 
 .. end scan_table
 

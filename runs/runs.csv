@@ -17,3 +17,7 @@ ss_drop_1_0,2026-12-21,d9880b7,final,,,,0,0,,,release 1.0's layout and configura
 ss_drop_1_1,2026-12-21,d9880b7,eco,,,,0,0,,,release 1.1's layout and configuration with the limits that judge power and drop at SS; sign-off power and ir only: 183.6 mW at SS; IR drop 2.15% VDD (fails at the PHY's pins) / 1.99% VSS; PHY pins 2.15% / 1.92%
 eco2_attempt1,2026-12-21,8eed0cb,eco,23.9,0,8.6,0,0,,,second grid ECO: M9 bridges through every site and keep-outs at the PHY's six sites, 25.090 um array; flow's reports after the ECO; sign-off power and ir at SS: IR drop 1.68% VDD / 1.55% VSS; PHY pins 1.59% / 1.47%; frozen, grid, routing, drc and lvs pass on the same layout
 release_1_2,2026-12-21,e64b280,signoff,27.9,0,8.0,0,0,10370,64.1,make signoff from a clean checkout (release 1.0's layout, both grid ECOs, the second ECO's views and configuration): SIGNOFF PASS (31 checks pass; 3 N/A with reasons); own checks pass; IR drop at SS 1.68% VDD / 1.55% VSS; PHY pins 1.59% / 1.47%; then signoff --release on the same build: SIGNOFF PASS
+eco3_try1,2026-12-22,uncommitted,signoff,28.2,0,-15.3,0,0,,,functional ECO first layout: SIGNOFF FAIL on equiv and gatesim (29 read data ports differ: a read-data cone reused a net that differed only at small register addresses), parasitics power and ir (new cells named with unescaped brackets in the DEF), slack (hold of new scan links in shift), electrical (new loads on unbuffered ports), record
+eco3_try2,2026-12-22,uncommitted,signoff,19.0,0,6.3,0,0,,,plan proved equal to the new synthesis before layout; patterns with complemented small values; escaped names; shift-mode hold repair; counter as its own incrementer with 100 ps synthesis margin: 28 checks pass; electrical fails on ahb_hwdata[18] (read for the first time; no buffer) and record
+eco3_record,2026-12-22,d0d3708,signoff,24.6,0,6.7,0,0,,,input buffer for ahb_hwdata[18]; signoff --record: SIGNOFF PASS (29 checks pass); own checks pass; cells added 750 removed 208 moved 0; nets rerouted 1523
+release_1_3,2026-12-22,7d5af5a,signoff,24.6,0,6.7,0,0,,,make signoff from a clean checkout (release 1.0's layout, both grid ECOs, the functional ECO, its views and configuration): SIGNOFF PASS (31 checks pass; 3 N/A with reasons); own checks pass; IR drop at SS 1.68% VDD / 1.55% VSS; PHY pins 1.59% / 1.47%

@@ -12,13 +12,31 @@ box whose views we write from its interface sheet.
 
 ![kokopu_pfp after routing](doc/layout.png)
 
-The picture is the routed design of release 1.2, commit e64b280 (`make eco2-final`,
+The picture is the routed design of release 1.3, commit 7d5af5a (`make eco3-final`,
 drawn by `flow/layout_picture.tcl`): the PHY at the origin, the write-queue
 macros along the south edge, the metadata macros along the north edge, and the
 logic in the band between them. Releases 1.1 and 1.2 differ from release 1.0
-only on M8, V8 and M9, which the picture does not show.
+only on M8, V8 and M9, which the picture does not show, and release 1.3 adds
+750 small cells to release 1.2 in the logic band.
 
 ## Status
+
+**Release 1.3 is commit 7d5af5a, and it is signed off at SS.** It is
+revision 0x02 of the register map: the counter `TAG_ERRORS` at 0x030 counts
+the metadata lookups that find a bad tag word, and `INJECT` with `TARGET` 4
+flips bits of the tag word that the next cache install writes, so the refill
+that repairs it can be tested from the ports. Software written for revision
+0x01 sees no change (port interface document, sections "Tag errors", "Tag
+injection" and "Revision 0x01"). It is a functional ECO on release 1.2's
+routed layout: the RTL, the testbench (a twelfth run, `+test=tag_errors`) and
+the models are a patch (`eco/tag_errors.patch`) that make applies to a copy
+under `build/`, and the layout keeps every cell of release 1.2 in place and
+size, every other signal net's wiring and every shape on M8, V8 and M9.
+`make signoff` on a clean checkout builds releases 1.0, 1.1 and 1.2 with
+their own scripts, runs the functional ECO on release 1.2, writes its
+hand-off views and runs the sign-off with `signoff/kokopu_pfp_eco3.toml`:
+SIGNOFF PASS, 31 checks pass and three read N/A with their reasons, and every own check passes, in 25.4 minutes. `signoff run signoff/kokopu_pfp_eco3.toml --release` on the same build gives SIGNOFF PASS as well, with nothing left out (17.1 minutes). Both runs, the plan, its counts and how the changed cones were found are
+recorded in `runs/release_1_3.rst`.
 
 **Release 1.2 is commit e64b280, and it is signed off at SS.** It is release
 1.1's routed layout with a second metal-only ECO of the supply grid: an M9 bar
@@ -41,8 +59,10 @@ checks (`make signoff-1.1`, `make signoff-1.0`):
 | 1.0 | a97c484 | 1.39% VDD, 1.47% VSS | 1.70% VDD, 1.81% VSS (`make signoff-1.0` at commit cdc85c7) | SIGNOFF FAIL: `record` only (its power was recorded at TT); the drop and `make checks-1.0` pass |
 | 1.1 | fa6aa08 | 1.76% VDD, 1.74% VSS | 2.15% VDD (at the PHY's pins), 1.99% VSS (`make signoff-1.1` at commit 8eed0cb) | SIGNOFF FAIL: `ir`, and `record` (its power was recorded at TT); `check-ir-phy` fails |
 | 1.2 | e64b280 | not judged | 1.68% VDD, 1.55% VSS (`make signoff` at commit e64b280) | SIGNOFF PASS, and with `--release` |
+| 1.3 | 7d5af5a | not judged | 1.68% VDD, 1.55% VSS (`make signoff` at commit 7d5af5a) | SIGNOFF PASS, and with `--release` |
 
-Release 1.2 is the release to use. Release 1.1 is not signed off at SS, and
+Release 1.3 is the release to use, and release 1.2 for a chip that keeps
+revision 0x01 (`make signoff-1.2`). Release 1.1 is not signed off at SS, and
 its record (`runs/release_1_1.rst`) says so.
 
 What each release asks of the chip:
@@ -72,43 +92,54 @@ SRAMs and the PHY (7,175.2 um2), and the specification's limits hold it there
 as a goal. Since the freeze the RTL has changed only in its assertions, with
 the synthesized netlist the same byte for byte.
 
-Figures come from `make signoff` on a clean checkout of commit e64b280
-(release 1.2), recorded in `runs/release_1_2.rst`, at the corner that the row
+Figures come from `make signoff` on clean checkouts of commit e64b280
+(release 1.2, recorded in `runs/release_1_2.rst`) and of commit 7d5af5a
+(release 1.3, recorded in `runs/release_1_3.rst`), at the corner that the row
 names.
 
-| Target (the specification's) | Limit | Release 1.2, e64b280 | Corner |
-|---|---|---|---|
-| Main clock `clk`, setup (worst mode) | 888.8 ps, slack 0 or more | +27.9 ps, TNS 0 | SS |
-| Hold (worst mode) | slack 0 or more | +8.0 ps | FF |
-| AHB clock `hclk`, scan shift | 2.5 ns, 10 ns | met in `func` and `shift` | SS, TT and FF |
-| Clock insertion from `u_phy/clk_out` | 350 ps or less | 325.9 ps at SS, 195.9 ps at FF (`make check-clock-tree`) | SS, FF |
-| Clock skew over every `clk` sink, SRAM pins included | 80 ps or less | 63.9 ps at SS, 42.0 ps at FF (`make check-clock-tree`) | SS, FF |
-| Write line rate per lane | 8.91 GB/s or more | 9.00 GB/s (72.01 GB/s at 8 lanes) | RTL simulation |
-| Read line rate per lane | 8.91 GB/s or more | 9.00 GB/s (72.01 GB/s at 8 lanes) | RTL simulation |
-| Write latency, queue read to codeword at the PHY pins | 7 cycles or fewer | 3 cycles | RTL simulation |
-| Read latency, PHY read pins to host port | 7 cycles or fewer | 7 cycles | RTL simulation |
-| Planned size | about 49,000 cells | 39,994 cells synthesized, 17,492 flops at `LANES` = 8; the specification gives the corrected plan | synthesis at SS |
-| Starting utilization | 53% | 53.00% (`make check-cell-mix`) | none |
-| SLVT share of cells | 25% or less | 4.08% of 57,637 placed cells | none |
-| Static IR drop per rail | 2% or less (12.6 mV) | 1.68% on VDD, 1.55% on VSS (10.6, 9.7 mV), with each SRAM at 8.0 mW | SS, 0.63 V |
-| IR drop at the PHY's supply pins | 2% or less (12.6 mV) | 1.59% on VDD, 1.47% on VSS (10.04, 9.27 mV) (`make check-ir-phy`) | SS, 0.63 V |
-| Power of the workload | (no limit) | 183.6 mW, of which 161.3 mW in the macros | SS |
-| Router markers, DRC and LVS | none | 0, pass, pass | none |
-| Metal-only ECO (the frozen check's goals) | no cell added, removed, moved or resized, no signal net rerouted | 0 cells added, removed, moved or resized; only VDD and VSS rewritten, every signal net as in release 1.1 (`make check-eco-nets`) | none |
-| Equivalence and RTL match of the final netlist | proved | pass | none |
-| Line and branch coverage | 90% | 99.4%, 99.0% | RTL simulation |
-| Mutants caught, all modules and control logic | 85%, 70% | 93.3%, 90.0%; two of the four survivors are caught by our own runs inside the block | RTL simulation |
+| Target (the specification's) | Limit | Release 1.2, e64b280 | Release 1.3, 7d5af5a | Corner |
+|---|---|---|---|---|
+| Main clock `clk`, setup (worst mode) | 888.8 ps, slack 0 or more | +27.9 ps, TNS 0 | +24.6 ps, TNS 0 | SS |
+| Hold (worst mode) | slack 0 or more | +8.0 ps | +6.7 ps | FF |
+| AHB clock `hclk`, scan shift | 2.5 ns, 10 ns | met in `func` and `shift` | met in `func` and `shift` | SS, TT and FF |
+| Clock insertion from `u_phy/clk_out` | 350 ps or less | 325.9 ps at SS, 195.9 ps at FF (`make check-clock-tree`) | 326.1 ps at SS, 196.1 ps at FF | SS, FF |
+| Clock skew over every `clk` sink, SRAM pins included | 80 ps or less | 63.9 ps at SS, 42.0 ps at FF (`make check-clock-tree`) | 62.6 ps at SS, 41.7 ps at FF | SS, FF |
+| Write line rate per lane | 8.91 GB/s or more | 9.00 GB/s (72.01 GB/s at 8 lanes) | 9.00 GB/s (72.01 GB/s at 8 lanes) | RTL simulation |
+| Read line rate per lane | 8.91 GB/s or more | 9.00 GB/s (72.01 GB/s at 8 lanes) | 9.00 GB/s (72.01 GB/s at 8 lanes) | RTL simulation |
+| Write latency, queue read to codeword at the PHY pins | 7 cycles or fewer | 3 cycles | 3 cycles | RTL simulation |
+| Read latency, PHY read pins to host port | 7 cycles or fewer | 7 cycles | 7 cycles | RTL simulation |
+| Planned size | about 49,000 cells | 39,994 cells synthesized, 17,492 flops at `LANES` = 8; the specification gives the corrected plan | 40,333 cells synthesized from the patched RTL, 17,563 flops | synthesis at SS |
+| Starting utilization | 53% | 53.00% (`make check-cell-mix`) | 53.19% with the patched RTL's cells | none |
+| SLVT share of cells | 25% or less | 4.08% of 57,637 placed cells | 4.16% of 58,179 placed cells | none |
+| Static IR drop per rail | 2% or less (12.6 mV) | 1.68% on VDD, 1.55% on VSS (10.6, 9.7 mV), with each SRAM at 8.0 mW | 1.68% on VDD, 1.55% on VSS (10.6, 9.7 mV) | SS, 0.63 V |
+| IR drop at the PHY's supply pins | 2% or less (12.6 mV) | 1.59% on VDD, 1.47% on VSS (10.04, 9.27 mV) (`make check-ir-phy`) | 1.59% on VDD, 1.47% on VSS (10.04, 9.27 mV) | SS, 0.63 V |
+| Power of the workload | (no limit) | 183.6 mW, of which 161.3 mW in the macros | 183.7 mW, of which 161.3 mW in the macros | SS |
+| Router markers, DRC and LVS | none | 0, pass, pass | 0, pass, pass | none |
+| ECO (the frozen check's goals) | release 1.2: no cell added, removed, moved or resized, no signal net rerouted; release 1.3: the plan's counts | 0 cells added, removed, moved or resized; only VDD and VSS rewritten, every signal net as in release 1.1 (`make check-eco-nets`) | functional ECO: 0 cells moved or resized, 750 added, 208 removed, 1,523 nets rerouted, as the plan counts (`make check-eco-counts`); every other signal net and every M8, V8 and M9 shape as in release 1.2 (`make check-eco-nets`) | none |
+| Equivalence and RTL match of the final netlist | proved | pass | pass, and our own proofs of the plan's and the final netlist against the new synthesis | none |
+| Line and branch coverage | 90% | 99.4%, 99.0% | 99.4%, 99.0% | RTL simulation |
+| Mutants caught, all modules and control logic | 85%, 70% | 93.3%, 90.0%; two of the four survivors are caught by our own runs inside the block | 93.3%, 90.0%, with the same four survivors as release 1.2 | RTL simulation |
 
 Timing through the SRAMs rests on their typical-only timing view with a 10%
 derate, so it is an estimate.
 
 ## What is closed and open
 
-Every target of the specification is met in release 1.2 at the corner that
-the table gives, and signed off by the sign-off command, apart from the targets
-that it does not measure, which our own checks in `make checks` judge. What
-stays open is listed in `runs/release_1_2.rst` and the design review's tables
-of the power plans:
+Every target of the specification is met in releases 1.2 and 1.3 at the
+corner that the table gives, and signed off by the sign-off command, apart
+from the targets that it does not measure, which our own checks in `make
+checks` judge. What stays open is listed in `runs/release_1_2.rst`,
+`runs/release_1_3.rst` and the design review's tables:
+
+- Release 1.3: our own proof of the final netlist against the RTL itself
+  ended without an answer after ten minutes (the synthesis hints do not
+  describe a netlist built by an ECO); the sign-off's `rtl` check passes, and
+  our own proofs compare the plan's and the final netlist with the new
+  synthesis. An `hclk` reset with a tag injection armed (design review T8) is
+  documented and not run. Two bad tag words in one set cannot be made from
+  the ports, so the rule for them rests on reading the RTL. The scan chains
+  are 1,167 or 1,168 flops on `clk` and 47 on `hclk`, so the chip's scan
+  patterns change with release 1.3.
 
 - The static drop is signed off at the workload's cell power (22.3 mW at SS).
   At the 70 mW of cells that the grid was first designed for, a re-solve of
@@ -135,17 +166,19 @@ of the power plans:
   saturation) can't be reached from the ports. Our own runs
   `east_word` and `counter_saturation` reach inside the block and catch
   them, but the sign-off counts port-level benches only.
-- Known weaknesses, left as they are: tag-word check errors of the metadata
-  cache are repaired by a refill but counted nowhere (`tag_error` is
-  unconnected); a `clk` reset while a command's acknowledge is on its way to
+- Known weaknesses, left as they are: in releases 1.0 to 1.2, tag-word check
+  errors of the metadata cache are repaired by a refill but counted nowhere
+  (release 1.3 counts them in `TAG_ERRORS`); a bad tag word stays until a read
+  misses in its set; a `clk` reset while a command's acknowledge is on its way to
   `hclk` runs the command twice; a host-poisoned codeword with one more bit
   error is miscorrected in 16 of 72 positions (the line stays poisoned); and
   the read latency is at its limit of 7 cycles.
 
 ## Hand-off views
 
-`make eco2-views` (part of `make signoff`) writes the hand-off views of release
-1.2 into `build/kokopu_pfp_eco2/views/` from its database and checks them: the
+`make eco3-views` (part of `make signoff`) writes the hand-off views of release
+1.3 into `build/kokopu_pfp_eco3/views/` from its database and checks them,
+as `make eco2-views` does for release 1.2 into `build/kokopu_pfp_eco2/views/`: the
 GDS with the PHY left as its abstract, the abstract LEF (every port on its edge
 and layer, supply pins as M9 squares at the array's sites, M1 to M8 obstructed
 and our M9 obstructed outside the squares, the PHY's sites left free), the
@@ -164,7 +197,10 @@ sign-off command, synthesizes, runs the layout through detailed placement with
 the floorplan check, proves the placed netlist equal to the RTL, runs the
 early sign-off on the placed DEF, and then routes release 1.0's layout, runs
 both grid ECOs on it and checks the bump array and the PHY sites' keep-outs
-against the second ECO's layout.
+against the second ECO's layout. For release 1.3 it applies
+`eco/tag_errors.patch` to a copy under `build/eco3/src`, runs the patched
+model's tests, and runs the bench, coverage and mutants of
+`signoff/kokopu_pfp_eco3.toml` (`make function-1.3`).
 
 Other targets:
 
@@ -174,10 +210,14 @@ Other targets:
 | `make final` | everything through the clock tree, routing, ECO, fill, the final DEF, the GDS and the picture |
 | `make eco`, `make eco-final` | release 1.1: the grid ECO on release 1.0's routed layout, then its GDS and picture, in `build/kokopu_pfp_eco/` |
 | `make eco2`, `make eco2-final` | release 1.2: the second grid ECO on release 1.1's layout, then its GDS and picture, in `build/kokopu_pfp_eco2/` |
-| `make eco2-views`, `make eco-views`, `make views` | the hand-off views of release 1.2, 1.1 or 1.0 and their checks |
+| `make eco3-source`, `make eco3-synth`, `make eco3-plan` | release 1.3: the patched copy of the sources, its synthesis, and the ECO's plan with its proof |
+| `make eco3`, `make eco3-final` | release 1.3: the functional ECO on release 1.2's layout (apply, repair, place, route, finish), then its GDS and picture, in `build/kokopu_pfp_eco3/` |
+| `make eco3-views`, `make eco2-views`, `make eco-views`, `make views` | the hand-off views of release 1.3, 1.2, 1.1 or 1.0 and their checks |
 | `make eco2-tables RUN="..."` | rewrites the pin, supply, clock, arc and scan tables of `doc/integration.rst` from release 1.2's build, naming the run |
-| `make signoff` | release 1.2 from a clean checkout: `make final`, `make eco-final`, `make eco2-final`, `make eco2-views`, the whole sign-off run with `signoff/kokopu_pfp_eco2.toml` and `make checks` |
-| `make checks` | our own scripts for targets the sign-off command does not measure, on release 1.2's layout: scan shift through every chain, reset X, clock insertion and skew, cell mix and utilization, latency, IR at the PHY's pins at the limits' corner, the bump array and the PHY sites' keep-outs against the layout, and the ECO's cells and signal nets against release 1.1 |
+| `make signoff` | release 1.3 from a clean checkout: `make final`, `make eco-final`, `make eco2-final`, `make eco3-final`, `make eco3-views`, the whole sign-off run with `signoff/kokopu_pfp_eco3.toml` and `make checks` |
+| `make checks` | our own scripts for targets the sign-off command does not measure, on release 1.3's layout: scan shift through every chain, reset X and latency on the patched RTL, clock insertion and skew, cell mix and utilization, IR at the PHY's pins at the limits' corner, the bump array and the PHY sites' keep-outs against the layout, every signal net outside the ECO's plan and every M8, V8 and M9 shape against release 1.2, and the plan's counts against the configuration's goals |
+| `make signoff-1.2`, `make checks-1.2` | release 1.2 with its own configuration and checks |
+| `make function-1.3`, `make model-1.3` | release 1.3's bench, coverage and mutants, and its Murphi models |
 | `make bump-array` | prints the [power] sources of releases 1.1 and 1.2 from release 1.1's layout |
 | `make signoff-1.1`, `make checks-1.1` | release 1.1 with its own configuration and checks |
 | `make signoff-1.0`, `make checks-1.0` | release 1.0 with its own configuration and checks |
@@ -206,7 +246,8 @@ Other targets:
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | one layout script per stage, driven by `flow/flow.mk` |
 | `scripts/` | our own checks, the GDS merge, the bump array and the plans of both grid ECOs |
-| `signoff/` | the sign-off configurations of releases 1.2, 1.1 and 1.0 and the specification's limits |
+| `signoff/` | the sign-off configurations of releases 1.3, 1.2, 1.1 and 1.0 and the specification's limits |
+| `eco/` | release 1.3's patch of the RTL, bench, models and design file, and its synthesis margin |
 | `doc/` | specification, interface, design review, integration notes, poison ordering |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | Python tests; `tests/cases/` holds the inputs we wrote |
