@@ -19,6 +19,7 @@ SIMULATE_RANDOM_START = $(SIMULATE) --two-state-module kokopu_pfp --two-state=ra
 
 # equivalence with the RTL: $(EQUIVALENCE) NETLIST --work DIR [--stages DIR] [--budget SECONDS]
 EQUIVALENCE := python3 tools/eqcheck.py
+EQUIVALENCE_INPUTS := tools/eqcheck.py tools/eqcheck_job.yaml tools/eqcheck_netlists.yaml
 
 # OpenROAD itself, for what the router cannot do: $(OPENROAD) flow/picture.tcl draws the layout
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
