@@ -372,7 +372,7 @@ $(ECO3_BUILD)/stamps/%.sha: FORCE
 $(ECO3_BUILD)/stamps/source.sha: $(ECO3_PATCH) $(ECO3_SOURCES)
 $(ECO3_BUILD)/stamps/synth.sha: $(ECO3_BUILD)/stamps/source.sha $(ECO3_SDC) tools/synth.tcl $(wildcard constraints/*.sdc) \
 	$(FLOW_PHY_LIB)
-$(ECO3_BUILD)/stamps/plan.sha: scripts/eco_patch.py scripts/scan_shift.py tools/eqcheck.py tools/eqcheck_netlists.yaml \
+$(ECO3_BUILD)/stamps/plan.sha: scripts/eco_patch.py scripts/scan_shift.py $(EQUIVALENCE_INPUTS) \
 	$(ECO3_BUILD)/synth/kokopu_pfp.v \
 	$(ECO2_BUILD)/final/kokopu_pfp.v $(ECO2_BUILD)/final/kokopu_pfp.def $(ECO2_BUILD)/scan_chains.txt
 $(ECO3_BUILD)/stamps/apply.sha: flow/eco3_apply.tcl $(FLOW_SCRIPTS) $(ECO3_BUILD)/plan/changes.tsv \
