@@ -1,4 +1,5 @@
-# Synthesis of kokopu_pfp at the slow corner: [SYNTH_RTL=DIR] gatesyn tools/synth.tcl OUT_DIR [by_unit]
+# Synthesis of kokopu_pfp at the slow corner:
+#   [SYNTH_RTL=DIR] [SYNTH_SDC=FILE] gatesyn tools/synth.tcl OUT_DIR [by_unit]
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set out [file normalize [lindex $argv 0]]
@@ -53,7 +54,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+# constraints: functional mode of release 1.x, or a speed grade's file named by SYNTH_SDC
+set sdc $root/constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set sdc [file normalize $::env(SYNTH_SDC)]
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # A functional ECO's synthesis may give the paths of its new logic a margin, because that logic
 # takes leftover sites in a routed layout: SYNTH_ECO_SDC names the file.
