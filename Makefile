@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/grade.mk
 include scripts/checks.mk
 
 TOP := kokopu_pfp

@@ -1,5 +1,11 @@
 # Procedures shared by the stages: kit views, constraints, checks and port buffers
 
+# A speed grade's own settings, named by FLOW_SETTINGS, override those of flow/settings.tcl,
+# which every stage reads before this file.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set design kokopu_pfp
 set build $::env(FLOW_BUILD)

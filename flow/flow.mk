@@ -6,15 +6,18 @@ FLOW_NETLIST ?= $(FLOW_BUILD)/synth/kokopu_pfp.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_PHY_LEF ?= views/ddr5_phy.lef
 FLOW_PHY_LIB ?= views/ddr5_phy_SS.lib
+# A speed grade's settings file, read after flow/settings.tcl, and its limits
+FLOW_SETTINGS ?=
+FLOW_LIMITS ?= signoff/kokopu_pfp.limits.toml
 
 # OpenROAD draws the pictures, unless tools/tools.mk names another viewer.
 OPENROAD ?= openroad -no_splash -exit
 KLAYOUT ?= klayout -zz
 
-FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl $(FLOW_SETTINGS)
 FLOW_SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
 FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-	FLOW_PHY_LEF=$(FLOW_PHY_LEF) FLOW_PHY_LIB=$(FLOW_PHY_LIB)
+	FLOW_PHY_LEF=$(FLOW_PHY_LEF) FLOW_PHY_LIB=$(FLOW_PHY_LIB) FLOW_SETTINGS=$(FLOW_SETTINGS)
 
 flow_check_tools = $(if $(PNR),,$(error PNR is not set: include tools/tools.mk before flow/flow.mk))
 
@@ -83,7 +86,7 @@ congestion: $(FLOW_BUILD)/reports/congestion.rpt
 
 check_floorplan: $(FLOW_BUILD)/kokopu_pfp.placed.def $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/reports/floorplan.txt
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/kokopu_pfp.placed.def \
-		--settings flow/settings.tcl --limits signoff/kokopu_pfp.limits.toml \
+		--settings flow/settings.tcl $(FLOW_SETTINGS) --limits $(FLOW_LIMITS) \
 		--chains $(FLOW_BUILD)/scan_chains.txt --floorplan $(FLOW_BUILD)/reports/floorplan.txt
 
 # Clock tree, routing, fill and GDS. These stages read both corners' views.

@@ -510,7 +510,8 @@ def check_scan(design, chain_path, results):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--settings", required=True, help="layout settings (flow/settings.tcl)")
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="layout settings (flow/settings.tcl, then a speed grade's file, which overrides it)")
     parser.add_argument("--limits", required=True, help="the specification's limits (TOML)")
     parser.add_argument("--chains", required=True, help="scan chain record of the stitch stage")
     parser.add_argument("--floorplan", required=True, help="floorplan report of the floorplan stage")
@@ -519,7 +520,9 @@ def main():
     results = Results()
     try:
         limits = tomllib.loads(Path(args.limits).read_text())
-        settings = read_settings(args.settings, results)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path, results))
         check_settings(settings, limits, results)
         design = read_def(args.def_file)
         die = check_floorplan_report(args.floorplan, design, results)
