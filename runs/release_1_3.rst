@@ -206,6 +206,18 @@ them a count that skips W ops, a flip applied to the missed op's word as
 well, a ``TAG_ERRORS`` that ``CLEAR`` leaves alone and a ``TARGET`` that
 ignores bit 18. The twelve runs take 0.7 s together.
 
+Final DEF checksum
+------------------
+
+The final DEF of the release build, ``build/kokopu_pfp_eco3/final/kokopu_pfp.def``,
+has the sha256 checksum
+``2cc628c4334fe13d8d770028f91dd33a810a70cb4b656915020c801343bbd535``. A
+clean clone of commit ae5e200, after release 2.0's changes to the shared
+flow scripts, rebuilt the same file byte for byte with ``make eco3`` (6.5
+minutes). ``make signoff-1.3`` compares its final DEF with this checksum
+(``make check-release-1.3``, which also holds its abstract's pins to
+``views/release_1_3_pins.csv``, the table that release 2.0 is compared with).
+
 Not run, or open
 ----------------
 
