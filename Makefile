@@ -27,16 +27,21 @@ check-generated:
 	for f in $(notdir $(PHY_VIEWS)); do cmp views/$$f build/views/$$f || exit 1; done
 
 # the sign-off's comparison of the committed PHY views with those just written
-rebuilt: check-generated
-	signoff run $(CONFIG) --only rebuilt --out build/signoff/rebuilt
+rebuilt: check-generated $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only rebuilt --out build/signoff/rebuilt
 
 # unit tests of the model and the own checks
 test-python:
 	python3 -m pytest -q tests scripts
 
-# bench and mutants on the RTL
-function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
+# bench, coverage and mutants of release 2.0, the 1.2 GHz grade: release 1.3's patched RTL and bench at the
+# grade's period
+function: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
+
+# the same on release 1.0's RTL and configuration
+function-1.0:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_1_0 -j 8
 
 # the same on release 1.3's patched RTL and bench, with the patched model's tests
 function-1.3: eco3-source
@@ -69,20 +74,42 @@ model:
 model-1.3: eco3-source
 	$(MAKE) -C $(ECO3_SOURCE)/formal
 
-# Release 1.3 from a clean checkout: release 1.0's layout with its own scripts,
-# release 1.1's grid ECO on it, the second grid ECO on that, the functional ECO
-# on that, the hand-off views of the functional ECO, the sign-off command with
-# its configuration, then our own checks on its layout
+# Release 2.0 from a clean checkout: the 1.2 GHz grade built by the flow from
+# release 1.3's patched sources to GDS, its hand-off views, the sign-off command
+# with its configuration, then our own checks on its layout
 ECO_CONFIG := signoff/kokopu_pfp_eco.toml
 ECO2_CONFIG := signoff/kokopu_pfp_eco2.toml
 ECO3_CONFIG := signoff/kokopu_pfp_eco3.toml
 
-signoff: check-generated final eco-final eco2-final eco3-final
+signoff: check-generated grade-final
+	@status=0; \
+	$(MAKE) --no-print-directory grade-views || status=1; \
+	signoff run $(GRADE_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Release 1.3 as it was signed off: release 1.0's layout with its own scripts,
+# release 1.1's grid ECO on it, the second grid ECO on that, the functional ECO
+# on that, the hand-off views of the functional ECO, the sign-off command with
+# its configuration, our own checks, and the final DEF's checksum and the LEF's
+# pins against those recorded at its release
+signoff-1.3: check-generated final eco-final eco2-final eco3-final
 	@status=0; \
 	$(MAKE) --no-print-directory eco3-views || status=1; \
 	signoff run $(ECO3_CONFIG) -j 8 || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-1.3 || status=1; \
+	$(MAKE) --no-print-directory check-release-1.3 || status=1; \
 	exit $$status
+
+# release 1.3's final DEF against the checksum in its record, and its abstract's
+# pins against the committed table that release 2.0 is held to
+check-release-1.3: $(ECO3_BUILD)/final/kokopu_pfp.def $(ECO3_BUILD)/views/kokopu_pfp.lef
+	python3 scripts/record_checksum.py --record runs/release_1_3.rst --file $(ECO3_BUILD)/final/kokopu_pfp.def
+	python3 scripts/lef_pins.py compare --lef $(ECO3_BUILD)/views/kokopu_pfp.lef --reference views/release_1_3_pins.csv
+
+# the committed table itself, written from release 1.3's abstract
+release-1.3-pins: $(ECO3_BUILD)/views/kokopu_pfp.lef
+	python3 scripts/lef_pins.py table --lef $< --release 1.3 --out views/release_1_3_pins.csv
 
 # Release 1.2 as it was signed off: its layout, views, configuration and checks
 signoff-1.2: check-generated final eco-final eco2-final
@@ -107,13 +134,19 @@ signoff-1.0: check-generated final views
 	$(MAKE) --no-print-directory checks-1.0 || status=1; \
 	exit $$status
 
-# what continuous integration runs on every landing
-ci: check-generated rebuilt test-python function function-1.3 synth placed check_floorplan equivalence early eco eco2 \
-	check-bumps-1.2
+# what continuous integration runs on every landing: release 2.0's bench, coverage
+# and mutants, its flow through detailed placement with the floorplan check, the
+# placed netlist's equivalence with the patched RTL, and the sign-off's early
+# checks on the placed layout
+ci: check-generated rebuilt test-python function grade-placed grade-check_floorplan grade-equivalence grade-early
+
+# what continuous integration ran up to release 1.3
+ci-1.3: check-generated rebuilt test-python function-1.0 function-1.3 synth placed check_floorplan equivalence early \
+	eco eco2 check-bumps-1.2
 
 # the bump array and the PHY sites' keep-outs on release 1.2's layout
 check-bumps-1.2:
 	$(MAKE) --no-print-directory check-bumps CHECK_LAYOUT=$(ECO2_BUILD) CHECK_CONFIG=$(ECO2_CONFIG)
 
-.PHONY: check-generated rebuilt test-python function function-1.3 synth synth-units equivalence early model model-1.3 signoff \
-	signoff-1.2 signoff-1.1 signoff-1.0 ci check-bumps-1.2
+.PHONY: check-generated rebuilt test-python function function-1.0 function-1.3 synth synth-units equivalence early model \
+	model-1.3 signoff signoff-1.3 check-release-1.3 release-1.3-pins signoff-1.2 signoff-1.1 signoff-1.0 ci ci-1.3 check-bumps-1.2

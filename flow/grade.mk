@@ -47,4 +47,23 @@ GRADE_FLOW_TARGETS := floorplan power_grid scan_swap global_place stitch detail_
 $(addprefix grade-,$(GRADE_FLOW_TARGETS)): grade-%: $(GRADE_NETLIST)
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)
 
-.PHONY: grade-design grade-synth $(addprefix grade-,$(GRADE_FLOW_TARGETS))
+# Equivalence of the placed, scan-stitched netlist with the patched RTL
+grade-equivalence: grade-placed
+	$(EQUIVALENCE) $(GRADE_BUILD)/kokopu_pfp.placed.v --rtl $(ECO3_SOURCE)/rtl --stages $(GRADE_BUILD)/synth/stages \
+		--work $(GRADE_BUILD)/equivalence --budget 1800
+
+# The sign-off's constraint and tap checks on the placed layout
+grade-early: grade-placed $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/kokopu_pfp.placed.def --out build/signoff/grade_early
+
+# Hand-off views of the grade, and the integration notes' tables from them
+GRADE_VIEW_VARS = $(GRADE_VARS) VIEW_BUILD=$(GRADE_BUILD) VIEW_CONFIG=$(GRADE_CONFIG)
+
+grade-views: grade-final
+	$(MAKE) --no-print-directory views $(GRADE_VIEW_VARS)
+
+grade-tables: grade-final
+	$(MAKE) --no-print-directory integration-tables $(GRADE_VIEW_VARS) RUN="$(RUN)"
+
+.PHONY: grade-design grade-synth grade-equivalence grade-early grade-views grade-tables \
+	$(addprefix grade-,$(GRADE_FLOW_TARGETS))

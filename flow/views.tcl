@@ -48,7 +48,11 @@ if {$view in {func shift}} {
   # layout's reference pins, so that the file stands without the sources it reads.
   read_view_libraries SS
   set ::clock_tree_built 1
-  read_sdc [file join [file dirname $::env(FLOW_SDC)] $view.sdc]
+  if {$view eq "func"} {
+    read_sdc $::env(FLOW_SDC)
+  } else {
+    read_sdc [file join [file dirname $::env(FLOW_SDC)] $view.sdc]
+  }
   write_sdc -no_timestamp $out/${design}_$view.sdc
   puts "wrote $out/${design}_$view.sdc"
 

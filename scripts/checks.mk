@@ -1,19 +1,20 @@
 # Own sign-off checks of kokopu_pfp, for the targets that the sign-off command does not measure.
 # The Makefile includes this file after tools/tools.mk and flow/flow.mk.
 
-# The checks judge release 1.3, the functional ECO, unless CHECK_LAYOUT and
+# The checks judge release 2.0, the 1.2 GHz grade, unless CHECK_LAYOUT and
 # CHECK_CONFIG name an earlier release's build and configuration (make
-# checks-1.2, checks-1.1, checks-1.0).
-CHECK_LAYOUT ?= $(ECO3_BUILD)
-CHECK_CONFIG ?= signoff/kokopu_pfp_eco3.toml
+# checks-1.3, checks-1.2, checks-1.1, checks-1.0).
+CHECK_LAYOUT ?= $(GRADE_BUILD)
+CHECK_CONFIG ?= $(GRADE_CONFIG)
 CHECK_BUILD ?= $(CHECK_LAYOUT)/checks
 CHECK_NETLIST ?= $(CHECK_LAYOUT)/final/kokopu_pfp.v
 CHECK_DEF ?= $(CHECK_LAYOUT)/final/kokopu_pfp.def
 CHECK_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
 CHECK_ORDER ?= $(CHECK_LAYOUT)/scan_order.txt
 CHECK_RELEASE_1_3 := $(filter signoff/kokopu_pfp_eco3.toml,$(CHECK_CONFIG))
-CHECK_SYNTH ?= $(if $(CHECK_RELEASE_1_3),$(ECO3_BUILD),$(FLOW_BUILD))/synth/kokopu_pfp.v
-CHECK_DESIGN ?= $(if $(CHECK_RELEASE_1_3),$(ECO3_SOURCE)/design.json,design.json)
+CHECK_GRADE := $(filter $(GRADE_CONFIG),$(CHECK_CONFIG))
+CHECK_SYNTH ?= $(if $(CHECK_GRADE),$(GRADE_BUILD),$(if $(CHECK_RELEASE_1_3),$(ECO3_BUILD),$(FLOW_BUILD)))/synth/kokopu_pfp.v
+CHECK_DESIGN ?= $(if $(CHECK_GRADE),$(GRADE_DESIGN),$(if $(CHECK_RELEASE_1_3),$(ECO3_SOURCE)/design.json,design.json))
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(CHECK_CONFIG)))
 
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
@@ -104,10 +105,18 @@ endif
 check-eco-counts:
 	python3 scripts/eco_counts.py --build $(CHECK_LAYOUT) --check $(CHECK_CONFIG)
 
+# The grade's abstract against release 1.3's pins and supply pins
+check-lef-pins: $(CHECK_LAYOUT)/views/kokopu_pfp.lef
+	python3 scripts/lef_pins.py compare --lef $< --reference views/release_1_3_pins.csv
+
 # Every check runs, and the target fails if any of them failed.
 CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-latency check-ir-phy check-bumps
+ifeq ($(CHECK_GRADE),)
 ifneq ($(CHECK_CONFIG),signoff/kokopu_pfp.toml)
 CHECKS += check-eco-nets
+endif
+else
+CHECKS += check-lef-pins
 endif
 ifneq ($(CHECK_RELEASE_1_3),)
 CHECKS += check-eco-counts
@@ -121,6 +130,9 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
 
+checks-1.3:
+	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO3_BUILD) CHECK_CONFIG=signoff/kokopu_pfp_eco3.toml
+
 checks-1.2:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO2_BUILD) CHECK_CONFIG=signoff/kokopu_pfp_eco2.toml
 
@@ -130,4 +142,5 @@ checks-1.1:
 checks-1.0:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(FLOW_BUILD) CHECK_CONFIG=signoff/kokopu_pfp.toml
 
-.PHONY: checks checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts $(CHECKS)
+.PHONY: checks checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins \
+	$(CHECKS)
