@@ -15,6 +15,7 @@ OPENROAD ?= openroad -no_splash -exit
 KLAYOUT ?= klayout -zz
 
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl $(FLOW_SETTINGS)
+FLOW_GRID_SCRIPTS := scripts/grid_plan.py scripts/grid_eco.py scripts/grid_eco2.py scripts/bump_array.py
 FLOW_SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
 FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	FLOW_PHY_LEF=$(FLOW_PHY_LEF) FLOW_PHY_LIB=$(FLOW_PHY_LIB) FLOW_SETTINGS=$(FLOW_SETTINGS)
@@ -39,7 +40,7 @@ $(FLOW_BUILD)/stamps/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/stamps/floorplan.sha: flow/floorplan.tcl $(FLOW_SCRIPTS) $(FLOW_NETLIST) $(FLOW_PHY_LEF) $(FLOW_PHY_LIB)
-$(FLOW_BUILD)/stamps/pdn.sha: flow/pdn.tcl $(FLOW_SCRIPTS) $(FLOW_BUILD)/1_floorplan.odb
+$(FLOW_BUILD)/stamps/pdn.sha: flow/pdn.tcl $(FLOW_SCRIPTS) $(FLOW_GRID_SCRIPTS) $(FLOW_PHY_LEF) $(FLOW_BUILD)/1_floorplan.odb
 $(FLOW_BUILD)/stamps/scan_swap.sha: flow/scan_swap.tcl $(FLOW_SCRIPTS) $(FLOW_BUILD)/2_pdn.odb
 $(FLOW_BUILD)/stamps/place.sha: flow/place.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/3_scan.odb
 $(FLOW_BUILD)/stamps/stitch.sha: flow/stitch.tcl $(FLOW_SCRIPTS) $(FLOW_BUILD)/4_place.odb
@@ -192,6 +193,12 @@ $(VIEW_BUILD)/abstract/kokopu_pfp.lef: $(VIEW_BUILD)/stamps/views.sha
 $(VIEW_BUILD)/reports/flat_ports_%.rpt: $(VIEW_BUILD)/stamps/views.sha
 	$(call flow_view,flat_$*)
 
+# The worst path of each class that a faster clock binds, at one corner
+$(VIEW_BUILD)/reports/paths_%.txt: $(VIEW_BUILD)/stamps/views.sha
+	$(call flow_view,paths_$*)
+
+VIEW_PATHS := $(foreach corner,SS FF,$(VIEW_BUILD)/reports/paths_$(corner).txt)
+
 $(VIEW_DIR)/kokopu_pfp.lef: $(VIEW_BUILD)/abstract/kokopu_pfp.lef scripts/abstract_lef.py \
 		$(VIEW_BUILD)/final/kokopu_pfp.def $(VIEW_CONFIG) design.json
 	python3 scripts/abstract_lef.py --abstract $< --def $(VIEW_BUILD)/final/kokopu_pfp.def \
@@ -235,7 +242,9 @@ integration-tables: $(VIEW_DIR)/kokopu_pfp.lef $(VIEW_LIBS) $(VIEW_DIR)/kokopu_p
 	python3 scripts/layout_figures.py --clock $(VIEW_BUILD)/reports/final_clock.txt \
 		--chains $(VIEW_BUILD)/scan_chains.txt --run "$(RUN)" --update doc/integration.rst
 
-.PHONY: views check-views integration-tables
+path-reports: $(VIEW_PATHS)
+
+.PHONY: views check-views integration-tables path-reports
 
 # Release 1.1: metal-only ECO of the supply grid on release 1.0's routed
 # layout. The ECO has a build folder of its own with the same layout of files,

@@ -192,6 +192,155 @@ foreach net {VDD VSS} {
   puts "Power grid: $joins $net joins between back-to-back SRAMs"
 }
 
+# Bump array form
+# Release 1.2's grid: the gap straps give way to M8 lines on the rails, the
+# PHY's own bump sites get keep-outs and each of our sites an M9 bar. Both
+# plans come from the mesh above, written out as DEF, and the bars are planned
+# after the rail lines are in.
+proc apply_grid_plan {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+
+  set unwires [dict create]
+  set unvias [dict create]
+  set additions {}
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    switch [lindex $line 0] {
+      unwire { dict set unwires [lrange $line 1 end] 1 }
+      unvia { dict set unvias [lrange $line 1 end] 1 }
+      wire - via { lappend additions $line }
+      default { error "cannot read this line of $path: $line" }
+    }
+  }
+  close $handle
+
+  set removed 0
+  foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          set key [list $name [$via getName] {*}[$box getViaXY]]
+          set planned unvias
+        } else {
+          set key [list $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          set planned unwires
+        }
+        if {[dict exists [set $planned] $key]} {
+          odb::dbSBox_destroy $box
+          dict unset $planned $key
+          incr removed
+        }
+      }
+    }
+  }
+  if {[dict size $unwires] > 0 || [dict size $unvias] > 0} {
+    error "the grid lacks [dict size $unwires] wires and [dict size $unvias] vias of $path,\
+      such as [lindex [dict keys $unwires] 0] [lindex [dict keys $unvias] 0]"
+  }
+
+  set new_wires [dict create VDD [odb::dbSWire_create [$block findNet VDD] ROUTED] \
+    VSS [odb::dbSWire_create [$block findNet VSS] ROUTED]]
+  foreach line $additions {
+    set wire [dict get $new_wires [lindex $line 1]]
+    if {[lindex $line 0] eq "wire"} {
+      lassign $line kind net layer x0 y0 x1 y1
+      odb::dbSBox_create $wire [$tech findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
+    } else {
+      lassign $line kind net name x y
+      set via [$block findVia $name]
+      if {$via eq "NULL"} {
+        error "the grid has no via $name"
+      }
+      odb::dbSBox_create $wire $via $x $y STRIPE
+    }
+  }
+  puts "Power grid: [file tail $path] took out $removed shapes and added [llength $additions]"
+}
+
+if {[info exists grid_form] && $grid_form eq "bump_array"} {
+  set plan_dir $build/grid
+  file mkdir $plan_dir
+  set planner [file join [file dirname $flow_dir] scripts grid_plan.py]
+
+  write_def $plan_dir/mesh.def
+  exec python3 $planner lines --def $plan_dir/mesh.def --sram-lef $platform/lef/${sram_master}.lef \
+    --phy-lef $::env(FLOW_PHY_LEF) --halo $phy_halo --height $rail_line_height --out $plan_dir/lines.txt \
+    >@ stdout 2>@ stderr
+  apply_grid_plan $plan_dir/lines.txt
+
+  write_def $plan_dir/lines.def
+  exec python3 $planner bridges --def $plan_dir/lines.def --phy-lef $::env(FLOW_PHY_LEF) --pitch $bump_pitch \
+    --origin {*}$bump_origin --offset {*}$bump_offset --span $bridge_span --height $bridge_height \
+    --out $plan_dir/bridges.txt >@ stdout 2>@ stderr
+  apply_grid_plan $plan_dir/bridges.txt
+
+  # Supply pins on cut straps
+  # pdngen put each M9 pin on its strap, whole. Where a keep-out or a bar now
+  # cuts the strap, the pin follows the pieces, so that no pin shape is left
+  # without metal under it.
+  set m9 [[ord::get_db_tech] findLayer M9]
+  set rebuilt 0
+  foreach net {VDD VSS} {
+    set straps {}
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m9 && [$box getDY] > [$box getDX]} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach bterm [[$block findNet $net] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set boxes {}
+        set changed 0
+        foreach box [$bpin getBoxes] {
+          set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {[$box getTechLayer] ne $m9} {
+            lappend boxes $shape
+            continue
+          }
+          lassign $shape layer x0 y0 x1 y1
+          set pieces {}
+          foreach strap $straps {
+            lassign $strap sx0 sy0 sx1 sy1
+            set ix0 [expr {max($x0, $sx0)}]
+            set iy0 [expr {max($y0, $sy0)}]
+            set ix1 [expr {min($x1, $sx1)}]
+            set iy1 [expr {min($y1, $sy1)}]
+            if {$ix0 < $ix1 && $iy0 < $iy1} {
+              lappend pieces [list $layer $ix0 $iy0 $ix1 $iy1]
+            }
+          }
+          if {[llength $pieces] != 1 || [lrange [lindex $pieces 0] 1 end] ne [lrange $shape 1 end]} {
+            set changed 1
+          }
+          lappend boxes {*}$pieces
+        }
+        if {!$changed} {
+          continue
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach shape $boxes {
+          odb::dbBox_create $bpin {*}$shape
+        }
+        $bpin setPlacementStatus $status
+        incr rebuilt
+      }
+    }
+  }
+  puts "Power grid: $rebuilt supply pins follow their cut M9 straps"
+}
+
 check_supplies
 
 write_db $build/2_pdn.odb

@@ -82,6 +82,13 @@ else
 		--keepout $(BUMP_KEEPOUT)
 endif
 
+# The grade draws release 1.2's grid in its grid stage, so its final M8, V8 and
+# M9 must repeat release 1.2's, shape for shape.
+GRID_REFERENCE ?= $(ECO2_BUILD)/final/kokopu_pfp.def
+
+check-grid: $(CHECK_DEF) $(GRID_REFERENCE)
+	python3 scripts/grid_compare.py --def $(CHECK_DEF) --reference $(GRID_REFERENCE)
+
 # the [power] sources of release 1.1's configuration, from the ECO's layout
 bump-array: $(ECO_BUILD)/final/kokopu_pfp.def
 	python3 scripts/bump_array.py --def $< --phy-lef views/ddr5_phy.lef --pitch $(BUMP_PITCH) \
@@ -116,7 +123,7 @@ ifneq ($(CHECK_CONFIG),signoff/kokopu_pfp.toml)
 CHECKS += check-eco-nets
 endif
 else
-CHECKS += check-lef-pins
+CHECKS += check-lef-pins check-grid
 endif
 ifneq ($(CHECK_RELEASE_1_3),)
 CHECKS += check-eco-counts
@@ -142,5 +149,5 @@ checks-1.1:
 checks-1.0:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(FLOW_BUILD) CHECK_CONFIG=signoff/kokopu_pfp.toml
 
-.PHONY: checks checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins \
+.PHONY: checks checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins check-grid \
 	$(CHECKS)
