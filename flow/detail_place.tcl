@@ -10,6 +10,12 @@ read_constraints
 set_layers
 check_constraints
 
+# A grade that carries spare cells creates them here, after global placement,
+# so that legalization finds them their sites.
+if {[info exists spare_cells] && [llength $spare_cells] > 0} {
+  source $flow_dir/spares.tcl
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -44,7 +44,8 @@ $(FLOW_BUILD)/stamps/pdn.sha: flow/pdn.tcl $(FLOW_SCRIPTS) $(FLOW_GRID_SCRIPTS) 
 $(FLOW_BUILD)/stamps/scan_swap.sha: flow/scan_swap.tcl $(FLOW_SCRIPTS) $(FLOW_BUILD)/2_pdn.odb
 $(FLOW_BUILD)/stamps/place.sha: flow/place.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/3_scan.odb
 $(FLOW_BUILD)/stamps/stitch.sha: flow/stitch.tcl $(FLOW_SCRIPTS) $(FLOW_BUILD)/4_place.odb
-$(FLOW_BUILD)/stamps/detail_place.sha: flow/detail_place.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/5_stitch.odb
+$(FLOW_BUILD)/stamps/detail_place.sha: flow/detail_place.tcl flow/spares.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) \
+	$(FLOW_BUILD)/5_stitch.odb
 $(FLOW_BUILD)/stamps/congestion.sha: flow/congestion.tcl $(FLOW_SCRIPTS) $(FLOW_SDC_FILES) $(FLOW_BUILD)/6_detail_place.odb
 $(FLOW_BUILD)/stamps/picture.sha: flow/picture.tcl flow/settings.tcl $(FLOW_PHY_LEF) $(FLOW_BUILD)/kokopu_pfp.placed.def
 

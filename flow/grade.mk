@@ -61,9 +61,13 @@ GRADE_VIEW_VARS = $(GRADE_VARS) VIEW_BUILD=$(GRADE_BUILD) VIEW_CONFIG=$(GRADE_CO
 
 grade-views: grade-final
 	$(MAKE) --no-print-directory views $(GRADE_VIEW_VARS)
+	$(MAKE) --no-print-directory check-spares CHECK_LAYOUT=$(GRADE_BUILD) CHECK_CONFIG=$(GRADE_CONFIG)
+
+grade-paths: grade-final
+	$(MAKE) --no-print-directory path-reports $(GRADE_VIEW_VARS)
 
 grade-tables: grade-final
 	$(MAKE) --no-print-directory integration-tables $(GRADE_VIEW_VARS) RUN="$(RUN)"
 
-.PHONY: grade-design grade-synth grade-equivalence grade-early grade-views grade-tables \
+.PHONY: grade-design grade-synth grade-equivalence grade-early grade-views grade-paths grade-tables \
 	$(addprefix grade-,$(GRADE_FLOW_TARGETS))

@@ -475,7 +475,24 @@ def read_chain_record(path):
     return record
 
 
-def check_scan(design, chain_path, results):
+def spare_flops(design, netlist, settings):
+    """Spare scan flops whose D, SI and SE are tied, and how many the settings place."""
+    cells = settings.get("spare_cells", [])
+    per_cluster = sum(int(count) for master, count in zip(cells[0::2], cells[1::2]) if kind(master) == "scan")
+    grid = settings.get("spare_grid", ["0", "0"])
+    units = settings.get("spare_units", [])
+    clusters = int(grid[0]) * int(grid[1]) + sum(int(count) for count in units[1::2])
+    tied = set()
+    for name, entry in design["components"].items():
+        if not name.startswith("spare_") or kind(entry["master"]) != "scan":
+            continue
+        drivers = [netlist.driver(netlist.net_of.get((name, pin))) for pin in ("D", "SI", "SE")]
+        if all(d and d[0] != "PIN" and design["components"][d[0]]["master"].startswith("TIE") for d in drivers):
+            tied.add(name)
+    return tied, per_cluster * clusters
+
+
+def check_scan(design, chain_path, results, settings=None):
     netlist = Netlist(design)
     plain = [n for n, e in design["components"].items() if kind(e["master"]) == "register"]
     results.check("every register is a scan flop", not plain, f"{len(plain)} plain registers, such as {plain[:3]}")
@@ -503,8 +520,11 @@ def check_scan(design, chain_path, results):
     results.check("clk chains balanced", len(clk_lengths) == len(CLK_CHAINS) and max(clk_lengths) - min(clk_lengths) <= 1,
                   f"lengths {clk_lengths}")
     scan_flops = {n for n, e in design["components"].items() if kind(e["master"]) == "scan"}
-    results.check("every scan flop on a chain", scan_flops == chained,
-                  f"{len(scan_flops - chained)} scan flops on no chain, {len(chained - scan_flops)} unknown")
+    spares, planned = spare_flops(design, netlist, settings or {})
+    results.check("spare flops tied and off the chains", len(spares) == planned and not spares & chained,
+                  f"{len(spares)} tied spare flops, {planned} planned, {len(spares & chained)} on a chain")
+    results.check("every scan flop on a chain", scan_flops - spares == chained,
+                  f"{len(scan_flops - spares - chained)} scan flops on no chain, {len(chained - scan_flops)} unknown")
 
 
 def main():
@@ -531,7 +551,7 @@ def main():
             check_srams(design, die, results)
             check_pins(design, die, settings, results)
         check_supply_layers(design, settings, results)
-        check_scan(design, args.chains, results)
+        check_scan(design, args.chains, results, settings)
     except (OSError, ValueError, IndexError, KeyError, tomllib.TOMLDecodeError) as error:
         results.check("inputs readable", False, f"{type(error).__name__}: {error}")
     print(f"{results.passed} passed, {results.failed} failed")

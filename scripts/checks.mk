@@ -82,6 +82,14 @@ else
 		--keepout $(BUMP_KEEPOUT)
 endif
 
+# The grade's spare cells against the specification's table, and their
+# hand-off list (name, type, place) in the views
+check-spares: $(CHECK_DEF)
+	@mkdir -p $(CHECK_LAYOUT)/views
+	python3 scripts/spare_cells.py --def $(CHECK_DEF) --settings flow/settings.tcl $(GRADE_SETTINGS) \
+		--lef $(CHECK_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef --spec doc/specification.rst \
+		--out $(CHECK_LAYOUT)/views/spare_cells.csv
+
 # The grade draws release 1.2's grid in its grid stage, so its final M8, V8 and
 # M9 must repeat release 1.2's, shape for shape.
 GRID_REFERENCE ?= $(ECO2_BUILD)/final/kokopu_pfp.def
@@ -123,7 +131,7 @@ ifneq ($(CHECK_CONFIG),signoff/kokopu_pfp.toml)
 CHECKS += check-eco-nets
 endif
 else
-CHECKS += check-lef-pins check-grid
+CHECKS += check-lef-pins check-grid check-spares
 endif
 ifneq ($(CHECK_RELEASE_1_3),)
 CHECKS += check-eco-counts
@@ -149,5 +157,5 @@ checks-1.1:
 checks-1.0:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(FLOW_BUILD) CHECK_CONFIG=signoff/kokopu_pfp.toml
 
-.PHONY: checks checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins check-grid \
+.PHONY: checks checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins check-grid check-spares \
 	$(CHECKS)

@@ -7,6 +7,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
+sys.path.insert(0, str(ROOT / "scripts"))
+from check_floorplan import Results, check_scan, read_def, read_settings  # noqa: E402
+
 
 def run_check(settings):
     command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
@@ -48,3 +51,31 @@ def test_missing_input_fails():
     result = run_check(CASES / "no_such_settings.tcl")
     assert result.returncode == 1
     assert any(line.startswith("FAIL inputs readable") for line in result.stdout.splitlines())
+
+
+def scan_lines(capsys, settings_name, drop=()):
+    results = Results()
+    settings = read_settings(CASES / settings_name, results) if settings_name else {}
+    design = read_def(CASES / "spare_chain.def")
+    for name in drop:
+        del design["components"][name]
+    check_scan(design, CASES / "spare_chain_chains.txt", results, settings)
+    return capsys.readouterr().out.splitlines()
+
+
+def test_spare_flops_may_stay_off_the_chains(capsys):
+    lines = scan_lines(capsys, "spare_settings.tcl", drop=["lost_q"])
+    assert "PASS spare flops tied and off the chains" in lines
+    assert "PASS every scan flop on a chain" in lines
+
+
+def test_other_flops_off_the_chains_fail(capsys):
+    lines = scan_lines(capsys, "spare_settings.tcl")
+    assert "PASS spare flops tied and off the chains" in lines
+    assert any(line.startswith("FAIL every scan flop on a chain: 1 scan flops on no chain") for line in lines)
+
+
+def test_unplanned_spare_flops_fail(capsys):
+    lines = scan_lines(capsys, None, drop=["lost_q"])
+    assert any(line.startswith("FAIL spare flops tied and off the chains: 1 tied spare flops, 0 planned")
+               for line in lines)
