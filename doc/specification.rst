@@ -1291,6 +1291,317 @@ is judged.
 In a hierarchy the drops of the levels add. Our 2% is counted from our own
 bump source points, and whatever drop lies above them belongs to the chip.
 
+The 1.2 GHz grade
+=================
+
+Release 2.0 is a faster bin of revision 0x02. Two DDR5-9600 subchannels
+move 76.8 GB/s, which at one line a cycle needs a 1.2 GHz main clock, a
+period of 833.3 ps instead of 888.8 ps. Everything that software and the
+ports see is release 1.3's: the RTL, the testbench, the model and the design
+file are release 1.3's patched sources, and only the clock period in the
+design file changes (make writes it from the grade's limits). The outline,
+every signal pin's place, layer and order, the PHY's place, orientation and
+halo, the bump array and the keep-outs at the PHY's own sites are also
+release 1.3's, so that the chip can drop release 2.0 into the same place.
+
+Unlike releases 1.1 to 1.3, which were ECOs on release 1.0's layout, release
+2.0 is a new implementation from synthesis to GDS. The flow is the project's
+own, run with the grade's constraints (``constraints/func_1200.sdc``, which
+differs from ``func.sdc`` only in the period) and settings
+(``flow/grade_1200.tcl``, read after ``flow/settings.tcl``) in a build folder
+of its own. It draws release 1.2's supply grid in the grid stage and places a
+pool of spare cells for metal-only ECOs.
+
+Throughput and latency
+----------------------
+
+One line a cycle at 1.2 GHz is 64 B x 1.2 GHz = 76.8 GB/s in each direction,
+9.6 GB/s a lane at ``LANES`` = 8. The specification asks for 9.504 GB/s a
+lane (1% below the line rate), so the grade is built with 8 lanes only. The
+latencies stay at 3 cycles for a write and 7 for a read, which is 2.5 ns and
+5.83 ns at 1.2 GHz. Rules of the port interface document that are given in
+clock cycles hold unchanged, and the times that it gives for 1.125 GHz
+shrink by 6.3%.
+
+Budgets at 833.3 ps
+-------------------
+
+Uncertainty (27 ps setup, 10 ps hold), the 5% derates and the port budgets
+are those of the 1.125 GHz releases, so the whole 55.5 ps comes out of the
+block's share of each path. A host input now has 833.3 - 445 = 388.3 ps
+inside the block, a metadata input 433.3 ps, and the scan ports keep a fifth
+of the period (166.7 ps). The PHY's pin timing is given by its sheet in ps
+and the PHY views stay as they are.
+
+The register-to-PHY path is the one that the faster clock binds first. The
+PHY wants its inputs 355 ps before ``clk_out``, and the register that drives
+a write pin is clocked through the PHY's 50 ps ``ref_clk`` to ``clk_out``
+arc and our tree. Measured on the grade's first routed layout (the flow's
+own timing at SS, ``reports/paths_SS.rpt``), the worst write pin is:
+
+.. code-block:: text
+
+   launch: ref_clk edge at the port                         0.0
+           PHY arc, trunk and tree to u_drain.phy_data_q  358.2   (late, derated)
+           clock to QN (SDFHx2)                            77.3
+           inverter for the polarity, with the pin's load  46.6
+           wire to u_phy/wr_data                            16.2
+           arrival                                        498.3
+   capture: next edge, wire to u_phy/ref_clk (early)      853.0
+           uncertainty, reconvergence                     -24.6
+           PHY setup, 355 ps at clk_out less its 50 ps   -305.0
+           required                                       523.4
+   slack                                                   25.1
+
+The tree's arrival at the PHY output registers may therefore grow by about
+24 ps (25 ps over the 1.05 derate) before these pins fail. We give these
+registers no deliberate early clock. The tree's earliest sink already comes
+about 50 ps before its latest, so pulling the 612 PHY output registers 25 ps
+earlier would take the skew to about 75 ps, near the 80 ps limit, and the
+same 25 ps would come out of the paths into those registers from the
+drain's transport and check logic. The clock tree builder then keeps them
+on the trunk's first branch, as at 1.125 GHz.
+
+The metadata loop is the other path that the plan watched: the tag macro's
+218 ps read (240 ps with the typical view's 10% derate), the tag check and
+compare, then the bypass in the next cycle. Its worst path at SS
+(``u_metadata_cache.m3_hit`` to ``m4_push``) keeps 80.6 ps in the same
+report, so the loop needs no change at 833.3 ps, and neither does the RTL.
+
+Hold at FF is where it was at 1.125 GHz, because no register has an early
+clock. Its worst point is the metadata data macro's write data, which the
+SRAM's hold of about 50 ps makes the closest.
+
+Floorplan
+---------
+
+The floorplan is release 1.3's. The first placement at 833.3 ps met timing
+with ideal clocks by 32 ps, and its worst paths were the host read ready
+input into the return buffer's reservation counter, a missed entry's compare
+into the op queue, and the drain's transport control into the PHY valid
+register. None of them is a long wire between macros that another macro
+place would shorten, and the write queue's run west and the metadata loop
+beside the PHY row both met with room. Keeping every macro where it was also
+keeps the grid, the bump sites and the PHY keep-outs exactly as release 1.2
+drew them, which the drop-in needs.
+
+Clock tree and threshold voltages
+---------------------------------
+
+The trunk and tree are built as for release 1.0 (section "Clock tree"). SLVT
+stays inside 25% of the cells and is chosen by the repair steps on the paths
+that need it.
+
+Power grid
+----------
+
+The grid is release 1.2's, drawn in the grid stage by one script
+(``flow/pdn.tcl`` with ``scripts/grid_plan.py``): the mesh of release 1.0,
+then the M8 line on every rail with its V8 arrays (section "Power grid"),
+then the keep-outs at the PHY's six sites and an M9 bar through each of our
+bump sites (section "Bump pitch"). The planners of the two grid ECOs are
+reused on the stage's own DEF, so the shapes are release 1.2's, shape for
+shape (``make check-grid``).
+
+Spare cells
+-----------
+
+Release 2.0 carries a pool of spare cells so that a logic fix can be made in
+the metal layers alone, on a layout whose cells stay where they are. Every
+functional ECO of the 1.125 GHz releases changed the cell layers. The pool is
+sized from the one control weakness of the block that is known and
+documented, and it is spread so that a fix of the same kind anywhere in the
+logic band finds its cells nearby.
+
+The weakness
+~~~~~~~~~~~~
+
+The snapshot and clear command and the injection request cross from
+``hclk`` to ``clk`` as a four-phase request and acknowledge. In
+``error_log`` the acknowledge registers ``command_ack_q`` and
+``inject_ack_q`` are cleared by the ``clk`` domain's reset. If that reset
+comes after a command has been carried out but before its acknowledge has
+reached ``hclk``, the request is still asserted when the domain runs again,
+and the command is carried out a second time. The port interface document
+(section "Snapshot") describes what software sees and how it avoids it.
+
+The fix holds each acknowledge through the reset for as long as the request
+stays asserted. The request is still cleared as usual once the acknowledge
+reaches ``hclk``, and a request that arrives during the reset is still
+carried out once, after it. In the RTL of ``error_log`` the reset branch of
+each acknowledge register would read as follows (for ``inject_ack_q`` the
+request is ``inject_request_sync``).
+
+.. code-block:: systemverilog
+
+   command_ack_q <= command_ack_q && command_request_sync;
+
+Fix at gate level
+~~~~~~~~~~~~~~~~~
+
+Synthesis folds the reset into the D logic of both registers, so the change
+is one term on each D pin. With ``ack`` the register, ``request`` the output
+of its ``sync_2ff`` and ``d_old`` the net that drives the D pin now, the new
+D is the following.
+
+.. code-block:: text
+
+   d_new = d_old | (ack & request)
+
+For the command this gives ``request & (ack | !reset)``, and for the
+injection ``(ack & request) | (!reset & armed & applied)``. The scan flops
+have QN alone, so ``ack_n`` is the QN of the acknowledge register and
+``request_n`` the QN of the synchronizer's second stage
+(``u_command_sync.sync_q`` or ``u_inject_sync.sync_q``). Each handshake then
+takes two cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Cell
+     - Inputs
+     - Output
+   * - ``INVx1``
+     - ``d_old``
+     - ``d_old_n``
+   * - ``OAI21x1``
+     - A1 ``ack_n``, A2 ``request_n``, B ``d_old_n``
+     - ``d_new``, to the register's D pin
+
+The whole fix is two inverters and two OAI21 gates in the error log, and
+four nets are rerouted. No register is added, and no clock or scan
+connection changes. Where the polarities come out the other way in a later
+netlist, the same term is built from NOR2 and NAND2 gates of the pool.
+
+Contents
+~~~~~~~~
+
+A cluster holds the cells of the known fix, the other forms of the same
+logic (NAND2, NOR2 and AOI21), a buffer for a longer wire, a mux and one
+scan flop for a fix that needs a state bit, together with two tie cells
+that hold its inputs. ASAP7's library has no mux cell, so the mux is an
+AO22 gate with one of the cluster's inverters on its select. The gates are
+LVT in the smallest drive that the flow allows (no ``xp`` sizes), and the
+flop is the flow's own scan flop. With 23 clusters the pool is the
+following. ``scripts/spare_cells.py`` reads this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - Per cluster
+     - Total
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 46
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 23
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 46
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 46
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 2
+     - 46
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 2
+     - 46
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 23
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 23
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - 23
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 23
+
+Size
+~~~~
+
+One cluster holds the known fix whole (two inverters and two OAI21 gates),
+and the three clusters beside the error log hold it three times over. We
+keep the pool at that scale because every spare cell costs leakage, a few
+placement sites in a band that already runs at about 63% after the clock
+tree, and for the flops a clock pin. The 345 cells are 0.76% of the 45,258
+placed cells (taps not counted) and take 35.9 um2, about 0.2% of the placed
+area. The 23 flops add 23 sinks to a tree of about 17,500.
+
+Spread
+~~~~~~
+
+The clusters are placed by the flow (``flow/spares.tcl``) from queries of
+the placed design, in two sets.
+
+* A regular grid of 5 columns and 3 rows covers the logic band between the
+  write queue row and the metadata row, from the west to the east core edge.
+  The pitch is about 41 um by 22 um, so no point of the band is more than
+  about 32 um (Manhattan) from a cluster. A grid point that falls in the
+  PHY's keep-out moves north of it.
+* The units where control fixes land get clusters of their own, one at the
+  centroid of each equal share of the unit's registers, taken along the
+  longer side of their spread. ``u_register_file`` and ``u_error_log`` get
+  three each, at both ends of the handshake, and ``u_ahb_slave``, the bus
+  control on ``hclk``, gets two.
+
+The pool is therefore densest around the register file and the error log,
+where the eight unit clusters share an area of about 35 by 45 um.
+
+Ties, outputs and flops
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate or flop is tied to its own cluster's tie cell.
+NAND2, AOI21 and AO22 inputs go to ``TIEHIx1`` and all others to
+``TIELOx1``, which splits the cluster's 30 input pins about evenly between
+the two tie nets. Outputs are left open. The gates, the tie cells and both
+tie nets are ``dont_touch``, so that repair neither sizes, moves nor buffers
+them.
+
+The spare flops hang on a clock leaf with D, SI and SE tied low. They are
+created before the clock tree, on the ungated clock net of the nearest
+register, so the tree builder balances them like any other sink. The
+clusters of the register file and the AHB slave are therefore on ``hclk``
+and all others on ``clk``. A fix that uses a spare flop then only reroutes
+its D and QN. The clock is already balanced within the tree's skew, while a
+flop held off the tree would need a new clock wire from a leaf in the ECO,
+which changes a balanced net in metal alone. The price is the clock power of
+23 flops that do nothing. The flops are not ``dont_touch``, because the
+tree builder stops on a held sink.
+
+The spare flops are on no scan chain, and their inputs are constants, so
+they add untestable faults to the scan count. The floorplan check accepts a
+scan flop off the chains only if its name starts with ``spare_`` and its D,
+SI and SE are driven by tie cells, and only as many as the pool plans.
+
+Hand-off
+~~~~~~~~
+
+``scripts/spare_cells.py`` reads the final DEF and writes the hand-off list
+(name, type, x and y of the origin in um, orientation) as CSV. It also
+checks that every spare of the table is placed, that each input is on the
+tie net given above, that no output drives a net, that every spare flop's
+clock comes from a clock tree buffer, and that the counts per type equal
+the table.
+
+Open points of the grade
+------------------------
+
+* The PHY's pin timing is its sheet's, given in ps and unchanged. The PHY
+  team is asked to confirm it at 1.2 GHz (Kokopu-PFP integration notes).
+* Timing through the SRAMs rests on their typical-only view with a 10%
+  derate, as at 1.125 GHz.
+* The spare cells carry no fix. Release 2.0 still has the weakness of
+  section "Spare cells", and the port interface document's advice to software
+  stands.
+
 Test
 ====
 

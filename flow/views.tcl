@@ -180,6 +180,51 @@ if {$view in {func shift}} {
   close $handle
   puts "wrote $report"
 
+} elseif {[regexp {^paths_(\w+)$} $view -> corner]} {
+  # Worst paths of the classes that bind at a faster clock, timed as sign-off
+  # times the block: the port drivers and budgets of the constraints, one corner.
+  read_view_libraries $corner
+  set ::clock_tree_built 1
+  read_constraints
+  read_spef $build/final/$design.spef
+  report_worst_slack -max
+  report_worst_slack -min
+
+  set phy_inputs [get_pins -of_objects [get_cells $phy_instance] -filter "direction == input"]
+  set phy_outputs [get_pins -of_objects [get_cells $phy_instance] -filter "direction == output"]
+  set metadata [get_cells -hierarchical u_metadata_cache.*]
+  set classes [list \
+    "to the PHY's inputs" [list -to $phy_inputs -path_delay max] \
+    "to the PHY's inputs, hold" [list -to $phy_inputs -path_delay min] \
+    "from the PHY's outputs" [list -from $phy_outputs -path_delay max] \
+    "from the PHY's outputs, hold" [list -from $phy_outputs -path_delay min] \
+    "metadata pipeline" [list -from $metadata -to $metadata -path_delay max] \
+    "host inputs" [list -from [get_ports host_* -filter "direction == input"] -path_delay max] \
+    "host outputs" [list -to [get_ports host_* -filter "direction == output"] -path_delay max] \
+    "metadata ports" [list -through [get_ports md_*] -path_delay max] \
+    "any clk path" [list -from [get_clocks clk] -to [get_clocks clk] -path_delay max] \
+    "any clk path, hold" [list -from [get_clocks clk] -to [get_clocks clk] -path_delay min]]
+
+  file mkdir $build/reports
+  set report $build/reports/paths_$corner.rpt
+  set summary [open $build/reports/paths_$corner.txt w]
+  file delete $report
+  foreach {class options} $classes {
+    set paths [find_timing_paths {*}$options -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "no path in the class $class"
+    }
+    set path [lindex $paths 0]
+    puts $summary [format "%-30s %8.1f ps  %s to %s" $class [expr {[$path slack] * 1e12}] \
+      [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+    set handle [open $report a]
+    puts $handle "class $class"
+    close $handle
+    report_checks {*}$options -group_path_count 1 -digits 1 -fields {fanout cap slew} >> $report
+  }
+  close $summary
+  puts "wrote $report"
+
 } else {
   # The writer leaves the derates off the delay arcs, so this model goes to
   # scripts/derate_model.py before it becomes a view (flow/flow.mk).
