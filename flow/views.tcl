@@ -202,8 +202,8 @@ if {$view in {func shift}} {
     "host inputs" [list -from [get_ports host_* -filter "direction == input"] -path_delay max] \
     "host outputs" [list -to [get_ports host_* -filter "direction == output"] -path_delay max] \
     "metadata ports" [list -through [get_ports md_*] -path_delay max] \
-    "any clk path" [list -from [get_clocks clk] -to [get_clocks clk] -path_delay max] \
-    "any clk path, hold" [list -from [get_clocks clk] -to [get_clocks clk] -path_delay min]]
+    "any path" [list -path_delay max] \
+    "any path, hold" [list -path_delay min]]
 
   file mkdir $build/reports
   set report $build/reports/paths_$corner.rpt

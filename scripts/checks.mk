@@ -36,9 +36,13 @@ CHECK_FAST_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/FF.spef)
 # A saved workload log, given on the command line, is read in place of a new run.
 LATENCY_LOG ?=
 
-check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_ORDER)
+# The grade's spare flops stand off the chains, as its hand-off list names them.
+CHECK_SPARES = $(CHECK_LAYOUT)/views/spare_cells.csv
+
+check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_ORDER) $(if $(CHECK_GRADE),check-spares)
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
-		--order $(CHECK_ORDER) --work $(CHECK_BUILD)/scan --simulator "$(SIMULATE)"
+		--order $(CHECK_ORDER) --work $(CHECK_BUILD)/scan --simulator "$(SIMULATE)" \
+		$(if $(CHECK_GRADE),--spares $(CHECK_SPARES))
 
 check-reset-x: $(CHECK_DESIGN)
 	python3 scripts/reset_x.py --design $(CHECK_DESIGN) --work $(CHECK_BUILD)/reset_x --simulator "$(SIMULATE)"
@@ -88,7 +92,7 @@ check-spares: $(CHECK_DEF)
 	@mkdir -p $(CHECK_LAYOUT)/views
 	python3 scripts/spare_cells.py --def $(CHECK_DEF) --settings flow/settings.tcl $(GRADE_SETTINGS) \
 		--lef $(CHECK_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef --spec doc/specification.rst \
-		--out $(CHECK_LAYOUT)/views/spare_cells.csv
+		--out $(CHECK_SPARES)
 
 # The grade draws release 1.2's grid in its grid stage, so its final M8, V8 and
 # M9 must repeat release 1.2's, shape for shape.

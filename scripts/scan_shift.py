@@ -2,6 +2,7 @@
 """Shifts a pattern through every scan chain of a kokopu_pfp netlist and checks each chain against the stitch record."""
 
 import argparse
+import csv
 import random
 import re
 import sys
@@ -60,6 +61,19 @@ def read_netlist(path):
             raise CheckError(f"{path}: {TOP} has no {bus} bus")
     flops = [name.lstrip("\\") for name in SCAN_FLOP.findall(module[1])]
     return ports, flops
+
+
+def leave_spares(flops, path, report):
+    """The netlist's scan flops less the spare flops of the hand-off list, each of which must be in the netlist."""
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    if not rows or "name" not in rows[0] or "type" not in rows[0]:
+        raise CheckError(f"{path}: no name and type columns")
+    spares = {row["name"] for row in rows if row["type"].startswith("SDF")}
+    absent = sorted(spares - set(flops))
+    report(f"{len(spares)} spare flops of the hand-off list in the netlist, left off the chains", not absent,
+           f"{len(absent)} not in the netlist, such as {absent[:2]}")
+    return [name for name in flops if name not in spares]
 
 
 def check_records(chains, order, positions, flops, report):
@@ -189,6 +203,7 @@ def main():
     parser.add_argument("--simulator", help="simulator command, by default SIMULATE of tools/tools.mk")
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", help="hand-off list of the spare cells (CSV); its flops are left off the chains")
     args = parser.parse_args()
 
     failures = []
@@ -204,6 +219,8 @@ def main():
         chains = read_chains(args.chains)
         order, positions = read_order(args.order)
         ports, flops = read_netlist(args.netlist)
+        if args.spares:
+            flops = leave_spares(flops, args.spares, report)
         flop_count = len(flops)
         check_records(chains, order, positions, flops, report)
         if not failures:
