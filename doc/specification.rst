@@ -1336,36 +1336,38 @@ and the PHY views stay as they are.
 The register-to-PHY path is the one that the faster clock binds first. The
 PHY wants its inputs 355 ps before ``clk_out``, and the register that drives
 a write pin is clocked through the PHY's 50 ps ``ref_clk`` to ``clk_out``
-arc and our tree. Measured on the grade's first routed layout (the flow's
-own timing at SS, ``reports/paths_SS.rpt``), the worst write pin is:
+arc and our tree. Measured on the grade's routed layout (the flow's own
+timing at SS, ``make grade-paths``, ``reports/paths_SS.rpt``), the worst write
+pin is:
 
 .. code-block:: text
 
    launch: ref_clk edge at the port                         0.0
-           PHY arc, trunk and tree to u_drain.phy_data_q  358.2   (late, derated)
-           clock to QN (SDFHx2)                            77.3
-           inverter for the polarity, with the pin's load  46.6
-           wire to u_phy/wr_data                            16.2
-           arrival                                        498.3
-   capture: next edge, wire to u_phy/ref_clk (early)      853.0
-           uncertainty, reconvergence                     -24.6
+           PHY arc, trunk and tree to u_drain.phy_addr_q  358.2   (late, derated)
+           clock to QN (SDFHx1)                            71.4
+           inverter for the polarity, with the pin's load  54.7
+           wire to u_phy/wr_addr                            6.8
+           arrival                                        491.0
+   capture: next edge, wire to u_phy/ref_clk (early)      853.5
+           uncertainty, reconvergence                     -24.5
            PHY setup, 355 ps at clk_out less its 50 ps   -305.0
-           required                                       523.4
-   slack                                                   25.1
+           required                                       524.0
+   slack                                                   32.9
 
 The tree's arrival at the PHY output registers may therefore grow by about
-24 ps (25 ps over the 1.05 derate) before these pins fail. We give these
-registers no deliberate early clock. The tree's earliest sink already comes
-about 50 ps before its latest, so pulling the 612 PHY output registers 25 ps
-earlier would take the skew to about 75 ps, near the 80 ps limit, and the
-same 25 ps would come out of the paths into those registers from the
-drain's transport and check logic. The clock tree builder then keeps them
-on the trunk's first branch, as at 1.125 GHz.
+31 ps (33 ps over the 1.05 derate) before these pins fail, so the late
+insertion that the write pins allow is about 340 ps, close to the 350 ps
+limit. We give these registers no deliberate early clock. The tree's
+earliest sink already comes about 50 ps before its latest at SS, so pulling
+the 612 PHY output registers 30 ps earlier would take the skew to about 80
+ps, the limit, and the same 30 ps would come out of the paths into those
+registers from the drain's transport and check logic. The registers stay on
+the trunk's first branch, as at 1.125 GHz.
 
 The metadata loop is the other path that the plan watched: the tag macro's
 218 ps read (240 ps with the typical view's 10% derate), the tag check and
 compare, then the bypass in the next cycle. Its worst path at SS
-(``u_metadata_cache.m3_hit`` to ``m4_push``) keeps 80.6 ps in the same
+(``u_metadata_cache.m3_hit`` to ``m4_push``) keeps 90.9 ps in the same
 report, so the loop needs no change at 833.3 ps, and neither does the RTL.
 
 Hold at FF is where it was at 1.125 GHz, because no register has an early
