@@ -702,3 +702,212 @@ in ``runs/release_1_3.rst``.
      - Unchanged from revision 0x01. ``DOUBLE`` with equal bits flips one
        bit, as for the other targets.
      - None beyond the existing runs.
+
+
+Review of the 1.2 GHz grade
+===========================
+
+Release 2.0 builds revision 0x02 again at 833.3 ps in release 1.3's outline
+and pins, with release 1.2's grid and a pool of spare cells. It was reviewed
+independently against the requirements, the grade's limits beside those of
+release 1.3, the specification's section "The 1.2 GHz grade" with the
+sections it refers to, and the grade's flow settings, constraints and
+sign-off configuration. The cases below were worked through on the grade's
+current routed layout, with the grid and the spare cells in place. Figures
+marked "session" come from a timing session of the review's own on that
+layout, one corner at a time, with the kit's Liberty, the func constraints
+and the routed parasitics. They agree with the flow's path report to within
+0.5 ps (32.8 against 32.9 ps on the worst PHY write pin) and are not
+sign-off figures. Insertion is counted from ``u_phy/clk_out``, as the
+midpoint of the early and late arrival. The sign-off run on this layout
+passed every check but ``record``, and its figures are used where it gives
+them. The decisions were taken on the same layout,
+and the runs are in ``runs/release_2_0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - G1
+     - PHY write pins at 833.3 ps. The grade's derivation adds up (498.3
+       against 523.4 ps, 25.1 ps of slack on the first layout), and the
+       current layout keeps 32.8 ps at SS on ``wr_addr[12]`` and 206.5 ps
+       at FF (session). The PHY output registers can therefore take about
+       301 ps of insertion at SS, or about 294 ps by the grade's own table
+       of the first layout, and only SS binds. Section "Write side margin"
+       still allows 416 ps and says that the 350 ps limit binds first. Its
+       70 ps for clock to output and wire is 133 ps in the layout (71.4 ps
+       clock to QN, 54.7 ps for the polarity inverter with 12 fF, 6.8 ps of
+       wire). It also leaves out the ``ref_clk`` input buffer (20.2 ps
+       early, 22.7 ps late), which the grade's table calls a wire, and the
+       2.5 ps that the late derate adds to the PHY's 50 ps arc.
+     - medium
+     - The write side now binds 49 ps before the insertion limit. The
+       grade's section restates the margin with these terms and the 301 ps
+       figure, so that a change of the tree is judged against it and not
+       against 350 ps. No separate insertion check is added, because the
+       slack at the write pins judges the same thing directly.
+     - Sign-off ``slack`` (setup/func/SS at the ``u_phy`` pins).
+       ``make grade-paths``, class "to the PHY's inputs".
+   * - G2
+     - Section "Clock tree" feeds the registers near the PHY from a branch
+       at the start of the trunk, and the grade keeps them "on the trunk's
+       first branch". The layout has no such branch. The clocks of
+       ``u_drain.phy_addr_q[12]`` and ``u_phy_read_capture.rd_data_q[420]``
+       run through all four trunk buffers and then the tree, like every
+       other sink. The trunk is four ``BUFx16f`` over 73.0 um to the
+       centroid at (101.4, 76.1) um, where the section plans about 135 um
+       to x = 160 um. The PHY output registers arrive at 256.3 to 269.2 ps
+       at SS, inside the 250.4 to 275.8 ps of all flops (session), so "no
+       early clock" holds. Pulling them 25 ps earlier would give 68.5 ps of
+       skew, not about 75 ps, because the tree's spread comes from the SRAM
+       clock pins (294.0 to 299.8 ps).
+     - medium
+     - "Clock tree" now describes the trunk and tree that the flow builds,
+       with the SRAM clock pins hung on the tree after it, and gives the
+       trunk as built. The grade's sentence on the first branch is gone, and
+       its case against an early clock rests on the skew and on the drain's
+       paths into these registers.
+     - ``make check-clock-tree``. The clock tree stage's log (trunk length
+       and centroid).
+   * - G3
+     - Hold with an early clock. No flop is early (G2), but two sinks act
+       as if one were. The SRAM clock pins come 37 ps (SS) and 17 ps (FF)
+       after the flops' mean, so every register that feeds a macro
+       launches early, and hold into the data macros keeps 10.2 ps at FF
+       (``m4_set_line[2]`` to ``g_way[1].u_data``). The PHY launches its
+       read data from ``ref_clk``, about 310 ps before the clock reaches
+       our capture registers at SS. The sheet's 160 ps is the same at FF
+       while our insertion shrinks, so that hold binds at SS (42.5 ps) and
+       not at FF (56.4 ps). The sign-off's worst FF hold on the current
+       layout is a scan input hop (8.6 ps,
+       ``u_phy_read_capture.rd_data_q[403]`` to ``rd_data_q[363]``), not
+       the data macro's write data that the grade names.
+     - low
+     - The grade's hold paragraph now names the macros' late clock and the
+       PHY read pins at SS as the two early launches, and no longer says
+       that hold is where it was at 1.125 GHz.
+     - Sign-off ``slack`` (hold/func/FF and hold/func/SS).
+       ``make grade-paths``, class "from the PHY's outputs, hold", at SS.
+   * - G4
+     - SRAM reads at 833.3 ps. The metadata loop holds. The tag read into
+       the M1 registers keeps 411.7 ps, and ``m3_hit[2]`` to ``m4_push``
+       keeps 91.3 ps at SS (session). The tightest path from any macro is
+       the write queue's address word check into
+       ``u_error_log.queue_uncorrectable_q``, at 42.6 ps, with the read
+       taken as 218 x 1.10 = 239.8 ps. The kit's own cells are 1.34
+       (``INVx1``) to 1.43 (``SDFHx1`` clock to QN) times slower at SS than
+       at TT (kit Liberty, one table point each). A macro that slowed like
+       them would read in 307 to 327 ps with the 5% derate, and 7 to 35
+       macro endpoints would fail, the worst by 24 to 45 ps (session). At
+       888.8 ps the same paths would keep 98 ps and pass in both cases. The
+       path report has no class for paths from the macros.
+     - medium
+     - The grade's section gives what the grade needs, a derated read of
+       at most about 282 ps at SS on the address macro (1.29 times the
+       typical 218 ps), and says that a slow view of the macro is needed
+       before that margin is more than an estimate. Pulling the SRAM clock
+       pins to the flops' mean would win about 37 ps at SS, at the cost of
+       hold padding into the macros, and is left for a slow view.
+     - Class "from the SRAMs" in ``make grade-paths`` (42.6 ps at SS).
+       Sign-off ``slack`` with the 10% derate.
+   * - G5
+     - Static drop at the grade's power. The workload draws 191.6 mW at SS
+       (sign-off ``power`` on the first layout), against 183.6 mW at 1.125
+       GHz. That is 8.41 mW for each SRAM, (168.0 - 25) / 17, and 23.6 mW
+       of cells. Scaling release 1.3's 10.58 mV by these loads gives about
+       11.1 mV. The sign-off on the current layout reads 11.2 mV (1.77%) on
+       VDD at ``u_write_queue.g_data[4]`` and 10.2 mV (1.62%) on VSS at
+       ``g_way[0].u_tag``, and its voltage files give 10.06 and 9.30 mV at
+       the PHY's pins. The first layout, without the grid, read 25.5 mV
+       (4.05%). Section "Bump pitch" still loads each SRAM with 8.0 mW,
+       and the grade gives no figure of its own.
+     - low
+     - The grade's "Power grid" now gives its own load and figures. The
+       grid holds 2% with 1.4 mV in hand, and the SRAMs' measured margin
+       (just under 10 mW each, row S6 of the review of the release 1.2
+       power plan) leaves about 1.6 mW for each macro.
+     - Sign-off ``ir`` and ``make check-ir-phy`` on the current layout.
+   * - G6
+     - The AHB budgets count from a spare flop. In the grade's func view
+       constraints, all 190 ``hclk`` port delays take
+       ``spare_15_SDFHx1_0/CLK`` as reference pin, where release 1.3 took
+       ``u_ahb_slave.address_q[0]``. The mean arrival counts every register
+       of the clock, and the spare flops are 5 of the 52 ``hclk`` sinks.
+       They are not ``dont_touch`` and drive nothing, so a later cleanup or
+       ECO that removes an unused flop leaves the budgets without their
+       pin. The figures do not move today, since the spare flops and the
+       clock have the same mean of 108.1 ps at SS (session).
+     - medium
+     - Kept. The reference pin is chosen afresh by every timing run, and
+       the spare flop has the clock's mean arrival like any other sink.
+       ``dont_touch`` is not set on the flops, because it stops the tree
+       builder. The specification and the integration notes say instead
+       that an ECO keeps every spare flop and its clock connection, even
+       when it uses the flop.
+     - Sign-off ``slack`` (port budgets) and ``clocks`` (port skew).
+       ``make check-spares`` (every spare placed, every spare flop on a
+       clock leaf).
+   * - G7
+     - Spare cells beside critical logic. Clusters 00 and 01 stand 1.2 to
+       3.3 um north of the PHY keep-out, among the read capture registers
+       (61 and 47 of their cells within 6 by 3 um). Those paths keep 395
+       ps of setup and 42.5 ps of hold at SS. The spare flops arrive inside
+       the tree's spread (253.4 to 266.6 ps on ``clk``, 107.8 to 108.4 ps
+       on ``hclk``), so they set neither skew nor insertion. The tie nets
+       stay inside their cluster. The layouts with and without the pool
+       differ in every cell, so its cost cannot be told from placement
+       noise. Between them the worst PHY write pin went from 25.1 to 32.9
+       ps, and the metadata loop from 80.6 to 90.9 ps.
+     - low
+     - Accepted. The pool stays as placed.
+     - Sign-off ``slack`` and ``clocks``, ``make check-clock-tree`` and
+       ``make check-spares`` on the current layout.
+   * - G8
+     - Equivalence with the spare cells. The placed netlist that the
+       grade's own equivalence run proved had no spare cell, while the
+       current one has 23 spare flops with no counterpart in the RTL. The
+       sign-off on the current layout passes ``equiv`` (17,563 of 17,563
+       registers, as without the pool), ``rtl``, ``structure`` and
+       ``gatesim``, so the spare flops, which drive nothing, are left out
+       of the comparison and break none of these checks.
+     - low
+     - The project is right. The equivalence of the placed netlist with
+       the spares was run again and passed (0.1 minutes, the spare cells
+       among the dropped instances), and CI runs it at every landing.
+     - Sign-off ``equiv``, ``rtl``, ``structure`` and ``gatesim`` (pass).
+       ``make grade-equivalence``.
+   * - G9
+     - Drop-in. The grade's abstract is the same file as release 1.3's,
+       byte for byte, and the pin comparison passes (1,464 pins, 1,544
+       shapes, the outline and the order on every edge). The grade's bump
+       sites equal release 1.3's, the bump check holds the layout and the
+       PHY keep-outs to them, the grid check holds M8, V8 and M9 to release
+       1.2, and the floorplan check holds the PHY at the origin with its
+       keep-out. No check reads the PHY's orientation directly, the pin
+       comparison ignores obstructions, and a moved pin shows only in
+       ``make signoff`` after routing, because CI's floorplan check holds
+       pin sides and layers alone. The timing views change by design, so
+       the chip must take the grade's Liberty with the same pins.
+     - low
+     - The floorplan check now requires the PHY unturned (``N``) and every
+       placed signal pin on the layer and rectangle of release 1.3's pin
+       table, so CI catches a moved pin at placement. The abstract's
+       obstructions are written by the same script as release 1.3's and are
+       not compared. The integration notes say which views change.
+     - ``make grade-check_floorplan`` (in CI), ``make check-lef-pins``,
+       ``check-bumps`` and ``check-grid``.
+   * - G10
+     - Both sign-off runs of the grade end in error at ``record``, because
+       the runs' sign-off table has no row for ``kokopu_pfp_1200``. This is
+       the only item that fails on the current layout. The first run's
+       ``ir`` failure (25.5 mV) was expected on a layout without the grid.
+     - low
+     - The grade is recorded once with ``--record`` on a layout that
+       passes, and the row is committed.
+     - Sign-off ``record``.

@@ -970,11 +970,10 @@ Clock tree
 
 The clock leaves ``u_phy/clk_out`` at the PHY's north-east corner
 (x = 60, y = 40 um). A buffered trunk runs north into the band and east
-along its middle to the centroid of the sinks, near x = 160, y = 75 um,
-because the return buffer and the east-side pipelines hold most of the
-flops. The tree is balanced from there. The registers near the PHY (about
-1,300 capture and output flops) are fed from a branch at the start of the
-trunk and delayed to match the rest, so that skew holds over every sink.
+along its middle to the centroid of the sinks, and the tree is balanced from
+there. Every sink hangs on that tree, the registers near the PHY included,
+and the SRAM clock pins are hung on its leaves after it is built
+(``flow/README.rst``, section "Clock tree").
 
 The targets are an insertion of 350 ps or less and a skew of 80 ps or less
 over all ``clk`` sinks, SRAM clock pins included. Our budget at the slow
@@ -998,8 +997,11 @@ corner:
    * - **insertion**
      - **250**
 
-That leaves 100 ps under the limit. The per-um figure is an estimate and is
-checked after the first clock tree.
+That leaves 100 ps under the limit. As built, the sinks' centroid lies
+nearer the middle of the die than planned (101.4, 76.1 um in release 2.0),
+so the trunk is four ``BUFx16f`` buffers over about 73 um. The insertion came
+to 325 or 326 ps at SS in releases 1.0 to 1.3 and 308 ps in release 2.0
+(``make check-clock-tree``), most of it in the tree below the trunk.
 
 Hold padding on the PHY outputs
 -------------------------------
@@ -1354,15 +1356,20 @@ pin is:
            required                                       524.0
    slack                                                   32.9
 
-The tree's arrival at the PHY output registers may therefore grow by about
-31 ps (33 ps over the 1.05 derate) before these pins fail, so the late
-insertion that the write pins allow is about 340 ps, close to the 350 ps
-limit. We give these registers no deliberate early clock. The tree's
-earliest sink already comes about 50 ps before its latest at SS, so pulling
-the 612 PHY output registers 30 ps earlier would take the skew to about 80
-ps, the limit, and the same 30 ps would come out of the paths into those
-registers from the drain's transport and check logic. The registers stay on
-the trunk's first branch, as at 1.125 GHz.
+The clock reaches these registers about 270 ps after ``clk_out`` at SS, and
+it may come as late as about 301 ps before the write pins fail. That is
+49 ps short of the 350 ps insertion limit, so at 1.2 GHz a change of the tree
+is judged against 301 ps at the PHY output registers (section "Write side
+margin" gives the 1.125 GHz figures, where 70 ps was allowed for clock to
+output and wire; the layout takes 133 ps, most of it the inverter that
+restores the polarity of the scan flop's QN).
+
+We give these registers no deliberate early clock. They arrive between 256
+and 269 ps at SS, inside the 250 to 276 ps of all flops, and the tree's
+spread is set by the SRAM clock pins, which come last (294 to 300 ps).
+Pulling the 612 PHY output registers 25 ps earlier would take the skew to
+about 69 ps, and the same 25 ps would come out of the paths into those
+registers from the drain's transport and check logic.
 
 The metadata loop is the other path that the plan watched: the tag macro's
 218 ps read (240 ps with the typical view's 10% derate), the tag check and
@@ -1370,9 +1377,24 @@ compare, then the bypass in the next cycle. Its worst path at SS
 (``u_metadata_cache.m3_hit`` to ``m4_push``) keeps 90.9 ps in the same
 report, so the loop needs no change at 833.3 ps, and neither does the RTL.
 
-Hold at FF is where it was at 1.125 GHz, because no register has an early
-clock. Its worst point is the metadata data macro's write data, which the
-SRAM's hold of about 50 ps makes the closest.
+No flop is clocked early, but two launches come early in effect. The SRAM
+clock pins come 37 ps (SS) and 17 ps (FF) after the flops' mean, so every
+register that feeds a macro launches early against it, and hold into the
+data macros keeps about 10 ps at FF. The PHY launches its read data from
+``ref_clk``, about 310 ps before our capture registers see the clock at SS.
+The sheet's 160 ps is the same at FF while our insertion shrinks, so that
+hold binds at SS (42.5 ps) and not at FF (57.4 ps). The worst hold at FF in
+the sign-off is a scan hop of 8.6 ps.
+
+Paths out of the SRAMs rest on the macro's typical view with a 10% derate.
+The tightest one is the write queue's address word, checked into
+``u_error_log.queue_uncorrectable_q`` with 42.6 ps to spare at SS
+(``make grade-paths``, class "from the SRAMs"). The grade therefore needs a
+derated read of at most about 282 ps at SS on the address macro, 1.29 times
+the typical 218 ps. The kit's own cells are 1.34 to 1.43 times slower at SS
+than at TT, so if the macro slowed as they do, some of these paths would fail
+by up to about 45 ps. A slow view of the macro is needed before this margin
+is more than an estimate.
 
 Floorplan
 ---------
@@ -1404,6 +1426,13 @@ then the keep-outs at the PHY's six sites and an M9 bar through each of our
 bump sites (section "Bump pitch"). The planners of the two grid ECOs are
 reused on the stage's own DEF, so the shapes are release 1.2's, shape for
 shape (``make check-grid``).
+
+At 1.2 GHz the workload draws 191.8 mW at SS in the sign-off's power run,
+with 8.41 mW for each SRAM ((168.0 - 25) / 17 mW of macro power) and 23.6 mW
+of cells, against 183.6 mW at 1.125 GHz. The static drop reads 1.77% on VDD
+and 1.62% on VSS, and 1.60% and 1.48% at the PHY's supply pins, so the grid
+holds 2% with 1.4 mV in hand. The SRAMs' margin, just under 10 mW each at
+1.125 GHz, leaves about 1.6 mW for each macro.
 
 Spare cells
 -----------
@@ -1577,6 +1606,12 @@ flop held off the tree would need a new clock wire from a leaf in the ECO,
 which changes a balanced net in metal alone. The price is the clock power of
 23 flops that do nothing. The flops are not ``dont_touch``, because the
 tree builder stops on a held sink.
+
+The port budgets of ``hclk`` count from the mean arrival of its registers,
+and the five spare flops on ``hclk`` are among them. The sign-off's own
+choice of the reference pin for those budgets fell on a spare flop's clock
+pin, which has the mean arrival like any other sink. An ECO therefore keeps
+every spare flop and its clock connection, even when it uses the flop.
 
 The spare flops are on no scan chain, and their inputs are constants, so
 they add untestable faults to the scan count. The floorplan check accepts a

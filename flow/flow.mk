@@ -9,6 +9,8 @@ FLOW_PHY_LIB ?= views/ddr5_phy_SS.lib
 # A speed grade's settings file, read after flow/settings.tcl, and its limits
 FLOW_SETTINGS ?=
 FLOW_LIMITS ?= signoff/kokopu_pfp.limits.toml
+# a release's pin table that the placed pins must match, for a layout that drops into its place
+FLOW_PIN_REFERENCE ?=
 
 # OpenROAD draws the pictures, unless tools/tools.mk names another viewer.
 OPENROAD ?= openroad -no_splash -exit
@@ -89,7 +91,8 @@ congestion: $(FLOW_BUILD)/reports/congestion.rpt
 check_floorplan: $(FLOW_BUILD)/kokopu_pfp.placed.def $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/reports/floorplan.txt
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/kokopu_pfp.placed.def \
 		--settings flow/settings.tcl $(FLOW_SETTINGS) --limits $(FLOW_LIMITS) \
-		--chains $(FLOW_BUILD)/scan_chains.txt --floorplan $(FLOW_BUILD)/reports/floorplan.txt
+		--chains $(FLOW_BUILD)/scan_chains.txt --floorplan $(FLOW_BUILD)/reports/floorplan.txt \
+		$(if $(FLOW_PIN_REFERENCE),--pins $(FLOW_PIN_REFERENCE))
 
 # Clock tree, routing, fill and GDS. These stages read both corners' views.
 FLOW_LATE_SCRIPTS := $(FLOW_SCRIPTS) flow/backend.tcl

@@ -193,12 +193,15 @@ if {$view in {func shift}} {
   set phy_inputs [get_pins -of_objects [get_cells $phy_instance] -filter "direction == input"]
   set phy_outputs [get_pins -of_objects [get_cells $phy_instance] -filter "direction == output"]
   set metadata [get_cells -hierarchical u_metadata_cache.*]
+  set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master" *] \
+    -filter "direction == output"]
   set classes [list \
     "to the PHY's inputs" [list -to $phy_inputs -path_delay max] \
     "to the PHY's inputs, hold" [list -to $phy_inputs -path_delay min] \
     "from the PHY's outputs" [list -from $phy_outputs -path_delay max] \
     "from the PHY's outputs, hold" [list -from $phy_outputs -path_delay min] \
     "metadata pipeline" [list -from $metadata -to $metadata -path_delay max] \
+    "from the SRAMs" [list -through $sram_outputs -path_delay max] \
     "host inputs" [list -from [get_ports host_* -filter "direction == input"] -path_delay max] \
     "host outputs" [list -to [get_ports host_* -filter "direction == output"] -path_delay max] \
     "metadata ports" [list -through [get_ports md_*] -path_delay max] \
@@ -214,13 +217,19 @@ if {$view in {func shift}} {
     if {[llength $paths] == 0} {
       error "no path in the class $class"
     }
+    # one path a group comes back, so the class takes the worst of them
     set path [lindex $paths 0]
+    foreach other $paths {
+      if {[$other slack] < [$path slack]} {
+        set path $other
+      }
+    }
     puts $summary [format "%-30s %8.1f ps  %s to %s" $class [expr {[$path slack] * 1e12}] \
       [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
     set handle [open $report a]
     puts $handle "class $class"
     close $handle
-    report_checks {*}$options -group_path_count 1 -digits 1 -fields {fanout cap slew} >> $report
+    report_checks {*}$options -group_path_count 1 -sort_by_slack -digits 1 -fields {fanout cap slew} >> $report
   }
   close $summary
   puts "wrote $report"

@@ -2,6 +2,7 @@
 """Holds the placed kokopu_pfp and the layout settings to the floorplan and scan targets."""
 
 import argparse
+import csv
 import re
 import sys
 import tomllib
@@ -242,6 +243,7 @@ def check_phy(design, results):
     phy = design["components"].get(PHY)
     placed = phy is not None and phy["master"] == PHY_MASTER and phy["at"] == (0, 0) and phy["status"] in ("FIXED", "FIRM")
     results.check("PHY at the die origin", placed, f"{PHY} is {phy}")
+    results.check("PHY unturned", phy is not None and phy.get("orient") == "N", f"{PHY} is {phy}")
     keepout = (0, 0, round((PHY_SIZE[0] + PHY_HALO) * units), round((PHY_SIZE[1] + PHY_HALO) * units))
     covered = any(b[0] <= keepout[0] and b[1] <= keepout[1] and b[2] >= keepout[2] and b[3] >= keepout[3]
                   for b in design["blockages"])
@@ -340,6 +342,32 @@ def check_pins(design, die, settings, results):
     allowed = order[order.index(layers[0]):order.index(layers[-1]) + 1] if all(l in order for l in layers) else []
     high = [n for n, e in design["pins"].items() if e["layer"] not in allowed]
     results.check("signal pins on signal layers", not high, f"{high[:3]}")
+
+
+def check_pin_reference(design, path, results):
+    """Every signal pin on the layer and rectangle of a release's pin table (scripts/lef_pins.py)."""
+    units = design["units"]
+    reference = {}
+    with open(path) as handle:
+        rows = [line for line in handle.read().splitlines() if not line.startswith("#")]
+    for row in csv.DictReader(rows):
+        if row["use"] not in ("POWER", "GROUND"):
+            reference.setdefault(row["pin"], set()).add(
+                (row["layer"], row["x1"], row["y1"], row["x2"], row["y2"]))
+    placed = {}
+    for name, entry in design["pins"].items():
+        if entry["at"] is None or entry["rect"] is None:
+            placed[name] = set()
+            continue
+        x, y = entry["at"]
+        x1, y1, x2, y2 = entry["rect"]
+        placed[name] = {(entry["layer"], *(f"{value / units:.3f}" for value in (x + x1, y + y1, x + x2, y + y2)))}
+    missing = sorted(set(reference) - set(placed))
+    new = sorted(set(placed) - set(reference))
+    moved = sorted(name for name in set(reference) & set(placed) if reference[name] != placed[name])
+    results.check(f"signal pins as in {Path(path).name}", not (missing or new or moved),
+                  f"{len(moved)} moved, such as {moved[:3]}; {len(missing)} missing {missing[:3]}; "
+                  f"{len(new)} new {new[:3]}")
 
 
 def check_supply_layers(design, settings, results):
@@ -535,6 +563,7 @@ def main():
     parser.add_argument("--limits", required=True, help="the specification's limits (TOML)")
     parser.add_argument("--chains", required=True, help="scan chain record of the stitch stage")
     parser.add_argument("--floorplan", required=True, help="floorplan report of the floorplan stage")
+    parser.add_argument("--pins", help="a release's pin table, which every signal pin must match")
     args = parser.parse_args()
 
     results = Results()
@@ -550,6 +579,8 @@ def main():
         if die:
             check_srams(design, die, results)
             check_pins(design, die, settings, results)
+        if args.pins:
+            check_pin_reference(design, args.pins, results)
         check_supply_layers(design, settings, results)
         check_scan(design, args.chains, results, settings)
     except (OSError, ValueError, IndexError, KeyError, tomllib.TOMLDecodeError) as error:

@@ -8,7 +8,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
 sys.path.insert(0, str(ROOT / "scripts"))
-from check_floorplan import Results, check_scan, read_def, read_settings  # noqa: E402
+from check_floorplan import Results, check_pin_reference, check_scan, read_def, read_settings  # noqa: E402
 
 
 def run_check(settings):
@@ -79,3 +79,44 @@ def test_unplanned_spare_flops_fail(capsys):
     lines = scan_lines(capsys, None, drop=["lost_q"])
     assert any(line.startswith("FAIL spare flops tied and off the chains: 1 tied spare flops, 0 planned")
                for line in lines)
+
+
+def pin_table(tmp_path, design, moved=None):
+    """A release pin table of the design's own signal pins, with one pin shifted by a track if asked."""
+    units = design["units"]
+    lines = ["# pins of a test layout", "# outline 202.338 138.240", "pin,direction,use,layer,x1,y1,x2,y2"]
+    for name, entry in sorted(design["pins"].items()):
+        x, y = entry["at"]
+        x1, y1, x2, y2 = entry["rect"]
+        shift = 48 if name == moved else 0
+        values = [f"{(v + shift if i % 2 == 0 else v) / units:.3f}" for i, v in
+                  enumerate((x + x1, y + y1, x + x2, y + y2))]
+        lines.append(",".join([name, entry["direction"], "SIGNAL", entry["layer"], *values]))
+    lines.append("VDD,INOUT,POWER,M9,1.000,1.000,2.500,2.500")
+    table = tmp_path / "pins.csv"
+    table.write_text("\n".join(lines) + "\n")
+    return table
+
+
+def test_pins_against_a_release_table(tmp_path, capsys):
+    design = read_def(CASES / "floorplan_bad.def")
+    results = Results()
+    check_pin_reference(design, pin_table(tmp_path, design), results)
+    assert results.failed == 0
+    check_pin_reference(design, pin_table(tmp_path, design, moved="hclk"), results)
+    output = capsys.readouterr().out
+    assert results.failed == 1
+    assert "FAIL signal pins as in pins.csv: 1 moved, such as ['hclk']" in output
+
+
+def test_turned_phy_fails(tmp_path, capsys):
+    text = (CASES / "floorplan_bad.def").read_text().replace("- u_phy ddr5_phy + FIXED ( 10000 0 ) N ;",
+                                                             "- u_phy ddr5_phy + FIXED ( 10000 0 ) S ;")
+    turned = tmp_path / "turned.def"
+    turned.write_text(text)
+    results = Results()
+    from check_floorplan import check_phy
+    check_phy(read_def(CASES / "floorplan_bad.def"), results)
+    assert "PASS PHY unturned" in capsys.readouterr().out
+    check_phy(read_def(turned), results)
+    assert any(line.startswith("FAIL PHY unturned") for line in capsys.readouterr().out.splitlines())
