@@ -18,6 +18,53 @@ they can be renewed after each layout.
 Hand-off
 ========
 
+Release 2.0 is the 1.2 GHz grade of revision 0x02 and the release to use. The
+chip drives ``ref_clk`` at 1.2 GHz (833.3 ps). Its function, ports and
+registers are release 1.3's, and it drops into release 1.3's place: the
+outline, every signal pin's place, layer and order, the PHY's place and halo,
+the bump sites and the keep-outs at the PHY's own sites are the same, and
+``make signoff`` compares its abstract LEF with release 1.3's pin by pin. It
+is a new implementation from synthesis to GDS, so every cell, net and wire
+below M8 differs from release 1.3, and M8, V8 and M9 are release 1.2's grid,
+drawn by the grid stage. ``make signoff`` writes its views into
+``build/kokopu_pfp_1200/views/`` and checks them as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Same as release 1.3
+     - Differs from release 1.3
+   * - Function, ports, registers
+     - revision 0x02, every port and register
+     - none
+   * - Abstract LEF
+     - outline, every signal pin, supply pins at the same bump sites,
+       obstructions
+     - none
+   * - Timing model
+     - the arcs that each corner carries
+     - every figure: the block is timed at 833.3 ps, with new parasitics and
+       a new tree (see `Clocks`_ and `Timing model`_)
+   * - Scan chains
+     - 16 chains, 15 on ``clk`` and one on ``hclk``, on the same ports
+     - the flops and their order in each chain, and the lengths (1,167 or
+       1,168 on ``clk``, 47 on ``hclk``), so scan patterns are written again
+   * - Power
+     - one supply and its ground, fed through the same sites
+     - 191.8 mW at SS for the sustained workload, against 183.7 mW (see
+       `Power`_)
+   * - Spare cells
+     - none in release 1.3
+     - 345 cells in 23 clusters for metal-only ECOs, listed in
+       ``spare_cells.csv`` (name, type, place); the chip keeps them and
+       their clock connections
+   * - PHY views and pin order
+     - the same files
+     - the PHY team is asked to confirm its pin timing at 1.2 GHz (see
+       `What is estimate`_)
+
 Release 1.3 is release 1.2's routed layout with a functional ECO that adds
 ``TAG_ERRORS`` and the tag word injection (revision 0x02 of the register map,
 see "Register map, revision 0x02" below). It keeps every cell of release 1.2
@@ -80,6 +127,11 @@ bump points, and every Liberty corner must carry the port arcs listed under
      - ``scan_chains.txt``, ``scan_order.txt``
      - Each chain's clock, length and inversion, and its flops in shift
        order.
+   * - Spare cells
+     - ``spare_cells.csv``
+     - Release 2.0 only. Every spare cell's name, type, origin in um and
+       orientation (Kokopu-PFP specification, section "Spare cells"). Inputs
+       are tied, outputs open, and the spare flops hang on clock leaves.
    * - PHY views
      - ``ddr5_phy.lef``, ``ddr5_phy_SS.lib``, ``_TT.lib``, ``_FF.lib``,
        ``ddr5_phy_pins.csv``
@@ -287,7 +339,8 @@ judged at TT, and at SS release 1.1 reads 2.15% on VDD at the PHY's pins.
 Clocks
 ======
 
-The chip drives ``ref_clk`` at 1.125 GHz. Inside the block it passes a port
+The chip drives ``ref_clk`` at 1.2 GHz for release 2.0 and at 1.125 GHz
+for releases 1.0 to 1.3. Inside the block it passes a port
 buffer and enters the PHY at ``u_phy/ref_clk``, and the PHY returns it 50 ps
 later on ``u_phy/clk_out`` at its north-east corner. From there a trunk of
 large buffers runs north out of the halo and east to the middle of the
@@ -879,6 +932,28 @@ follows the shifted data during shift. In functional use ``test_mode`` and
 Power
 =====
 
+For release 2.0 the sign-off's power run on its layout (the sustained
+workload at SS, 0.63 V and 1.2 GHz, ``runs/release_2_0.rst``) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Load
+     - Power (mW)
+   * - cells, of which 3.0 mW leakage
+     - 23.8
+   * - 17 SRAM macros at 8.41 mW (6.6 mW from the kit's Liberty at
+       1.2 GHz, plus the 1.8 mW that the specification's limits add)
+     - 143.0
+   * - PHY digital supply
+     - 25
+   * - **total**
+     - **191.8**
+
+The static drop at that load is 1.77% on VDD and 1.62% on VSS, and 1.60% and
+1.48% at the PHY's supply pins.
+
 The sign-off's power run on the layout of release 1.2, commit e64b280 (the
 sustained workload at SS, 0.63 V and 1.125 GHz, the corner at which the
 specification's limits judge power and static drop) gives:
@@ -916,6 +991,8 @@ What the block leaves to the chip
   sites over its footprint, inside the keep-outs that our M8 and M9 leave
   (see `Supplies and IR drop`_). Elsewhere our M9 straps and bars still cross
   its footprint.
+* The spare cells of release 2.0. The chip keeps them, their tie cells and
+  the spare flops' clock connections, even where an ECO uses a spare.
 * ``test_mode``. No logic in the block reads it, and it only names the mode
   in our constraints. The chip must drive it (to 0 in functional use), and
   whatever a test mode has to hold at the chip level, such as the PHY, the
@@ -939,4 +1016,12 @@ What is estimate
   be checked again.
 * The SRAM power, which rests on their typical Liberty plus the
   specification's 1.8 mW.
+* At 1.2 GHz, the paths out of the SRAMs. Release 2.0 needs a derated read of
+  at most about 282 ps at SS on the write queue's address macro (1.29 times
+  the typical 218 ps), which a slow view of the macro must confirm.
+* The PHY's pin timing at 1.2 GHz. Our views give the sheet's figures in ps
+  (355 ps setup and 30 ps hold at the write pins, read data valid from 160
+  to 320 ps after the edge), unchanged from 1.125 GHz, and release 2.0's
+  write pins keep 32.9 ps of setup at SS with them. The PHY team is asked to
+  confirm that these figures hold at 1.2 GHz.
 * The GDS, which holds no layout for the PHY or the SRAMs.

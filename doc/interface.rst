@@ -51,8 +51,9 @@ Clocks, resets and test
      - in
      - 1
      - Reference clock. It goes to the PHY, and the PHY returns it as the
-       block clock ``clk`` on ``u_phy/clk_out`` 50 ps later. 1.125 GHz in
-       functional mode, 100 MHz in scan shift.
+       block clock ``clk`` on ``u_phy/clk_out`` 50 ps later. 1.2 GHz in
+       functional mode for release 2.0 (1.125 GHz for releases 1.0 to 1.3),
+       100 MHz in scan shift.
      - (clk)
    * - ``rst_n``
      - in
@@ -942,7 +943,8 @@ input registers for 1, the write queue for 2, the cache's install logic for
 4) by the fifth ``clk`` edge after the ``hclk`` edge that ends the write's
 data phase. Two of those edges are the synchronizer, one covers a late
 resolution, and the last two are the error log's register and the site's
-own. At 1.125 GHz that is at most 4.5 ns, less than two ``hclk`` cycles. A
+own. That is at most 4.2 ns at 1.2 GHz (4.5 ns at 1.125 GHz), less than two
+``hclk`` cycles. A
 test can rely on this rule: a word that starts on its way two ``hclk``
 cycles or more after the write's data phase carries the flip, if no other
 word of the chosen kind has passed the site since. For ``TARGET`` 0 and 2

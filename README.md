@@ -7,8 +7,9 @@ the die to the DDR5 PHY in the southwest corner. Read data comes back as
 codewords, is checked and corrected next to the host port, and leaves with a
 poison bit that a write-through metadata cache keeps in the order the data
 crossed the PHY pins. The block is one flat level, `kokopu_pfp`, in ASAP7 at
-1.125 GHz, with 17 two-port SRAM macros and the PHY (`ddr5_phy`) as a black
-box whose views we write from its interface sheet.
+1.2 GHz (release 2.0) and 1.125 GHz (releases 1.0 to 1.3), with 17 two-port
+SRAM macros and the PHY (`ddr5_phy`) as a black box whose views we write from
+its interface sheet.
 
 ![kokopu_pfp after routing](doc/layout.png)
 
@@ -176,49 +177,65 @@ checks` judge. What stays open is listed in `runs/release_1_2.rst`,
 
 ## Hand-off views
 
-`make eco3-views` (part of `make signoff`) writes the hand-off views of release
-1.3 into `build/kokopu_pfp_eco3/views/` from its database and checks them,
-as `make eco2-views` does for release 1.2 into `build/kokopu_pfp_eco2/views/`: the
-GDS with the PHY left as its abstract, the abstract LEF (every port on its edge
-and layer, supply pins as M9 squares at the array's sites, M1 to M8 obstructed
-and our M9 obstructed outside the squares, the PHY's sites left free), the
-Liberty model at SS, TT and FF with our derates, held to flat timing at every
-corner, the netlist, the SPEF, the SDC of both modes, the scan chains, and the
-PHY's views and pin order. `doc/integration.rst` is written for the chip team,
-and `doc/poison_ordering.rst` is the one-page note on poison ordering.
+`make grade-views` (part of `make signoff`) writes the hand-off views of
+release 2.0 into `build/kokopu_pfp_1200/views/` from its database and checks
+them, as `make eco3-views` does for release 1.3 into
+`build/kokopu_pfp_eco3/views/`: the GDS with the PHY left as its abstract, the
+abstract LEF (every port on its edge and layer, supply pins as M9 squares at
+the array's sites, M1 to M8 obstructed and our M9 obstructed outside the
+squares, the PHY's sites left free), the Liberty model at SS, TT and FF with
+our derates, held to flat timing at every corner, the netlist, the SPEF, the
+SDC of both modes, the scan chains, the PHY's views and pin order, and for
+release 2.0 the spare-cell list (name, type, place). `doc/integration.rst` is
+written for the chip team and says what release 2.0 changes against release
+1.3, and `doc/poison_ordering.rst` is the one-page note on poison ordering.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It checks the generated sources and views, runs the sign-off's
 `rebuilt` check on the committed PHY views (`make rebuilt`), runs the Python
-tests of the model and of our own checks (with the assertion runs from random starts and the two runs inside the block), runs the bench, coverage and mutants through the
-sign-off command, synthesizes, runs the layout through detailed placement with
-the floorplan check, proves the placed netlist equal to the RTL, runs the
-early sign-off on the placed DEF, and then routes release 1.0's layout, runs
-both grid ECOs on it and checks the bump array and the PHY sites' keep-outs
-against the second ECO's layout. For release 1.3 it applies
-`eco/tag_errors.patch` to a copy under `build/eco3/src`, runs the patched
-model's tests, and runs the bench, coverage and mutants of
-`signoff/kokopu_pfp_eco3.toml` (`make function-1.3`).
+tests of the model and of our own checks (with the assertion runs from random
+starts and the two runs inside the block), and then works on release 2.0:
+it applies `eco/tag_errors.patch` to a copy under `build/eco3/src`, writes
+the grade's design file, runs the bench, coverage and mutants of
+`signoff/kokopu_pfp_1200.toml` through the sign-off command (`make
+function`), synthesizes at 833.3 ps, runs the grade's layout through detailed
+placement with the floorplan check (which also holds every placed signal pin
+to release 1.3's pin table and the PHY unturned), proves the placed netlist
+equal to the patched RTL, and runs the early sign-off on the placed DEF. The
+flow's stages stop on a constraint that matches nothing, an unconstrained
+endpoint, an illegal macro or an unconnected supply.
+
+What CI ran up to release 1.3 and no longer runs stays in `make ci-1.3`:
+release 1.0's bench, coverage and mutants (`make function-1.0`), release
+1.3's (`make function-1.3`, with the patched model's tests), release 1.0's
+synthesis, placement, floorplan check, equivalence and early sign-off, both
+grid ECOs on release 1.0's routed layout, and the bump check on release 1.2's
+layout.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make placed` | synthesis, floorplan, grid, scan swap, placement, stitching, detailed placement and a picture |
-| `make final` | everything through the clock tree, routing, ECO, fill, the final DEF, the GDS and the picture |
+| `make grade-synth`, `make grade-placed`, `make grade-final` | release 2.0: synthesis at 833.3 ps, then the flow through detailed placement, or on to the GDS and picture, in `build/kokopu_pfp_1200/` |
+| `make grade-views`, `make grade-paths` | release 2.0's hand-off views with their checks and the spare-cell list, and the worst path of each binding class at SS and FF |
+| `make grade-equivalence`, `make grade-early`, `make grade-check_floorplan` | release 2.0's placed netlist against the patched RTL, the early sign-off, the floorplan check |
+| `make grade-tables RUN="..."` | rewrites the pin, supply, clock, arc and scan tables of `doc/integration.rst` from release 2.0's build, naming the run |
+| `make signoff` | release 2.0 from a clean checkout: `make grade-final`, `make grade-views`, the whole sign-off run with `signoff/kokopu_pfp_1200.toml` and `make checks` |
+| `make checks` | our own scripts for targets the sign-off command does not measure, on release 2.0's layout: scan shift through every chain (spare flops left off), reset X and latency on the patched RTL, clock insertion and skew, cell mix and utilization, IR at the PHY's pins, the bump array and the PHY sites' keep-outs, the abstract's pins against release 1.3's (`check-lef-pins`), M8, V8 and M9 against release 1.2's (`check-grid`), and the spare cells against the specification's table (`check-spares`) |
+| `make signoff-1.3`, `make checks-1.3` | release 1.3 with its own configuration and checks, and its final DEF against the checksum of its record (`make check-release-1.3`) |
+| `make placed`, `make final` | release 1.0's flow: synthesis at 888.8 ps through detailed placement, or on to the GDS and picture |
 | `make eco`, `make eco-final` | release 1.1: the grid ECO on release 1.0's routed layout, then its GDS and picture, in `build/kokopu_pfp_eco/` |
 | `make eco2`, `make eco2-final` | release 1.2: the second grid ECO on release 1.1's layout, then its GDS and picture, in `build/kokopu_pfp_eco2/` |
 | `make eco3-source`, `make eco3-synth`, `make eco3-plan` | release 1.3: the patched copy of the sources, its synthesis, and the ECO's plan with its proof |
 | `make eco3`, `make eco3-final` | release 1.3: the functional ECO on release 1.2's layout (apply, repair, place, route, finish), then its GDS and picture, in `build/kokopu_pfp_eco3/` |
 | `make eco3-views`, `make eco2-views`, `make eco-views`, `make views` | the hand-off views of release 1.3, 1.2, 1.1 or 1.0 and their checks |
-| `make eco2-tables RUN="..."` | rewrites the pin, supply, clock, arc and scan tables of `doc/integration.rst` from release 1.2's build, naming the run |
-| `make signoff` | release 1.3 from a clean checkout: `make final`, `make eco-final`, `make eco2-final`, `make eco3-final`, `make eco3-views`, the whole sign-off run with `signoff/kokopu_pfp_eco3.toml` and `make checks` |
-| `make checks` | our own scripts for targets the sign-off command does not measure, on release 1.3's layout: scan shift through every chain, reset X and latency on the patched RTL, clock insertion and skew, cell mix and utilization, IR at the PHY's pins at the limits' corner, the bump array and the PHY sites' keep-outs against the layout, every signal net outside the ECO's plan and every M8, V8 and M9 shape against release 1.2, and the plan's counts against the configuration's goals |
+| `make eco3-tables RUN="..."` | the integration notes' tables from release 1.3's build |
 | `make signoff-1.2`, `make checks-1.2` | release 1.2 with its own configuration and checks |
-| `make function-1.3`, `make model-1.3` | release 1.3's bench, coverage and mutants, and its Murphi models |
-| `make bump-array` | prints the [power] sources of releases 1.1 and 1.2 from release 1.1's layout |
+| `make function-1.3`, `make model-1.3` | release 1.3's bench, coverage and mutants, and its Murphi models (release 2.0 has the same sources) |
+| `make ci-1.3`, `make function-1.0` | what CI ran up to release 1.3, and release 1.0's bench, coverage and mutants |
+| `make bump-array` | prints the [power] sources of releases 1.1 to 2.0 from release 1.1's layout |
 | `make signoff-1.1`, `make checks-1.1` | release 1.1 with its own configuration and checks |
 | `make signoff-1.0`, `make checks-1.0` | release 1.0 with its own configuration and checks |
 | `make model` | the two Murphi models of the protocol and of the metadata pipeline (outside CI) |
@@ -242,11 +259,11 @@ Other targets:
 | `tb/` | the self-checking top-level testbench and the PHY's simulation model |
 | `model/` | the Python reference model and the vector generators |
 | `formal/` | the Murphi models |
-| `views/` | the PHY's LEF, Liberty and pin order, and our SRAM simulation model |
-| `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | one layout script per stage, driven by `flow/flow.mk` |
-| `scripts/` | our own checks, the GDS merge, the bump array and the plans of both grid ECOs |
-| `signoff/` | the sign-off configurations of releases 1.3, 1.2, 1.1 and 1.0 and the specification's limits |
+| `views/` | the PHY's LEF, Liberty and pin order, our SRAM simulation model, and release 1.3's pin table that release 2.0 is held to |
+| `constraints/` | SDC for the modes `func` (888.8 ps, and 833.3 ps in `func_1200.sdc`) and `shift` |
+| `flow/` | one layout script per stage, driven by `flow/flow.mk`, and the 1.2 GHz grade's make file and settings (`grade.mk`, `grade_1200.tcl`) |
+| `scripts/` | our own checks, the GDS merge, the bump array, the grid plans, the spare-cell list and the grade's design file |
+| `signoff/` | the sign-off configurations of releases 2.0, 1.3, 1.2, 1.1 and 1.0 and the specification's limits of both grades |
 | `eco/` | release 1.3's patch of the RTL, bench, models and design file, and its synthesis margin |
 | `doc/` | specification, interface, design review, integration notes, poison ordering |
 | `runs/` | the table of runs and a record of each run that decided something |
