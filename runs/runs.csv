@@ -21,3 +21,6 @@ eco3_try1,2026-12-22,uncommitted,signoff,28.2,0,-15.3,0,0,,,functional ECO first
 eco3_try2,2026-12-22,uncommitted,signoff,19.0,0,6.3,0,0,,,plan proved equal to the new synthesis before layout; patterns with complemented small values; escaped names; shift-mode hold repair; counter as its own incrementer with 100 ps synthesis margin: 28 checks pass; electrical fails on ahb_hwdata[18] (read for the first time; no buffer) and record
 eco3_record,2026-12-22,d0d3708,signoff,24.6,0,6.7,0,0,,,input buffer for ahb_hwdata[18]; signoff --record: SIGNOFF PASS (29 checks pass); own checks pass; cells added 750 removed 208 moved 0; nets rerouted 1523
 release_1_3,2026-12-22,7d5af5a,signoff,24.6,0,6.7,0,0,,,make signoff from a clean checkout (release 1.0's layout, both grid ECOs, the functional ECO, its views and configuration): SIGNOFF PASS (31 checks pass; 3 N/A with reasons); own checks pass; IR drop at SS 1.68% VDD / 1.55% VSS; PHY pins 1.59% / 1.47%
+grade_first,2026-12-22,dffd46f,signoff,10.7,0,6.3,0,0,10241,63.7,1.2 GHz grade's first layout (release 1.0's mesh grid; no spare cells): 27 checks pass; ir fails at 4.05% VDD / 3.59% VSS and record has no row; bench 9.6 GB/s a lane each way
+grade_grid_spares,2026-12-22,0d1d160,signoff,7.1,0,8.6,0,0,10396,64.2,release 1.2's grid drawn by the grid stage and 345 spare cells: 28 checks pass; only record fails (no row yet); IR drop at SS 1.77% VDD / 1.62% VSS; PHY pins 1.60% / 1.48%; clock insertion 308.2/182.6 ps and skew 50.2/30.1 ps
+grade_record,2026-12-22,84bac7d,signoff,7.1,0,8.6,0,0,10396,64.2,signoff --record on the same layout: SIGNOFF PASS (28 checks pass; lock frozen antenna levels faults record N/A); own checks pass; rows of kokopu_pfp_1200 written to runs/signoff.csv
