@@ -81,7 +81,7 @@ ECO_CONFIG := signoff/kokopu_pfp_eco.toml
 ECO2_CONFIG := signoff/kokopu_pfp_eco2.toml
 ECO3_CONFIG := signoff/kokopu_pfp_eco3.toml
 
-signoff: check-generated grade-final
+signoff: check-generated $(GRADE_DESIGN) grade-final
 	@status=0; \
 	$(MAKE) --no-print-directory grade-views || status=1; \
 	signoff run $(GRADE_CONFIG) -j 8 || status=1; \
