@@ -103,13 +103,13 @@ signoff-1.3: check-generated final eco-final eco2-final eco3-final
 
 # release 1.3's final DEF against the checksum in its record, and its abstract's
 # pins against the committed table that release 2.0 is held to
-check-release-1.3: $(ECO3_BUILD)/final/kokopu_pfp.def $(ECO3_BUILD)/views/kokopu_pfp.lef
+check-release-1.3: eco3-views
 	python3 scripts/record_checksum.py --record runs/release_1_3.rst --file $(ECO3_BUILD)/final/kokopu_pfp.def
 	python3 scripts/lef_pins.py compare --lef $(ECO3_BUILD)/views/kokopu_pfp.lef --reference views/release_1_3_pins.csv
 
 # the committed table itself, written from release 1.3's abstract
-release-1.3-pins: $(ECO3_BUILD)/views/kokopu_pfp.lef
-	python3 scripts/lef_pins.py table --lef $< --release 1.3 --out views/release_1_3_pins.csv
+release-1.3-pins: eco3-views
+	python3 scripts/lef_pins.py table --lef $(ECO3_BUILD)/views/kokopu_pfp.lef --release 1.3 --out views/release_1_3_pins.csv
 
 # Release 1.2 as it was signed off: its layout, views, configuration and checks
 signoff-1.2: check-generated final eco-final eco2-final
