@@ -164,7 +164,7 @@ place of each pin.
 
 .. begin pin_table
 
-.. list-table:: Signal pins of the abstract LEF, the layout of commit 7d5af5a (release 1.3)
+.. list-table:: Signal pins of the abstract LEF, the layout of commit e7df5f6 (release 2.0)
    :header-rows: 1
    :widths: 34 10 18 12 26
 
@@ -281,7 +281,7 @@ straps alone.
 
 .. begin supply_table
 
-.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, the layout of commit 7d5af5a (release 1.3)
+.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, the layout of commit e7df5f6 (release 2.0)
    :header-rows: 1
    :widths: 10 14 76
 
@@ -330,7 +330,10 @@ block's share of the chip's budget. The drop above the bumps (package, bumps
 and any chip wiring) belongs to the chip and must fit in what is left.
 
 The drop is judged at SS, 0.63 V, where 2% is 12.6 mV. The whole sign-off of
-release 1.2 (commit e64b280) reads 1.68% on VDD and 1.55% on VSS, with each
+release 2.0 (commit e7df5f6) reads 1.77% on VDD and 1.62% on VSS, with each
+SRAM at 8.41 mW, and 1.60% and 1.48% at the PHY's supply pins
+(``runs/release_2_0.rst``), which leaves 0.23% of VDD and 0.38% of VSS. That
+of release 1.2 (commit e64b280), whose grid release 2.0 repeats, reads 1.68% on VDD and 1.55% on VSS, with each
 SRAM at 8.0 mW, and 1.59% and 1.47% at the PHY's supply pins
 (``runs/release_1_2.rst``). That leaves 0.32% of VDD and 0.45% of VSS below
 the 2% that the block may take. Release 1.1's figures (1.76% and 1.74%) were
@@ -349,12 +352,13 @@ SRAM clock pin hangs on that tree. The chip never sees ``clk`` itself.
 
 The table below is the flow's final clock report, on the flow's own
 parasitics. ``make check-clock-tree`` on the sign-off's parasitics of the
-same layout reads 325.9 ps of insertion and 63.9 ps of skew at SS, and
-195.9 ps and 42.0 ps at FF (``runs/release_1_1.rst``).
+same layout reads 308.2 ps of insertion and 50.2 ps of skew at SS, and
+182.6 ps and 30.1 ps at FF (``runs/release_2_0.rst``). For release 1.3 it read
+326.1 ps and 62.6 ps at SS, and 196.1 ps and 41.7 ps at FF.
 
 .. begin clock_table
 
-.. list-table:: Insertion of clk from u_phy/clk_out (ps), the layout of commit 7d5af5a (release 1.3)
+.. list-table:: Insertion of clk from u_phy/clk_out (ps), the layout of commit e7df5f6 (release 2.0)
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -363,13 +367,13 @@ same layout reads 325.9 ps of insertion and 63.9 ps of skew at SS, and
      - Earliest sink
      - Skew
    * - SS
-     - 317.8
-     - 255.3
-     - 62.5 over 17,533 sinks
+     - 299.7
+     - 250.4
+     - 49.3 over 17,551 sinks
    * - FF
-     - 191.1
-     - 150.8
-     - 40.3 over 17,533 sinks
+     - 178.2
+     - 148.4
+     - 29.8 over 17,551 sinks
 
 .. end clock_table
 
@@ -381,7 +385,7 @@ must balance against. The earliest of those paths ends at the PHY's own
 
 .. begin model_clock_table
 
-.. list-table:: Clock tree paths of the models (ps), the layout of commit 7d5af5a (release 1.3)
+.. list-table:: Clock tree paths of the models (ps), the layout of commit e7df5f6 (release 2.0)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -390,17 +394,17 @@ must balance against. The earliest of those paths ends at the PHY's own
      - ref_clk, earliest
      - hclk, latest
    * - SS
-     - 400.6
-     - 17.0
-     - 65.0
+     - 382.1
+     - 17.2
+     - 94.5
    * - TT
-     - 310.1
-     - 12.4
-     - 50.2
+     - 293.5
+     - 12.5
+     - 69.7
    * - FF
-     - 260.1
-     - 9.7
-     - 42.0
+     - 245.4
+     - 9.8
+     - 55.7
 
 .. end model_clock_table
 
@@ -475,7 +479,7 @@ side.
 
 .. begin arc_table
 
-.. list-table:: Worst port arcs (ps), model against flat timing, the layout of commit 7d5af5a (release 1.3)
+.. list-table:: Worst port arcs (ps), model against flat timing, the layout of commit e7df5f6 (release 2.0)
    :header-rows: 1
    :widths: 8 14 14 26 26 12
 
@@ -488,218 +492,218 @@ side.
    * - SS
      - host (ref_clk)
      - setup
-     - host_rd_ready: 21.3
-     - host_rd_ready: 21.3
+     - host_rd_ready: -11.8
+     - host_rd_ready: -11.8
      - 0.0
    * - SS
      - host (ref_clk)
      - hold
-     - host_wr_valid: 254.2
-     - host_wr_valid: 254.2
+     - host_rd_ready: 251.1
+     - host_rd_ready: 251.1
      - 0.0
    * - SS
      - host (ref_clk)
      - clock to output, max
-     - host_rd_data[61]: 650.8
-     - host_rd_data[61]: 649.5
-     - +1.3
+     - host_rd_data[122]: 613.1
+     - host_rd_data[122]: 612.1
+     - +1.0
    * - SS
      - host (ref_clk)
      - clock to output, min
-     - host_rd_data[276]: 442.4
-     - host_rd_data[276]: 444.1
-     - +1.8
+     - host_rd_addr[14]: 431.9
+     - host_rd_addr[14]: 433.4
+     - +1.6
    * - SS
      - md (ref_clk)
      - setup
-     - md_req_ready: 4.1
-     - md_req_ready: 4.1
+     - md_req_ready: 0.4
+     - md_req_ready: 0.4
      - 0.0
    * - SS
      - md (ref_clk)
      - hold
-     - md_req_ready: 259.2
-     - md_req_ready: 259.2
+     - md_req_ready: 264.9
+     - md_req_ready: 264.9
      - 0.0
    * - SS
      - md (ref_clk)
      - clock to output, max
-     - md_req_addr[16]: 651.5
-     - md_req_addr[16]: 649.5
-     - +2.0
+     - md_req_addr[26]: 575.9
+     - md_req_addr[26]: 574.1
+     - +1.8
    * - SS
      - md (ref_clk)
      - clock to output, min
-     - md_req_mask[3]: 428.5
-     - md_req_mask[3]: 430.1
+     - md_req_addr[29]: 415.7
+     - md_req_addr[29]: 417.2
      - +1.6
    * - SS
      - ahb (hclk)
      - setup
-     - ahb_haddr[4]: 309.9
-     - ahb_haddr[4]: 309.8
+     - ahb_haddr[4]: 288.8
+     - ahb_haddr[4]: 288.7
      - 0.0
    * - SS
      - ahb (hclk)
      - hold
-     - ahb_hwdata[18]: 5.8
-     - ahb_hwdata[18]: 5.9
+     - ahb_hwrite: 21.8
+     - ahb_hwrite: 21.8
      - 0.0
    * - SS
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[1]: 842.2
-     - ahb_hrdata[1]: 839.8
-     - +2.5
+     - ahb_hrdata[2]: 796.2
+     - ahb_hrdata[2]: 793.9
+     - +2.3
    * - SS
      - ahb (hclk)
      - clock to output, min
-     - ahb_hreadyout: 157.7
-     - ahb_hreadyout: 159.2
+     - ahb_hreadyout: 193.6
+     - ahb_hreadyout: 195.1
      - +1.5
    * - TT
      - host (ref_clk)
      - setup
-     - host_rd_ready: -0.7
-     - host_rd_ready: -0.7
+     - host_rd_ready: -24.1
+     - host_rd_ready: -24.1
      - 0.0
    * - TT
      - host (ref_clk)
      - hold
-     - host_wr_valid: 214.1
-     - host_wr_valid: 214.1
+     - host_rd_ready: 201.5
+     - host_rd_ready: 201.5
      - 0.0
    * - TT
      - host (ref_clk)
      - clock to output, max
-     - host_rd_data[61]: 484.0
-     - host_rd_data[61]: 482.4
-     - +1.6
+     - host_rd_data[122]: 463.9
+     - host_rd_data[122]: 462.4
+     - +1.5
    * - TT
      - host (ref_clk)
      - clock to output, min
-     - host_rd_data[276]: 336.0
-     - host_rd_data[463]: 337.7
+     - host_rd_addr[14]: 328.3
+     - host_rd_addr[14]: 329.9
+     - +1.6
+   * - TT
+     - md (ref_clk)
+     - setup
+     - md_req_ready: -18.9
+     - md_req_ready: -18.9
+     - 0.0
+   * - TT
+     - md (ref_clk)
+     - hold
+     - md_req_ready: 211.6
+     - md_req_ready: 211.6
+     - 0.0
+   * - TT
+     - md (ref_clk)
+     - clock to output, max
+     - md_req_addr[26]: 425.3
+     - md_req_addr[26]: 423.3
+     - +2.0
+   * - TT
+     - md (ref_clk)
+     - clock to output, min
+     - md_req_addr[29]: 314.6
+     - md_req_addr[29]: 316.4
+     - +1.8
+   * - TT
+     - ahb (hclk)
+     - setup
+     - ahb_haddr[4]: 180.2
+     - ahb_haddr[4]: 180.1
+     - +0.1
+   * - TT
+     - ahb (hclk)
+     - hold
+     - ahb_hwrite: 20.3
+     - ahb_hwrite: 20.3
+     - 0.0
+   * - TT
+     - ahb (hclk)
+     - clock to output, max
+     - ahb_hrdata[2]: 540.2
+     - ahb_hrdata[2]: 538.0
+     - +2.2
+   * - TT
+     - ahb (hclk)
+     - clock to output, min
+     - ahb_hreadyout: 137.4
+     - ahb_hreadyout: 139.0
+     - +1.5
+   * - FF
+     - host (ref_clk)
+     - setup
+     - host_rd_ready: -28.5
+     - host_rd_ready: -28.5
+     - 0.0
+   * - FF
+     - host (ref_clk)
+     - hold
+     - host_wr_data[225]: 179.1
+     - host_wr_data[225]: 179.1
+     - 0.0
+   * - FF
+     - host (ref_clk)
+     - clock to output, max
+     - host_rd_data[92]: 391.4
+     - host_rd_data[92]: 389.7
      - +1.7
-   * - TT
-     - md (ref_clk)
-     - setup
-     - md_req_ready: -15.6
-     - md_req_ready: -15.6
-     - 0.0
-   * - TT
-     - md (ref_clk)
-     - hold
-     - md_req_ready: 209.7
-     - md_req_ready: 209.7
-     - 0.0
-   * - TT
-     - md (ref_clk)
-     - clock to output, max
-     - md_req_addr[16]: 475.5
-     - md_req_addr[16]: 473.7
-     - +1.8
-   * - TT
-     - md (ref_clk)
-     - clock to output, min
-     - md_req_mask[3]: 324.2
-     - md_req_mask[3]: 326.0
-     - +1.8
-   * - TT
-     - ahb (hclk)
-     - setup
-     - ahb_haddr[4]: 194.7
-     - ahb_haddr[4]: 194.7
-     - 0.0
-   * - TT
-     - ahb (hclk)
-     - hold
-     - ahb_hwdata[18]: 10.1
-     - ahb_hwdata[18]: 10.1
-     - 0.0
-   * - TT
-     - ahb (hclk)
-     - clock to output, max
-     - ahb_hrdata[1]: 565.8
-     - ahb_hrdata[1]: 563.8
-     - +2.0
-   * - TT
-     - ahb (hclk)
-     - clock to output, min
-     - ahb_hreadyout: 111.4
-     - ahb_hreadyout: 112.9
-     - +1.5
-   * - FF
-     - host (ref_clk)
-     - setup
-     - host_rd_ready: -11.0
-     - host_rd_ready: -11.0
-     - 0.0
-   * - FF
-     - host (ref_clk)
-     - hold
-     - host_wr_valid: 189.5
-     - host_wr_valid: 189.5
-     - 0.0
-   * - FF
-     - host (ref_clk)
-     - clock to output, max
-     - host_rd_data[46]: 395.6
-     - host_rd_data[46]: 394.0
-     - +1.6
    * - FF
      - host (ref_clk)
      - clock to output, min
-     - host_rd_data[302]: 275.6
-     - host_rd_data[302]: 277.2
+     - host_rd_addr[14]: 270.3
+     - host_rd_addr[14]: 271.9
      - +1.6
    * - FF
      - md (ref_clk)
      - setup
-     - md_req_ready: -23.7
-     - md_req_ready: -23.7
+     - md_req_ready: -25.9
+     - md_req_ready: -25.9
      - 0.0
    * - FF
      - md (ref_clk)
      - hold
-     - md_fill_data[16]: 184.7
-     - md_fill_data[16]: 184.7
+     - md_req_ready: 181.5
+     - md_req_ready: 181.5
      - 0.0
    * - FF
      - md (ref_clk)
      - clock to output, max
-     - md_req_addr[16]: 375.9
-     - md_req_addr[16]: 374.1
-     - +1.8
+     - md_req_addr[26]: 341.3
+     - md_req_addr[26]: 339.4
+     - +1.9
    * - FF
      - md (ref_clk)
      - clock to output, min
-     - md_req_mask[3]: 265.7
-     - md_req_mask[3]: 267.2
+     - md_req_addr[19]: 258.1
+     - md_req_addr[19]: 259.6
      - +1.5
    * - FF
      - ahb (hclk)
      - setup
-     - ahb_haddr[4]: 132.7
-     - ahb_haddr[4]: 132.6
+     - ahb_haddr[4]: 121.0
+     - ahb_haddr[4]: 120.9
      - 0.0
    * - FF
      - ahb (hclk)
      - hold
-     - ahb_hwdata[18]: 15.4
-     - ahb_hwdata[18]: 15.5
+     - ahb_hwrite: 21.9
+     - ahb_hwrite: 21.9
      - 0.0
    * - FF
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[18]: 416.2
-     - ahb_hrdata[18]: 414.1
+     - ahb_hrdata[2]: 397.5
+     - ahb_hrdata[2]: 395.4
      - +2.1
    * - FF
      - ahb (hclk)
      - clock to output, min
-     - ahb_hreadyout: 84.9
-     - ahb_hreadyout: 86.4
+     - ahb_hreadyout: 105.3
+     - ahb_hreadyout: 106.8
      - +1.5
 
 .. end arc_table
@@ -797,9 +801,9 @@ The AHB-Lite slave answers its 32-bit registers with no wait states and
 every other address with ERROR. Their fields, reset values and access rules
 are in the Kokopu-PFP port interface document (sections "AHB-Lite slave"
 and "Registers"). Software reads the error counters and the error capture
-through a snapshot that it requests in ``COMMAND``. Releases 1.0 to 1.2,
-and so the hand-off above, carry revision 0x01 of the register map, with
-twelve registers at 0x000 to 0x02C. Release 1.3 carries revision 0x02.
+through a snapshot that it requests in ``COMMAND``. Releases 1.0 to 1.2
+carry revision 0x01 of the register map, with twelve registers at 0x000 to
+0x02C. Releases 1.3 and 2.0 carry revision 0x02.
 
 Register map, revision 0x02
 ---------------------------
@@ -899,7 +903,7 @@ delay against their chain's clock.
 
 .. begin scan_table
 
-.. list-table:: Scan chains, the layout of commit 7d5af5a (release 1.3)
+.. list-table:: Scan chains, the layout of commit e7df5f6 (release 2.0)
    :header-rows: 1
    :widths: 40 12 14 34
 
@@ -907,14 +911,14 @@ delay against their chain's clock.
      - Clock
      - Flops
      - scan_out shows scan_in
-   * - 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 14
-     - clk
-     - 1,168
-     - as shifted in
-   * - 10 to 13
+   * - 0, 3, 7, 11
      - clk
      - 1,167
      - inverted
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+     - clk
+     - 1,168
+     - as shifted in
    * - 15
      - hclk
      - 47

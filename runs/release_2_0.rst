@@ -100,6 +100,92 @@ flow's repair at global route (from -44.9 ps on the router's estimates to
 +10.8 ps) and the ECO stage on extracted wires did the rest, with SLVT at
 5.6% of the cells.
 
+Record and release runs
+-----------------------
+
+``signoff run signoff/kokopu_pfp_1200.toml --record`` on the layout of the
+grid and spare cells (commit 84bac7d) gave SIGNOFF PASS and wrote the
+grade's rows of ``runs/signoff.csv`` (commit b405e19). Its first run on a
+clean clone of the next commit stopped at once: ``make signoff`` had not
+written the grade's design file, which the working tree already held, so
+every check that reads it failed. Commit e7df5f6 makes it a prerequisite.
+
+On a fresh clone of commit e7df5f6 beside the specification's lock folder,
+``make signoff`` applied ``eco/tag_errors.patch`` to a copy under
+``build/eco3/src``, wrote the grade's design file, synthesized at 833.3 ps,
+ran the flow to GDS in ``build/kokopu_pfp_1200``, wrote the hand-off views
+with their checks and the spare-cell list, ran the whole sign-off with
+``signoff/kokopu_pfp_1200.toml`` and then our own checks (which built
+release 1.2's layout for the grid comparison), in 25.5 minutes. The verdict
+is SIGNOFF PASS, and ``make checks`` passed. The final DEF is byte for byte
+the one of the record run. The summary, as printed (the figures line cut
+short)::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 25 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  grid         7 of 7 items passed, 40 s
+   PASS  crossings    10 of 10 items passed, 78 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  lvs          7 of 7 items passed, 169 s
+   PASS  parasitics   3 of 3 items passed, 199 s
+   PASS  electrical   13 of 13 items passed, 199 s
+   PASS  slack        36 of 36 items passed, 201 s
+   PASS  corners      11 of 11 items passed, 201 s
+   PASS  equiv        6 of 6 items passed, 244 s
+   PASS  coverage     3 of 3 items passed, 302 s
+   PASS  bench        16 of 16 items passed, 305 s
+   PASS  macros       11 of 11 items passed, 424 s
+   PASS  rtl          7 of 7 items passed, 434 s
+   PASS  power        4 of 4 items passed, 454 s
+   PASS  routing      6 of 6 items passed, 464 s
+   PASS  ir           2 of 2 items passed, 542 s
+   PASS  gatesim      24 of 24 items passed, 582 s
+   PASS  drc          3 of 3 items passed, 660 s
+   PASS  mutants      2 of 2 items passed, 737 s
+   PASS  clocks       16 of 16 items passed, 1223 s
+   PASS  constrained  19 of 19 items passed, 1223 s
+   PASS  exceptions   3 of 3 items passed, 1223 s
+   PASS  sdc          21 of 21 items passed, 1224 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       28 of 28 items passed, 0 s
+   figures: bench_lanes=8 bench_write_gbps=76.8 bench_read_gbps=76.8 bench_write_latency_cycles=3 bench_read_latency_cycles=7 bench_m
+   SIGNOFF PASS kokopu_pfp_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Our own checks on the same build: scan shift through all 16 chains (17,563
+scan flops, the 23 spare flops of the list left off), reset X on the patched
+RTL, clock insertion 308.2 ps and skew 50.2 ps at SS (182.6 ps and 30.1 ps at
+FF), SLVT 5.58% of 57,246 cells, starting utilization 53.14%, latency 3 and 7
+cycles, the drop at the PHY's pins 1.60% and 1.48%, the bump array and the
+PHY sites' keep-outs, the abstract's 1,464 pins and 1,544 shapes as release
+1.3's, 103,231 M8, V8 and M9 shapes as release 1.2's, and 345 spare cells as
+the specification's table gives them.
+
+Then ``signoff run signoff/kokopu_pfp_1200.toml --release`` on the same
+build gave SIGNOFF PASS, 30 passed and four N/A (nothing frozen, no antenna
+rules, no hardened block, no planted fault), with nothing left out (21.3
+minutes). ``make grade-tables`` then wrote the integration notes' tables from
+this build, and ``doc/layout.png`` is its picture.
+
+Release 1.3 after the grade's changes
+-------------------------------------
+
+The grade changed scripts that release 1.0's flow shares (the settings hook
+in ``flow/common.tcl``, the grid stage, the spare-cell hook in detail
+placement, the views). Each change is gated on a setting that only
+``flow/grade_1200.tcl`` sets. A clean clone of commit b405e19 rebuilt
+release 1.3's final DEF and views, and ``make check-release-1.3`` (with the
+rule as commit e7df5f6's successor has it, which builds the views first)
+passed: the checksum is the one in ``runs/release_1_3.rst``, and the
+abstract's pins match ``views/release_1_3_pins.csv``. The whole ``make signoff-1.3`` (views,
+sign-off and own checks of release 1.3) was not run again.
+
 Not run, or open
 ----------------
 
@@ -110,3 +196,11 @@ Not run, or open
   reference pin. An ECO that uses that flop must keep its clock.
 * The PHY's pin timing is its sheet's, given in ps. The integration notes ask
   the PHY team to confirm it at 1.2 GHz.
+* The Murphi models were not run for release 2.0. Its sources are release
+  1.3's, whose models passed (``make model-1.3``).
+* The grade's setup slack at SS is +7.1 ps in the sign-off, on the
+  ``host_rd_ready`` input into the return buffer's reservation count, and it
+  rests on the SRAMs' typical view for the paths out of the macros (42.6 ps
+  in the flow's report, see the specification's section "Budgets at 833.3
+  ps").
+

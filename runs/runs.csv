@@ -24,3 +24,4 @@ release_1_3,2026-12-22,7d5af5a,signoff,24.6,0,6.7,0,0,,,make signoff from a clea
 grade_first,2026-12-22,dffd46f,signoff,10.7,0,6.3,0,0,10241,63.7,1.2 GHz grade's first layout (release 1.0's mesh grid; no spare cells): 27 checks pass; ir fails at 4.05% VDD / 3.59% VSS and record has no row; bench 9.6 GB/s a lane each way
 grade_grid_spares,2026-12-22,0d1d160,signoff,7.1,0,8.6,0,0,10396,64.2,release 1.2's grid drawn by the grid stage and 345 spare cells: 28 checks pass; only record fails (no row yet); IR drop at SS 1.77% VDD / 1.62% VSS; PHY pins 1.60% / 1.48%; clock insertion 308.2/182.6 ps and skew 50.2/30.1 ps
 grade_record,2026-12-22,84bac7d,signoff,7.1,0,8.6,0,0,10396,64.2,signoff --record on the same layout: SIGNOFF PASS (28 checks pass; lock frozen antenna levels faults record N/A); own checks pass; rows of kokopu_pfp_1200 written to runs/signoff.csv
+release_2_0,2026-12-22,e7df5f6,signoff,7.1,0,8.6,0,0,10396,64.2,make signoff from a clean checkout (the 1.2 GHz grade to GDS with the grid and spare cells; its views; configuration signoff/kokopu_pfp_1200.toml): SIGNOFF PASS (30 checks pass; 4 N/A with reasons); own checks pass; IR drop at SS 1.77% VDD / 1.62% VSS; PHY pins 1.60% / 1.48%; then signoff --release on the same build: SIGNOFF PASS with nothing left out

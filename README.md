@@ -13,14 +13,36 @@ its interface sheet.
 
 ![kokopu_pfp after routing](doc/layout.png)
 
-The picture is the routed design of release 1.3, commit 7d5af5a (`make eco3-final`,
-drawn by `flow/layout_picture.tcl`): the PHY at the origin, the write-queue
-macros along the south edge, the metadata macros along the north edge, and the
-logic in the band between them. Releases 1.1 and 1.2 differ from release 1.0
-only on M8, V8 and M9, which the picture does not show, and release 1.3 adds
-750 small cells to release 1.2 in the logic band.
+The picture is the routed design of release 2.0, commit e7df5f6 (`make
+grade-final`, drawn by `flow/layout_picture.tcl`): the PHY at the origin, the
+write-queue macros along the south edge, the metadata macros along the north
+edge, and the logic in the band between them. Releases 1.0 to 1.3 have the
+same floorplan, and releases 1.1 to 2.0 the same grid on M8, V8 and M9,
+which the picture does not show.
 
 ## Status
+
+**Release 2.0 is commit e7df5f6, and it is signed off at SS at 1.2 GHz.** It
+is the faster grade of revision 0x02, for two DDR5-9600 subchannels (76.8
+GB/s, one line a cycle at 833.3 ps). Its function, ports and registers are
+release 1.3's, and it drops into release 1.3's place: the outline, every
+signal pin's place, layer and order, the PHY's place and the bump sites are
+the same, and `make check-lef-pins` finds every pin and supply pin of its
+abstract where release 1.3 has it. It is a new implementation from synthesis
+to GDS (the project's flow with the grade's constraints and settings, see
+`flow/README.rst`), with release 1.2's supply grid drawn by the grid stage
+and 345 spare cells for metal-only ECOs (specification, section "Spare
+cells"). Closure needed no RTL change: the flow met 833.3 ps at its first
+layout, and the grid was the only fix (`runs/release_2_0.rst`). `make
+signoff` on a clean checkout of e7df5f6 built it to GDS, wrote its hand-off
+views and ran the sign-off with `signoff/kokopu_pfp_1200.toml`: SIGNOFF
+PASS, 30 checks pass and four read N/A with their reasons (nothing frozen, no
+antenna rules in ASAP7, no hardened block inside, no planted fault), and
+every own check passes, in 25.5 minutes. `signoff run
+signoff/kokopu_pfp_1200.toml --release` on the same build gives SIGNOFF PASS
+as well, with nothing left out. Both runs are recorded in
+`runs/release_2_0.rst`. Release 2.0 is the release to use, and release 1.3
+for a chip that keeps 1.125 GHz (`make signoff-1.3`).
 
 **Release 1.3 is commit 7d5af5a, and it is signed off at SS.** It is
 revision 0x02 of the register map: the counter `TAG_ERRORS` at 0x030 counts
@@ -33,11 +55,14 @@ routed layout: the RTL, the testbench (a twelfth run, `+test=tag_errors`) and
 the models are a patch (`eco/tag_errors.patch`) that make applies to a copy
 under `build/`, and the layout keeps every cell of release 1.2 in place and
 size, every other signal net's wiring and every shape on M8, V8 and M9.
-`make signoff` on a clean checkout builds releases 1.0, 1.1 and 1.2 with
-their own scripts, runs the functional ECO on release 1.2, writes its
-hand-off views and runs the sign-off with `signoff/kokopu_pfp_eco3.toml`:
+`make signoff` on a clean checkout of that commit (`make signoff-1.3` now)
+builds releases 1.0, 1.1 and 1.2 with their own scripts, runs the functional
+ECO on release 1.2, writes its hand-off views and runs the sign-off with
+`signoff/kokopu_pfp_eco3.toml`:
 SIGNOFF PASS, 31 checks pass and three read N/A with their reasons, and every own check passes, in 25.4 minutes. `signoff run signoff/kokopu_pfp_eco3.toml --release` on the same build gives SIGNOFF PASS as well, with nothing left out (17.1 minutes). Both runs, the plan, its counts and how the changed cones were found are
-recorded in `runs/release_1_3.rst`.
+recorded in `runs/release_1_3.rst`, with the checksum of its final DEF,
+which a clean clone rebuilt after release 2.0's changes to the shared flow
+scripts (`make check-release-1.3`).
 
 **Release 1.2 is commit e64b280, and it is signed off at SS.** It is release
 1.1's routed layout with a second metal-only ECO of the supply grid: an M9 bar
@@ -61,10 +86,11 @@ checks (`make signoff-1.1`, `make signoff-1.0`):
 | 1.1 | fa6aa08 | 1.76% VDD, 1.74% VSS | 2.15% VDD (at the PHY's pins), 1.99% VSS (`make signoff-1.1` at commit 8eed0cb) | SIGNOFF FAIL: `ir`, and `record` (its power was recorded at TT); `check-ir-phy` fails |
 | 1.2 | e64b280 | not judged | 1.68% VDD, 1.55% VSS (`make signoff` at commit e64b280) | SIGNOFF PASS, and with `--release` |
 | 1.3 | 7d5af5a | not judged | 1.68% VDD, 1.55% VSS (`make signoff` at commit 7d5af5a) | SIGNOFF PASS, and with `--release` |
+| 2.0 | e7df5f6 | not judged | 1.77% VDD, 1.62% VSS at 1.2 GHz (`make signoff` at commit e7df5f6) | SIGNOFF PASS, and with `--release` |
 
-Release 1.3 is the release to use, and release 1.2 for a chip that keeps
-revision 0x01 (`make signoff-1.2`). Release 1.1 is not signed off at SS, and
-its record (`runs/release_1_1.rst`) says so.
+Release 2.0 is the release to use, release 1.3 for a chip at 1.125 GHz, and
+release 1.2 for a chip that keeps revision 0x01 (`make signoff-1.2`). Release
+1.1 is not signed off at SS, and its record (`runs/release_1_1.rst`) says so.
 
 What each release asks of the chip:
 
@@ -93,45 +119,61 @@ SRAMs and the PHY (7,175.2 um2), and the specification's limits hold it there
 as a goal. Since the freeze the RTL has changed only in its assertions, with
 the synthesized netlist the same byte for byte.
 
-Figures come from `make signoff` on clean checkouts of commit e64b280
-(release 1.2, recorded in `runs/release_1_2.rst`) and of commit 7d5af5a
-(release 1.3, recorded in `runs/release_1_3.rst`), at the corner that the row
-names.
+Figures come from `make signoff` on clean checkouts of commit 7d5af5a
+(release 1.3, recorded in `runs/release_1_3.rst`) and of commit e7df5f6
+(release 2.0, recorded in `runs/release_2_0.rst`), at the corner that the row
+names. Where the grade's limit differs, the row gives both.
 
-| Target (the specification's) | Limit | Release 1.2, e64b280 | Release 1.3, 7d5af5a | Corner |
+| Target (the specification's) | Limit | Release 1.3, 7d5af5a | Release 2.0, e7df5f6 | Corner |
 |---|---|---|---|---|
-| Main clock `clk`, setup (worst mode) | 888.8 ps, slack 0 or more | +27.9 ps, TNS 0 | +24.6 ps, TNS 0 | SS |
-| Hold (worst mode) | slack 0 or more | +8.0 ps | +6.7 ps | FF |
+| Main clock `clk`, setup (worst mode) | 888.8 ps (1.3), 833.3 ps (2.0), slack 0 or more | +24.6 ps, TNS 0 | +7.1 ps, TNS 0 | SS |
+| Hold (worst mode) | slack 0 or more | +6.7 ps | +8.6 ps | FF |
 | AHB clock `hclk`, scan shift | 2.5 ns, 10 ns | met in `func` and `shift` | met in `func` and `shift` | SS, TT and FF |
-| Clock insertion from `u_phy/clk_out` | 350 ps or less | 325.9 ps at SS, 195.9 ps at FF (`make check-clock-tree`) | 326.1 ps at SS, 196.1 ps at FF | SS, FF |
-| Clock skew over every `clk` sink, SRAM pins included | 80 ps or less | 63.9 ps at SS, 42.0 ps at FF (`make check-clock-tree`) | 62.6 ps at SS, 41.7 ps at FF | SS, FF |
-| Write line rate per lane | 8.91 GB/s or more | 9.00 GB/s (72.01 GB/s at 8 lanes) | 9.00 GB/s (72.01 GB/s at 8 lanes) | RTL simulation |
-| Read line rate per lane | 8.91 GB/s or more | 9.00 GB/s (72.01 GB/s at 8 lanes) | 9.00 GB/s (72.01 GB/s at 8 lanes) | RTL simulation |
+| Clock insertion from `u_phy/clk_out` | 350 ps or less | 326.1 ps at SS, 196.1 ps at FF (`make check-clock-tree`) | 308.2 ps at SS, 182.6 ps at FF | SS, FF |
+| Clock skew over every `clk` sink, SRAM pins included | 80 ps or less | 62.6 ps at SS, 41.7 ps at FF (`make check-clock-tree`) | 50.2 ps at SS, 30.1 ps at FF | SS, FF |
+| PHY pin timing with our PHY views | met | met | met; the write pins keep 32.9 ps at SS (`make grade-paths`) | SS, TT and FF |
+| Port budgets: host, metadata, AHB | 445 ps, 400 ps, 1.25 ns | met | met | SS, TT and FF |
+| Write line rate per lane | 8.91 GB/s (1.3), 9.504 GB/s at 8 lanes (2.0), or more | 9.00 GB/s (72.01 GB/s at 8 lanes) | 9.60 GB/s (76.8 GB/s at 8 lanes) | RTL simulation |
+| Read line rate per lane | as for writes | 9.00 GB/s (72.01 GB/s at 8 lanes) | 9.60 GB/s (76.8 GB/s at 8 lanes) | RTL simulation |
 | Write latency, queue read to codeword at the PHY pins | 7 cycles or fewer | 3 cycles | 3 cycles | RTL simulation |
 | Read latency, PHY read pins to host port | 7 cycles or fewer | 7 cycles | 7 cycles | RTL simulation |
-| Planned size | about 49,000 cells | 39,994 cells synthesized, 17,492 flops at `LANES` = 8; the specification gives the corrected plan | 40,333 cells synthesized from the patched RTL, 17,563 flops | synthesis at SS |
-| Starting utilization | 53% | 53.00% (`make check-cell-mix`) | 53.19% with the patched RTL's cells | none |
-| SLVT share of cells | 25% or less | 4.08% of 57,637 placed cells | 4.16% of 58,179 placed cells | none |
-| Static IR drop per rail | 2% or less (12.6 mV) | 1.68% on VDD, 1.55% on VSS (10.6, 9.7 mV), with each SRAM at 8.0 mW | 1.68% on VDD, 1.55% on VSS (10.6, 9.7 mV) | SS, 0.63 V |
-| IR drop at the PHY's supply pins | 2% or less (12.6 mV) | 1.59% on VDD, 1.47% on VSS (10.04, 9.27 mV) (`make check-ir-phy`) | 1.59% on VDD, 1.47% on VSS (10.04, 9.27 mV) | SS, 0.63 V |
-| Power of the workload | (no limit) | 183.6 mW, of which 161.3 mW in the macros | 183.7 mW, of which 161.3 mW in the macros | SS |
+| Planned size | about 49,000 cells | 40,333 cells synthesized from the patched RTL, 17,563 flops | 39,661 cells synthesized at 833.3 ps, 17,563 flops | synthesis at SS |
+| Starting utilization | 53% | 53.19% with the patched RTL's cells | 53.14% (`make check-cell-mix`) | none |
+| SLVT share of cells | 25% or less | 4.16% of 58,179 placed cells | 5.58% of 57,246 placed cells | none |
+| Static IR drop per rail | 2% or less (12.6 mV) | 1.68% on VDD, 1.55% on VSS (10.6, 9.7 mV) | 1.77% on VDD, 1.62% on VSS (11.2, 10.2 mV), with each SRAM at 8.41 mW | SS, 0.63 V |
+| IR drop at the PHY's supply pins | 2% or less (12.6 mV) | 1.59% on VDD, 1.47% on VSS (10.04, 9.27 mV) (`make check-ir-phy`) | 1.60% on VDD, 1.48% on VSS (10.06, 9.30 mV) | SS, 0.63 V |
+| Power of the workload | (no limit) | 183.7 mW, of which 161.3 mW in the macros | 191.8 mW, of which 168.0 mW in the macros | SS |
 | Router markers, DRC and LVS | none | 0, pass, pass | 0, pass, pass | none |
-| ECO (the frozen check's goals) | release 1.2: no cell added, removed, moved or resized, no signal net rerouted; release 1.3: the plan's counts | 0 cells added, removed, moved or resized; only VDD and VSS rewritten, every signal net as in release 1.1 (`make check-eco-nets`) | functional ECO: 0 cells moved or resized, 750 added, 208 removed, 1,523 nets rerouted, as the plan counts (`make check-eco-counts`); every other signal net and every M8, V8 and M9 shape as in release 1.2 (`make check-eco-nets`) | none |
-| Equivalence and RTL match of the final netlist | proved | pass | pass, and our own proofs of the plan's and the final netlist against the new synthesis | none |
+| Drop-in and spare cells (release 2.0) | every pin, supply pin and the outline as release 1.3's; the specification's spare-cell table | not applicable | abstract as release 1.3's, 1,464 pins (`make check-lef-pins`); M8, V8 and M9 as release 1.2's, 103,231 shapes (`make check-grid`); 345 spare cells tied and open as the table gives (`make check-spares`) | none |
+| ECO (the frozen check's goals) | release 1.3: the plan's counts | functional ECO: 0 cells moved or resized, 750 added, 208 removed, 1,523 nets rerouted, as the plan counts (`make check-eco-counts`); every other signal net and every M8, V8 and M9 shape as in release 1.2 (`make check-eco-nets`) | not applicable, a new implementation | none |
+| Equivalence and RTL match of the final netlist | proved | pass, and our own proofs of the plan's and the final netlist against the new synthesis | pass, and our own proof of the placed netlist against the patched RTL (in CI) | none |
 | Line and branch coverage | 90% | 99.4%, 99.0% | 99.4%, 99.0% | RTL simulation |
-| Mutants caught, all modules and control logic | 85%, 70% | 93.3%, 90.0%; two of the four survivors are caught by our own runs inside the block | 93.3%, 90.0%, with the same four survivors as release 1.2 | RTL simulation |
+| Mutants caught, all modules and control logic | 85%, 70% | 93.3%, 90.0%, with the same four survivors as release 1.2 | 93.3%, 90.0% (the same sources as release 1.3) | RTL simulation |
 
 Timing through the SRAMs rests on their typical-only timing view with a 10%
 derate, so it is an estimate.
 
 ## What is closed and open
 
-Every target of the specification is met in releases 1.2 and 1.3 at the
+Every target of the specification is met in releases 1.3 and 2.0 at the
 corner that the table gives, and signed off by the sign-off command, apart
 from the targets that it does not measure, which our own checks in `make
-checks` judge. What stays open is listed in `runs/release_1_2.rst`,
-`runs/release_1_3.rst` and the design review's tables:
+checks` judge. What stays open is listed in `runs/release_2_0.rst`,
+`runs/release_1_3.rst`, `runs/release_1_2.rst` and the design review's
+tables:
 
+- Release 2.0: its setup slack at SS is +7.1 ps, and the paths out of the
+  SRAMs rest on the macro's typical view with a 10% derate; the grade needs a
+  derated read of at most about 282 ps on the write queue's address macro,
+  which a slow view must confirm (design review G4). The PHY's pin timing is
+  the sheet's, in ps, and the PHY team is asked to confirm it at 1.2 GHz. The
+  spare flops add untestable faults that no check counts, and the sign-off
+  took a spare flop's clock pin as the reference of the AHB budgets, so an
+  ECO keeps every spare flop and its clock (G6). The scan chains differ from
+  release 1.3's, so the chip's scan patterns change. The Murphi models were
+  not run for release 2.0 (its sources are release 1.3's), and the whole
+  `make signoff-1.3` was not run again after the grade's changes; its final
+  DEF and pins were (`make check-release-1.3`).
 - Release 1.3: our own proof of the final netlist against the RTL itself
   ended without an answer after ten minutes (the synthesis hints do not
   describe a netlist built by an ECO); the sign-off's `rtl` check passes, and
@@ -142,7 +184,8 @@ checks` judge. What stays open is listed in `runs/release_1_2.rst`,
   are 1,167 or 1,168 flops on `clk` and 47 on `hclk`, so the chip's scan
   patterns change with release 1.3.
 
-- The static drop is signed off at the workload's cell power (22.3 mW at SS).
+- The static drop is signed off at the workload's cell power (22.3 mW at SS
+  at 1.125 GHz, 23.8 mW at 1.2 GHz).
   At the 70 mW of cells that the grid was first designed for, a re-solve of
   release 1.2 at SS reads 2.91% on VDD and 2.64% on VSS (not a sign-off
   figure), so a heavier workload needs the grid again. With every SRAM at
@@ -171,7 +214,8 @@ checks` judge. What stays open is listed in `runs/release_1_2.rst`,
   errors of the metadata cache are repaired by a refill but counted nowhere
   (release 1.3 counts them in `TAG_ERRORS`); a bad tag word stays until a read
   misses in its set; a `clk` reset while a command's acknowledge is on its way to
-  `hclk` runs the command twice; a host-poisoned codeword with one more bit
+  `hclk` runs the command twice (release 2.0's spare cells are sized for its
+  metal-only fix, which is not made); a host-poisoned codeword with one more bit
   error is miscorrected in 16 of 72 positions (the line stays poisoned); and
   the read latency is at its limit of 7 cycles.
 
