@@ -10,8 +10,9 @@ die still encoded, and is checked and corrected next to the host read port.
 A 4-way metadata cache holds a poison bit for every line it covers, and the
 poison that the host sees always matches the data it came with.
 
-The block is one flat level, ``kokopu_pfp``, in ASAP7 at 1.125 GHz. It
-synthesizes to 39,736 cells at ``LANES`` = 8, and it contains 17 two-port
+The block is one flat level, ``kokopu_pfp``, in ASAP7 at 1.125 GHz, and at
+1.2 GHz in release 2.0 (section "The 1.2 GHz grade"). It synthesizes to
+39,736 cells at ``LANES`` = 8, and it contains 17 two-port
 SRAM macros (``fakeregfile_128x64``) and the PHY as a black box
 (``ddr5_phy``, instance ``u_phy``). Everything seen at its ports and
 registers is specified in the Kokopu-PFP port interface document. This
