@@ -796,6 +796,9 @@ its size.
 Floorplan
 =========
 
+Every release has this floorplan, release 2.0 included. Section "The 1.2 GHz
+grade" says why the faster grade keeps it.
+
 Die and core
 ------------
 
