@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/grade.mk
+include flow/release21.mk
 include scripts/checks.mk
 
 TOP := kokopu_pfp
