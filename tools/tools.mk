@@ -23,3 +23,6 @@ EQUIVALENCE_INPUTS := tools/eqcheck.py tools/eqcheck_job.yaml tools/eqcheck_netl
 
 # OpenROAD itself, for what the router cannot do: $(OPENROAD) flow/picture.tcl draws the layout
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
+
+# mapping of one changed cone of a metal-only ECO onto named cells: $(MAP_CONE) CONE.v OUT.v CELL..
+MAP_CONE := gatesyn tools/map_cone.tcl
