@@ -40,3 +40,95 @@ $(ECO21_DESIGN): $(ECO21_BUILD)/stamps/design.sha $(ECO21_SOURCE)/design.json
 eco21-design: $(ECO21_DESIGN)
 
 .PHONY: eco21-source eco21-design
+
+# --- synthesis and plan -------------------------------------------------------
+
+ECO21_SYNTH := $(ECO21_BUILD)/synth/kokopu_pfp.v
+ECO21_START := $(GRADE_BUILD)/final
+ECO21_ENV = FLOW_BUILD=$(ECO21_BUILD) FLOW_NETLIST=$(ECO21_SYNTH) FLOW_SDC=$(GRADE_SDC) \
+	FLOW_PHY_LEF=$(FLOW_PHY_LEF) FLOW_PHY_LIB=$(FLOW_PHY_LIB) FLOW_SETTINGS=$(GRADE_SETTINGS)
+
+$(ECO21_BUILD)/stamps/synth.sha: $(ECO21_BUILD)/stamps/source.sha tools/synth.tcl $(GRADE_SDC) $(FLOW_PHY_LIB)
+$(ECO21_BUILD)/stamps/plan.sha: scripts/eco_spares.py scripts/eco_patch.py tools/map_cone.tcl $(EQUIVALENCE_INPUTS) \
+	$(ECO21_SYNTH) $(ECO21_START)/kokopu_pfp.v $(ECO21_START)/kokopu_pfp.def
+$(ECO21_BUILD)/stamps/apply.sha: flow/eco21_apply.tcl $(FLOW_SCRIPTS) $(GRADE_SETTINGS) $(ECO21_BUILD)/plan/changes.tsv \
+	$(ECO21_START)/kokopu_pfp.odb
+$(ECO21_BUILD)/stamps/route.sha: flow/eco3_route.tcl scripts/eco_route.py $(FLOW_LATE_SCRIPTS) $(GRADE_SETTINGS) \
+	$(ECO21_BUILD)/eco21_applied.def
+$(ECO21_BUILD)/stamps/finish.sha: flow/eco3_finish.tcl $(FLOW_LATE_SCRIPTS) $(GRADE_SETTINGS) $(GRADE_SDC) \
+	$(FLOW_SDC_FILES) $(FLOW_PHY_VIEWS) $(ECO21_BUILD)/spliced.def
+$(ECO21_BUILD)/stamps/gds.sha: scripts/gds_merge.py flow/settings.tcl $(FLOW_PHY_LEF) $(ECO21_BUILD)/final/kokopu_pfp.def
+$(ECO21_BUILD)/stamps/layout_picture.sha: flow/layout_picture.tcl flow/settings.tcl $(FLOW_PHY_LEF) \
+	$(ECO21_BUILD)/final/kokopu_pfp.def
+
+# synthesis of revision 0x03 at the grade's period, for the plan and the proofs
+$(ECO21_SYNTH): $(ECO21_BUILD)/stamps/synth.sha $(ECO21_SOURCE)/design.json
+	@mkdir -p $(ECO21_BUILD)/logs
+	@echo "flow: synthesis of revision 0x03"
+	@SYNTH_RTL=$(ECO21_SOURCE)/rtl SYNTH_SDC=$(GRADE_SDC) $(SYNTHESIS) $(ECO21_BUILD)/synth \
+		> $(ECO21_BUILD)/logs/synth.log 2>&1 || { tail -30 $(ECO21_BUILD)/logs/synth.log; exit 1; }
+
+# the changed cones mapped onto the pool's types and given to spares, then the
+# plan's netlist proved equal to the new synthesis before the layout is touched
+$(ECO21_BUILD)/plan/changes.tsv: $(ECO21_BUILD)/stamps/plan.sha
+	@mkdir -p $(ECO21_BUILD)/logs
+	@echo "flow: ECO plan of release 2.1"
+	python3 scripts/eco_spares.py --old $(ECO21_START)/kokopu_pfp.v --def $(ECO21_START)/kokopu_pfp.def \
+		--new $(ECO21_SYNTH) --kit $(ECO3_KIT) --phy-lib $(FLOW_PHY_LIB) --mapper "$(MAP_CONE)" \
+		--out $(ECO21_BUILD)/plan
+	$(EQUIVALENCE) $(ECO21_BUILD)/plan/patched.v --golden $(ECO21_SYNTH) \
+		--work $(ECO21_BUILD)/plan_equivalence --budget 900
+
+eco21-synth: $(ECO21_SYNTH)
+eco21-plan: $(ECO21_BUILD)/plan/changes.tsv
+
+# --- layout -------------------------------------------------------------------
+
+define eco21_run
+	@mkdir -p $(ECO21_BUILD)/logs
+	@echo "flow: ECO 2.1 $(1)"
+	@$(2) $(ECO21_ENV) $(PNR) flow/$(1).tcl > $(ECO21_BUILD)/logs/$(1).log 2>&1 || \
+		{ tail -n 30 $(ECO21_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(ECO21_BUILD)/eco21_applied.def: $(ECO21_BUILD)/stamps/apply.sha
+	$(call eco21_run,eco21_apply,ECO_START=$(ECO21_START)/kokopu_pfp.odb ECO_CHANGES=$(ECO21_BUILD)/plan/changes.tsv \
+		ECO_OUT=$(ECO21_BUILD))
+
+# Only the changed nets are routed, with every other net held as a special
+# net, the approach of release 1.3's routing ECO; the splice takes their wires
+# back into the applied DEF and the comparison holds every other net and every
+# M8, V8 and M9 shape to release 2.0's final DEF.
+$(ECO21_BUILD)/spliced.def: $(ECO21_BUILD)/stamps/route.sha
+	python3 scripts/eco_route.py hold --def $(ECO21_BUILD)/eco21_applied.def --nets $(ECO21_BUILD)/route_nets.txt \
+		--lef $(ECO3_TECH_LEF) --out $(ECO21_BUILD)/scratch.def
+	$(call eco21_run,eco3_route,ECO_SCRATCH=$(ECO21_BUILD)/scratch.def ECO_OUT=$(ECO21_BUILD))
+	python3 scripts/eco_route.py splice --def $(ECO21_BUILD)/eco21_applied.def --routed $(ECO21_BUILD)/routed.def \
+		--nets $(ECO21_BUILD)/route_nets.txt --lef $(ECO3_TECH_LEF) --out $(ECO21_BUILD)/spliced.def
+	python3 scripts/eco_route.py compare --start $(ECO21_START)/kokopu_pfp.def --final $(ECO21_BUILD)/spliced.def \
+		--nets $(ECO21_BUILD)/route_nets.txt --lef $(ECO3_TECH_LEF) --metal-only
+	python3 scripts/eco_route.py connect --def $(ECO21_BUILD)/spliced.def --nets $(ECO21_BUILD)/route_nets.txt \
+		--lef $(ECO3_LEFS)
+
+# checks, netlist, SPEF and timing reports, then the final netlist proved equal
+# to the new synthesis
+$(ECO21_BUILD)/final/kokopu_pfp.odb $(ECO21_BUILD)/final/kokopu_pfp.def $(ECO21_BUILD)/final/kokopu_pfp.v \
+		$(ECO21_BUILD)/final/kokopu_pfp.spef &: $(ECO21_BUILD)/stamps/finish.sha
+	$(call eco21_run,eco3_finish,ECO_ROUTED=$(ECO21_BUILD)/spliced.def ECO_OUT=$(ECO21_BUILD))
+	$(EQUIVALENCE) $(ECO21_BUILD)/final/kokopu_pfp.v --golden $(ECO21_SYNTH) \
+		--work $(ECO21_BUILD)/final_equivalence --budget 900
+
+$(ECO21_BUILD)/final/kokopu_pfp.gds: $(ECO21_BUILD)/stamps/gds.sha
+	@echo "flow: gds of release 2.1"
+	@$(ECO21_ENV) $(KLAYOUT) -r scripts/gds_merge.py > $(ECO21_BUILD)/logs/gds.log 2>&1 || \
+		{ tail -n 30 $(ECO21_BUILD)/logs/gds.log; exit 1; }
+
+$(ECO21_BUILD)/final/kokopu_pfp.png: $(ECO21_BUILD)/stamps/layout_picture.sha
+	@echo "flow: layout picture of release 2.1"
+	@$(ECO21_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_picture.tcl \
+		> $(ECO21_BUILD)/logs/layout_picture.log 2>&1 || { tail -n 30 $(ECO21_BUILD)/logs/layout_picture.log; exit 1; }
+
+eco21: $(ECO21_BUILD)/final/kokopu_pfp.def
+eco21-final: $(ECO21_BUILD)/final/kokopu_pfp.gds $(ECO21_BUILD)/final/kokopu_pfp.png
+
+.PHONY: eco21-synth eco21-plan eco21 eco21-final

@@ -665,6 +665,9 @@ def splice(arguments):
         if before.pins() != after.pins():
             raise EcoError("net %s joins other pins in %s than in %s" % (name, routed.path, original.path))
         if not after.wiring():
+            # A net left with its driver alone, once its loads have moved, needs none.
+            if len(before.pins()) <= 1:
+                continue
             raise EcoError("net %s has no wiring in %s" % (name, routed.path))
         head, _, _, tail = before.split()
         _, separator, wiring, _ = after.split()
@@ -807,12 +810,16 @@ def compare(arguments):
         sum(lost.values()), sum(gained.values()), ", such as " + "; ".join(examples) if examples else ""))
     failed += bool(lost or gained)
 
-    # the rest, for information
+    # the rest, for information, or judged for a metal-only change
     for section_name in ("COMPONENTS", "PINS"):
         bounds_before, bounds_after = start.bounds[section_name], final.bounds[section_name]
         same = (bounds_before and bounds_after and
                 start.text[bounds_before[0]:bounds_before[3]] == final.text[bounds_after[0]:bounds_after[3]])
-        print("NOTE %s %s" % (section_name, "the same" if same else "differ (not judged here)"))
+        if arguments.metal_only:
+            print("%s %s %s" % ("PASS" if same else "FAIL", section_name, "the same" if same else "differ"))
+            failed += not same
+        else:
+            print("NOTE %s %s" % (section_name, "the same" if same else "differ (not judged here)"))
 
     if failed:
         print("compare: FAIL")
@@ -1052,6 +1059,8 @@ def main():
     command.add_argument("--lef", nargs="+", required=True, help="the technology LEF")
     command.add_argument("--frozen-layers", default="M8,V8,M9", help="layers whose shapes must not change")
     command.add_argument("--removed", help="nets that the change deletes, one a line")
+    command.add_argument("--metal-only", action="store_true",
+                         help="fail unless COMPONENTS and PINS are the same, byte for byte")
 
     command = commands.add_parser("connect", help="look for opens on the listed nets")
     command.add_argument("--def", dest="def_file", required=True)
