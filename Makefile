@@ -75,19 +75,33 @@ model:
 model-1.3: eco3-source
 	$(MAKE) -C $(ECO3_SOURCE)/formal
 
-# Release 2.0 from a clean checkout: the 1.2 GHz grade built by the flow from
-# release 1.3's patched sources to GDS, its hand-off views, the sign-off command
-# with its configuration, then our own checks on its layout
+# Release 2.1 from a clean checkout: release 2.0 built by the flow to GDS, the
+# metal-only ECO of revision 0x03 on it from its spare cells, the ECO's hand-off
+# views, the sign-off command with its configuration, then our own checks on
+# its layout
 ECO_CONFIG := signoff/kokopu_pfp_eco.toml
 ECO2_CONFIG := signoff/kokopu_pfp_eco2.toml
 ECO3_CONFIG := signoff/kokopu_pfp_eco3.toml
 
-signoff: check-generated $(GRADE_DESIGN) grade-final
+signoff: check-generated $(GRADE_DESIGN) $(ECO21_DESIGN) grade-final eco21-final
+	@status=0; \
+	$(MAKE) --no-print-directory eco21-views || status=1; \
+	signoff run $(ECO21_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Release 2.0 as it was signed off: its layout, views, configuration and
+# checks, and its final DEF against the checksum of its record
+signoff-2.0: check-generated $(GRADE_DESIGN) grade-final
 	@status=0; \
 	$(MAKE) --no-print-directory grade-views || status=1; \
 	signoff run $(GRADE_CONFIG) -j 8 || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-2.0 || status=1; \
+	$(MAKE) --no-print-directory check-release-2.0 || status=1; \
 	exit $$status
+
+check-release-2.0: grade-final
+	python3 scripts/record_checksum.py --record runs/release_2_0.rst --file $(GRADE_BUILD)/final/kokopu_pfp.def
 
 # Release 1.3 as it was signed off: release 1.0's layout with its own scripts,
 # release 1.1's grid ECO on it, the second grid ECO on that, the functional ECO
@@ -150,4 +164,4 @@ check-bumps-1.2:
 	$(MAKE) --no-print-directory check-bumps CHECK_LAYOUT=$(ECO2_BUILD) CHECK_CONFIG=$(ECO2_CONFIG)
 
 .PHONY: check-generated rebuilt test-python function function-1.0 function-1.3 synth synth-units equivalence early model \
-	model-1.3 signoff signoff-1.3 check-release-1.3 release-1.3-pins signoff-1.2 signoff-1.1 signoff-1.0 ci ci-1.3 check-bumps-1.2
+	model-1.3 signoff signoff-2.0 check-release-2.0 signoff-1.3 check-release-1.3 release-1.3-pins signoff-1.2 signoff-1.1 signoff-1.0 ci ci-1.3 check-bumps-1.2

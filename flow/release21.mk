@@ -78,6 +78,7 @@ $(ECO21_BUILD)/plan/changes.tsv: $(ECO21_BUILD)/stamps/plan.sha
 		--out $(ECO21_BUILD)/plan
 	$(EQUIVALENCE) $(ECO21_BUILD)/plan/patched.v --golden $(ECO21_SYNTH) \
 		--work $(ECO21_BUILD)/plan_equivalence --budget 900
+	cp $(GRADE_BUILD)/scan_chains.txt $(GRADE_BUILD)/scan_order.txt $(ECO21_BUILD)/
 
 eco21-synth: $(ECO21_SYNTH)
 eco21-plan: $(ECO21_BUILD)/plan/changes.tsv
@@ -132,3 +133,24 @@ eco21: $(ECO21_BUILD)/final/kokopu_pfp.def
 eco21-final: $(ECO21_BUILD)/final/kokopu_pfp.gds $(ECO21_BUILD)/final/kokopu_pfp.png
 
 .PHONY: eco21-synth eco21-plan eco21 eco21-final
+
+# the paths that the new wires touch
+$(ECO21_BUILD)/reports/eco21_paths.tsv: flow/eco21_paths.tcl $(ECO21_BUILD)/final/kokopu_pfp.spef
+	$(call eco21_run,eco21_paths,ECO_OUT=$(ECO21_BUILD))
+
+eco21-paths: $(ECO21_BUILD)/reports/eco21_paths.tsv
+.PHONY: eco21-paths
+
+# --- hand-off views -------------------------------------------------------------
+
+ECO21_VIEW_VARS = $(GRADE_VARS) FLOW_BUILD=$(ECO21_BUILD) FLOW_NETLIST=$(ECO21_SYNTH) \
+	VIEW_BUILD=$(ECO21_BUILD) VIEW_CONFIG=$(ECO21_CONFIG)
+
+eco21-views: eco21-final
+	$(MAKE) --no-print-directory views $(ECO21_VIEW_VARS)
+	$(MAKE) --no-print-directory check-spares CHECK_LAYOUT=$(ECO21_BUILD) CHECK_CONFIG=$(ECO21_CONFIG)
+
+eco21-tables: eco21-final
+	$(MAKE) --no-print-directory integration-tables $(ECO21_VIEW_VARS) RUN="$(RUN)"
+
+.PHONY: eco21-views eco21-tables

@@ -201,6 +201,17 @@ clone of commit 6b8d91d, Rumur v2025.02.02, 3.8 minutes): the pipeline model
 error, and each of the seven seeded faults gave its counterexample, as the
 model's make rules require.
 
+Final DEF checksum
+------------------
+
+The final DEF of release 2.0, ``build/kokopu_pfp_1200/final/kokopu_pfp.def``,
+has the sha256 checksum
+``9f0107f5f01c469ee804f0922d3b511827e8534b549ef4266d4cce30d5ed04de``. A
+clean clone of commit e7df5f6 rebuilt it with ``make grade-final`` (13
+minutes), and so did the work tree at commit 81be3dd, byte for byte. ``make
+signoff-2.0`` compares its final DEF with this checksum (``make
+check-release-2.0``), as ``make signoff-1.3`` does for release 1.3.
+
 Not run, or open
 ----------------
 

@@ -1,20 +1,22 @@
 # Own sign-off checks of kokopu_pfp, for the targets that the sign-off command does not measure.
 # The Makefile includes this file after tools/tools.mk and flow/flow.mk.
 
-# The checks judge release 2.0, the 1.2 GHz grade, unless CHECK_LAYOUT and
-# CHECK_CONFIG name an earlier release's build and configuration (make
-# checks-1.3, checks-1.2, checks-1.1, checks-1.0).
-CHECK_LAYOUT ?= $(GRADE_BUILD)
-CHECK_CONFIG ?= $(GRADE_CONFIG)
+# The checks judge release 2.1, the metal-only ECO of the 1.2 GHz grade,
+# unless CHECK_LAYOUT and CHECK_CONFIG name an earlier release's build and
+# configuration (make checks-2.0, checks-1.3, checks-1.2, checks-1.1, checks-1.0).
+CHECK_LAYOUT ?= $(ECO21_BUILD)
+CHECK_CONFIG ?= $(ECO21_CONFIG)
 CHECK_BUILD ?= $(CHECK_LAYOUT)/checks
 CHECK_NETLIST ?= $(CHECK_LAYOUT)/final/kokopu_pfp.v
 CHECK_DEF ?= $(CHECK_LAYOUT)/final/kokopu_pfp.def
-CHECK_CHAINS ?= $(CHECK_LAYOUT)/scan_chains.txt
-CHECK_ORDER ?= $(CHECK_LAYOUT)/scan_order.txt
+CHECK_RELEASE_2_1 := $(filter $(ECO21_CONFIG),$(CHECK_CONFIG))
+# The ECO keeps release 2.0's scan chains, and the shift check proves them on its netlist.
+CHECK_CHAINS ?= $(if $(CHECK_RELEASE_2_1),$(GRADE_BUILD),$(CHECK_LAYOUT))/scan_chains.txt
+CHECK_ORDER ?= $(if $(CHECK_RELEASE_2_1),$(GRADE_BUILD),$(CHECK_LAYOUT))/scan_order.txt
 CHECK_RELEASE_1_3 := $(filter signoff/kokopu_pfp_eco3.toml,$(CHECK_CONFIG))
-CHECK_GRADE := $(filter $(GRADE_CONFIG),$(CHECK_CONFIG))
-CHECK_SYNTH ?= $(if $(CHECK_GRADE),$(GRADE_BUILD),$(if $(CHECK_RELEASE_1_3),$(ECO3_BUILD),$(FLOW_BUILD)))/synth/kokopu_pfp.v
-CHECK_DESIGN ?= $(if $(CHECK_GRADE),$(GRADE_DESIGN),$(if $(CHECK_RELEASE_1_3),$(ECO3_SOURCE)/design.json,design.json))
+CHECK_GRADE := $(filter $(GRADE_CONFIG) $(ECO21_CONFIG),$(CHECK_CONFIG))
+CHECK_SYNTH ?= $(if $(CHECK_RELEASE_2_1),$(ECO21_BUILD),$(if $(CHECK_GRADE),$(GRADE_BUILD),$(if $(CHECK_RELEASE_1_3),$(ECO3_BUILD),$(FLOW_BUILD))))/synth/kokopu_pfp.v
+CHECK_DESIGN ?= $(if $(CHECK_RELEASE_2_1),$(ECO21_DESIGN),$(if $(CHECK_GRADE),$(GRADE_DESIGN),$(if $(CHECK_RELEASE_1_3),$(ECO3_SOURCE)/design.json,design.json)))
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(CHECK_CONFIG)))
 
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
@@ -110,10 +112,13 @@ bump-array: $(ECO_BUILD)/final/kokopu_pfp.def
 # and signal net; the functional ECO keeps every signal net outside its plan,
 # and M8, V8 and M9, byte for byte.
 ECO_START_LAYOUT ?= $(if $(filter signoff/kokopu_pfp_eco.toml,$(CHECK_CONFIG)),$(FLOW_BUILD),\
-	$(if $(CHECK_RELEASE_1_3),$(ECO2_BUILD),$(ECO_BUILD)))
+	$(if $(CHECK_RELEASE_1_3),$(ECO2_BUILD),$(if $(CHECK_RELEASE_2_1),$(GRADE_BUILD),$(ECO_BUILD))))
 
 check-eco-nets: $(CHECK_DEF) $(ECO_START_LAYOUT)/final/kokopu_pfp.def
-ifneq ($(CHECK_RELEASE_1_3),)
+ifneq ($(CHECK_RELEASE_2_1),)
+	python3 scripts/eco_route.py compare --start $(ECO_START_LAYOUT)/final/kokopu_pfp.def --final $(CHECK_DEF) \
+		--nets $(CHECK_LAYOUT)/route_nets.txt --lef $(ECO3_TECH_LEF) --metal-only
+else ifneq ($(CHECK_RELEASE_1_3),)
 	python3 scripts/eco_route.py compare --start $(ECO_START_LAYOUT)/final/kokopu_pfp.def --final $(CHECK_DEF) \
 		--nets $(CHECK_LAYOUT)/route_nets.txt --removed $(CHECK_LAYOUT)/plan/removed_nets.txt --lef $(ECO3_TECH_LEF)
 else
@@ -140,6 +145,9 @@ endif
 ifneq ($(CHECK_RELEASE_1_3),)
 CHECKS += check-eco-counts
 endif
+ifneq ($(CHECK_RELEASE_2_1),)
+CHECKS += check-eco-nets check-eco-counts
+endif
 
 checks:
 	@failed=""; \
@@ -148,6 +156,9 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
+
+checks-2.0:
+	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(GRADE_BUILD) CHECK_CONFIG=$(GRADE_CONFIG)
 
 checks-1.3:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO3_BUILD) CHECK_CONFIG=signoff/kokopu_pfp_eco3.toml
@@ -161,5 +172,5 @@ checks-1.1:
 checks-1.0:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(FLOW_BUILD) CHECK_CONFIG=signoff/kokopu_pfp.toml
 
-.PHONY: checks checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins check-grid check-spares \
+.PHONY: checks checks-2.0 checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins check-grid check-spares \
 	$(CHECKS)

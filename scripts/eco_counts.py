@@ -15,6 +15,9 @@ def lines(path):
 def counts(build):
     build = Path(build)
     changes = [line.split("\t") for line in lines(build / "plan" / "changes.tsv")]
+    plan = json.loads((build / "plan" / "plan.json").read_text())
+    if "spares_used" in plan:
+        return metal_only_counts(build, changes, plan)
     planned = {fields[1] for fields in changes if fields[0] == "add"}
     removed_logic = set(json.loads((build / "plan" / "plan.json").read_text())["removed_logic"])
     if not removed_logic <= {fields[1] for fields in changes if fields[0] == "remove"}:
@@ -28,6 +31,23 @@ def counts(build):
         "cells_removed": len(removed_logic),
         "cells_moved": 0,
         "nets_rerouted": len(lines(build / "route_nets.txt")) + len(lines(build / "plan" / "removed_nets.txt")),
+    }
+
+
+def metal_only_counts(build, changes, plan):
+    """A spare-cell plan holds new nets and connections alone, and routes the nets whose pins change."""
+    kinds = {fields[0] for fields in changes}
+    if not kinds <= {"net", "connect"}:
+        raise SystemExit(f"eco_counts: a metal-only plan holds {sorted(kinds - {'net', 'connect'})} lines")
+    for figure in ("cells_added", "cells_removed", "cells_moved", "cells_resized"):
+        if plan.get(figure) != 0:
+            raise SystemExit(f"eco_counts: the plan gives {figure} {plan.get(figure)}")
+    return {
+        "cells_added": 0,
+        "cells_removed": 0,
+        "cells_resized": 0,
+        "cells_moved": 0,
+        "nets_rerouted": len(lines(build / "route_nets.txt")),
     }
 
 

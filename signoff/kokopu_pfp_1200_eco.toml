@@ -159,6 +159,37 @@ names = ["md_req_data[1]", "md_req_data[2]", "md_req_data[3]", "md_req_data[4]",
 reason = "each metadata byte carries the poison in bit 0, and bits 7 to 1 are zero by format"
 
 
+# Metal-only ECO on release 2.0's routed layout (flow/eco21_apply.tcl, planned by
+# scripts/eco_spares.py): spare cells of release 2.0's pool take the changed logic, and only
+# the changed nets are routed anew. The start is release 2.0's final DEF, which make rebuilds.
+[frozen]
+start = "build/kokopu_pfp_1200/final/kokopu_pfp.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "revision 0x03 is made in the metal layers alone: every cell, fill and tap cell keeps its place, size and threshold voltage, the clock tree stays, and M8, V8 and M9 stay as release 2.0 has them"
+
+# The plan's own counts (runs/release_2_1.rst): no cell added, removed, resized or moved,
+# and the nets that the plan reconnects routed anew. make check-eco-counts recounts them.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 59
+
 # Bumps on M9: release 1.1's array, one regular array of each net, the VSS
 # array at a fixed offset from the VDD array, none over the PHY's footprint.
 # Written by scripts/bump_array.py; make check-bumps compares them with the

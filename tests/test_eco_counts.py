@@ -40,3 +40,28 @@ def test_a_repair_that_removed_an_unplanned_cell_fails(tmp_path):
     result = run("--build", str(build))
     assert result.returncode != 0
     assert "did not add" in result.stderr
+
+
+METAL_ONLY = ROOT / "tests" / "cases" / "eco21_counts"
+
+
+def test_metal_only_plan_counts_its_routed_nets(tmp_path):
+    result = run("--build", str(METAL_ONLY))
+    assert result.returncode == 0
+    assert result.stdout.split("\n")[:5] == ["cells_added 0", "cells_removed 0", "cells_resized 0", "cells_moved 0",
+                                            "nets_rerouted 5"]
+    good = tmp_path / "good.toml"
+    good.write_text("".join(f'[[goal]]\nfigure = "{figure}"\nmax = {value}\n\n' for figure, value in
+                            (("cells_added", 0), ("cells_removed", 0), ("cells_resized", 0), ("cells_moved", 0),
+                             ("nets_rerouted", 5))))
+    assert run("--build", str(METAL_ONLY), "--check", str(good)).returncode == 0
+
+
+def test_metal_only_plan_with_a_new_cell_fails(tmp_path):
+    build = tmp_path / "build"
+    shutil.copytree(METAL_ONLY, build)
+    changes = build / "plan" / "changes.tsv"
+    changes.write_text(changes.read_text() + "add\teco21_new\tINVx1_ASAP7_75t_L\t0\t0\tN\n")
+    result = run("--build", str(build))
+    assert result.returncode != 0
+    assert "metal-only plan holds ['add']" in result.stderr
