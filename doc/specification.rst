@@ -1639,9 +1639,79 @@ Open points of the grade
   team is asked to confirm it at 1.2 GHz (Kokopu-PFP integration notes).
 * Timing through the SRAMs rests on their typical-only view with a 10%
   derate, as at 1.125 GHz.
-* The spare cells carry no fix. Release 2.0 still has the weakness of
-  section "Spare cells", and the port interface document's advice to software
-  stands.
+* The spare cells of release 2.0 carry no fix. Release 2.0 still has the
+  weakness of section "Spare cells", and the port interface document's
+  advice to software stands for it. Release 2.1 makes the fix from the pool
+  (section "Revision 0x03").
+
+Revision 0x03
+=============
+
+Release 2.1 is revision 0x03 of the register map, the fix of section "Spare
+cells" made in the metal layers of release 2.0. Each acknowledge is held
+through a ``clk`` reset while its synchronized request stays asserted, and
+``ID`` reads 0x4B50_0308 at 8 lanes. Nothing else that software or the ports
+see changes. The RTL, testbench, models and design file are release 2.0's
+with a second patch, ``eco/ack_hold.patch``, applied after
+``eco/tag_errors.patch`` to a copy under ``build/eco21/src``, so releases 1.0
+to 2.0 still build from ``rtl/`` and ``tb/``.
+
+The synchronizers ``u_command_sync`` and ``u_inject_sync`` have no reset, so
+a request that is still asserted reads 1 all through a ``clk`` reset, and the
+held acknowledge keeps ``apply`` and ``inject_arm`` low once the reset ends.
+A request that is raised during the reset finds its acknowledge low and is
+carried out once, in the first cycle after the reset. An injection that is
+armed but not yet applied when the reset comes is dropped with the rest of
+the injection state and carried out once after the reset, because its
+acknowledge was never set.
+
+From netlist to spares
+----------------------
+
+The plan follows release 1.3's way of finding the changed cones.
+``scripts/eco_spares.py`` simulates release 2.0's routed netlist and the
+synthesis of the patched RTL from the same named sources, and every register
+input or output port whose values differ is a changed endpoint. There are
+three: the D pins of ``command_ack_q`` and ``inject_ack_q`` and the input of
+the output buffer of ``ahb_hrdata[8]``. A fourth, a register of the drain
+whose new synthesis reads more sources but gives the same values, is left
+alone, and the plan's proof covers it. Each new cone is copied from the
+synthesis down to nets that the layout already has, written as a small
+module, and mapped again by synthesis onto the pool's logic types alone.
+Where a leaf of a small cone has its complement in the layout as well (a
+flop's QN and its inverted copy, say), every choice of polarity is mapped
+and the smallest result is kept. Each gate then takes the free spare of its
+type nearest to its loads and to the drivers of its inputs.
+
+The synthesis cut the handshake cones at the reset and the flops' own
+outputs rather than at the old D net, so each handshake took one gate, not
+the two of section "Fix at gate level".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Endpoint
+     - Spares
+     - Gate
+   * - ``command_ack_q`` D
+     - 1
+     - ``AOI21x1``, from the reset term, ``command_ack_q``'s QN and the
+       synchronizer's QN
+   * - ``inject_ack_q`` D
+     - 1
+     - ``AO22x1``, ``(ack & request) | (!reset & armed & applied)`` from
+       existing nets
+   * - ``ahb_hrdata[8]``
+     - 18
+     - the whole read multiplexer of bit 8 over ten register sources, as
+       synthesis of the new RTL builds it, in ``NOR2``, ``OAI21``,
+       ``AOI21`` and ``INV`` gates
+
+The old D logic of the two acknowledges and the old bit 8 multiplexer stay
+in place with their outputs unread (nine cells), because a metal-only change
+removes no cell. The plan and its counts are recorded in
+``runs/release_2_1.rst``.
 
 Test
 ====

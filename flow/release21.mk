@@ -136,9 +136,14 @@ eco21-final: $(ECO21_BUILD)/final/kokopu_pfp.gds $(ECO21_BUILD)/final/kokopu_pfp
 
 # the paths that the new wires touch
 $(ECO21_BUILD)/reports/eco21_paths.tsv: flow/eco21_paths.tcl $(ECO21_BUILD)/final/kokopu_pfp.spef
-	$(call eco21_run,eco21_paths,ECO_OUT=$(ECO21_BUILD))
+	$(call eco21_run,eco21_paths,ECO_OUT=$(ECO21_BUILD) ECO_NETS=$(ECO21_BUILD)/route_nets.txt ECO_REPORT=$@)
 
-eco21-paths: $(ECO21_BUILD)/reports/eco21_paths.tsv
+# the same nets on release 2.0's layout, before the change
+$(ECO21_BUILD)/reports/eco21_paths_before.tsv: flow/eco21_paths.tcl $(GRADE_BUILD)/final/kokopu_pfp.spef \
+		$(ECO21_BUILD)/eco21_applied.def
+	$(call eco21_run,eco21_paths,ECO_OUT=$(GRADE_BUILD) ECO_NETS=$(ECO21_BUILD)/route_nets.txt ECO_REPORT=$@)
+
+eco21-paths: $(ECO21_BUILD)/reports/eco21_paths.tsv $(ECO21_BUILD)/reports/eco21_paths_before.tsv
 .PHONY: eco21-paths
 
 # --- hand-off views -------------------------------------------------------------
