@@ -28,8 +28,8 @@ check-generated:
 	for f in $(notdir $(PHY_VIEWS)); do cmp views/$$f build/views/$$f || exit 1; done
 
 # the sign-off's comparison of the committed PHY views with those just written
-rebuilt: check-generated $(GRADE_DESIGN)
-	signoff run $(GRADE_CONFIG) --only rebuilt --out build/signoff/rebuilt
+rebuilt: check-generated $(ECO21_DESIGN)
+	signoff run $(ECO21_CONFIG) --only rebuilt --out build/signoff/rebuilt
 
 # unit tests of the model and the own checks
 test-python:
@@ -149,11 +149,17 @@ signoff-1.0: check-generated final views
 	$(MAKE) --no-print-directory checks-1.0 || status=1; \
 	exit $$status
 
-# what continuous integration runs on every landing: release 2.0's bench, coverage
-# and mutants, its flow through detailed placement with the floorplan check, the
-# placed netlist's equivalence with the patched RTL, and the sign-off's early
-# checks on the placed layout
-ci: check-generated rebuilt test-python function grade-placed grade-check_floorplan grade-equivalence grade-early
+# what continuous integration runs on every landing: release 2.1's bench,
+# coverage and mutants, the grade's flow through detailed placement with the
+# floorplan check, the placed netlist's equivalence with release 2.0's patched
+# RTL, the sign-off's early checks on the placed layout, and release 2.1's ECO
+# plan on release 2.0's routed layout with its proof against the synthesis of
+# revision 0x03
+ci: check-generated rebuilt test-python function-2.1 grade-placed grade-check_floorplan grade-equivalence grade-early \
+	eco21-plan
+
+# what continuous integration ran for release 2.0
+ci-2.0: check-generated test-python function grade-placed grade-check_floorplan grade-equivalence grade-early
 
 # what continuous integration ran up to release 1.3
 ci-1.3: check-generated rebuilt test-python function-1.0 function-1.3 synth placed check_floorplan equivalence early \
@@ -164,4 +170,4 @@ check-bumps-1.2:
 	$(MAKE) --no-print-directory check-bumps CHECK_LAYOUT=$(ECO2_BUILD) CHECK_CONFIG=$(ECO2_CONFIG)
 
 .PHONY: check-generated rebuilt test-python function function-1.0 function-1.3 synth synth-units equivalence early model \
-	model-1.3 signoff signoff-2.0 check-release-2.0 signoff-1.3 check-release-1.3 release-1.3-pins signoff-1.2 signoff-1.1 signoff-1.0 ci ci-1.3 check-bumps-1.2
+	model-1.3 signoff signoff-2.0 check-release-2.0 ci-2.0 signoff-1.3 check-release-1.3 release-1.3-pins signoff-1.2 signoff-1.1 signoff-1.0 ci ci-1.3 check-bumps-1.2

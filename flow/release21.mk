@@ -48,6 +48,11 @@ ECO21_START := $(GRADE_BUILD)/final
 ECO21_ENV = FLOW_BUILD=$(ECO21_BUILD) FLOW_NETLIST=$(ECO21_SYNTH) FLOW_SDC=$(GRADE_SDC) \
 	FLOW_PHY_LEF=$(FLOW_PHY_LEF) FLOW_PHY_LIB=$(FLOW_PHY_LIB) FLOW_SETTINGS=$(GRADE_SETTINGS)
 
+# Release 2.0's routed layout comes from the grade's own targets. The stamps
+# below hash it, so an unchanged rebuild starts nothing here.
+$(ECO21_START)/kokopu_pfp.v $(ECO21_START)/kokopu_pfp.def $(ECO21_START)/kokopu_pfp.odb \
+	$(ECO21_START)/kokopu_pfp.spef &: grade-finish ;
+
 $(ECO21_BUILD)/stamps/synth.sha: $(ECO21_BUILD)/stamps/source.sha tools/synth.tcl $(GRADE_SDC) $(FLOW_PHY_LIB)
 $(ECO21_BUILD)/stamps/plan.sha: scripts/eco_spares.py scripts/eco_patch.py tools/map_cone.tcl $(EQUIVALENCE_INPUTS) \
 	$(ECO21_SYNTH) $(ECO21_START)/kokopu_pfp.v $(ECO21_START)/kokopu_pfp.def
@@ -85,11 +90,12 @@ eco21-plan: $(ECO21_BUILD)/plan/changes.tsv
 
 # --- layout -------------------------------------------------------------------
 
+# $(call eco21_run,STAGE,VARIABLES[,LOG]) runs flow/STAGE.tcl into logs/LOG.log (STAGE.log by default)
 define eco21_run
 	@mkdir -p $(ECO21_BUILD)/logs
 	@echo "flow: ECO 2.1 $(1)"
-	@$(2) $(ECO21_ENV) $(PNR) flow/$(1).tcl > $(ECO21_BUILD)/logs/$(1).log 2>&1 || \
-		{ tail -n 30 $(ECO21_BUILD)/logs/$(1).log; exit 1; }
+	@$(2) $(ECO21_ENV) $(PNR) flow/$(1).tcl > $(ECO21_BUILD)/logs/$(or $(3),$(1)).log 2>&1 || \
+		{ tail -n 30 $(ECO21_BUILD)/logs/$(or $(3),$(1)).log; exit 1; }
 endef
 
 $(ECO21_BUILD)/eco21_applied.def: $(ECO21_BUILD)/stamps/apply.sha
@@ -141,7 +147,7 @@ $(ECO21_BUILD)/reports/eco21_paths.tsv: flow/eco21_paths.tcl $(ECO21_BUILD)/fina
 # the same nets on release 2.0's layout, before the change
 $(ECO21_BUILD)/reports/eco21_paths_before.tsv: flow/eco21_paths.tcl $(GRADE_BUILD)/final/kokopu_pfp.spef \
 		$(ECO21_BUILD)/eco21_applied.def
-	$(call eco21_run,eco21_paths,ECO_OUT=$(GRADE_BUILD) ECO_NETS=$(ECO21_BUILD)/route_nets.txt ECO_REPORT=$@)
+	$(call eco21_run,eco21_paths,ECO_OUT=$(GRADE_BUILD) ECO_NETS=$(ECO21_BUILD)/route_nets.txt ECO_REPORT=$@,eco21_paths_before)
 
 eco21-paths: $(ECO21_BUILD)/reports/eco21_paths.tsv $(ECO21_BUILD)/reports/eco21_paths_before.tsv
 .PHONY: eco21-paths

@@ -21,6 +21,8 @@ import eco_patch  # noqa: E402
 SPARE = re.compile(r"^spare_(\d+)_")
 # Leaves are offered in both polarities where the layout has both, up to this many leaves.
 POLARITY_LEAVES = 6
+# how deep into the old endpoint's own logic the single-gate search looks for nets
+REWIRE_DEPTH = 3
 
 
 class PlanError(Exception):
@@ -142,6 +144,13 @@ def read_mapped(text, cells):
     return gates
 
 
+def output_pin(cells, master):
+    outputs = [pin for pin, direction in cells[master]["pins"].items() if direction == "output"]
+    if len(outputs) != 1:
+        raise PlanError(f"{master} has {len(outputs)} outputs")
+    return outputs[0]
+
+
 def map_cone(mapper, verilog, pool, work):
     cone = work / "cone.v"
     mapped = work / "mapped.v"
@@ -151,6 +160,115 @@ def map_cone(mapper, verilog, pool, work):
     if result.returncode != 0 or not mapped.exists():
         raise PlanError(f"the mapping of a cone failed:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
     return mapped.read_text()
+
+
+def old_cone_nets(patch, net, depth):
+    """Nets of the old logic that makes net, down to the given depth."""
+    found, frontier = {net}, [net]
+    for _ in range(depth):
+        following = []
+        for value in frontier:
+            driver = patch.old_drivers.get(value)
+            if not driver or driver[0] == "port":
+                continue
+            master, pins = patch.old.instances[driver[0]]
+            if patch.old.cells[master]["kind"] != "logic":
+                continue
+            for pin, source in pins.items():
+                if patch.old.direction(master, pin) != "output" and source not in found:
+                    found.add(source)
+                    following.append(source)
+        frontier = following
+    return found
+
+
+def single_gates(target, candidates, values, pool_types, cells):
+    """Every way one pool gate over the candidate nets gives the target's values: (master, {pin: net})."""
+    inverse = ~target
+    names = sorted(candidates)
+    found = []
+
+    def within(mask, outer):
+        return not np.any(mask & ~outer)
+
+    def equal(first, second):
+        return np.array_equal(first, second)
+
+    pairs_and = {}
+    pairs_or = {}
+    for i, first in enumerate(names):
+        for second in names[i:]:
+            pairs_and[(first, second)] = values[first] & values[second]
+            pairs_or[(first, second)] = values[first] | values[second]
+    for master in sorted(pool_types):
+        function = cells[master]["functions"]
+        pins = sorted(pin for pin in cells[master]["pins"] if cells[master]["pins"][pin] != "output")
+        kind = re.match(r"^([A-Z]+\d*)", master).group(1)
+        if kind == "INV":
+            found += [(master, {"A": net}) for net in names if equal(values[net], inverse)]
+        elif kind == "BUF":
+            found += [(master, {"A": net}) for net in names if equal(values[net], target)]
+        elif kind == "NAND2":
+            found += [(master, {"A": a, "B": b}) for (a, b), value in pairs_and.items() if equal(value, inverse)]
+        elif kind == "NOR2":
+            found += [(master, {"A": a, "B": b}) for (a, b), value in pairs_or.items() if equal(value, inverse)]
+        elif kind == "AOI21":
+            # !f = (A1 & A2) | B
+            products = [(pair, value) for pair, value in pairs_and.items() if within(value, inverse)]
+            singles = [net for net in names if within(values[net], inverse)]
+            for (a1, a2), value in products:
+                for b in singles:
+                    if equal(value | values[b], inverse):
+                        found.append((master, {"A1": a1, "A2": a2, "B": b}))
+        elif kind == "OAI21":
+            # !f = (A1 | A2) & B
+            sums = [(pair, value) for pair, value in pairs_or.items() if within(inverse, value)]
+            singles = [net for net in names if within(inverse, values[net])]
+            for (a1, a2), value in sums:
+                for b in singles:
+                    if equal(value & values[b], inverse):
+                        found.append((master, {"A1": a1, "A2": a2, "B": b}))
+        elif kind == "AO22":
+            # f = (A1 & A2) | (B1 & B2)
+            products = [(pair, value) for pair, value in pairs_and.items() if within(value, target)]
+            for index, ((a1, a2), first) in enumerate(products):
+                for (b1, b2), second in products[index:]:
+                    if equal(first | second, target):
+                        found.append((master, {"A1": a1, "A2": a2, "B1": b1, "B2": b2}))
+        else:
+            continue
+        if function and not set(pins) <= {"A", "B", "A1", "A2", "B1", "B2"}:
+            raise PlanError(f"pool type {master} has pins {pins} that the search does not know")
+    return found
+
+
+def unread_cells(netlist, connections):
+    """Logic cells, spares aside, whose outputs reach no register, macro or port once the connections are made."""
+    instances = {name: (master, dict(pins)) for name, (master, pins) in netlist.instances.items()}
+    for (name, pin), net in connections.items():
+        instances[name][1][pin] = net
+    loads = defaultdict(set)
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if netlist.direction(master, pin) != "output":
+                loads[net].add(name)
+    for port in netlist.outputs:
+        loads[port].add("port")
+    dead = set()
+    changed = True
+    while changed:
+        changed = False
+        for name, (master, pins) in instances.items():
+            if name in dead or SPARE.match(name) or netlist.cells[master]["kind"] != "logic":
+                continue
+            outputs = [net for pin, net in pins.items() if netlist.direction(master, pin) == "output"]
+            if outputs and not any(loads.get(net) for net in outputs):
+                dead.add(name)
+                changed = True
+                for pin, net in pins.items():
+                    if netlist.direction(master, pin) != "output":
+                        loads[net].discard(name)
+    return dead
 
 
 class Pool:
@@ -168,12 +286,15 @@ class Pool:
         self.types = set(self.free)
         self.used = {}
 
-    def take(self, master, target):
+    def nearest(self, master, target):
         if not self.free.get(master):
             raise PlanError(f"the pool has no free {master} left")
         x, y = target
-        best = min(self.free[master], key=lambda name: (abs(self.places[name][0] - x) + abs(self.places[name][1] - y),
+        return min(self.free[master], key=lambda name: (abs(self.places[name][0] - x) + abs(self.places[name][1] - y),
                                                         name))
+
+    def take(self, master, target):
+        best = self.nearest(master, target)
         self.free[master].remove(best)
         return best
 
@@ -221,26 +342,77 @@ def main():
         found = patch.match(~values, patch.old_support[net])
         return found if found and found != net else None
 
+    def usable(net):
+        driver = patch.old_drivers.get(net)
+        if net in ("1'b0", "1'b1") or driver is None or not patch.old_support.get(net):
+            return False
+        return driver[0] == "port" or not patch.old.instances[driver[0]][0].startswith("TIE")
+
+    def new_net_of(name, pin):
+        if name in new.instances:
+            return new.instances[name][1][pin]
+        # an output port's own buffer takes the port's new function at its input
+        master, pins = old.instances[name]
+        ports = [net for pin_name, net in pins.items() if old.direction(master, pin_name) == "output"
+                 and net in old.outputs]
+        if len(ports) != 1:
+            raise PlanError(f"{name}/{pin} is neither in the new synthesis nor a port's buffer")
+        return ports[0]
+
+    def map_best(order, leaves, net, complements):
+        flippable = [leaf for leaf in leaves if complements[leaf]] if len(leaves) <= POLARITY_LEAVES else []
+        best = None
+        for choice in itertools.product((False, True), repeat=len(flippable)):
+            flipped = {leaf: complements[leaf] for leaf, flip in zip(flippable, choice) if flip}
+            verilog, inputs = cone_verilog(patch, cells, order, leaves, net, flipped)
+            gates = read_mapped(map_cone(args.mapper, verilog, pool.types, work), cells)
+            cost = (len(gates), sum(len(pins) for _, _, pins in gates), sorted(flipped.items()))
+            if best is None or cost < best[0]:
+                best = (cost, gates, inputs)
+        return best[1], best[2]
+
     connections = {}
     new_nets = []
     endpoints = []
     used = []
+    methods = {}
     with tempfile.TemporaryDirectory() as scratch:
         work = Path(scratch)
         for name, pin in sorted(patch.changed):
             net = patch.reconnect[(name, pin)]
             order, leaves = cone_of(patch, net)
             complements = {leaf: complement(leaf) for leaf in leaves}
-            flippable = [leaf for leaf in leaves if complements[leaf]] if len(leaves) <= POLARITY_LEAVES else []
-            best = None
-            for choice in itertools.product((False, True), repeat=len(flippable)):
-                flipped = {leaf: complements[leaf] for leaf, flip in zip(flippable, choice) if flip}
-                verilog, inputs = cone_verilog(patch, cells, order, leaves, net, flipped)
-                gates = read_mapped(map_cone(args.mapper, verilog, pool.types, work), cells)
-                cost = (len(gates), sum(len(pins) for _, _, pins in gates), sorted(flipped.items()))
-                if best is None or cost < best[0]:
-                    best = (cost, gates, inputs)
-            _, gates, inputs = best
+            endpoint_place = layout.components[name][1:3]
+
+            # One spare gate over nets that the layout already has, the old cone's own
+            # among them, is tried first. The shortest wiring wins.
+            candidates = set(leaves) | old_cone_nets(patch, old.instances[name][1][pin], REWIRE_DEPTH)
+            candidates |= {complement(value) for value in list(candidates)} - {None}
+            candidates = {value for value in candidates if usable(value)}
+            target = patch.new_values[new_net_of(name, pin)]
+            choices = single_gates(target, candidates, patch.old_values, pool.types, cells)
+            best_single = None
+            for master, wiring in choices:
+                sources = sorted(set(wiring.values()))
+                points = [place_of(value) for value in sources]
+                centre = ((sum(x for x, _ in points) + 2 * endpoint_place[0]) / (len(points) + 2),
+                          (sum(y for _, y in points) + 2 * endpoint_place[1]) / (len(points) + 2))
+                spare = pool.nearest(master, centre)
+                sx, sy = pool.places[spare]
+                length = sum(abs(x - sx) + abs(y - sy) for x, y in points)
+                length += 2 * (abs(endpoint_place[0] - sx) + abs(endpoint_place[1] - sy))
+                cost = (length, master, sorted(wiring.items()))
+                if best_single is None or cost < best_single[0]:
+                    best_single = (cost, master, wiring, sources)
+            if best_single is not None:
+                _, master, wiring, sources = best_single
+                gates = [("rewire", master, {**{pin_name: identifier(value) for pin_name, value in wiring.items()},
+                                             output_pin(cells, master): "y"})]
+                inputs = sources
+                methods[(name, pin)] = f"one {master} over existing nets ({len(choices)} found)"
+            else:
+                gates, inputs = map_best(order, leaves, net, complements)
+                methods[(name, pin)] = "cone mapped onto the pool's types"
             stray = sorted({master for _, master, _ in gates} - pool.types)
             if stray:
                 raise PlanError(f"the mapping used {stray}, which the pool lacks")
@@ -309,7 +481,8 @@ def main():
             connections[(name, pin)] = net_of["y"]
             endpoints.append({"endpoint": f"{name}/{pin}", "old_net": old_net, "new_net": net_of["y"],
                               "leaves": [port_nets[identifier(leaf)] for leaf in inputs],
-                              "synthesis_cells": len(order), "spares": len(gates)})
+                              "synthesis_cells": len(order), "spares": len(gates),
+                              "method": methods[(name, pin)]})
 
     # every pin of a used spare is connected, so none floats once it leaves its tie
     for entry in used:
@@ -337,7 +510,7 @@ def main():
     view.reconnect = connections
     eco_patch.write_verilog(args.out / "patched.v", args.old, view)
 
-    dead = sorted(patch.removed)
+    dead = sorted(unread_cells(full, connections) - unread_cells(full, {}))
     remaining = {master: len(names) for master, names in sorted(pool.free.items())}
     plan = {
         "endpoints_changed": len(patch.changed),
@@ -358,8 +531,8 @@ def main():
     (args.out / "plan.json").write_text(json.dumps(plan, indent=1) + "\n")
     print(" ".join(f"{key} {value}" for key, value in plan.items() if isinstance(value, int)))
     for entry in endpoints:
-        print(f"{entry['endpoint']}: {entry['synthesis_cells']} synthesis cells, {entry['spares']} spares, "
-              f"leaves {' '.join(entry['leaves'])}")
+        print(f"{entry['endpoint']}: {entry['method']}, {entry['spares']} spares "
+              f"({entry['synthesis_cells']} cells in the new synthesis), leaves {' '.join(entry['leaves'])}")
 
 
 if __name__ == "__main__":
