@@ -11,6 +11,7 @@ from pathlib import Path
 from check_floorplan import Results, kind, read_def, read_settings
 
 TIE_OUTPUTS = {"H", "L"}
+USED_COLUMNS = ["spare", "type", "x_um", "y_um", "endpoint", "pins"]
 
 
 def read_lef_pins(paths):
@@ -61,6 +62,29 @@ def read_spec_table(path):
     return table
 
 
+def read_used(path):
+    """The ECO plan's spares: type, place in um, endpoint and the net of every pin, by name."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != USED_COLUMNS:
+        raise ValueError(f"{path}: the header is not {' '.join(USED_COLUMNS)}")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        pairs = [word.split("=") for word in fields[-1].split()] if len(fields) == len(USED_COLUMNS) else []
+        if not pairs or any(len(pair) != 2 or not all(pair) for pair in pairs):
+            raise ValueError(f"{path} line {number} is not '{' '.join(USED_COLUMNS)}' with PIN=NET pins: {line}")
+        name, master, x_um, y_um, endpoint = fields[:5]
+        if name in used:
+            raise ValueError(f"{path} line {number}: {name} is listed twice")
+        used[name] = {"type": master, "at": (float(x_um), float(y_um)), "endpoint": endpoint,
+                      "pins": dict(pairs)}
+    if not used:
+        raise ValueError(f"{path} lists no spare")
+    return used
+
+
 def expected_spares(settings):
     """Names and masters of every spare cell that the settings place, cluster by cluster."""
     grid = [int(v) for v in settings["spare_grid"]]
@@ -79,7 +103,7 @@ def expected_spares(settings):
     return expected, clusters
 
 
-def check_pool(design, settings, lef_pins, table, results):
+def check_pool(design, settings, lef_pins, table, results, used=None):
     components = design["components"]
     nets = design["nets"]
     net_of = {member: net for net, members in nets.items() for member in members}
@@ -101,6 +125,8 @@ def check_pool(design, settings, lef_pins, table, results):
 
     untied, driven, unclocked = [], [], []
     for name, (master, cluster) in present.items():
+        if used and name in used:
+            continue
         prefix = f"spare_{cluster:02d}"
         for pin, direction in lef_pins[master].items():
             net = net_of.get((name, pin))
@@ -131,18 +157,77 @@ def check_pool(design, settings, lef_pins, table, results):
         if counts.get(master, 0) != total or per_cluster * clusters != total:
             wrong.append(f"{master}: {counts.get(master, 0)} placed, table {per_cluster} x {clusters} = {total}")
     results.check("spare counts as the specification's table", not wrong, "; ".join(wrong))
+    if used is not None:
+        check_used(design, expected, present, lef_pins, (high_tie, low_tie), used, results)
     return present
 
 
-def write_list(design, present, path):
+def check_used(design, expected, present, lef_pins, tie_masters, used, results):
+    components = design["components"]
+    nets = design["nets"]
+    units = design["units"]
+    net_of = {member: net for net, members in nets.items() for member in members}
+    tie_nets = {net for net, members in nets.items()
+                if any(components.get(cell, {}).get("master") in tie_masters for cell, _ in members)}
+
+    outside = sorted(name for name in used if name not in present or expected[name][0] in tie_masters)
+    results.check("used spares in the pool", not outside, f"{len(outside)}, such as {outside[:3]}")
+
+    moved = []
+    for name, entry in sorted(used.items()):
+        if name in outside:
+            continue
+        component = components[name]
+        x, y = component["at"]
+        if component["master"] != entry["type"] or \
+                (f"{x / units:.3f}", f"{y / units:.3f}") != tuple(f"{value:.3f}" for value in entry["at"]):
+            moved.append(f"{name} is {component['master']} at {x / units:.3f} {y / units:.3f}")
+    results.check("used spares of the listed type and place", not moved, f"{len(moved)}, such as {moved[:3]}")
+
+    wrong = []
+    for name, entry in sorted(used.items()):
+        if name in outside:
+            continue
+        pins = lef_pins[components[name]["master"]]
+        for pin in sorted(set(entry["pins"]) - set(pins)):
+            wrong.append(f"{name}/{pin} is not a pin of {components[name]['master']}")
+        for pin, direction in sorted(pins.items()):
+            net = net_of.get((name, pin))
+            wanted = entry["pins"].get(pin)
+            if net is None or len(nets[net]) < 2:
+                wrong.append(f"{name}/{pin} floats, wants {wanted}")
+            elif direction != "OUTPUT" and net in tie_nets:
+                wrong.append(f"{name}/{pin} still on the tie net {net}, wants {wanted}")
+            elif net != wanted:
+                wrong.append(f"{name}/{pin} on {net}, wants {wanted}")
+    results.check("used spare pins on the listed nets", not wrong, f"{len(wrong)} pins, such as {wrong[:3]}")
+
+
+def write_list(design, present, path, used=None):
     units = design["units"]
     with open(path, "w", newline="") as file:
         writer = csv.writer(file)
-        writer.writerow(["name", "type", "x_um", "y_um", "orientation"])
+        columns = ["name", "type", "x_um", "y_um", "orientation"]
+        writer.writerow(columns + ["use", "endpoint"] if used is not None else columns)
         for name in sorted(present):
             entry = design["components"][name]
             x, y = entry["at"]
-            writer.writerow([name, entry["master"], f"{x / units:.3f}", f"{y / units:.3f}", entry["orient"]])
+            row = [name, entry["master"], f"{x / units:.3f}", f"{y / units:.3f}", entry["orient"]]
+            if used is not None:
+                row += ["used", used[name]["endpoint"]] if name in used else ["free", ""]
+            writer.writerow(row)
+
+
+def print_remaining(design, present, used):
+    """Free cells of each type, tie cells left out."""
+    masters = Counter(design["components"][name]["master"] for name in present
+                      if not name.endswith(("_tie_high", "_tie_low")))
+    free = Counter(design["components"][name]["master"] for name in present
+                   if name not in used and not name.endswith(("_tie_high", "_tie_low")))
+    print(f"Pool remaining: {sum(free.values())} of {sum(masters.values())} cells free, "
+          f"{len(used)} used")
+    for master in sorted(masters):
+        print(f"  {master} {free[master]} of {masters[master]}")
 
 
 def main():
@@ -153,6 +238,7 @@ def main():
     parser.add_argument("--lef", required=True, nargs="+", help="LEF files of the spare cells' masters")
     parser.add_argument("--spec", required=True, help="specification with the pool's table")
     parser.add_argument("--out", help="hand-off list of the spare cells (CSV)")
+    parser.add_argument("--used", help="the ECO plan's used spares (TSV: " + " ".join(USED_COLUMNS) + ")")
     args = parser.parse_args()
 
     results = Results()
@@ -162,11 +248,14 @@ def main():
             settings.update(read_settings(path, results))
         table = read_spec_table(args.spec)
         lef_pins = read_lef_pins(args.lef)
+        used = read_used(args.used) if args.used else None
         design = read_def(args.def_file)
-        present = check_pool(design, settings, lef_pins, table, results)
+        present = check_pool(design, settings, lef_pins, table, results, used)
         if present and args.out:
-            write_list(design, present, args.out)
+            write_list(design, present, args.out, used)
             print(f"Wrote {len(present)} spare cells to {args.out}")
+        if present and used is not None:
+            print_remaining(design, present, used)
     except (OSError, ValueError, IndexError, KeyError) as error:
         results.check("inputs readable", False, f"{type(error).__name__}: {error}")
     print(f"{results.passed} passed, {results.failed} failed")
