@@ -163,3 +163,22 @@ checks-1.0:
 
 .PHONY: checks checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins check-grid check-spares \
 	$(CHECKS)
+
+# Release 2.1 against release 2.0, whose metal-only ECO may change M1 to M9 and V1 to V9 alone and leaves the scan chains as stitched
+MASK_START ?= build/kokopu_pfp_1200/final/kokopu_pfp.gds
+MASK_FINAL ?= build/kokopu_pfp_1200_eco/final/kokopu_pfp.gds
+MASK_REPORT ?= build/kokopu_pfp_1200_eco/checks/masks.tsv
+
+check-masks: $(MASK_START) $(MASK_FINAL)
+	@mkdir -p $(dir $(MASK_REPORT))
+	python3 scripts/gds_xor.py $(MASK_START) $(MASK_FINAL) --kit $(CHECK_KIT) --out $(MASK_REPORT)
+
+SCAN_START ?= build/kokopu_pfp_1200/final/kokopu_pfp.v
+SCAN_FINAL ?= build/kokopu_pfp_1200_eco/final/kokopu_pfp.v
+SCAN_RECORD ?= build/kokopu_pfp_1200
+
+check-scan-same: $(SCAN_START) $(SCAN_FINAL) $(SCAN_RECORD)/scan_chains.txt $(SCAN_RECORD)/scan_order.txt
+	python3 scripts/scan_compare.py --start $(SCAN_START) --final $(SCAN_FINAL) \
+		--chains $(SCAN_RECORD)/scan_chains.txt --order $(SCAN_RECORD)/scan_order.txt
+
+.PHONY: check-masks check-scan-same
