@@ -18,6 +18,7 @@ METAL = re.compile(r"^[MV][1-9]$")
 BASE_LAYERS = ["well", "fin", "Gate", "Dummy", "GCut", "Active", "Nselect", "Pselect", "SDT", "LVT", "SLVT",
                "SRAMVT", "SRAMDRC", "LIG", "LISD", "V0", "BOUNDARY", "P_SUB"]
 MAX_THREADS = 4
+TILE_UM = 100
 
 EPILOG = f"""\
 Layer names come from the kit's KLayout layer properties (KLayout/asap7.lyp),
@@ -41,7 +42,7 @@ string and place along with the polygons.
 The check fails if a file cannot be read or has no single top cell, if a
 layer has shapes in one file only, or if a base or other layer differs.
 Every differing layer is written to --out with its shape counts and the
-number of polygons of the XOR (plus texts found in one file only).
+number of polygons of the merged XOR (plus texts found in one file only).
 """
 
 
@@ -100,7 +101,24 @@ def texts_of(cell, layer):
     return found
 
 
-def compare(start, final, names, base, store):
+def xor_count(start, final, dbu, threads):
+    """Polygons of the merged XOR of two flat layers, worked out tile by tile."""
+    processor = db.TilingProcessor()
+    processor.threads = threads
+    processor.dbu = dbu
+    processor.tile_size(TILE_UM, TILE_UM)
+    processor.input("start", start)
+    processor.input("final", final)
+    result = db.Region()
+    processor.output("result", result)
+    processor.queue("_output(result, start ^ final)")
+    processor.execute("layer XOR")
+
+    # A difference that crosses a tile border comes out in pieces, which the merge joins again.
+    return result.merged().count()
+
+
+def compare(start, final, names, base, threads):
     """One row for every layer with shapes in either file."""
     (start_layout, start_top), (final_layout, final_top) = start, final
     keys = {}
@@ -113,21 +131,20 @@ def compare(start, final, names, base, store):
     for layer, datatype in sorted(keys):
         name, purpose = names.get((layer, datatype), (f"{layer}/{datatype}", "unnamed"))
         row = {"layer": name, "purpose": purpose, "gds": f"{layer}/{datatype}", "class": layer_class(name, base)}
-        regions, texts = [], []
+        shapes, counts, texts = [], [], []
         for layout, top in ((start_layout, start_top), (final_layout, final_top)):
             index = layout.find_layer(layer, datatype)
             if index is None:
-                regions.append(db.Region())
-                texts.append(Counter())
-                continue
-            regions.append(db.Region(top.begin_shapes_rec(index), store))
+                index = layout.layer(layer, datatype)
+            shapes.append(top.begin_shapes_rec(index))
+            counts.append(db.Region(top.begin_shapes_rec(index)).count())
             texts.append(texts_of(top, index))
-        row["start"] = regions[0].count() + sum(texts[0].values())
-        row["final"] = regions[1].count() + sum(texts[1].values())
+        row["start"] = counts[0] + sum(texts[0].values())
+        row["final"] = counts[1] + sum(texts[1].values())
         if row["start"] == 0 and row["final"] == 0:
             continue
         text_changes = sum(((texts[0] - texts[1]) + (texts[1] - texts[0])).values())
-        row["differing"] = (regions[0] ^ regions[1]).count() + text_changes
+        row["differing"] = xor_count(*shapes, start_layout.dbu, threads) + text_changes
         rows.append(row)
     return rows
 
@@ -187,11 +204,11 @@ def main():
             return 1
         start = read_layout(args.start)
         final = read_layout(args.final)
-        results.check("both files read", True)
+        results.check("both files read, in the same database unit", start[0].dbu == final[0].dbu,
+                      f"{start[0].dbu} and {final[0].dbu} um")
 
-        store = db.DeepShapeStore()
-        store.threads = max(1, min(args.threads, MAX_THREADS))
-        rows = compare(start, final, names, {name.lower() for name in args.base}, store)
+        threads = max(1, min(args.threads, MAX_THREADS))
+        rows = compare(start, final, names, {name.lower() for name in args.base}, threads)
         signal.alarm(0)
         if args.out:
             write_rows([row for row in rows if row["differing"] or not (row["start"] and row["final"])], args.out)
