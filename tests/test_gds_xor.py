@@ -123,6 +123,16 @@ def test_unreadable_file_fails(tmp_path, start):
     assert code == 1
 
 
+def test_two_top_cells_fail(tmp_path, start):
+    layout = db.Layout()
+    layout.read(str(start))
+    layout.create_cell("other").shapes(layout.layer(20, 0)).insert(db.Box(0, 0, 10, 10))
+    layout.write(str(tmp_path / "two_tops.gds"))
+    code, lines, _ = run_check(tmp_path, start, tmp_path / "two_tops.gds")
+    assert code == 1
+    assert any(line.startswith("FAIL the comparison could run") and "2 top cells" in line for line in lines)
+
+
 def test_unknown_base_layer_fails(tmp_path, start):
     code, lines, _ = run_check(tmp_path, start, start, base=("well", "Poly"))
     assert code == 1
