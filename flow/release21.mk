@@ -39,4 +39,21 @@ $(ECO21_DESIGN): $(ECO21_BUILD)/stamps/design.sha $(ECO21_SOURCE)/design.json
 
 eco21-design: $(ECO21_DESIGN)
 
-.PHONY: eco21-source eco21-design
+# Each new run of the bench must fail on release 2.0's RTL. Its copy gets
+# release 2.1's bench and the grade's design file.
+ECO21_NEW_RUNS := ack_hold_command ack_hold_inject ack_hold_tag_inject
+ECO21_OLD := $(ECO21_BUILD)/runs_2_0
+
+check-new-runs-2.0: $(ECO21_DESIGN)
+	rm -rf $(ECO21_OLD)
+	@mkdir -p $(ECO21_OLD)/src
+	cp -r $(ECO3_SOURCE)/rtl $(ECO21_SOURCE)/tb $(ECO21_OLD)/src/
+	sed 's#$(ECO21_SOURCE)/#$(ECO21_OLD)/src/#' $(ECO21_DESIGN) > $(ECO21_OLD)/src/design.json
+	python3 scripts/failing_runs.py --design $(ECO21_OLD)/src/design.json --runs $(ECO21_NEW_RUNS) \
+		--work $(ECO21_OLD) --out $(ECO21_OLD)/failures.txt --simulator "$(SIMULATE)"
+
+# the function checks of the sign-off on release 2.1's patched RTL and bench
+function-2.1: $(ECO21_DESIGN)
+	signoff run $(ECO21_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_2_1 -j 4
+
+.PHONY: eco21-source eco21-design check-new-runs-2.0 function-2.1
