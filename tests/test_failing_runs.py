@@ -1,0 +1,47 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASE = ROOT / "tests" / "cases" / "failing_runs"
+SCRIPT = ROOT / "scripts" / "failing_runs.py"
+SIMULATOR = f"{sys.executable} {CASE / 'simulator.py'}"
+
+
+def run(tmp_path, *runs, design=CASE / "design.json"):
+    out = tmp_path / "failures.txt"
+    result = subprocess.run([sys.executable, str(SCRIPT), "--design", str(design), "--runs", *runs,
+                             "--work", str(tmp_path / "work"), "--out", str(out), "--simulator", SIMULATOR],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result, out.read_text() if out.exists() else ""
+
+
+def test_runs_that_fail_pass_the_check(tmp_path):
+    result, text = run(tmp_path, "ack_hold_command", "ack_hold_inject")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert text.splitlines() == [
+        "ack_hold_command: fails: ERROR cycle 120: ack_hold_command: 1 flips counted after the reset, expected 0",
+        "ack_hold_inject: fails: ERROR cycle 120: ack_hold_inject: 1 flips counted after the reset, expected 0"]
+    assert (tmp_path / "work" / "ack_hold_inject.log").is_file()
+
+
+def test_a_run_that_passes_fails_the_check(tmp_path):
+    result, text = run(tmp_path, "ack_hold_command", "runs_and_passes")
+    assert result.returncode == 1
+    assert "runs_and_passes: PASSES" in text
+    assert "1 of 2 runs fail as required" in result.stdout
+
+
+def test_a_run_without_verdict_fails_the_check(tmp_path):
+    result, text = run(tmp_path, "build_crash")
+    assert result.returncode == 1
+    assert text.startswith("build_crash: no verdict")
+
+
+def test_a_missing_file_fails_the_check(tmp_path):
+    design = tmp_path / "design.json"
+    design.write_text((CASE / "design.json").read_text().replace("rtl/reset_sync.sv", "rtl/no_such_file.sv"))
+    result, text = run(tmp_path, "ack_hold_command", design=design)
+    assert result.returncode == 1
+    assert "no_such_file.sv" in result.stderr
+    assert text == ""
