@@ -633,9 +633,10 @@ single transfers.
 Registers
 =========
 
-This is revision 0x02 of the register map, which the block carries from
-release 1.3 on. Releases 1.0 to 1.2 carry revision 0x01 (see
-`Revision 0x01`_).
+This is revision 0x03 of the register map, which the block carries from
+release 2.1 on. Releases 1.3 and 2.0 carry revision 0x02, which has the same
+registers (see `Revision 0x03`_), and releases 1.0 to 1.2 carry revision 0x01
+(see `Revision 0x01`_).
 
 All registers are 32 bits. The counters and the error capture live on
 ``clk``. Software reads them through a snapshot (see `Snapshot`_).
@@ -652,8 +653,8 @@ All registers are 32 bits. The counters and the error capture live on
    * - 0x000
      - ``ID``
      - RO
-     - 0x4B50_0208
-     - [31:16] 0x4B50, [15:8] revision 0x02, [7:0] ``LANES``
+     - 0x4B50_0308
+     - [31:16] 0x4B50, [15:8] revision 0x03, [7:0] ``LANES``
    * - 0x004
      - ``STATUS``
      - RO
@@ -919,12 +920,14 @@ A read of a snapshot register (0x010 to 0x030) returns the held copy when
 changes only when a snapshot completes, and a reset of the ``clk`` domain
 leaves it as it was.
 
-A reset of the ``clk`` domain that comes after a command has been carried out
-but before its acknowledge has reached ``hclk`` makes the command run a
-second time once the domain runs again, because the request is still
-asserted. A snapshot then holds the counters as they are after the reset (0),
-and an injection flips a second word. Software that resets the ``clk`` domain
-should wait for ``SNAP_BUSY`` and ``INJ_BUSY`` to be 0 first.
+In revisions 0x01 and 0x02, a reset of the ``clk`` domain that comes after a
+command has been carried out but before its acknowledge has reached ``hclk``
+makes the command run a second time once the domain runs again, because the
+request is still asserted. A snapshot then holds the counters as they are
+after the reset (0), and an injection flips a second word. Software that
+resets the ``clk`` domain on these revisions should wait for ``SNAP_BUSY`` and
+``INJ_BUSY`` to be 0 first. Revision 0x03 carries the command out once (see
+`Revision 0x03`_).
 
 INJECT
 ------
@@ -1027,6 +1030,54 @@ in the cache brings one. Until an install comes, the injection stays armed,
 ``clk`` domain alone may not end this (see `Resets`_). A reset of the
 ``hclk`` domain followed by one of the ``clk`` domain always withdraws the
 injection.
+
+Revision 0x03
+-------------
+
+Revision 0x03 (release 2.1) has the registers, fields and reset values of
+revision 0x02. Only ``ID`` and the behaviour of a ``COMMAND`` or ``INJECT``
+across a reset of the ``clk`` domain differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Revision
+     - Releases
+     - ``ID`` (``LANES`` = 8)
+     - ``COMMAND`` or ``INJECT`` met by a ``clk`` reset
+   * - 0x01
+     - 1.0 to 1.2
+     - 0x4B50_0108
+     - may run twice (see `Snapshot`_)
+   * - 0x02
+     - 1.3, 2.0
+     - 0x4B50_0208
+     - may run twice (see `Snapshot`_)
+   * - 0x03
+     - 2.1
+     - 0x4B50_0308
+     - runs once
+
+In revision 0x03 the ``clk`` domain keeps the acknowledge of a command or an
+injection through its reset for as long as the request from ``hclk`` stays
+asserted. A command that was carried out before the reset is therefore not
+carried out again after it, and its acknowledge still reaches ``hclk`` and
+clears ``SNAP_BUSY`` as usual. A command written during the reset, or one
+whose request had not yet been seen when the reset began, is carried out
+once after it. The same holds for an injection, and one that was armed but
+not yet applied when the reset began is armed again and applied after it.
+
+Software tells the revisions apart by ``ID[15:8]``. Software written for
+revision 0x01 or 0x02 runs unchanged on revision 0x03, and its wait for
+``SNAP_BUSY`` and ``INJ_BUSY`` before a ``clk`` reset does no harm.
+
+One case is left. An injection applied to its word on the last ``clk`` edge
+before the reset takes effect has not yet been acknowledged, so it is armed
+again after the reset and flips a second word. The reset drops the first
+word or clears what it counted, so software sees one flip, but after the
+reset. A command has no such edge, because its acknowledge is set on the edge
+that carries it out.
 
 Revision 0x01
 -------------
@@ -1145,10 +1196,11 @@ Reset of the clk domain alone
   must expect read lines to stop, and sees no reply to them.
 * Counters, capture, ``FATAL`` and any armed injection are cleared. An
   injection that was armed from ``hclk`` and not yet applied is applied
-  after the reset or discarded. Which one is free, and ``INJ_BUSY`` falls
-  in either case. With ``TARGET`` 4, an injection applied after the reset
-  waits for the first install after it, and ``INJ_BUSY`` stays 1 until
-  then.
+  after the reset or discarded. Which one is free in revisions 0x01 and
+  0x02, and ``INJ_BUSY`` falls in either case. Revision 0x03 applies it
+  after the reset (see `Revision 0x03`_). With ``TARGET`` 4, an injection
+  applied after the reset waits for the first install after it, and
+  ``INJ_BUSY`` stays 1 until then.
 * The ``hclk`` side goes on. ``STATUS.CLK_READY`` falls, the held snapshot
   keeps its values, and a ``COMMAND`` written during the reset is carried
   out after it (a snapshot then shows cleared counters).
