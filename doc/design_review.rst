@@ -611,7 +611,8 @@ in ``runs/release_1_3.rst``.
      - medium
      - Kept, as for every target of revision 0x01. The interface tells
        software to reset ``clk`` too.
-     - Not run. Listed as open.
+     - ``+test=ack_hold_tag_inject`` on revision 0x03 (the old flip ends
+       the later ``INJECT``, then a ``clk`` reset swept over the install).
    * - T9
      - The clear's rule for a count in its own cycle was loose.
      - low
