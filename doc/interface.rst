@@ -1057,7 +1057,7 @@ across a reset of the ``clk`` domain differ.
    * - 0x03
      - 2.1
      - 0x4B50_0308
-     - runs once
+     - runs once, with one edge left for an injection (below)
 
 In revision 0x03 the ``clk`` domain keeps the acknowledge of a command or an
 injection through its reset for as long as the request from ``hclk`` stays
