@@ -197,7 +197,7 @@ diff -ruN a/tb/kokopu_pfp_tests.sv b/tb/kokopu_pfp_tests.sv
  
        // TARGET 3 and 5 to 7 arm nothing
        unarmed = '{TARGET_NONE, 5, 6, 7};
-@@ -2236,6 +2236,467 @@
+@@ -2236,6 +2236,547 @@
        expect_register(REG_TAG_ERRORS, 32'd0, "TAG_ERRORS copied after the clk reset");
      endtask
  
@@ -242,9 +242,14 @@ diff -ruN a/tb/kokopu_pfp_tests.sv b/tb/kokopu_pfp_tests.sv
 +      end
 +    endtask
 +
-+    // Two corrected codewords, so that a copy taken before a clk reset differs from one taken after it
++    // Corrected codewords counted before a command: two go into a held copy and a third follows, so
++    // that the copy of the command differs from the stale one and from one taken after a clk reset
 +    task count_before_command(input line_t line, output int unsigned count);
++      counters_t counters;
 +      read_line(line, util::flip_bit(1, 4) | util::flip_bit(6, 30));
++      wait_quiet("errors counted before the command");
++      snapshot(counters);
++      read_line(line, util::flip_bit(3, 11));
 +      wait_quiet("errors counted before the command");
 +      count = count_corrected_cw;
 +    endtask
@@ -277,7 +282,10 @@ diff -ruN a/tb/kokopu_pfp_tests.sv b/tb/kokopu_pfp_tests.sv
 +      reg_read(REG_CORR_CW, value);
 +      $display("%s: first reset edge at n + %0d (%s), carried out %s the reset", what, k, command_step(k),
 +               value == earlier ? "before" : "after");
-+      if (k >= 4 && value != earlier)
++      if (value == earlier - 1)
++        fail($sformatf("%s, first reset edge at n + %0d (%s): the snapshot still holds the copy from before the command",
++                       what, k, command_step(k)));
++      else if (k >= 4 && value != earlier)
 +        fail($sformatf("%s, first reset edge at n + %0d (%s): the snapshot holds CORR_CW %0d, expected %0d from before the reset, so the command ran again after it",
 +                       what, k, command_step(k), value, earlier));
 +      else if (k <= 2 && value != 0)
@@ -559,6 +567,76 @@ diff -ruN a/tb/kokopu_pfp_tests.sv b/tb/kokopu_pfp_tests.sv
 +      end
 +    endtask
 +
++    // A clk reset in the acknowledge's way, and an hclk reset inside it. The request falls, so the
++    // held acknowledge must fall too, and a COMMAND written in cycle H + 1 is carried out once after
++    // the clk reset, with a copy of the counters as they are then.
++    task command_both_resets(input entry_t base);
++      int unsigned earlier;
++      longint unsigned first;
++      logic [31:0] unused;
++      logic [31:0] value;
++      logic [31:0] status;
++      bit error;
++      string what;
++      for (int delay = 12; delay <= 20; delay += 4) begin
++        what = $sformatf("command, clk reset %0d edges after the write starts with an hclk reset inside it", delay);
++        count_before_command(line_of(base + 26, delay % 8), earlier);
++        htick();
++        first = cycle + delay;
++        clk_reset_at(first, 60);
++        write_line(line_of(base + 26, 7), random_line_data(), 1'b0, 1'b0, reset_r[1] + 2);
++        reg_write(REG_COMMAND, 32'd3);
++        fork
++          begin
++            while (cycle < first + 2)
++              tick();
++            hclk_reset(6);
++            ahb_access(1'b1, REG_COMMAND, 32'd1, unused, error, 3'd2, 2'b10, hreset_h[1] + 1);
++          end
++          finish_clk_reset();
++        join
++        wait_command_done(what);
++        read_status(status);
++        reg_read(REG_CORR_CW, value);
++        $display("%s: SNAP_VALID %b, CORR_CW %0d", what, status[STATUS_SNAP_VALID], value);
++        if (!status[STATUS_SNAP_VALID] || value != 0)
++          fail($sformatf("%s: SNAP_VALID %b and CORR_CW %0d after the COMMAND written in cycle H + 1, expected 1 and 0",
++                         what, status[STATUS_SNAP_VALID], value));
++        wait_quiet(what);
++        check_counters(what);
++      end
++    endtask
++
++    task inject_both_resets(input entry_t base);
++      longint unsigned due;
++      longint unsigned first;
++      logic [31:0] unused;
++      bit error;
++      string what;
++      for (int delay = 4; delay <= 12; delay += 4) begin
++        what = $sformatf("injection, clk reset %0d edges after the flipped write with an hclk reset inside it", delay);
++        clear_counters();
++        reg_write(REG_INJECT, INJECT_ADDRESS_WORD);
++        due = ahb_data_end_cycle + 9;
++        write_line(line_of(base + 27, delay % 8), random_line_data(), 1'b0, 1'b0, due);
++        first = due + delay;
++        clk_reset_at(first, 60);
++        write_line(line_of(base + 28, delay % 8), random_line_data(), 1'b0, 1'b0, first + 4);
++        fork
++          begin
++            while (cycle < first + 2)
++              tick();
++            hclk_reset(6);
++            ahb_access(1'b1, REG_INJECT, INJECT_ADDRESS_WORD, unused, error, 3'd2, 2'b10, hreset_h[1] + 1);
++          end
++          finish_clk_reset();
++        join
++        for (int i = 0; i < 4; i++)
++          write_line(line_of(base + 29, i), random_line_data());
++        judge_flips(1, what);
++      end
++    endtask
++
 +    task test_ack_hold_command();
 +      entry_t base;
 +      base = 31'h000A_0000;
@@ -568,6 +646,7 @@ diff -ruN a/tb/kokopu_pfp_tests.sv b/tb/kokopu_pfp_tests.sv
 +      command_during_reset(base, 48);
 +      command_hclk_resets(base, 4);
 +      command_hclk_resets(base, 6);
++      command_both_resets(base);
 +    endtask
 +
 +    task test_ack_hold_inject();
@@ -580,6 +659,7 @@ diff -ruN a/tb/kokopu_pfp_tests.sv b/tb/kokopu_pfp_tests.sv
 +      inject_during_reset(base, 48);
 +      inject_hclk_resets(base, 4);
 +      inject_hclk_resets(base, 6);
++      inject_both_resets(base);
 +    endtask
 +
 +    // Design review T8: an hclk reset leaves a tag injection armed on clk, and an INJECT written after
