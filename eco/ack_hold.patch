@@ -440,14 +440,14 @@ diff -ruN a/tb/kokopu_pfp_tests.sv b/tb/kokopu_pfp_tests.sv
 +      end
 +    endtask
 +
-+    // One write carries the flip, with reads around it, and the clk reset is swept over the edges that
-+    // follow its transfer: the queue entry, the word's acknowledge and its way to hclk
++    // One write carries the flip, with reads around it, and the clk reset is swept back over the edges
++    // that follow its transfer: the acknowledge on its way to hclk, then the queue entry
 +    task inject_word_resets(input entry_t base, input int length);
 +      longint unsigned first;
 +      longint unsigned marker;
 +      longint unsigned due;
 +      string what;
-+      for (int delay = 1; delay <= 16; delay++) begin
++      for (int delay = 16; delay >= 1; delay--) begin
 +        what = $sformatf("injection, clk reset %0d edges after the flipped write is due", delay);
 +        clear_counters();
 +        for (int i = 0; i < 24; i++)
