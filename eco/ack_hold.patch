@@ -671,8 +671,8 @@ diff -ruN a/tb/kokopu_pfp_tests.sv b/tb/kokopu_pfp_tests.sv
 +      bit error;
 +      int mark;
 +      longint unsigned requests;
++      longint unsigned sent;
 +      longint unsigned first;
-+      longint unsigned fill_cycle;
 +      bit taken;
 +      bit flipped;
 +      int k;
@@ -708,15 +708,15 @@ diff -ruN a/tb/kokopu_pfp_tests.sv b/tb/kokopu_pfp_tests.sv
 +        ahb_access(1'b1, REG_INJECT, 32'h8004_0003, unused, error, 3'd2, 2'b10, hreset_h[1] + 1);
 +        htick(4);
 +        requests = fill_requests_taken;
++        sent = fills_sent;
 +        read_line(line_of(tag_entry(110, delay), 0));
 +        wait_fill_request(requests);
 +        first = fills[fills.size() - 1].due + delay;
 +        clk_reset_at(first, 4);
 +        write_line(line_of(tag_entry(121), delay % 8), random_line_data(), 1'b0, 1'b0, reset_r[1] + 2);
 +        finish_clk_reset();
-+        taken = fill_taken_cycle >= first - 2 * delay - 20 && fill_taken_cycle < first;
-+        fill_cycle = fill_taken_cycle;
-+        k = taken ? int'(first) - int'(fill_cycle) : -1;
++        taken = fills_sent > sent;
++        k = int'(first) - int'(fill_taken_cycle);
 +        tick(TAG_CLEAR_CYCLES);
 +        install_entry(tag_entry(120, delay), $sformatf("%s, install after the reset", what));
 +        mark = md_requests.size();
