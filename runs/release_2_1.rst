@@ -140,11 +140,11 @@ One edge is left
 ~~~~~~~~~~~~~~~~
 
 ``ack_hold_inject`` fails on release 2.1 at one edge of the flipped-write
-sweep:
+sweep, as printed in the sign-off's run of the twelfth entry:
 
 .. code-block:: text
 
-   ERROR cycle 7073: injection, clk reset 3 edges after the flipped write is due, first reset edge at
+   ERROR cycle 113386: injection, clk reset 3 edges after the flipped write is due, first reset edge at
      n + 12 (flip written 1 edges before, acknowledge on its way): 1 flips counted after the reset,
      expected 0
 
@@ -176,14 +176,14 @@ signoff/kokopu_pfp_1200_eco.toml --only lock,design,bench,coverage,mutants
 
    N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 6 s
-   FAIL  bench        15 of 16 items passed, 44 s
-   ERROR coverage     1 of 2 items passed, 44 s
-   ERROR mutants      0 of 1 items passed, 64 s
+   FAIL  bench        15 of 16 items passed, 36 s
+   ERROR coverage     1 of 2 items passed, 36 s
+   ERROR mutants      0 of 1 items passed, 52 s
 
 The bench fails on the edge above, and coverage and mutants stop because a
 run fails with no mutant on. To get their figures, the same configuration
 ran on a copy of the design file whose bench skips that one edge and is
-otherwise the patched one (under ``build/fn/variant``, not committed):
+otherwise the patched one (a copy under ``build/``, not committed):
 
 .. list-table::
    :header-rows: 1
