@@ -86,13 +86,15 @@ diff -ruN a/rtl/error_log.sv b/rtl/error_log.sv
      end else if (apply) begin
        command_ack_q <= 1'b1;
      end else if (!command_request_sync) begin
-@@ -499,7 +501,8 @@
+@@ -499,7 +501,10 @@
      if (reset) begin
        inject_armed_q <= 1'b0;
        inject_start_q <= 1'b0;
 -      inject_ack_q   <= 1'b0;
 +      // Held through a clk reset while the request stays up, as the command's.
-+      inject_ack_q   <= inject_ack_q && inject_request_sync;
++      // A flip that the site reports done at the reset's first edge is taken
++      // as carried out too, or the request would arm it again after the reset.
++      inject_ack_q   <= (inject_ack_q || (inject_armed_q && inject_applied)) && inject_request_sync;
      end else begin
        inject_start_q <= inject_arm;
        if (inject_arm) begin

@@ -94,7 +94,7 @@ check-spares: $(CHECK_DEF)
 	@mkdir -p $(CHECK_LAYOUT)/views
 	python3 scripts/spare_cells.py --def $(CHECK_DEF) --settings flow/settings.tcl $(GRADE_SETTINGS) \
 		--lef $(CHECK_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef --spec doc/specification.rst \
-		--out $(CHECK_SPARES)
+		--out $(CHECK_SPARES) $(if $(CHECK_RELEASE_2_1),--used $(CHECK_LAYOUT)/plan/spares_used.tsv)
 
 # The grade draws release 1.2's grid in its grid stage, so its final M8, V8 and
 # M9 must repeat release 1.2's, shape for shape.
@@ -146,7 +146,7 @@ ifneq ($(CHECK_RELEASE_1_3),)
 CHECKS += check-eco-counts
 endif
 ifneq ($(CHECK_RELEASE_2_1),)
-CHECKS += check-eco-nets check-eco-counts
+CHECKS += check-eco-nets check-eco-counts check-masks check-scan-same
 endif
 
 checks:

@@ -100,7 +100,7 @@ def identifier(net):
 
 def cone_verilog(patch, cells, order, leaves, output, flipped):
     """The cone as a module of assigns; a flipped leaf is read through its complement net."""
-    inputs = [flipped.get(leaf, leaf) for leaf in leaves]
+    inputs = list(dict.fromkeys(flipped.get(leaf, leaf) for leaf in leaves))
     lines = ["module cone (" + ", ".join(f"input {identifier(net)}" for net in inputs) + ", output y);"]
     for name, pin in order:
         master, pins = patch.added[name]
