@@ -1057,7 +1057,7 @@ across a reset of the ``clk`` domain differ.
    * - 0x03
      - 2.1
      - 0x4B50_0308
-     - runs once, with one edge left for an injection (below)
+     - runs once (an injection, see below)
 
 In revision 0x03 the ``clk`` domain keeps the acknowledge of a command or an
 injection through its reset for as long as the request from ``hclk`` stays
@@ -1072,12 +1072,11 @@ Software tells the revisions apart by ``ID[15:8]``. Software written for
 revision 0x01 or 0x02 runs unchanged on revision 0x03, and its wait for
 ``SNAP_BUSY`` and ``INJ_BUSY`` before a ``clk`` reset does no harm.
 
-One case is left. An injection applied to its word on the last ``clk`` edge
-before the reset takes effect has not yet been acknowledged, so it is armed
-again after the reset and flips a second word. The reset drops the first
-word or clears what it counted, so software sees one flip, but after the
-reset. A command has no such edge, because its acknowledge is set on the edge
-that carries it out.
+An injection whose word takes the flip on the very edge at which the reset
+takes effect is not yet acknowledged, so it is armed again after the reset
+and flips a second word. The reset drops the first word at every site, so
+software sees one flip, made after the reset. A command has no such edge,
+because its acknowledge is set on the edge that carries it out.
 
 Revision 0x01
 -------------

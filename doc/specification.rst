@@ -1505,7 +1505,8 @@ takes two cells.
      - ``d_new``, to the register's D pin
 
 The whole fix is two inverters and two OAI21 gates in the error log, and
-four nets are rerouted. No register is added, and no clock or scan
+four nets are rerouted. Release 2.1 built it with four spares and a wider
+injection term (section "Revision 0x03"). No register is added, and no clock or scan
 connection changes. Where the polarities come out the other way in a later
 netlist, the same term is built from NOR2 and NAND2 gates of the pool.
 
@@ -1660,10 +1661,27 @@ The synchronizers ``u_command_sync`` and ``u_inject_sync`` have no reset, so
 a request that is still asserted reads 1 all through a ``clk`` reset, and the
 held acknowledge keeps ``apply`` and ``inject_arm`` low once the reset ends.
 A request that is raised during the reset finds its acknowledge low and is
-carried out once, in the first cycle after the reset. An injection that is
-armed but not yet applied when the reset comes is dropped with the rest of
-the injection state and carried out once after the reset, because its
-acknowledge was never set.
+carried out once, after the reset.
+
+The injection needs one more term than section "Fix at gate level" plans.
+Its site reports a flip done one edge after making it, and the error log
+sets the acknowledge one edge after that. When the reset's first edge is
+that second edge, the planned reset branch left the acknowledge low and the
+request armed the injection again after the reset, which the testbench
+caught (``runs/release_2_1.rst``). The reset branch therefore also takes a
+done that arrives on that edge:
+
+.. code-block:: systemverilog
+
+   inject_ack_q <= (inject_ack_q || (inject_armed_q && inject_applied)) && inject_request_sync;
+
+A reset whose first edge is the flip edge itself clears the site's done flag
+as well, so the injection is armed again and made a second time after the
+reset. Every current site puts the word that it flipped on that edge into
+state that the same reset clears (the drain's and the PHY input registers'
+control words, the write queue's pointers, the metadata tags' clear after
+reset), so the ports see one flip. A new injection site must drop its word
+on a ``clk`` reset too, or this edge shows.
 
 From netlist to spares
 ----------------------
@@ -1675,17 +1693,18 @@ input or output port whose values differ is a changed endpoint. There are
 three: the D pins of ``command_ack_q`` and ``inject_ack_q`` and the input of
 the output buffer of ``ahb_hrdata[8]``. A fourth, a register of the drain
 whose new synthesis reads more sources but gives the same values, is left
-alone, and the plan's proof covers it. Each new cone is copied from the
-synthesis down to nets that the layout already has, written as a small
-module, and mapped again by synthesis onto the pool's logic types alone.
-Where a leaf of a small cone has its complement in the layout as well (a
-flop's QN and its inverted copy, say), every choice of polarity is mapped
-and the smallest result is kept. Each gate then takes the free spare of its
-type nearest to its loads and to the drivers of its inputs.
+alone, and the plan's proof covers it.
 
-The synthesis cut the handshake cones at the reset and the flops' own
-outputs rather than at the old D net, so each handshake took one gate, not
-the two of section "Fix at gate level".
+For each endpoint the plan first looks for one spare gate over nets that the
+layout already has: the leaves of the new cone, the old endpoint's own logic
+three levels deep, and the complements of both. Of the gates that give the
+new values, the one with the shortest wiring from its inputs' drivers and to
+its load is kept. Where no single gate does, the new cone is copied from the
+synthesis down to nets that the layout has, written as a small module and
+mapped again by synthesis onto the pool's logic types alone, trying each
+polarity of leaves that have their complement in the layout. Each gate then
+takes the free spare of its type nearest to its loads and to the drivers of
+its inputs.
 
 .. list-table::
    :header-rows: 1
@@ -1693,25 +1712,28 @@ the two of section "Fix at gate level".
 
    * - Endpoint
      - Spares
-     - Gate
+     - Gates
    * - ``command_ack_q`` D
      - 1
-     - ``AOI21x1``, from the reset term, ``command_ack_q``'s QN and the
-       synchronizer's QN
+     - ``AOI21x1`` of the reset synchronizer's QN, the acknowledge's QN and
+       the request synchronizer's QN, one gate where section "Fix at gate
+       level" plans two
    * - ``inject_ack_q`` D
-     - 1
-     - ``AO22x1``, ``(ack & request) | (!reset & armed & applied)`` from
-       existing nets
+     - 2
+     - two ``OAI21x1``, mapped from the new cone:
+       ``(ack & request) | (armed & applied & (request | !reset))``
    * - ``ahb_hrdata[8]``
-     - 18
-     - the whole read multiplexer of bit 8 over ten register sources, as
-       synthesis of the new RTL builds it, in ``NOR2``, ``OAI21``,
-       ``AOI21`` and ``INV`` gates
+     - 1
+     - ``OAI21x1`` of two decode nets of the old read multiplexer and the
+       old bit 8 before its output inverter, so that bit 8 also reads 1 at
+       ``ID`` and nowhere else
 
-The old D logic of the two acknowledges and the old bit 8 multiplexer stay
-in place with their outputs unread (nine cells), because a metal-only change
-removes no cell. The plan and its counts are recorded in
-``runs/release_2_1.rst``.
+The first plan mapped the whole read multiplexer of bit 8 from the new
+synthesis onto 18 spares. The single-gate search replaced it with one. The
+old logic that no longer drives anything (the inverter that fed the output
+buffer of ``ahb_hrdata[8]``, and the old D gate of ``inject_ack_q``) stays in
+place with its output unread, because a metal-only change removes no cell.
+The plan, its counts and the trials are recorded in ``runs/release_2_1.rst``.
 
 Test
 ====

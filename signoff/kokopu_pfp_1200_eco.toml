@@ -188,7 +188,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 59
+max = 22
 
 # Bumps on M9: release 1.1's array, one regular array of each net, the VSS
 # array at a fixed offset from the VDD array, none over the PHY's footprint.
