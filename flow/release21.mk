@@ -67,8 +67,11 @@ ECO21_ENV = FLOW_BUILD=$(ECO21_BUILD) FLOW_NETLIST=$(ECO21_SYNTH) FLOW_SDC=$(GRA
 
 # Release 2.0's routed layout comes from the grade's own targets. The stamps
 # below hash it, so an unchanged rebuild starts nothing here.
+# The grade's own make call defines these files, so the rule stands only outside it.
+ifneq ($(FLOW_BUILD),$(GRADE_BUILD))
 $(ECO21_START)/kokopu_pfp.v $(ECO21_START)/kokopu_pfp.def $(ECO21_START)/kokopu_pfp.odb \
 	$(ECO21_START)/kokopu_pfp.spef &: grade-finish ;
+endif
 
 $(ECO21_BUILD)/stamps/synth.sha: $(ECO21_BUILD)/stamps/source.sha tools/synth.tcl $(GRADE_SDC) $(FLOW_PHY_LIB)
 $(ECO21_BUILD)/stamps/plan.sha: scripts/eco_spares.py scripts/eco_patch.py tools/map_cone.tcl $(EQUIVALENCE_INPUTS) \
