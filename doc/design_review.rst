@@ -912,3 +912,169 @@ and the runs are in ``runs/release_2_0.rst``.
      - The grade is recorded once with ``--record`` on a layout that
        passes, and the row is committed.
      - Sign-off ``record``.
+
+Review of revision 0x03 and the metal-only ECO
+==============================================
+
+The review read the requirements of release 2.1, ``eco/ack_hold.patch``, the
+specification's sections "Spare cells" and "Clocks, modes and resets", the
+port interface document's sections on the snapshot, ``INJECT`` and the
+resets, the patched RTL against release 2.0's, and the first ECO plan
+(20 spares, 59 nets) with its netlist, DEF and path report. Each case was
+worked through cycle by cycle from the RTL. Its own netlist evaluator took
+the changed cones of both releases over every state of their leaves, and a
+small simulation of ``register_file``, ``error_log``, the synchronizers and
+one site model swept a ``rst_n`` pulse over 25 ``clk`` edges at six ``hclk``
+phases. That simulation is not a project test and its figures are not
+sign-off figures. The sign-off, ATPG and the formal models were not run by
+the review. The decisions were taken on the layout that followed (4 spares,
+22 nets), and the runs are in ``runs/release_2_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - E1
+     - A ``clk`` reset at each step of the command's handshake. The new D
+       is ``request & (ack | !reset)``, and ``apply`` already has
+       ``!reset``. A reset before ``apply`` leaves the acknowledge low and
+       the command runs once after it, and a reset after ``apply`` holds the
+       acknowledge. The review's sweep ran the command once in 450 cases on
+       revision 0x03 and twice in 48 on revision 0x02.
+     - none
+     - The fix holds.
+     - ``+test=ack_hold_command`` (fails on release 2.0's RTL). Sign-off
+       ``equiv`` and ``rtl``, and the final proof against the new synthesis.
+   * - E2
+     - A ``clk`` reset whose first edge is the site's flip edge or the edge
+       after it. The planned reset branch holds an acknowledge that is
+       already set, but nothing carries a done that has not yet reached it,
+       so the request arms the injection again after the reset and a second
+       word is flipped (108 of 1,350 cases in the review's sweep). The first
+       word goes into state that the same reset clears at every current
+       site, so the ports see one flip.
+     - medium
+     - The testbench found the second edge too. The injection's reset branch
+       now also sets the acknowledge on a done that arrives on the reset's
+       first edge, which closes it. The flip edge itself stays open and
+       rests on the sites dropping their word, which the specification
+       (section "Revision 0x03") and the port interface document state.
+     - ``+test=ack_hold_inject`` (failed on the planned form, passes on the
+       widened one), ``+test=ack_hold_tag_inject``.
+   * - E3
+     - A request that rises during the reset, and one that falls during it.
+       A rising request finds the acknowledge low and is carried out once
+       after the reset. A falling request clears the held acknowledge inside
+       the reset, so ``SNAP_BUSY`` falls before the ``clk`` domain runs.
+     - none
+     - The fix holds.
+     - ``+test=ack_hold_command`` and ``ack_hold_inject``, the write swept
+       over a 48-edge reset.
+   * - E4
+     - An ``hclk`` reset while an acknowledge is held. The register file
+       clears its request, the synchronized request falls within three
+       ``clk`` edges and the acknowledge with it, even in reset, and a new
+       ``COMMAND`` after ``hresetn`` is carried out once. A stale acknowledge
+       cannot complete a later command, because ``apply`` needs the request
+       with the acknowledge low.
+     - none
+     - The fix holds.
+     - ``+test=ack_hold_command`` (an ``hclk`` reset inside a ``clk`` reset,
+       then a ``COMMAND``), ``ack_hold_inject`` likewise.
+   * - E5
+     - The request synchronizer in reset. ``sync_2ff`` has no reset port,
+       and in the netlist the D of each stage is the previous stage through
+       one inverter of the QN-only scan flop. The fix reads the second
+       stage. A synchronizer cleared by the reset would read 0 and defeat
+       the fix.
+     - none
+     - The fix holds, and the synchronizers are not to gain a reset.
+     - Sign-off ``crossings`` (synchroniser structure) and ``equiv``.
+   * - E6
+     - The reset's release with request and acknowledge both high:
+       ``apply`` and ``inject_arm`` stay low, and the acknowledge stays up
+       until the request falls.
+     - none
+     - The fix holds.
+     - The sweeps of ``ack_hold_command`` and ``ack_hold_inject`` whose
+       acknowledge is held across the release.
+   * - E7
+     - Hold at FF on the new D paths. The first plan kept 34.6 ps and
+       54.0 ps on the two D nets, and the request synchronizers' QN nets
+       keep 24 ps or more. The first plan's gates read the reset
+       synchronizer's nets over 47 um and 32 um of new wire, which took
+       setup through them from 135.4 ps to 78.0 ps at SS.
+     - low
+     - Accepted: the block's worst setup and hold slack do not move. The
+       final plan's figures for every rerouted net, before and after, are
+       in the run record.
+     - ``make eco21-paths``. Sign-off ``slack`` (every corner and mode).
+   * - E8
+     - The ``ID`` read. Bit 8 of ``ahb_hrdata`` must change only for a read
+       of address 0, and both netlists agree with their RTL over all 2^24
+       states of the bit's 24 leaves. The first plan rebuilt the whole read
+       multiplexer of bit 8 from 18 spares, where one ``OAI21`` over nets of
+       the old multiplexer does the same.
+     - low
+     - The plan now tries one spare gate over existing nets, the old
+       endpoint's own logic among them, before it maps a cone, and the ID
+       bit takes one ``OAI21``. ``ID`` is read by the ``ahb`` and
+       ``tag_errors`` runs against ``ID_VALUE`` (0x4B50_0308).
+     - ``+test=ahb``. Sign-off ``equiv`` and ``rtl`` (port
+       ``ahb_hrdata[8]``).
+   * - E9
+     - A spare whose input is left floating when it leaves its tie. In the
+       first plan every used spare had each pin on a driven net and none on
+       a tie net, the unused spares stayed tied and open, and no tie net
+       was left without loads.
+     - none
+     - The check now holds used spares to the plan's nets.
+     - ``make check-spares`` with the plan's list (``--used``).
+   * - E10
+     - The plan's list of cells left unread named a live cell, because it
+       came from the synthesis cone before the mapping chose its own
+       leaves. Nothing is removed in a metal-only change, so the layout was
+       not affected.
+     - low
+     - The list is now computed from the final connections.
+     - ``plan.json`` (``unread_cells``).
+   * - E11
+     - ``check-spares`` failed on the ECO's layout (46 inputs off their tie
+       nets, 20 outputs driven), and the hand-off list offered the used
+       spares as free.
+     - medium
+     - The check takes the plan's used spares, and the list marks each cell
+       used or free.
+     - ``make check-spares`` (in ``make eco21-views`` and ``make checks``).
+   * - E12
+     - The design file of release 2.1 named release 2.0's RTL and bench, so
+       the first sign-off trial ran the bench, coverage, mutants and the RTL
+       read on revision 0x02 (its ``rtl`` check failed on exactly the three
+       changed endpoints).
+     - high
+     - The second patch now moves every path of the design file to
+       ``build/eco21/src``.
+     - Sign-off ``design``, ``bench`` and ``rtl`` on release 2.1.
+   * - E13
+     - Scan. Only the D pins of the two acknowledge flops changed, and
+       clock, SE and SI are release 2.0's, so shift is unchanged. Capture
+       changes in three places, the unread cells become untestable and the
+       used spares testable, so the chip's patterns must be generated again.
+       Power-on behaves as on revision 0x02.
+     - low
+     - Accepted. The integration notes ask for new patterns.
+     - ``make check-scan`` and ``check-scan-same`` on release 2.1's
+       netlist. No ATPG is run.
+   * - E14
+     - The documents still gave revision 0x02, the old advice to software,
+       "the spare cells carry no fix" and the plan of four cells.
+     - low
+     - The port interface document (section "Revision 0x03"), the
+       specification (sections "Spare cells" and "Revision 0x03") and the
+       integration notes describe release 2.1.
+     - This review's reading of the documents.

@@ -18,7 +18,107 @@ they can be renewed after each layout.
 Hand-off
 ========
 
-Release 2.0 is the 1.2 GHz grade of revision 0x02 and the release to use. The
+Release 2.1 is revision 0x03 at 1.2 GHz and the release to use. It is
+release 2.0 with a metal-only ECO made from release 2.0's spare cells: every
+cell, fill and tap cell stays where it is, in the same size and threshold
+voltage, the clock tree and the scan chains stay, and only wires and vias of
+M2 to M7 change. The acknowledges of the snapshot-and-clear command and of an
+injection are held through a ``clk`` reset, so that a ``clk`` reset no
+longer carries a command out twice, and ``ID`` reads 0x4B50_0308 (see
+"Registers" below). ``make signoff`` builds release 2.0, makes the ECO and
+writes release 2.1's views into ``build/kokopu_pfp_1200_eco/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Same as release 2.0
+     - Differs from release 2.0
+   * - Function, ports, registers
+     - every port, register and field
+     - ``ID`` reads revision 0x03; a ``COMMAND`` or ``INJECT`` met by a
+       ``clk`` reset is carried out once
+   * - Masks
+     - every base layer (wells, fins, gates, active, implants, threshold
+       voltage layers, local interconnect and V0), M1, M8, V8 and M9
+     - M2 to M7 and V1 to V6, in the table below
+   * - Abstract LEF
+     - outline, every signal pin, supply pins, obstructions (``make
+       check-lef-pins`` holds both releases to the same pin table)
+     - none
+   * - Timing model
+     - the arcs and the clocks
+     - figures within the sign-off's noise: the block's worst setup and hold
+       slack do not move, and the paths through the rerouted nets are listed
+       in the run record
+   * - Scan chains
+     - the 16 chains, flop for flop, with the same inversion (``make
+       check-scan-same``)
+     - the capture of two flops and of ``ahb_hrdata[8]``, so scan patterns
+       are generated again
+   * - Spare cells
+     - 341 cells, tied and open as in release 2.0
+     - 4 are used (one ``AOI21x1``, three ``OAI21x1``), marked ``used`` in
+       ``spare_cells.csv`` with the endpoint they serve
+   * - Power, drop, PHY views
+     - the same grid and the same files
+     - the figures of the run record
+
+The masks that change, from ``make check-masks`` (an XOR of release 2.0's and
+release 2.1's GDS, layer by layer; the count is of the polygons that differ)
+on the build of commit 4d4e3bc:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Layer (GDS)
+     - Shapes in release 2.1
+     - Polygons that differ
+   * - M2 (20/0)
+     - 793,818
+     - 67
+   * - V1 (21/0)
+     - 2,424,221
+     - 50
+   * - V2 (25/0)
+     - 273,038
+     - 89
+   * - M3 (30/0)
+     - 576,640
+     - 65
+   * - V3 (35/0)
+     - 128,050
+     - 45
+   * - M4 (40/0)
+     - 284,154
+     - 42
+   * - V4 (45/0)
+     - 101,004
+     - 44
+   * - M5 (50/0)
+     - 239,782
+     - 26
+   * - V5 (55/0)
+     - 57,147
+     - 10
+   * - M6 (60/0)
+     - 173,578
+     - 10
+   * - V6 (65/0)
+     - 83,415
+     - 10
+   * - M7 (70/0)
+     - 95,723
+     - 5
+
+The pool that remains for a later fix is 341 cells: 46 ``INVx1``, 23
+``BUFx2``, 46 ``NAND2x1``, 46 ``NOR2x1``, 45 ``AOI21x1``, 43 ``OAI21x1``,
+23 ``AO22x1``, 23 ``SDFHx1`` and the 46 tie cells. Clusters 15, 16, 17 and
+19, beside the error log and the register file, each gave one gate.
+
+Release 2.0 is the 1.2 GHz grade of revision 0x02. The
 chip drives ``ref_clk`` at 1.2 GHz (833.3 ps). Its function, ports and
 registers are release 1.3's, and it drops into release 1.3's place: the
 outline, every signal pin's place, layer and order, the PHY's place and halo,
@@ -129,9 +229,11 @@ bump points, and every Liberty corner must carry the port arcs listed under
        order.
    * - Spare cells
      - ``spare_cells.csv``
-     - Release 2.0 only. Every spare cell's name, type, origin in um and
+     - Releases 2.0 and 2.1. Every spare cell's name, type, origin in um and
        orientation (Kokopu-PFP specification, section "Spare cells"). Inputs
-       are tied, outputs open, and the spare flops hang on clock leaves.
+       are tied, outputs open, and the spare flops hang on clock leaves. In
+       release 2.1 each cell is marked used, with the endpoint it serves, or
+       free.
    * - PHY views
      - ``ddr5_phy.lef``, ``ddr5_phy_SS.lib``, ``_TT.lib``, ``_FF.lib``,
        ``ddr5_phy_pins.csv``
@@ -803,7 +905,11 @@ are in the Kokopu-PFP port interface document (sections "AHB-Lite slave"
 and "Registers"). Software reads the error counters and the error capture
 through a snapshot that it requests in ``COMMAND``. Releases 1.0 to 1.2
 carry revision 0x01 of the register map, with twelve registers at 0x000 to
-0x02C. Releases 1.3 and 2.0 carry revision 0x02.
+0x02C. Releases 1.3 and 2.0 carry revision 0x02, and release 2.1 carries
+revision 0x03, which has revision 0x02's registers and reads 0x4B50_0308 in
+``ID``. In revision 0x03 a ``COMMAND`` or ``INJECT`` that meets a ``clk``
+reset is carried out once (port interface document, section "Revision
+0x03"), so software written for revision 0x01 or 0x02 runs unchanged.
 
 Register map, revision 0x02
 ---------------------------
