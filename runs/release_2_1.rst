@@ -223,6 +223,154 @@ put no mutant on the two new terms. The hand-made faults above, and the
 planned form of the injection's term, each failed a new run. The twelve runs
 take about 2.5 s together in the sign-off's build.
 
+The plan
+--------
+
+``make eco21-plan`` synthesizes the patched RTL at 833.3 ps and runs
+``scripts/eco_spares.py`` on release 2.0's routed netlist and DEF. Three
+endpoints change, and the plan proved equal to the new synthesis, register
+by register with ``scan_en`` at 0, before the layout was touched (0.1 min).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Spare (type)
+     - Place (um)
+     - Pins
+   * - ``spare_15_AOI21x1_0`` (``AOI21x1``)
+     - 74.952, 100.980
+     - A1 ``_17277_`` (reset synchronizer, QN), A2 ``_17301_``
+       (``command_ack_q`` QN), B ``_17302_`` (``u_command_sync.sync_q`` QN),
+       Y to ``command_ack_q`` D
+   * - ``spare_19_OAI21x1_0`` (``OAI21x1``)
+     - 82.728, 94.770
+     - A1 ``_21481_`` (the injection request), A2 ``_21479_`` (not reset),
+       B ``_41222_`` (not armed and applied), Y to the next gate
+   * - ``spare_16_OAI21x1_0`` (``OAI21x1``)
+     - 75.600, 106.110
+     - A1 ``_17418_`` (``u_inject_sync.sync_q`` QN), A2 ``_17308_``
+       (``inject_ack_q`` QN), B the gate above, Y to ``inject_ack_q`` D
+   * - ``spare_17_OAI21x1_1`` (``OAI21x1``)
+     - 75.492, 113.940
+     - A1 ``_19361_`` and A2 ``_19374_`` (decode nets of the old read
+       multiplexer), B ``_19418_`` (the old bit 8 before its output
+       inverter), Y to the output buffer of ``ahb_hrdata[8]``
+
+``build/kokopu_pfp_1200_eco/plan/spares_used.tsv`` lists every spare with its
+place and the net on each pin, and the hand-off list marks them used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - Count
+   * - Changed endpoints
+     - 3
+   * - Spares used
+     - 4
+   * - New nets
+     - 4
+   * - Pins reconnected
+     - 19
+   * - Nets routed anew (the four new nets, the ten leaves, the three old
+       nets that lost a pin, four tie nets that lost loads, and the old
+       ``inject_ack_q`` D net, which keeps its driver alone)
+     - 22
+   * - Cells added, removed, resized or moved
+     - 0
+   * - Cells left with their output unread (``_41975_``, the inverter
+       that fed ``ahb_hrdata[8]``'s buffer, and ``_63190_``, the old D
+       gate of ``inject_ack_q``)
+     - 2
+
+The goals of ``signoff/kokopu_pfp_1200_eco.toml`` carry these counts:
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` 0,
+``nets_rerouted`` 22. ``make check-eco-counts`` counts them again from the
+build.
+
+Trials
+------
+
+* The first apply stopped with ODB-0370, because the spares are
+  ``dont_touch``. The apply now lifts the mark for each connection and puts
+  it back.
+* The first splice stopped on the old D net of ``inject_ack_q``, which has
+  no wiring once its only load has moved. A net left with its driver alone
+  now keeps none.
+* The first plan mapped every cone from the new synthesis: 20 spares, 59
+  nets, with the whole read multiplexer of ``ahb_hrdata[8]`` in 18 gates
+  over 22 leaves. It routed without a violation and its proofs passed. Its
+  first sign-off trial read release 2.0's RTL through the design file, and
+  ``rtl`` failed on exactly the three changed endpoints (``ahb_hrdata[8]``,
+  ``command_ack_q``, ``inject_ack_q``), which the second patch's design file
+  then mended. The design review (E8) found that one ``OAI21`` over the old
+  multiplexer's nets gives bit 8, so the plan now tries one spare gate over
+  existing nets before it maps a cone: 3 spares and 17 nets.
+* With the injection's term widened (see "The edge after the flip"), no
+  single gate fits its endpoint, and the first mapping of its cone stopped
+  on a leaf that appeared twice once a polarity was flipped. With that
+  mended the plan is the one above.
+
+Paths through the rerouted nets
+-------------------------------
+
+``make eco21-paths`` reports the worst setup slack at SS and hold slack at
+FF through each rerouted net in the functional mode, in the flow's own
+timing (not the sign-off's), on release 2.0 and on release 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Net
+     - Setup 2.0 (ps)
+     - Setup 2.1 (ps)
+     - Hold 2.0 (ps)
+     - Hold 2.1 (ps)
+   * - ``_17277_`` and ``_21479_`` (reset synchronizer)
+     - 135.4
+     - 76.8
+     - 19.2, 65.9
+     - 20.4, 72.0
+   * - ``_17302_`` (command request QN)
+     - 169.9
+     - 147.4
+     - 15.5
+     - 25.5
+   * - ``_17418_`` and ``_21481_`` (injection request)
+     - 475.6
+     - 404.1
+     - 15.7, 42.6
+     - 25.1, 71.0
+   * - ``_41222_`` (armed and applied)
+     - 313.8
+     - 242.4
+     - 52.3
+     - 73.7
+   * - ``command_ack_q`` D (new)
+     - none
+     - 607.3
+     - none
+     - 32.2
+   * - ``inject_ack_q`` D (new)
+     - none
+     - 242.4
+     - none
+     - 34.8
+   * - ``ahb_hrdata[8]`` buffer input (new)
+     - none
+     - 910.7
+     - none
+     - 97.0
+
+Every other rerouted net keeps more than 400 ps of setup and 25 ps of hold.
+The two reset nets lose 58.6 ps of setup to the branch to
+``spare_15_AOI21x1_0`` and ``spare_19_OAI21x1_0``, near the error log, and
+keep 76.8 ps. The block's worst slack in the flow's timing is +12.2 ps setup
+and +8.6 ps hold on both releases.
+
 Not run
 ~~~~~~~
 
