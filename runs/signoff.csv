@@ -51,6 +51,32 @@ kokopu_pfp_1200,synth_cells,39661
 kokopu_pfp_1200,timed_endpoints,75800
 kokopu_pfp_1200,wire_length_um,591833
 kokopu_pfp_1200,write_gbps_per_lane,9.6
+kokopu_pfp_1200_eco,bench_cycles,22505
+kokopu_pfp_1200_eco,bench_lanes,8
+kokopu_pfp_1200_eco,bench_mixed_lines_per_cycle,1
+kokopu_pfp_1200_eco,bench_power_from_ns,308.2
+kokopu_pfp_1200_eco,bench_power_to_ns,16150.8
+kokopu_pfp_1200_eco,bench_read_gbps,76.8
+kokopu_pfp_1200_eco,bench_read_latency_cycles,7
+kokopu_pfp_1200_eco,bench_stream_read_bound,0.32
+kokopu_pfp_1200_eco,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_1200_eco,bench_write_gbps,76.8
+kokopu_pfp_1200_eco,bench_write_latency_cycles,3
+kokopu_pfp_1200_eco,cell_area_um2,10395.6
+kokopu_pfp_1200_eco,core_area_um2,27567.2
+kokopu_pfp_1200_eco,die_area_um2,28456.4
+kokopu_pfp_1200_eco,excepted_endpoints,1544
+kokopu_pfp_1200_eco,exceptions,13
+kokopu_pfp_1200_eco,hold_slack_ns,0.008552
+kokopu_pfp_1200_eco,max_delays_ns,13.3333
+kokopu_pfp_1200_eco,period_ns,0.8333
+kokopu_pfp_1200_eco,power_mw,191.784
+kokopu_pfp_1200_eco,read_gbps_per_lane,9.6
+kokopu_pfp_1200_eco,setup_slack_ns,0.009518
+kokopu_pfp_1200_eco,synth_cells,39979
+kokopu_pfp_1200_eco,timed_endpoints,75800
+kokopu_pfp_1200_eco,wire_length_um,592015
+kokopu_pfp_1200_eco,write_gbps_per_lane,9.6
 kokopu_pfp_eco,bench_cycles,22505
 kokopu_pfp_eco,bench_lanes,8
 kokopu_pfp_eco,bench_mixed_lines_per_cycle,1
