@@ -1631,7 +1631,9 @@ Hand-off
 checks that every spare of the table is placed, that each input is on the
 tie net given above, that no output drives a net, that every spare flop's
 clock comes from a clock tree buffer, and that the counts per type equal
-the table.
+the table. After a metal-only ECO it takes the plan's list of used spares,
+holds each of them to the nets that the plan gives its pins, and marks every
+cell of the hand-off list used or free.
 
 Open points of the grade
 ------------------------
