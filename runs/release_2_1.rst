@@ -371,6 +371,138 @@ The two reset nets lose 58.6 ps of setup to the branch to
 keep 76.8 ps. The block's worst slack in the flow's timing is +12.2 ps setup
 and +8.6 ps hold on both releases.
 
+Before and after
+----------------
+
+Figures of release 2.0 from ``runs/release_2_0.rst``, of release 2.1 from
+``make signoff`` on the release clone of commit 0c24f69 (sign-off and
+``make checks``), whose final DEF is the same byte for byte as the one of
+the ``--record`` run before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Setup slack, worst mode and corner (SS)
+     - +7.1 ps
+     - +9.5 ps
+   * - Hold slack, worst mode and corner (FF)
+     - +8.6 ps
+     - +8.6 ps
+   * - Paths through the rerouted nets, least setup slack (flow timing)
+     - 135.4 ps
+     - 76.8 ps (the reset synchronizer's nets)
+   * - Clock insertion and skew at SS (``make check-clock-tree``)
+     - 308.2 ps, 50.2 ps
+     - 308.2 ps, 50.2 ps
+   * - Clock insertion and skew at FF
+     - 182.6 ps, 30.1 ps
+     - 182.6 ps, 30.1 ps
+   * - Static drop at SS, VDD and VSS
+     - 1.77%, 1.62%
+     - 1.77%, 1.62%
+   * - Drop at the PHY's pins, VDD and VSS
+     - 1.60%, 1.48%
+     - 1.60%, 1.48%
+   * - Workload power at SS
+     - 191.8 mW
+     - 191.8 mW
+   * - Signal wire length
+     - 591,833 um
+     - 592,015 um
+   * - Placed cells, SLVT share
+     - 57,246, 5.58%
+     - 57,246, 5.58%
+   * - Spare cells free (used)
+     - 345 (0)
+     - 341 (4)
+
+The worst setup path of the sign-off is the same as in release 2.0
+(``host_rd_ready`` into ``u_read_path.u_return_buffer.reserved[4]``), and
+its slack rose by 2.4 ps although the ECO routes no net of it. The input's
+budget counts from a clock arrival that the sign-off takes at a reference
+register of its own choosing, and the sign-off extracts the whole layout
+again. We have not traced which of the two moved, and we do not count the
+2.4 ps as margin.
+
+Release run
+-----------
+
+On a fresh clone of commit 0c24f69 beside the specification's lock folder,
+``make signoff`` built release 2.0 with the grade's flow (its final DEF has
+the checksum that ``runs/release_2_0.rst`` records), applied both patches,
+synthesized revision 0x03, planned the ECO and proved the plan, applied,
+routed and finished it, proved the final netlist, wrote the GDS and the
+hand-off views with their checks (the spare list with the four used spares),
+ran the whole sign-off with ``signoff/kokopu_pfp_1200_eco.toml`` and then
+our own checks, in 34.4 minutes. The verdict is SIGNOFF PASS, and ``make
+checks`` passed. The summary, as printed (the figures line cut short)::
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 37 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 53 s
+   PASS  grid         7 of 7 items passed, 54 s
+   PASS  crossings    10 of 10 items passed, 160 s
+   PASS  parasitics   3 of 3 items passed, 192 s
+   PASS  electrical   13 of 13 items passed, 193 s
+   PASS  equiv        6 of 6 items passed, 200 s
+   PASS  slack        36 of 36 items passed, 203 s
+   PASS  frozen       9 of 9 items passed, 203 s
+   PASS  design       14 of 14 items passed, 204 s
+   PASS  corners      11 of 11 items passed, 206 s
+   PASS  macros       11 of 11 items passed, 232 s
+   PASS  lvs          7 of 7 items passed, 298 s
+   PASS  coverage     3 of 3 items passed, 364 s
+   PASS  bench        16 of 16 items passed, 433 s
+   PASS  rtl          7 of 7 items passed, 452 s
+   PASS  power        4 of 4 items passed, 518 s
+   PASS  ir           2 of 2 items passed, 737 s
+   PASS  routing      6 of 6 items passed, 775 s
+   PASS  gatesim      24 of 24 items passed, 788 s
+   PASS  drc          3 of 3 items passed, 822 s
+   PASS  mutants      2 of 2 items passed, 920 s
+   PASS  exceptions   3 of 3 items passed, 1210 s
+   PASS  constrained  19 of 19 items passed, 1210 s
+   PASS  clocks       16 of 16 items passed, 1210 s
+   PASS  sdc          21 of 21 items passed, 1211 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       28 of 28 items passed, 0 s
+   figures: bench_lanes=8 bench_write_gbps=76.8 bench_read_gbps=76.8 bench_write_latency_cycles=3 bench_re
+   SIGNOFF PASS kokopu_pfp_1200_eco: 31 passed; not applicable: antenna, levels, faults
+
+The ``frozen`` check held base layers, clock tree, ports, pins, pin order,
+outline and M8, V8 and M9 to release 2.0's final DEF, and ``goals`` the
+counts (0, 0, 0, 0 and 22 nets rerouted). Our own checks on the same build:
+scan shift through all 16 chains of release 2.0's record on the new netlist
+(17,563 scan flops), reset X on the patched RTL, clock insertion and skew as
+above, SLVT 5.58% of 57,246 cells, starting utilization 53.23% with revision
+0x03's synthesized cells, latency 3 and 7 cycles, the drop at the PHY's pins
+1.60% and 1.48%, the bump array and the PHY sites' keep-outs, the abstract's
+1,464 pins against release 1.3's table (which release 2.0 also matches), M8,
+V8 and M9 against release 1.2's, the spare pool with the four used spares on
+the plan's nets and the other 341 tied and open, every other net, cell and
+pin against release 2.0 (60,577 nets), the plan's counts against the goals,
+the masks (12 layers differ, all of them M2 to M7 and V1 to V6, no base
+layer), and the scan chains traced in both netlists (16 chains, the same
+flop for flop).
+
+The final DEF of the release build, ``build/kokopu_pfp_1200_eco/final/kokopu_pfp.def``,
+has the sha256 checksum
+``82fe0e0e2b4698ab98ddce09a03182eea03466ea3e882e013e88c5a111971ba4``, the same
+as the work tree's build.
+
+Then ``signoff run signoff/kokopu_pfp_1200_eco.toml --release -j 8 --out
+build/signoff/release`` on the same build gave SIGNOFF PASS, 31 passed, with
+``not_run`` empty in its report (21.1 minutes).
+
 Not run
 ~~~~~~~
 
