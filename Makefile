@@ -150,13 +150,13 @@ signoff-1.0: check-generated final views
 	exit $$status
 
 # what continuous integration runs on every landing: release 2.1's bench,
-# coverage and mutants, the grade's flow through detailed placement with the
+# coverage and mutants, its new runs failing on release 2.0's RTL, the grade's flow through detailed placement with the
 # floorplan check, the placed netlist's equivalence with release 2.0's patched
 # RTL, the sign-off's early checks on the placed layout, and release 2.1's ECO
 # plan on release 2.0's routed layout with its proof against the synthesis of
 # revision 0x03
-ci: check-generated rebuilt test-python function-2.1 grade-placed grade-check_floorplan grade-equivalence grade-early \
-	eco21-plan
+ci: check-generated rebuilt test-python function-2.1 check-new-runs-2.0 grade-placed grade-check_floorplan \
+	grade-equivalence grade-early eco21-plan
 
 # what continuous integration ran for release 2.0
 ci-2.0: check-generated test-python function grade-placed grade-check_floorplan grade-equivalence grade-early

@@ -293,7 +293,8 @@ starts and the two runs inside the block), and then works on release 2.1:
 it applies `eco/tag_errors.patch` and then `eco/ack_hold.patch` to copies
 under `build/`, writes the design file of revision 0x03, runs its bench,
 coverage and mutants through the sign-off command (`make function-2.1`),
-synthesizes release 2.0 at 833.3 ps, runs the grade's layout through detailed
+runs the three new runs on release 2.0's RTL, where each must fail (`make
+check-new-runs-2.0`), synthesizes release 2.0 at 833.3 ps, runs the grade's layout through detailed
 placement with the floorplan check (which also holds every placed signal pin
 to release 1.3's pin table and the PHY unturned), proves the placed netlist
 equal to release 2.0's patched RTL, runs the early sign-off on the placed DEF,
