@@ -503,6 +503,25 @@ Then ``signoff run signoff/kokopu_pfp_1200_eco.toml --release -j 8 --out
 build/signoff/release`` on the same build gave SIGNOFF PASS, 31 passed, with
 ``not_run`` empty in its report (21.1 minutes).
 
+Releases 2.0 and 1.3 after release 2.1's changes
+------------------------------------------------
+
+Release 2.1 changed shared scripts (``scripts/eco_route.py``,
+``scripts/eco_counts.py``, ``scripts/spare_cells.py``, ``scripts/checks.mk``
+and the Makefile), so both earlier releases were built and signed off again
+on clean clones of commit 8244186 beside the lock folder:
+
+* ``make signoff-2.0`` (new with this release): SIGNOFF PASS with
+  ``signoff/kokopu_pfp_1200.toml`` (30 checks pass, N/A for frozen, antenna,
+  levels and faults), ``make checks-2.0`` passed, and the final DEF has the
+  checksum that ``runs/release_2_0.rst`` records (26.6 minutes after the
+  grade's layout was built).
+* ``make signoff-1.3``: SIGNOFF PASS with ``signoff/kokopu_pfp_eco3.toml``
+  (31 checks pass, N/A for antenna, levels and faults), ``make checks-1.3``
+  passed, the final DEF has the checksum of ``runs/release_1_3.rst``, and the
+  abstract's pins are those of ``views/release_1_3_pins.csv`` (23.4 minutes
+  after releases 1.0 to 1.3 were built).
+
 Not run
 ~~~~~~~
 

@@ -29,3 +29,5 @@ release_1_3_rebuild,2026-12-22,6b8d91d,signoff,24.6,0,6.7,0,0,,,make signoff-1.3
 eco21_try1,2026-12-22,81be3dd,signoff,,,,,,,,first plan (20 spares; 59 nets) on release 2.0's routed layout with the design file still naming release 2.0's RTL: frozen goals structure equiv slack pass; rtl fails on exactly the three changed endpoints; run stopped after ir
 eco21_record,2026-12-22,d2d727b,signoff,9.5,0,8.6,0,0,10396,64.2,signoff --record on the ECO's layout (4 spares; 22 nets rerouted; 0 cells added removed resized or moved): SIGNOFF PASS (30 checks pass; antenna levels faults record N/A); rows of kokopu_pfp_1200_eco written to runs/signoff.csv
 release_2_1,2026-12-22,0c24f69,signoff,9.5,0,8.6,0,0,10396,64.2,make signoff from a clean checkout (release 2.0 to GDS; the metal-only ECO of revision 0x03 from 4 spare cells; its views; configuration signoff/kokopu_pfp_1200_eco.toml): SIGNOFF PASS (31 checks pass; 3 N/A with reasons); own checks pass (masks M2-M7 and V1-V6 only; scan chains as release 2.0); 34.4 min; then signoff --release on the same build: SIGNOFF PASS with nothing left out (21.1 min)
+release_2_0_rebuild,2026-12-22,8244186,signoff,7.1,0,8.6,0,0,10396,64.2,make signoff-2.0 on a clean clone after release 2.1's changes: SIGNOFF PASS (30 checks pass; 4 N/A with reasons); checks-2.0 pass; final DEF checksum as runs/release_2_0.rst records
+release_1_3_rebuild2,2026-12-22,8244186,signoff,24.6,0,6.7,0,0,,,make signoff-1.3 on a clean clone after release 2.1's changes: SIGNOFF PASS (31 checks pass; 3 N/A with reasons); checks-1.3 pass; final DEF checksum as runs/release_1_3.rst records; LEF pins as views/release_1_3_pins.csv

@@ -72,7 +72,11 @@ every own check passes, in 25.5 minutes. `signoff run
 signoff/kokopu_pfp_1200.toml --release` on the same build gives SIGNOFF PASS
 as well, with nothing left out. Both runs are recorded in
 `runs/release_2_0.rst`. `make signoff-2.0` rebuilds release 2.0 and
-compares its final DEF with the checksum in `runs/release_2_0.rst`.
+compares its final DEF with the checksum in `runs/release_2_0.rst`. After
+release 2.1's changes to the shared scripts, `make signoff-2.0` and `make
+signoff-1.3` both gave SIGNOFF PASS again on clean clones of commit 8244186,
+with their own checks and the checksums of their records
+(`runs/release_2_1.rst`).
 
 **Release 1.3 is commit 7d5af5a, and it is signed off at SS.** It is
 revision 0x02 of the register map: the counter `TAG_ERRORS` at 0x030 counts
