@@ -67,7 +67,8 @@ writes release 2.1's views into ``build/kokopu_pfp_1200_eco/views/``.
 
 The masks that change, from ``make check-masks`` (an XOR of release 2.0's and
 release 2.1's GDS, layer by layer; the count is of the polygons that differ)
-on the build of commit 4d4e3bc:
+in the release build of commit 0c24f69 (the same list as the work build of
+commit 4d4e3bc):
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +267,7 @@ place of each pin.
 
 .. begin pin_table
 
-.. list-table:: Signal pins of the abstract LEF, the layout of commit e7df5f6 (release 2.0)
+.. list-table:: Signal pins of the abstract LEF, release 2.1's layout, commit 0c24f69 (the work build, whose final DEF is the release build's byte for byte)
    :header-rows: 1
    :widths: 34 10 18 12 26
 
@@ -383,7 +384,7 @@ straps alone.
 
 .. begin supply_table
 
-.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, the layout of commit e7df5f6 (release 2.0)
+.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, release 2.1's layout, commit 0c24f69 (the work build, whose final DEF is the release build's byte for byte)
    :header-rows: 1
    :widths: 10 14 76
 
@@ -460,7 +461,7 @@ same layout reads 308.2 ps of insertion and 50.2 ps of skew at SS, and
 
 .. begin clock_table
 
-.. list-table:: Insertion of clk from u_phy/clk_out (ps), the layout of commit e7df5f6 (release 2.0)
+.. list-table:: Insertion of clk from u_phy/clk_out (ps), release 2.1's layout, commit 0c24f69 (the work build, whose final DEF is the release build's byte for byte)
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -487,7 +488,7 @@ must balance against. The earliest of those paths ends at the PHY's own
 
 .. begin model_clock_table
 
-.. list-table:: Clock tree paths of the models (ps), the layout of commit e7df5f6 (release 2.0)
+.. list-table:: Clock tree paths of the models (ps), release 2.1's layout, commit 0c24f69 (the work build, whose final DEF is the release build's byte for byte)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -581,7 +582,7 @@ side.
 
 .. begin arc_table
 
-.. list-table:: Worst port arcs (ps), model against flat timing, the layout of commit e7df5f6 (release 2.0)
+.. list-table:: Worst port arcs (ps), model against flat timing, release 2.1's layout, commit 0c24f69 (the work build, whose final DEF is the release build's byte for byte)
    :header-rows: 1
    :widths: 8 14 14 26 26 12
 
@@ -630,7 +631,7 @@ side.
    * - SS
      - md (ref_clk)
      - clock to output, max
-     - md_req_addr[26]: 575.9
+     - md_req_addr[26]: 576.0
      - md_req_addr[26]: 574.1
      - +1.8
    * - SS
@@ -654,8 +655,8 @@ side.
    * - SS
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[2]: 796.2
-     - ahb_hrdata[2]: 793.9
+     - ahb_hrdata[2]: 796.7
+     - ahb_hrdata[2]: 794.4
      - +2.3
    * - SS
      - ahb (hclk)
@@ -726,8 +727,8 @@ side.
    * - TT
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[2]: 540.2
-     - ahb_hrdata[2]: 538.0
+     - ahb_hrdata[2]: 540.5
+     - ahb_hrdata[2]: 538.3
      - +2.2
    * - TT
      - ahb (hclk)
@@ -751,7 +752,7 @@ side.
      - host (ref_clk)
      - clock to output, max
      - host_rd_data[92]: 391.4
-     - host_rd_data[92]: 389.7
+     - host_rd_data[92]: 389.8
      - +1.7
    * - FF
      - host (ref_clk)
@@ -798,8 +799,8 @@ side.
    * - FF
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[2]: 397.5
-     - ahb_hrdata[2]: 395.4
+     - ahb_hrdata[2]: 397.7
+     - ahb_hrdata[2]: 395.6
      - +2.1
    * - FF
      - ahb (hclk)
@@ -1009,7 +1010,7 @@ delay against their chain's clock.
 
 .. begin scan_table
 
-.. list-table:: Scan chains, the layout of commit e7df5f6 (release 2.0)
+.. list-table:: Scan chains, release 2.1's layout, commit 0c24f69 (the work build, whose final DEF is the release build's byte for byte)
    :header-rows: 1
    :widths: 40 12 14 34
 
