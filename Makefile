@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/grade.mk
 include flow/release21.mk
+include flow/release22.mk
 include scripts/checks.mk
 
 TOP := kokopu_pfp
