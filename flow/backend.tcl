@@ -43,6 +43,15 @@ proc sram_clock_iterms {} {
   return $iterms
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 # Latency of every clk sink (register clock pins and SRAM clock pins) from
 # the PHY's clock pin, at each corner, midway between early and late. Writes
 # insertion (the latest sink) and skew (latest less earliest) to the report.

@@ -1,9 +1,11 @@
 # Procedures shared by the stages: kit views, constraints, checks and port buffers
 
 # A speed grade's own settings, named by FLOW_SETTINGS, override those of flow/settings.tcl,
-# which every stage reads before this file.
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-  source $::env(FLOW_SETTINGS)
+# which every stage reads before this file. A release may add a file of its own after the grade's.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings_file $::env(FLOW_SETTINGS) {
+    source $settings_file
+  }
 }
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -138,8 +140,11 @@ proc buffer_bare_ports {} {
       if {[llength $driven] == [llength $iterms]} {
         continue
       }
+      # The port keeps its name on the outer net, or the inner one would read
+      # as the port in the DEF and SPEF, with two drivers.
       set buffer [new_port_buffer $bterm]
-      set outer [odb::dbNet_create $block "${name}_buffered"]
+      $net rename "${name}_driver"
+      set outer [odb::dbNet_create $block $name]
       $bterm connect $outer
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $outer

@@ -31,9 +31,19 @@ repair_scan_enable_tree
 # SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well
 # before the flops around them. They go back on the register tree below.
+# Where a port's clock gate drives the pin, the gate comes off instead.
 set sram_iterms [sram_clock_iterms]
+set sram_gates {}
+set sram_ungated {}
 foreach iterm $sram_iterms {
-  $iterm disconnect
+  set gate [net_driver [$iterm getNet]]
+  if {$gate ne {} && [string match ICG* [[$gate getMaster] getName]]} {
+    dict set sram_gates [$gate getName] $iterm
+    [$gate findITerm CLK] disconnect
+  } else {
+    lappend sram_ungated $iterm
+    $iterm disconnect
+  }
 }
 
 # sink centroid
@@ -144,11 +154,42 @@ while {[llength $pending] > 0} {
 }
 puts "Clock tree: [llength $leaves] ungated leaf nets"
 
+# A port's clock gate sits at its macro's clock pins, sized up to drive the
+# pin, and is clocked from the leaf net whose driver is nearest (level with
+# that leaf's flops), or from the net above it, which brings the macro pin
+# a leaf buffer earlier and the gate's enable check as much earlier.
+set gate_master [[ord::get_db] findMaster $sram_gate_cell]
+dict for {name iterm} $sram_gates {
+  set gate [$block findInst $name]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best {}
+  set best_distance {}
+  foreach net $leaves {
+    set box [[net_driver $net] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$sram_gate_feed eq "parent"} {
+    set best [[[net_driver $best] findITerm A] getNet]
+  }
+  $gate swapMaster $gate_master
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $best
+  [$iterm getNet] setSigType CLOCK
+  puts [format "Clock tree: %s on %s, %.1f um from its driver" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
 # The two clock pins of a macro load as much as a hundred flops, so each
 # macro gets a buffer of its own, fed from the net above the leaf whose driver
 # is nearest, which puts its pins level with that leaf's flops.
 set macros {}
-foreach iterm $sram_iterms {
+foreach iterm $sram_ungated {
   dict lappend macros [[$iterm getInst] getName] $iterm
 }
 set master [[ord::get_db] findMaster $sram_clock_buffer]

@@ -6,7 +6,7 @@ FLOW_NETLIST ?= $(FLOW_BUILD)/synth/kokopu_pfp.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_PHY_LEF ?= views/ddr5_phy.lef
 FLOW_PHY_LIB ?= views/ddr5_phy_SS.lib
-# A speed grade's settings file, read after flow/settings.tcl, and its limits
+# A speed grade's settings files, read after flow/settings.tcl in turn, and its limits
 FLOW_SETTINGS ?=
 FLOW_LIMITS ?= signoff/kokopu_pfp.limits.toml
 # a release's pin table that the placed pins must match, for a layout that drops into its place
@@ -20,7 +20,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl $(FLOW_SETTINGS)
 FLOW_GRID_SCRIPTS := scripts/grid_plan.py scripts/grid_eco.py scripts/grid_eco2.py scripts/bump_array.py
 FLOW_SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
 FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-	FLOW_PHY_LEF=$(FLOW_PHY_LEF) FLOW_PHY_LIB=$(FLOW_PHY_LIB) FLOW_SETTINGS=$(FLOW_SETTINGS)
+	FLOW_PHY_LEF=$(FLOW_PHY_LEF) FLOW_PHY_LIB=$(FLOW_PHY_LIB) FLOW_SETTINGS="$(FLOW_SETTINGS)"
 
 flow_check_tools = $(if $(PNR),,$(error PNR is not set: include tools/tools.mk before flow/flow.mk))
 
