@@ -14,9 +14,10 @@ CHECK_RELEASE_2_1 := $(filter $(ECO21_CONFIG),$(CHECK_CONFIG))
 CHECK_CHAINS ?= $(if $(CHECK_RELEASE_2_1),$(GRADE_BUILD),$(CHECK_LAYOUT))/scan_chains.txt
 CHECK_ORDER ?= $(if $(CHECK_RELEASE_2_1),$(GRADE_BUILD),$(CHECK_LAYOUT))/scan_order.txt
 CHECK_RELEASE_1_3 := $(filter signoff/kokopu_pfp_eco3.toml,$(CHECK_CONFIG))
-CHECK_GRADE := $(filter $(GRADE_CONFIG) $(ECO21_CONFIG),$(CHECK_CONFIG))
-CHECK_SYNTH ?= $(if $(CHECK_RELEASE_2_1),$(ECO21_BUILD),$(if $(CHECK_GRADE),$(GRADE_BUILD),$(if $(CHECK_RELEASE_1_3),$(ECO3_BUILD),$(FLOW_BUILD))))/synth/kokopu_pfp.v
-CHECK_DESIGN ?= $(if $(CHECK_RELEASE_2_1),$(ECO21_DESIGN),$(if $(CHECK_GRADE),$(GRADE_DESIGN),$(if $(CHECK_RELEASE_1_3),$(ECO3_SOURCE)/design.json,design.json)))
+CHECK_RELEASE_2_2 := $(filter $(CG22_CONFIG),$(CHECK_CONFIG))
+CHECK_GRADE := $(filter $(GRADE_CONFIG) $(ECO21_CONFIG) $(CG22_CONFIG),$(CHECK_CONFIG))
+CHECK_SYNTH ?= $(if $(CHECK_RELEASE_2_2),$(CG22_BUILD),$(if $(CHECK_RELEASE_2_1),$(ECO21_BUILD),$(if $(CHECK_GRADE),$(GRADE_BUILD),$(if $(CHECK_RELEASE_1_3),$(ECO3_BUILD),$(FLOW_BUILD)))))/synth/kokopu_pfp.v
+CHECK_DESIGN ?= $(if $(CHECK_RELEASE_2_2),$(CG22_DESIGN),$(if $(CHECK_RELEASE_2_1),$(ECO21_DESIGN),$(if $(CHECK_GRADE),$(GRADE_DESIGN),$(if $(CHECK_RELEASE_1_3),$(ECO3_SOURCE)/design.json,design.json))))
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(CHECK_CONFIG)))
 
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
@@ -47,7 +48,8 @@ check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_ORDER) $(if $(CHECK_GRADE),
 		$(if $(CHECK_GRADE),--spares $(CHECK_SPARES))
 
 check-reset-x: $(CHECK_DESIGN)
-	python3 scripts/reset_x.py --design $(CHECK_DESIGN) --work $(CHECK_BUILD)/reset_x --simulator "$(SIMULATE)"
+	python3 scripts/reset_x.py --design $(CHECK_DESIGN) --work $(CHECK_BUILD)/reset_x --simulator "$(SIMULATE)" \
+		$(if $(CHECK_RELEASE_2_2),--sram-gates)
 
 check-clock-tree: $(CHECK_DEF)
 	python3 scripts/clock_tree.py --layout $(CHECK_DEF) --lef $(CHECK_LEFS) \
@@ -148,6 +150,9 @@ endif
 ifneq ($(CHECK_RELEASE_2_1),)
 CHECKS += check-eco-nets check-eco-counts check-masks check-scan-same
 endif
+ifneq ($(CHECK_RELEASE_2_2),)
+CHECKS += check-power
+endif
 
 checks:
 	@failed=""; \
@@ -156,6 +161,9 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
+
+checks-2.2:
+	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(CG22_BUILD) CHECK_CONFIG=$(CG22_CONFIG)
 
 checks-2.0:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(GRADE_BUILD) CHECK_CONFIG=$(GRADE_CONFIG)
@@ -172,7 +180,7 @@ checks-1.1:
 checks-1.0:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(FLOW_BUILD) CHECK_CONFIG=signoff/kokopu_pfp.toml
 
-.PHONY: checks checks-2.0 checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins check-grid check-spares \
+.PHONY: checks checks-2.2 checks-2.0 checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins check-grid check-spares \
 	$(CHECKS)
 
 # Release 2.1 against release 2.0, whose metal-only ECO may change M1 to M9 and V1 to V9 alone and leaves the scan chains as stitched

@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--rtl", nargs="+", help="RTL files in place of the design description's")
     parser.add_argument("--work", required=True, help="folder for the models and the log")
     parser.add_argument("--simulator", help="simulator command, by default SIMULATE of tools/tools.mk")
+    parser.add_argument("--sram-gates", action="store_true",
+                        help="also require each SRAM port clock gate's enable and macro clock to be known")
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
     args = parser.parse_args()
 
@@ -33,7 +35,8 @@ def main():
         write_cell_models(work / "cells.v")
         files = [work / "cells.v", ROOT / "views" / "fakeregfile_128x64.sv", ROOT / "scripts" / "ddr5_phy_stub.sv",
                  *rtl, ROOT / "scripts" / "reset_x_tb.sv"]
-        (work / "files.f").write_text("".join(f"{file}\n" for file in files))
+        defines = ["+define+RESET_X_SRAM_GATES\n"] if args.sram_gates else []
+        (work / "files.f").write_text("".join(defines) + "".join(f"{file}\n" for file in files))
         simulator = args.simulator.split() if args.simulator else tool_command("SIMULATE")
         code, log = run(simulator + ["-f", str(work / "files.f"), "--top", "reset_x_tb", "--seed", "1"],
                         work / "simulation.log", args.timeout)

@@ -113,13 +113,64 @@ module reset_x_tb;
     end
   endtask
 
+  // SRAM port clock gates, in releases that have them: each gate's enable and the
+  // macro clock pin that it drives
+  bit clk_checking = 1'b0;
+  int clk_cycle = 0;
+
+`ifdef RESET_X_SRAM_GATES
+  task automatic expect_gate_known(input string name, input logic enable, input logic macro_clk);
+    if (clk_checking) begin
+      expect_known({name, " enable"}, {31'b0, enable}, clk_cycle);
+      expect_known({name, " macro clock"}, {31'b0, macro_clk}, clk_cycle);
+    end
+  endtask
+
+  for (genvar w = 0; w < 8; w++) begin : g_queue
+    always @(negedge ref_clk or posedge ref_clk) begin
+      expect_gate_known($sformatf("u_write_queue.g_data[%0d] read gate", w),
+                        dut.u_write_queue.g_data[w].u_data.u_read_gate.enable,
+                        dut.u_write_queue.g_data[w].u_data.u_macro.rclk);
+      expect_gate_known($sformatf("u_write_queue.g_data[%0d] write gate", w),
+                        dut.u_write_queue.g_data[w].u_data.u_write_gate.enable,
+                        dut.u_write_queue.g_data[w].u_data.u_macro.wclk);
+    end
+  end
+
+  always @(negedge ref_clk or posedge ref_clk) begin
+    expect_gate_known("u_write_queue.u_address read gate", dut.u_write_queue.u_address.u_read_gate.enable,
+                      dut.u_write_queue.u_address.u_macro.rclk);
+    expect_gate_known("u_write_queue.u_address write gate", dut.u_write_queue.u_address.u_write_gate.enable,
+                      dut.u_write_queue.u_address.u_macro.wclk);
+  end
+
+  for (genvar way = 0; way < 4; way++) begin : g_cache
+    always @(negedge ref_clk or posedge ref_clk) begin
+      expect_gate_known($sformatf("u_metadata_cache.g_way[%0d].u_tag read gate", way),
+                        dut.u_metadata_cache.g_way[way].u_tag.u_read_gate.enable,
+                        dut.u_metadata_cache.g_way[way].u_tag.u_macro.rclk);
+      expect_gate_known($sformatf("u_metadata_cache.g_way[%0d].u_tag write gate", way),
+                        dut.u_metadata_cache.g_way[way].u_tag.u_write_gate.enable,
+                        dut.u_metadata_cache.g_way[way].u_tag.u_macro.wclk);
+      expect_gate_known($sformatf("u_metadata_cache.g_way[%0d].u_data read gate", way),
+                        dut.u_metadata_cache.g_way[way].u_data.u_read_gate.enable,
+                        dut.u_metadata_cache.g_way[way].u_data.u_macro.rclk);
+      expect_gate_known($sformatf("u_metadata_cache.g_way[%0d].u_data write gate", way),
+                        dut.u_metadata_cache.g_way[way].u_data.u_write_gate.enable,
+                        dut.u_metadata_cache.g_way[way].u_data.u_macro.wclk);
+    end
+  end
+`endif
+
   // Each domain runs from edge R + 2, where R is the first edge with its reset pin high.
   task automatic check_clk_domain();
     rst_n = 1'b0;
     repeat (RESET_CYCLES) @(posedge ref_clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge ref_clk);
+    clk_checking = 1'b1;
     for (int cycle = 0; cycle < CLK_CHECKED; cycle++) begin
+      clk_cycle = cycle;
       @(negedge ref_clk);
       expect_known("host_wr_ready", host_wr_ready, cycle);
       expect_known("host_rd_valid", host_rd_valid, cycle);
@@ -130,6 +181,7 @@ module reset_x_tb;
       expect_known("md_fill_ready", md_fill_ready, cycle);
       @(posedge ref_clk);
     end
+    clk_checking = 1'b0;
   endtask
 
   task automatic check_hclk_domain();
