@@ -92,3 +92,17 @@ cg22-tables: cg22-final
 	$(MAKE) --no-print-directory integration-tables $(CG22_VIEW_VARS) RUN="$(RUN)"
 
 .PHONY: cg22-views cg22-paths cg22-tables
+
+# --- power ----------------------------------------------------------------------
+
+# The prediction: each macro port's accesses over the workload's run, from the RTL bench,
+# and the clock energy that its gate removes, taken from release 2.1's sign-off power and
+# workload time (runs/release_2_1.rst)
+CG22_REFERENCE := --reference-mw 191.784 --reference-ns 18769.587
+
+cg22-predict: $(CG22_DESIGN)
+	python3 scripts/sram_access.py --work $(CG22_BUILD)/power/access --design $(CG22_DESIGN) --config $(CG22_CONFIG) \
+		--span run $(CG22_REFERENCE) --gate-cell ICGx4_ASAP7_75t_L --out $(CG22_BUILD)/power/prediction.tsv \
+		--simulator "$(SIMULATE)"
+
+.PHONY: cg22-predict
