@@ -158,8 +158,8 @@ puts "Clock tree: [llength $leaves] ungated leaf nets"
 # pin, and is clocked from the leaf net whose driver is nearest (level with
 # that leaf's flops), or from the net above it, which brings the macro pin
 # a leaf buffer earlier and the gate's enable check as much earlier.
-set gate_master [[ord::get_db] findMaster $sram_gate_cell]
 dict for {name iterm} $sram_gates {
+  set gate_master [[ord::get_db] findMaster $sram_gate_cell]
   set gate [$block findInst $name]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]

@@ -13,6 +13,8 @@ CG22_CONFIG := signoff/kokopu_pfp_1200_cg.toml
 CG22_SETTINGS := $(GRADE_SETTINGS) flow/release22.tcl
 CG22_DESIGN := $(CG22_BUILD)/src/design.json
 CG22_NETLIST := $(CG22_BUILD)/synth/kokopu_pfp.v
+CG22_VARS_ENV := FLOW_BUILD=$(CG22_BUILD) FLOW_NETLIST=$(CG22_NETLIST) FLOW_SDC=$(GRADE_SDC) \
+	FLOW_PHY_LEF=$(FLOW_PHY_LEF) FLOW_PHY_LIB=$(FLOW_PHY_LIB) FLOW_SETTINGS="$(CG22_SETTINGS)"
 CG22_VARS := FLOW_BUILD=$(CG22_BUILD) FLOW_NETLIST=$(CG22_NETLIST) FLOW_SDC=$(GRADE_SDC) \
 	FLOW_SETTINGS="$(CG22_SETTINGS)" FLOW_LIMITS=$(GRADE_LIMITS) FLOW_PIN_REFERENCE=views/release_1_3_pins.csv
 
@@ -106,3 +108,17 @@ cg22-predict: $(CG22_DESIGN)
 		--simulator "$(SIMULATE)"
 
 .PHONY: cg22-predict
+
+# The SRAM ports' enable paths on release 2.2, and on release 2.1 into the macros' enable pins
+$(CG22_BUILD)/reports/gate_paths.tsv: flow/gate_paths.tcl $(CG22_BUILD)/final/kokopu_pfp.spef
+	@mkdir -p $(@D)
+	$(CG22_VARS_ENV) GATE_LAYOUT=$(CG22_BUILD) GATE_REPORT=$@ $(PNR) flow/gate_paths.tcl > $(CG22_BUILD)/logs/gate_paths.log 2>&1 || \
+		{ tail -n 30 $(CG22_BUILD)/logs/gate_paths.log; exit 1; }
+
+$(CG22_BUILD)/reports/gate_paths_2_1.tsv: flow/gate_paths.tcl $(ECO21_BUILD)/final/kokopu_pfp.spef
+	@mkdir -p $(@D)
+	$(CG22_VARS_ENV) GATE_LAYOUT=$(ECO21_BUILD) GATE_REPORT=$@ $(PNR) flow/gate_paths.tcl > $(CG22_BUILD)/logs/gate_paths_2_1.log 2>&1 || \
+		{ tail -n 30 $(CG22_BUILD)/logs/gate_paths_2_1.log; exit 1; }
+
+cg22-gate-paths: $(CG22_BUILD)/reports/gate_paths.tsv $(CG22_BUILD)/reports/gate_paths_2_1.tsv
+.PHONY: cg22-gate-paths
