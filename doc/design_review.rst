@@ -1078,3 +1078,164 @@ the review. The decisions were taken on the layout that followed (4 spares,
        specification (sections "Spare cells" and "Revision 0x03") and the
        integration notes describe release 2.1.
      - This review's reading of the documents.
+
+Review of the SRAM clock gates
+==============================
+
+Release 2.2 gates each SRAM port's clock with its enable. The review read
+the requirements, a draft of the specification's section "SRAM clock
+gates", the patch plan, release 2.1's RTL and testbench, the SRAM model, the
+kit's views of the macro and of the ``ICG`` cells, the clock tree stage and
+release 2.0's record and flow reports. It did not read the patch or any
+release 2.2 layout, though a first patch and a first layout (gates on the
+leaf net) already existed, and it ran no simulation, timing or sign-off. Its
+figures are Liberty lookups by hand. The decisions below were taken on the
+layout that followed, and the runs are in ``runs/release_2_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - C1
+     - The enable of a tag macro's read gate at SS. The draft gave the
+       metadata loop's +80.6 and +90.9 ps as the slack of
+       ``op_read_enable`` at the macro, but those belong to the path from
+       ``m3_hit`` to ``m4_push``. The gate's clock comes about 60 to 70 ps
+       before the old macro pin, so the enable could fail if its slack in
+       release 2.0 was near the 37.9 ps that the reports bound it by.
+     - high
+     - Measured: release 2.1 keeps 162.6 ps at the tag macros' ``ren_in``,
+       and release 2.2 keeps 69.5 ps at the tag read gates (69.0 ps at the
+       data read gates). The section now gives both releases' slack for
+       every port group.
+     - ``make cg22-gate-paths``. Sign-off ``slack``.
+   * - C2
+     - The draft's arrivals: ``ICGx4`` into the macro pin takes 54 to 62 ps
+       at SS, not 30 to 40, and the net above a leaf arrives at about 230
+       ps. Gates on the leaf itself put the macro pins near 330 ps and the
+       skew near the limit.
+     - high
+     - The first layout had the gates on the leaf net and read 82.6 ps of
+       skew at SS after the clock tree stage. The gates hang on the net
+       above the leaf: 57.7 ps of skew and 304.2 ps of insertion at SS. The
+       section gives one consistent set of arrivals, intended and routed.
+     - ``make check-clock-tree`` (macro pins behind their gates counted).
+       Sign-off ``clocks``.
+   * - C3
+     - Back-to-back updates to one metadata entry. The write lands on the
+       same edge as before, and the op four behind reads the entry on that
+       edge and takes the bypass history. A write gate that missed its
+       setup would lose the write while the history says it happened.
+     - low
+     - The function holds. The write gates keep 144.4 ps or more.
+     - ``+test=poison``, ``metadata``, ``stale_fill`` on the RTL and the
+       final netlist (sign-off ``bench`` and ``gatesim``).
+   * - C4
+     - A read and a write of one address on one edge, now with two clocks.
+       The write queue cannot collide, and the metadata cache never uses
+       the colliding read. Both gates of a macro pick the same net. The
+       model's comment that both pins sit on one clock was out of date.
+     - none
+     - The model's comment now says that the two clocks are gated apart
+       but come from one edge.
+     - ``+test=poison`` (the model's unknown read is hidden by the bypass),
+       ``workload``, ``backpressure``.
+   * - C5
+     - The first access after ``rst_n`` and after ``hresetn``. On the first
+       reset edge the enables still carry the state from before it, and the
+       tag write gates stay open through the reset and the clear. An
+       ``hresetn`` touches no enable.
+     - low
+     - The section now states it that way.
+     - ``+test=clk_reset``, ``stale_fill`` and the ``ack_hold_*`` runs.
+   * - C6
+     - A gate's enable at power-up in four states. The gated clock reads 0
+       in the low phase whatever the latch holds, so a check must also
+       sample the high phase, and ``scan_en`` must be 0 from time 0.
+     - low
+     - The reset check samples each gate's enable and its macro clock at
+       both clock edges from the third edge after ``rst_n`` rises, with
+       ``scan_en`` held at 0. It fails on a case with an unreset ``push``.
+     - ``make check-reset-x`` (``--sram-gates``),
+       ``tests/test_reset_x.py``.
+   * - C7
+     - Scan. The gates are open in shift (9.1 mW at 100 MHz, as in release
+       2.1). In capture the enables end at black-box macros, so faults on
+       the enables, the gates and their test pins cannot be observed. A
+       mutant that ties an enable high may survive.
+     - low
+     - Accepted and stated in the section. The sign-off's mutants kept the
+       same four survivors; survivor 16 now reads as the tag macro's
+       ``ren_in`` stuck at 1 behind its gate. No ATPG is run.
+     - ``make check-scan``. Sign-off ``mutants``.
+   * - C8
+     - Hold at FF. The macro pins move by a few ps. A hold buffer on the net
+       that feeds both the gate's enable and the macro's enable pin would add
+       to the gate's setup path.
+     - low
+     - Hold keeps 60.2 ps or more at every gate enable and +8.6 ps over the
+       block at FF, and every enable keeps 69.0 ps of setup.
+     - ``make cg22-gate-paths``. Sign-off ``slack`` at FF.
+   * - C9
+     - The prediction. Counts must be cycles with the enable high (a
+       waiting read holds ``op_read_enable`` high), the 1.8 mW per SRAM
+       and the macros' leakage never go away, and a new clock tree moves a
+       few mW. Release 2.1 has no gated nets, so agreeing with it says
+       nothing about how the gated nets are annotated.
+     - medium
+     - The prediction counts enable-high cycles over the span that the
+       sign-off measures (the whole workload run), 122.76 mW, and the
+       configuration holds the sign-off's figure within 5%. The sign-off
+       read 122.05 mW. The power check also counts the macro clock pins'
+       transitions at idle on release 2.2.
+     - ``make cg22-predict``. Sign-off ``power`` and ``goals``.
+       ``make check-power``.
+   * - C10
+     - The static drop is judged at the workload's average power, which no
+       longer shows the busiest phase.
+     - medium
+     - Open. Release 2.1's drop with every macro clocked bounds that phase
+       on its own placement. Release 2.2's drop at its busiest phase has
+       not been computed.
+     - None. Sign-off ``ir`` at the workload.
+   * - C11
+     - The write queue's and the metadata writes' enables had no figures.
+     - low
+     - The section gives them: 144.4 ps or more.
+     - ``make cg22-gate-paths``.
+   * - C12
+     - The draft put the write queue's macros over 190 um of the south
+       edge. They stand over about 108 um.
+     - none
+     - Corrected. The case for one gate a port stands.
+     - This review's reading.
+   * - C13
+     - The ``idle`` run follows the tag tests in the sign-off's last run,
+       so its first stretch there is not right after a reset. The draft gave
+       no rule for idle power.
+     - low
+     - The power check runs ``+test=idle`` alone, from the resets. The
+       section states the rules: no SRAM clock pin toggles at idle, and
+       half of release 2.1's power at most.
+     - ``make check-power``.
+   * - C14
+     - Clock-gating checks in both modes were not written down.
+     - none
+     - The section states them. ``scan_en`` is a case constant in both
+       modes, so the test pins are not timed.
+     - Sign-off ``slack``, ``constrained`` (both modes).
+   * - C15
+     - Missing from the plan: this review's entry, a run record, a rebuild
+       of release 2.0 after the shared clock tree stage changed, and the
+       power figures marked as estimates.
+     - medium
+     - Added. Release 2.0 rebuilt byte for byte after the change
+       (``make check-release-2.0``). Release 2.2 keeps the drop-in by
+       its flow settings and the abstract's pin check, as release 2.0 did,
+       not by a frozen table.
+     - ``make check-release-2.0``, ``make check-lef-pins``, the run record.

@@ -1737,6 +1737,303 @@ buffer of ``ahb_hrdata[8]``, and the old D gate of ``inject_ack_q``) stays in
 place with its output unread, because a metal-only change removes no cell.
 The plan, its counts and the trials are recorded in ``runs/release_2_1.rst``.
 
+SRAM clock gates
+================
+
+Release 2.2 is revision 0x03, as release 2.1 gives it, in a new
+implementation of every layer with each SRAM port's clock gated by its
+access. At SS and 1.2 GHz release 2.1 draws 191.8 mW on the sustained
+workload, and 168.0 mW of that is in the macros: the PHY's 25 mW and 8.41 mW
+for each SRAM, of which 1.8 mW is the specification's own addition. The
+kit's view of ``fakeregfile_128x64`` charges 1.345 pJ for each edge of
+``rclk`` and of ``wclk``, whatever ``ren_in`` and ``wen_in`` do (0.013 pJ).
+With both pins tied to ``clk``, that is 17 x 2 x 2 x 1.345 pJ x 1.2 GHz =
+110 mW, the same at idle as under traffic. The workload leaves most ports
+idle for much of the time (the write queue has nothing to write in the read
+phase), so we stop a port's clock in every cycle that does not use it.
+
+Nothing that software or the ports see changes, and ``ID`` still reads
+0x4B50_0308. The RTL change is a third patch, ``eco/sram_clock_gates.patch``,
+applied after the two of release 2.1 to a copy under ``build/cg22/src``. It
+also adds the testbench run ``idle``, which the power figures below use. The
+outline, pins, PHY place and halo, bump array, the keep-outs at the PHY's
+sites, release 1.2's grid and the spare-cell pool are those of releases 2.0
+and 2.1, so release 2.2 drops into release 2.1's place.
+
+Gates
+-----
+
+The SRAM wrapper ``sram_2p_128x64`` holds two ``clock_gate`` instances,
+``u_read_gate`` on ``rclk`` with ``read_enable`` and ``u_write_gate`` on
+``wclk`` with ``write_enable``, so there is one gate for each of the 34
+macro ports. ``ren_in`` and ``wen_in`` stay driven by the same enables, so a
+macro pin sees the same values as before in every cycle that has an edge.
+
+We considered one gate for a group of ports with a shared enable. The write
+queue's nine macros share ``line_read`` and ``push``, and the metadata
+cache's eight share ``op_read_enable``. But each group spans a row of
+macros (the write queue's nine stand over about 108 um of the south edge),
+so a shared gate needs a tree of its own behind it, about 60 to 80 ps at SS.
+The gate would then be clocked that much before the macro pins, and its
+enable would lose the same time. A gate for each port sits beside the
+pin it drives, is clocked from the same point of the register tree as the
+old macro buffer, and adds 34 small cells. The enables reach the macros
+today in any case, so per-port gates add no long wire.
+
+Each gate is built from the ``ICGx1`` of the ``clock_gate`` wrapper and
+resized in the clock tree stage to ``ICGx4`` (``flow/release22.tcl``), which
+drives the macro pin's 25 fF from next to it in 54 to 62 ps at SS. The flow
+takes the gate off the clock before the tree is built, as it did with the
+macro pins, and afterwards places it at its macro's clock pin and clocks it
+from the net above the leaf whose driver is nearest (``flow/README.rst``,
+section "Clock tree"). Both gates of a macro hang on that one net.
+
+We tried the leaf net itself first, which gives the enable the flops' full
+cycle. The gate's delay then comes on top of a whole leaf, and the macro pins
+arrived last, at 334.1 ps, for a skew of 82.6 ps at SS after the clock tree
+stage, over the limit of 80. From the net above the leaf the same placement
+gave 307.1 and 56.1 ps.
+
+Enable timing
+-------------
+
+The gate samples its enable at the rising edge at its ``CLK`` pin, with a
+setup time of 37 to 52 ps at SS by slew, where the macro sampled ``ren_in``
+and ``wen_in`` with 50 ps of setup at its clock pin. The gate's clock
+arrives about 60 ps before the macro pin, so every enable path loses about
+that much against release 2.1. The tightest is the metadata read enable,
+``op_read_enable``, which is combinational from ``md_issue_ready`` (the
+squash at M3, the request credits and the install of a fill) and opens the
+eight metadata read gates in most cycles of the workload. The metadata write
+enables carry the fill address compare through the install. ``push`` is a
+register of the host write port, and ``line_read`` comes from the drain's
+counters.
+
+The limits count the macro clock pins behind their gates in the insertion
+and the skew over every ``clk`` sink, and ``make check-clock-tree`` walks the
+tree through the gates to them. The intended arrivals at SS, from the PHY's
+clock pin, and those of the routed layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Point (SS, from ``u_phy/clk_out``)
+     - Intended
+     - Release 2.2
+     - Release 2.1
+   * - earliest flop
+     - 250
+     - 246.5
+     - 258.0
+   * - gate ``CLK``, on the net above a leaf
+     - 200 to 245
+     - 197.7 to 241.2
+     - no gate
+   * - macro clock pins, behind the gate
+     - 260 to 305
+     - 258.9 to 304.2
+     - 293 to 300, behind a ``BUFx6f``
+   * - insertion, the latest sink
+     - 350 or less
+     - 304.2
+     - 308.2
+   * - skew over every ``clk`` sink
+     - 80 or less
+     - 57.7
+     - 50.2
+
+The release 2.2 column is the flow's final timing (``make cg22-gate-paths``
+and the flow's clock report). The worst slack of each port group, at the
+gate's enable in release 2.2 and at the macro's enable pin in release 2.1,
+both by the flow's timing on the final parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Ports
+     - Release 2.1 setup SS
+     - Release 2.2 setup SS
+     - Release 2.1 hold FF
+     - Release 2.2 hold FF
+   * - metadata tag reads
+     - 162.6
+     - 69.5
+     - 31.0
+     - 97.5
+   * - metadata data reads
+     - 215.8
+     - 69.0
+     - 21.8
+     - 101.5
+   * - metadata tag writes
+     - 185.8
+     - 180.8
+     - 19.1
+     - 60.2
+   * - metadata data writes
+     - 144.8
+     - 144.4
+     - 26.5
+     - 64.2
+   * - write queue data reads
+     - 383.1
+     - 198.7
+     - 34.0
+     - 122.8
+   * - write queue data writes
+     - 359.7
+     - 173.9
+     - 19.7
+     - 134.9
+   * - write queue address read
+     - 375.7
+     - 185.3
+     - 52.7
+     - 197.4
+   * - write queue address write
+     - 354.8
+     - 400.2
+     - 74.6
+     - 138.2
+
+The metadata read gates lose about 94 ps and keep 69 ps. Hold at the gates
+is easy, because the gate's own hold time is negative and its clock comes
+before the flops'. Hold into the macros' own pins, where the clock now comes
+one gate later, is held by the flow's repair and by the sign-off at FF.
+
+Test, reset and power-up
+------------------------
+
+The gates' test enable is ``scan_en``, as for the block's other gates. In
+shift every gate is open, and the macros see the clock as in release 2.1. In
+capture (``scan_en`` low) each gate follows its functional enable. The
+enables and the gates end at the macros, which test patterns treat as black
+boxes, so their faults cannot be observed, like those of the spare flops.
+Holding the gates closed in shift would save about 9 mW at the 100 MHz shift
+clock (34 x 2.69 pJ x 100 MHz), but it needs a gate with ``scan_en`` in each
+enable path, which is the tightest path a port has.
+
+``scan_en`` is held by case analysis in both modes, so the gates' test enable
+pins are never timed, as for the block's other gates and scan flops. In
+``func`` the enable's setup and hold checks at each gate are timed at
+833.3 ps, and in ``shift`` at 10 ns.
+
+While ``rst_n`` is low the clock runs. On the first reset edge the enables
+still carry the state from before it, so the gates open on that edge as the
+macro pins did in release 2.1. From the second edge the enables are low, with
+one exception: the metadata cache's tag clear sets ``clearing`` in reset, so
+the four tag write gates are open through the reset and the 128 cycles of
+the clear that follows, writing zeros as in release 2.1. An ``hclk`` reset alone does not touch the enables, which are
+all on ``clk``. Before the first clock edge after power-up, the gate's latch
+and the enable registers are unknown. The enables are registered or come
+from reset registers through logic, so the synchronized reset makes them
+known, and our reset check (``make check-reset-x``) requires every gate's
+enable and every macro clock pin to be known once the reset has acted.
+
+Read data and collisions
+------------------------
+
+The macro registers its read data inside. With no edge on ``rclk`` it holds
+``rdata_out``, and our simulation model holds ``read_q`` when ``ren_in`` is
+low, so the read data after a cycle without a read is the same as in release
+2.1 in both.
+
+A read and a write of one address on one edge now have clocks from two gates.
+The design never uses such a read. The write queue keeps its write pointer
+off the entry being read, and the metadata cache takes the entry of a
+write in flight from its bypass (section "Bypass") or from the install
+(``m1_install``), not from the macro. The model returns unknown data for
+such a read, so a missing bypass would show in simulation. Both gates of a
+macro hang on the same net beside it, so their clocks arrive within a few ps
+of each other.
+
+Power
+-----
+
+The prediction counts, from the RTL testbench, the cycles in which each
+port's enable is high over the sustained workload (``make cg22-predict``,
+``scripts/sram_access.py``). Every other cycle of a port loses both clock
+edges, 2.69 pJ. The sign-off's power covers the whole workload run (22,505
+cycles, 18,769.6 ns) rather than the window that the run prints, so the
+prediction counts the same span. The tag clear after reset is in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 16 16 22
+
+   * - Ports
+     - Macros
+     - Read duty
+     - Write duty
+     - Removed (mW)
+   * - write queue data
+     - 8
+     - 0.364
+     - 0.364
+     - 32.81
+   * - write queue address
+     - 1
+     - 0.364
+     - 0.364
+     - 4.10
+   * - metadata tags
+     - 4
+     - 0.745
+     - 0.011
+     - 16.05
+   * - metadata data
+     - 4
+     - 0.745
+     - 0.007
+     - 16.10
+   * - **total**
+     - **17**
+     -
+     -
+     - **69.06**
+
+The 34 gates add 0.04 mW by the kit's view of ``ICGx4``, so the prediction
+at SS is 191.78 - 69.06 + 0.04 = 122.76 mW. Left out are the clock tree of
+a new implementation (17 macro buffers go, 34 gates come), the new cells'
+own power and glitches, which zero-delay activity does not show. We allow
+5% for them, and release 2.2's sign-off configuration holds ``power_mw``
+between 116.6 and 128.9 mW. The macro's power rests on its typical-only
+view, so these figures are estimates like the sign-off's. Over the printed
+window alone, where the write queue's ports are busier (duty 0.431), gating
+would remove 63.63 mW.
+
+The metadata read ports are open in three cycles of four, because
+``op_read_enable`` is high while a queued read waits as well as when an op
+issues. The tag and data write ports are nearly always idle, and they give
+nearly half of the saving.
+
+Idle power
+----------
+
+With ``clk`` running and no traffic, every enable is low, so no SRAM clock
+pin may toggle, and the block's power must be at most half of release 2.1's.
+Our own script (``scripts/power_windows.py``) measures both releases' final
+netlists with their parasitics at SS, from one gate-level run of each, over
+the idle stretches of the testbench run ``idle`` (2,000 cycles after the
+resets and the tag clear, and 2,000 cycles after 256 writes and 256 reads).
+The same script on the sustained workload must agree with the sign-off's
+191.8 mW for release 2.1 within 5%, which shows that its method matches.
+What stays at idle is the specification's 1.8 mW for each SRAM and 25 mW
+for the PHY, leakage, and the clock tree with the flops that no gate holds.
+
+Static drop
+-----------
+
+The sign-off judges the drop at the workload's average power, with each
+SRAM at its own figure plus the specification's 1.8 mW. With gating that
+average no longer shows the busiest phase: in the write phase the nine
+write-queue macros clock both ports in every cycle. Release 2.1's drop,
+with every macro clocked in every cycle, bounds that phase on release 2.1's
+placement (1.77% on VDD and 1.62% on VSS). Release 2.2's cells are placed
+anew, and its drop at the busiest phase has not been computed.
+
 Test
 ====
 

@@ -21,7 +21,7 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Both clock pins sit on one clock everywhere in the design, so a write on
+  // Both clock pins come from one clock edge, gated apart or not, so a write on
   // this edge is seen here. Reading the address being written gives X, which
   // makes a missing bypass visible in simulation.
   always_ff @(posedge rclk) begin
