@@ -29,8 +29,8 @@ check-generated:
 	for f in $(notdir $(PHY_VIEWS)); do cmp views/$$f build/views/$$f || exit 1; done
 
 # the sign-off's comparison of the committed PHY views with those just written
-rebuilt: check-generated $(ECO21_DESIGN)
-	signoff run $(ECO21_CONFIG) --only rebuilt --out build/signoff/rebuilt
+rebuilt: check-generated $(CG22_DESIGN)
+	signoff run $(CG22_CONFIG) --only rebuilt --out build/signoff/rebuilt
 
 # unit tests of the model and the own checks
 test-python:
@@ -76,19 +76,30 @@ model:
 model-1.3: eco3-source
 	$(MAKE) -C $(ECO3_SOURCE)/formal
 
-# Release 2.1 from a clean checkout: release 2.0 built by the flow to GDS, the
-# metal-only ECO of revision 0x03 on it from its spare cells, the ECO's hand-off
-# views, the sign-off command with its configuration, then our own checks on
-# its layout
+# Release 2.2 from a clean checkout: revision 0x03 with its SRAM clocks gated,
+# built by the flow to GDS, its hand-off views, the sign-off command with its
+# configuration, then our own checks on its layout, the power check among
+# them, which also builds release 2.1
 ECO_CONFIG := signoff/kokopu_pfp_eco.toml
 ECO2_CONFIG := signoff/kokopu_pfp_eco2.toml
 ECO3_CONFIG := signoff/kokopu_pfp_eco3.toml
 
-signoff: check-generated $(GRADE_DESIGN) $(ECO21_DESIGN) grade-final eco21-final
+signoff: check-generated $(CG22_DESIGN) cg22-final
+	@status=0; \
+	$(MAKE) --no-print-directory cg22-views || status=1; \
+	signoff run $(CG22_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# Release 2.1 as it was signed off: release 2.0 built by the flow to GDS, the
+# metal-only ECO of revision 0x03 on it from its spare cells, the ECO's hand-off
+# views, the sign-off command with its configuration, then our own checks on
+# its layout
+signoff-2.1: check-generated $(GRADE_DESIGN) $(ECO21_DESIGN) grade-final eco21-final
 	@status=0; \
 	$(MAKE) --no-print-directory eco21-views || status=1; \
 	signoff run $(ECO21_CONFIG) -j 8 || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-2.1 || status=1; \
 	exit $$status
 
 # Release 2.0 as it was signed off: its layout, views, configuration and
@@ -150,13 +161,19 @@ signoff-1.0: check-generated final views
 	$(MAKE) --no-print-directory checks-1.0 || status=1; \
 	exit $$status
 
-# what continuous integration runs on every landing: release 2.1's bench,
-# coverage and mutants, its new runs failing on release 2.0's RTL, the grade's flow through detailed placement with the
-# floorplan check, the placed netlist's equivalence with release 2.0's patched
-# RTL, the sign-off's early checks on the placed layout, and release 2.1's ECO
-# plan on release 2.0's routed layout with its proof against the synthesis of
-# revision 0x03
-ci: check-generated rebuilt test-python function-2.1 check-new-runs-2.0 grade-placed grade-check_floorplan \
+# what continuous integration runs on every landing: release 2.2's bench,
+# coverage and mutants, its power prediction, its flow through detailed
+# placement with the floorplan check, the placed netlist's equivalence with its
+# patched RTL, the sign-off's early checks on the placed layout, and the
+# four-state reset check with the SRAM gates
+ci: check-generated rebuilt test-python function-2.2 cg22-predict cg22-placed cg22-check_floorplan \
+	cg22-equivalence cg22-early cg22-reset-x
+
+cg22-reset-x:
+	$(MAKE) --no-print-directory check-reset-x CHECK_LAYOUT=$(CG22_BUILD) CHECK_CONFIG=$(CG22_CONFIG)
+
+# what continuous integration ran for release 2.1
+ci-2.1: check-generated test-python function-2.1 check-new-runs-2.0 grade-placed grade-check_floorplan \
 	grade-equivalence grade-early eco21-plan
 
 # what continuous integration ran for release 2.0
@@ -171,4 +188,4 @@ check-bumps-1.2:
 	$(MAKE) --no-print-directory check-bumps CHECK_LAYOUT=$(ECO2_BUILD) CHECK_CONFIG=$(ECO2_CONFIG)
 
 .PHONY: check-generated rebuilt test-python function function-1.0 function-1.3 synth synth-units equivalence early model \
-	model-1.3 signoff signoff-2.0 check-release-2.0 ci-2.0 signoff-1.3 check-release-1.3 release-1.3-pins signoff-1.2 signoff-1.1 signoff-1.0 ci ci-1.3 check-bumps-1.2
+	model-1.3 signoff signoff-2.1 signoff-2.0 cg22-reset-x ci-2.1 check-release-2.0 ci-2.0 signoff-1.3 check-release-1.3 release-1.3-pins signoff-1.2 signoff-1.1 signoff-1.0 ci ci-1.3 check-bumps-1.2

@@ -1,11 +1,11 @@
 # Own sign-off checks of kokopu_pfp, for the targets that the sign-off command does not measure.
 # The Makefile includes this file after tools/tools.mk and flow/flow.mk.
 
-# The checks judge release 2.1, the metal-only ECO of the 1.2 GHz grade,
+# The checks judge release 2.2, the 1.2 GHz grade with its SRAM clocks gated,
 # unless CHECK_LAYOUT and CHECK_CONFIG name an earlier release's build and
-# configuration (make checks-2.0, checks-1.3, checks-1.2, checks-1.1, checks-1.0).
-CHECK_LAYOUT ?= $(ECO21_BUILD)
-CHECK_CONFIG ?= $(ECO21_CONFIG)
+# configuration (make checks-2.1, checks-2.0, checks-1.3, checks-1.2, checks-1.1, checks-1.0).
+CHECK_LAYOUT ?= $(CG22_BUILD)
+CHECK_CONFIG ?= $(CG22_CONFIG)
 CHECK_BUILD ?= $(CHECK_LAYOUT)/checks
 CHECK_NETLIST ?= $(CHECK_LAYOUT)/final/kokopu_pfp.v
 CHECK_DEF ?= $(CHECK_LAYOUT)/final/kokopu_pfp.def
@@ -135,6 +135,24 @@ check-eco-counts:
 check-lef-pins: $(CHECK_LAYOUT)/views/kokopu_pfp.lef
 	python3 scripts/lef_pins.py compare --lef $< --reference views/release_1_3_pins.csv
 
+# Power of releases 2.1 and 2.2 at SS over the sustained workload and the idle
+# stretches, measured alike from a gate-level run of each final netlist with its
+# parasitics, on release 2.2's bench, which has the run idle. Release 2.1's
+# sign-off read 191.784 mW (runs/release_2_1.rst).
+POWER_BUILD ?= $(CG22_BUILD)/checks/power
+
+check-power: $(ECO21_BUILD)/final/kokopu_pfp.v $(ECO21_BUILD)/final/kokopu_pfp.spef \
+		$(CG22_BUILD)/final/kokopu_pfp.v $(CG22_BUILD)/final/kokopu_pfp.spef $(CG22_DESIGN)
+	python3 scripts/power_windows.py \
+		--release 2.1 $(ECO21_BUILD)/final/kokopu_pfp.v $(ECO21_BUILD)/final/kokopu_pfp.spef $(CG22_DESIGN) \
+		--release 2.2 $(CG22_BUILD)/final/kokopu_pfp.v $(CG22_BUILD)/final/kokopu_pfp.spef $(CG22_DESIGN) \
+		--window workload +test=workload power_from_ns power_to_ns \
+		--window idle_reset +test=idle idle_reset_from_ns idle_reset_to_ns \
+		--window idle_traffic +test=idle idle_traffic_from_ns idle_traffic_to_ns \
+		--reference-mw 191.784 --reference-release 2.1 --reference-window workload --tolerance 0.05 \
+		--idle-windows idle_reset,idle_traffic --base 2.1 --gated 2.2 --idle-ratio 0.5 \
+		--work $(POWER_BUILD) --out $(POWER_BUILD)/power.tsv --verilate "$(VERILATE)" --pnr "$(PNR)"
+
 # Every check runs, and the target fails if any of them failed.
 CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-latency check-ir-phy check-bumps
 ifeq ($(CHECK_GRADE),)
@@ -162,8 +180,8 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
 
-checks-2.2:
-	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(CG22_BUILD) CHECK_CONFIG=$(CG22_CONFIG)
+checks-2.1:
+	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(ECO21_BUILD) CHECK_CONFIG=$(ECO21_CONFIG)
 
 checks-2.0:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(GRADE_BUILD) CHECK_CONFIG=$(GRADE_CONFIG)
@@ -180,7 +198,7 @@ checks-1.1:
 checks-1.0:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(FLOW_BUILD) CHECK_CONFIG=signoff/kokopu_pfp.toml
 
-.PHONY: checks checks-2.2 checks-2.0 checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins check-grid check-spares \
+.PHONY: check-power checks checks-2.1 checks-2.0 checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins check-grid check-spares \
 	$(CHECKS)
 
 # Release 2.1 against release 2.0, whose metal-only ECO may change M1 to M9 and V1 to V9 alone and leaves the scan chains as stitched
