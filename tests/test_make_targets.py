@@ -8,7 +8,8 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 
 TARGETS = {
-    "signoff": ("$(ECO21_CONFIG)", "checks"),
+    "signoff": ("$(CG22_CONFIG)", "checks"),
+    "signoff-2.1": ("$(ECO21_CONFIG)", "checks-2.1"),
     "signoff-2.0": ("$(GRADE_CONFIG)", "checks-2.0"),
     "signoff-1.3": ("$(ECO3_CONFIG)", "checks-1.3"),
     "signoff-1.2": ("$(ECO2_CONFIG)", "checks-1.2"),
