@@ -31,3 +31,8 @@ eco21_record,2026-12-22,d2d727b,signoff,9.5,0,8.6,0,0,10396,64.2,signoff --recor
 release_2_1,2026-12-22,0c24f69,signoff,9.5,0,8.6,0,0,10396,64.2,make signoff from a clean checkout (release 2.0 to GDS; the metal-only ECO of revision 0x03 from 4 spare cells; its views; configuration signoff/kokopu_pfp_1200_eco.toml): SIGNOFF PASS (31 checks pass; 3 N/A with reasons); own checks pass (masks M2-M7 and V1-V6 only; scan chains as release 2.0); 34.4 min; then signoff --release on the same build: SIGNOFF PASS with nothing left out (21.1 min)
 release_2_0_rebuild,2026-12-22,8244186,signoff,7.1,0,8.6,0,0,10396,64.2,make signoff-2.0 on a clean clone after release 2.1's changes: SIGNOFF PASS (30 checks pass; 4 N/A with reasons); checks-2.0 pass; final DEF checksum as runs/release_2_0.rst records
 release_1_3_rebuild2,2026-12-22,8244186,signoff,24.6,0,6.7,0,0,,,make signoff-1.3 on a clean clone after release 2.1's changes: SIGNOFF PASS (31 checks pass; 3 N/A with reasons); checks-1.3 pass; final DEF checksum as runs/release_1_3.rst records; LEF pins as views/release_1_3_pins.csv
+cg22_leaf,2026-12-22,2e9f816,cts,0.4,0,8.0,,,,,release 2.2's first layout with each SRAM gate on its nearest leaf net: flow timing after the clock tree; skew 82.6 ps at SS over the limit of 80 (insertion 334.1 ps at a tag macro's rclk); routed to 6.9 ps setup and 9.5 ps hold
+cg22_full1,2026-12-22,8f7b228,signoff,21.1,0,8.6,0,0,10345,64.1,gates on the net above the leaf (skew 57.7 ps): 6 output port buffers left the inner nets with the ports' names and the sign-off read loops and fighting drivers at host_rd_data (structure equiv rtl fail; gatesim power ir could not run); everything else passed
+cg22_full2,2026-12-22,8f7b228,signoff,21.1,0,8.6,0,0,10345,64.1,output port buffers rename the inner net: SIGNOFF FAIL on record alone (no row yet); power 122.05 mW at SS against the prediction of 122.76 mW
+cg22_record,2026-12-22,3cc49a9,signoff,21.1,0,8.6,0,0,10345,64.1,signoff --record on release 2.2's layout: SIGNOFF PASS (29 checks pass; frozen antenna levels faults record N/A); power goal 116.6 to 128.9 mW met at 122.05 mW; rows of kokopu_pfp_1200_cg written to runs/signoff.csv
+cg22_power,2026-12-22,3cc49a9,checks,,,,,,,,make check-power: release 2.1 workload 193.46 mW (+0.9% on its sign-off); idle after reset 184.64 (2.1) and 74.25 mW (2.2); idle after traffic 184.77 and 74.38 mW; no SRAM clock pin transition in release 2.2 at idle

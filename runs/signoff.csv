@@ -51,6 +51,36 @@ kokopu_pfp_1200,synth_cells,39661
 kokopu_pfp_1200,timed_endpoints,75800
 kokopu_pfp_1200,wire_length_um,591833
 kokopu_pfp_1200,write_gbps_per_lane,9.6
+kokopu_pfp_1200_cg,bench_cycles,22505
+kokopu_pfp_1200_cg,bench_idle_reset_from_ns,175406
+kokopu_pfp_1200_cg,bench_idle_reset_to_ns,177073
+kokopu_pfp_1200_cg,bench_idle_traffic_from_ns,177986
+kokopu_pfp_1200_cg,bench_idle_traffic_to_ns,179654
+kokopu_pfp_1200_cg,bench_lanes,8
+kokopu_pfp_1200_cg,bench_mixed_lines_per_cycle,1
+kokopu_pfp_1200_cg,bench_power_from_ns,308.2
+kokopu_pfp_1200_cg,bench_power_to_ns,16150.8
+kokopu_pfp_1200_cg,bench_read_gbps,76.8
+kokopu_pfp_1200_cg,bench_read_latency_cycles,7
+kokopu_pfp_1200_cg,bench_stream_read_bound,0.32
+kokopu_pfp_1200_cg,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_1200_cg,bench_write_gbps,76.8
+kokopu_pfp_1200_cg,bench_write_latency_cycles,3
+kokopu_pfp_1200_cg,cell_area_um2,10345.2
+kokopu_pfp_1200_cg,core_area_um2,27567.2
+kokopu_pfp_1200_cg,die_area_um2,28456.4
+kokopu_pfp_1200_cg,excepted_endpoints,1544
+kokopu_pfp_1200_cg,exceptions,13
+kokopu_pfp_1200_cg,hold_slack_ns,0.008646
+kokopu_pfp_1200_cg,max_delays_ns,13.3333
+kokopu_pfp_1200_cg,period_ns,0.8333
+kokopu_pfp_1200_cg,power_mw,122.048
+kokopu_pfp_1200_cg,read_gbps_per_lane,9.6
+kokopu_pfp_1200_cg,setup_slack_ns,0.021055
+kokopu_pfp_1200_cg,synth_cells,39805
+kokopu_pfp_1200_cg,timed_endpoints,75868
+kokopu_pfp_1200_cg,wire_length_um,584574
+kokopu_pfp_1200_cg,write_gbps_per_lane,9.6
 kokopu_pfp_1200_eco,bench_cycles,22505
 kokopu_pfp_1200_eco,bench_lanes,8
 kokopu_pfp_1200_eco,bench_mixed_lines_per_cycle,1
