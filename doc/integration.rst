@@ -18,14 +18,59 @@ they can be renewed after each layout.
 Hand-off
 ========
 
-Release 2.1 is revision 0x03 at 1.2 GHz and the release to use. It is
+Release 2.2 is revision 0x03 at 1.2 GHz and the release to use. It is a new
+implementation of every layer, in which each SRAM port's clock passes through
+a clock gate that its access enables, which takes the block's power on the
+sustained workload from 191.8 to 122.0 mW at SS, and at idle from about
+185 to 74 mW. It drops into release 2.1's place. ``make signoff`` builds it
+and writes its views into ``build/kokopu_pfp_1200_cg/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Same as release 2.1
+     - Differs from release 2.1
+   * - Function, ports, registers
+     - every port, register and field, and ``ID`` (0x4B50_0308)
+     - none
+   * - Abstract LEF
+     - outline, every signal pin and its layer and order, supply pins at the
+       bump array (``make check-lef-pins``)
+     - none
+   * - Grid, bumps, PHY
+     - release 1.2's M8, V8 and M9 shape for shape (``make check-grid``), the
+       bump array, the PHY's place, halo and sites
+     - none
+   * - Masks
+     - none is kept: every layer is drawn anew
+     - all layers
+   * - Timing model
+     - the arcs and the clocks
+     - the figures, in the tables below
+   * - Scan chains
+     - 16 chains, 15 on ``clk`` and one on ``hclk``
+     - the flops' order, so scan patterns are generated again
+   * - Spare cells
+     - 345 cells of the specification's table, tied and open
+     - their places
+   * - Power and drop
+     - the grid
+     - 122.0 mW on the workload; 1.59% on VDD and 1.47% on VSS
+
+The SRAM clock gates are open in scan shift, as the block's other gates, so
+shift power is as in release 2.1. In capture each gate follows its port's
+enable.
+
+Release 2.1 is revision 0x03 at 1.2 GHz with ungated SRAM clocks. It is
 release 2.0 with a metal-only ECO made from release 2.0's spare cells: every
 cell, fill and tap cell stays where it is, in the same size and threshold
 voltage, the clock tree and the scan chains stay, and only wires and vias of
 M2 to M7 change. The acknowledges of the snapshot-and-clear command and of an
 injection are held through a ``clk`` reset, so that a ``clk`` reset no
 longer carries a command out twice, and ``ID`` reads 0x4B50_0308 (see
-"Registers" below). ``make signoff`` builds release 2.0, makes the ECO and
+"Registers" below). ``make signoff-2.1`` builds release 2.0, makes the ECO and
 writes release 2.1's views into ``build/kokopu_pfp_1200_eco/views/``.
 
 .. list-table::
@@ -267,7 +312,7 @@ place of each pin.
 
 .. begin pin_table
 
-.. list-table:: Signal pins of the abstract LEF, release 2.1's layout, commit 0c24f69 (the work build, whose final DEF is the release build's byte for byte)
+.. list-table:: Signal pins of the abstract LEF, release 2.2's layout, commit 9701b7f (the work build, whose final DEF is the release build's byte for byte)
    :header-rows: 1
    :widths: 34 10 18 12 26
 
@@ -384,7 +429,7 @@ straps alone.
 
 .. begin supply_table
 
-.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, release 2.1's layout, commit 0c24f69 (the work build, whose final DEF is the release build's byte for byte)
+.. list-table:: Supply pins, squares of 1.50 um on M9 at the bump points, release 2.2's layout, commit 9701b7f (the work build, whose final DEF is the release build's byte for byte)
    :header-rows: 1
    :widths: 10 14 76
 
@@ -445,23 +490,25 @@ judged at TT, and at SS release 1.1 reads 2.15% on VDD at the PHY's pins.
 Clocks
 ======
 
-The chip drives ``ref_clk`` at 1.2 GHz for release 2.0 and at 1.125 GHz
-for releases 1.0 to 1.3. Inside the block it passes a port
+The chip drives ``ref_clk`` at 1.2 GHz for releases 2.0 to 2.2 and at
+1.125 GHz for releases 1.0 to 1.3. Inside the block it passes a port
 buffer and enters the PHY at ``u_phy/ref_clk``, and the PHY returns it 50 ps
 later on ``u_phy/clk_out`` at its north-east corner. From there a trunk of
 large buffers runs north out of the halo and east to the middle of the
 registers, and the tree is balanced from its end. Every ``clk`` register and
-SRAM clock pin hangs on that tree. The chip never sees ``clk`` itself.
+SRAM clock pin hangs on that tree, in release 2.2 each SRAM pin behind its
+port's clock gate. The chip never sees ``clk`` itself.
 
 The table below is the flow's final clock report, on the flow's own
 parasitics. ``make check-clock-tree`` on the sign-off's parasitics of the
-same layout reads 308.2 ps of insertion and 50.2 ps of skew at SS, and
-182.6 ps and 30.1 ps at FF (``runs/release_2_0.rst``). For release 1.3 it read
+same layout reads 313.8 ps of insertion and 59.1 ps of skew at SS, and
+192.8 ps and 44.3 ps at FF (``runs/release_2_2.rst``). For release 2.0 and
+2.1 it read 308.2 ps and 50.2 ps at SS, and 182.6 ps and 30.1 ps at FF. For release 1.3 it read
 326.1 ps and 62.6 ps at SS, and 196.1 ps and 41.7 ps at FF.
 
 .. begin clock_table
 
-.. list-table:: Insertion of clk from u_phy/clk_out (ps), release 2.1's layout, commit 0c24f69 (the work build, whose final DEF is the release build's byte for byte)
+.. list-table:: Insertion of clk from u_phy/clk_out (ps), release 2.2's layout, commit 9701b7f (the work build, whose final DEF is the release build's byte for byte)
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -470,13 +517,13 @@ same layout reads 308.2 ps of insertion and 50.2 ps of skew at SS, and
      - Earliest sink
      - Skew
    * - SS
-     - 299.7
-     - 250.4
-     - 49.3 over 17,551 sinks
+     - 304.2
+     - 246.5
+     - 57.7 over 17,551 sinks
    * - FF
-     - 178.2
-     - 148.4
-     - 29.8 over 17,551 sinks
+     - 186.6
+     - 145.2
+     - 41.5 over 17,551 sinks
 
 .. end clock_table
 
@@ -488,7 +535,7 @@ must balance against. The earliest of those paths ends at the PHY's own
 
 .. begin model_clock_table
 
-.. list-table:: Clock tree paths of the models (ps), release 2.1's layout, commit 0c24f69 (the work build, whose final DEF is the release build's byte for byte)
+.. list-table:: Clock tree paths of the models (ps), release 2.2's layout, commit 9701b7f (the work build, whose final DEF is the release build's byte for byte)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -497,17 +544,17 @@ must balance against. The earliest of those paths ends at the PHY's own
      - ref_clk, earliest
      - hclk, latest
    * - SS
-     - 382.1
-     - 17.2
-     - 94.5
+     - 391.3
+     - 17.1
+     - 66.6
    * - TT
-     - 293.5
-     - 12.5
-     - 69.7
+     - 304.8
+     - 12.4
+     - 51.6
    * - FF
-     - 245.4
+     - 257.9
      - 9.8
-     - 55.7
+     - 43.4
 
 .. end model_clock_table
 
@@ -582,7 +629,7 @@ side.
 
 .. begin arc_table
 
-.. list-table:: Worst port arcs (ps), model against flat timing, release 2.1's layout, commit 0c24f69 (the work build, whose final DEF is the release build's byte for byte)
+.. list-table:: Worst port arcs (ps), model against flat timing, release 2.2's layout, commit 9701b7f (the work build, whose final DEF is the release build's byte for byte)
    :header-rows: 1
    :widths: 8 14 14 26 26 12
 
@@ -595,218 +642,218 @@ side.
    * - SS
      - host (ref_clk)
      - setup
-     - host_rd_ready: -11.8
-     - host_rd_ready: -11.8
+     - host_rd_ready: -27.1
+     - host_rd_ready: -27.1
      - 0.0
    * - SS
      - host (ref_clk)
      - hold
-     - host_rd_ready: 251.1
-     - host_rd_ready: 251.1
+     - host_rd_ready: 262.2
+     - host_rd_ready: 262.2
      - 0.0
    * - SS
      - host (ref_clk)
      - clock to output, max
-     - host_rd_data[122]: 613.1
-     - host_rd_data[122]: 612.1
+     - host_rd_data[255]: 609.5
+     - host_rd_data[255]: 608.6
      - +1.0
    * - SS
      - host (ref_clk)
      - clock to output, min
-     - host_rd_addr[14]: 431.9
-     - host_rd_addr[14]: 433.4
+     - host_rd_data[162]: 423.2
+     - host_rd_data[162]: 424.8
      - +1.6
    * - SS
      - md (ref_clk)
      - setup
-     - md_req_ready: 0.4
-     - md_req_ready: 0.4
+     - md_req_ready: 16.9
+     - md_req_ready: 16.9
      - 0.0
    * - SS
      - md (ref_clk)
      - hold
-     - md_req_ready: 264.9
-     - md_req_ready: 264.9
+     - md_req_ready: 241.5
+     - md_req_ready: 241.5
      - 0.0
    * - SS
      - md (ref_clk)
      - clock to output, max
-     - md_req_addr[26]: 576.0
-     - md_req_addr[26]: 574.1
-     - +1.8
+     - md_req_data[32]: 566.8
+     - md_req_data[32]: 565.2
+     - +1.6
    * - SS
      - md (ref_clk)
      - clock to output, min
-     - md_req_addr[29]: 415.7
-     - md_req_addr[29]: 417.2
+     - md_req_data[0]: 420.3
+     - md_req_data[0]: 421.8
      - +1.6
    * - SS
      - ahb (hclk)
      - setup
-     - ahb_haddr[4]: 288.8
-     - ahb_haddr[4]: 288.7
+     - ahb_haddr[4]: 340.8
+     - ahb_haddr[4]: 340.7
      - 0.0
    * - SS
      - ahb (hclk)
      - hold
-     - ahb_hwrite: 21.8
-     - ahb_hwrite: 21.8
+     - ahb_hwdata[14]: -4.3
+     - ahb_hwdata[14]: -4.3
      - 0.0
    * - SS
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[2]: 796.7
-     - ahb_hrdata[2]: 794.4
-     - +2.3
-   * - SS
-     - ahb (hclk)
-     - clock to output, min
-     - ahb_hreadyout: 193.6
-     - ahb_hreadyout: 195.1
-     - +1.5
-   * - TT
-     - host (ref_clk)
-     - setup
-     - host_rd_ready: -24.1
-     - host_rd_ready: -24.1
-     - 0.0
-   * - TT
-     - host (ref_clk)
-     - hold
-     - host_rd_ready: 201.5
-     - host_rd_ready: 201.5
-     - 0.0
-   * - TT
-     - host (ref_clk)
-     - clock to output, max
-     - host_rd_data[122]: 463.9
-     - host_rd_data[122]: 462.4
-     - +1.5
-   * - TT
-     - host (ref_clk)
-     - clock to output, min
-     - host_rd_addr[14]: 328.3
-     - host_rd_addr[14]: 329.9
-     - +1.6
-   * - TT
-     - md (ref_clk)
-     - setup
-     - md_req_ready: -18.9
-     - md_req_ready: -18.9
-     - 0.0
-   * - TT
-     - md (ref_clk)
-     - hold
-     - md_req_ready: 211.6
-     - md_req_ready: 211.6
-     - 0.0
-   * - TT
-     - md (ref_clk)
-     - clock to output, max
-     - md_req_addr[26]: 425.3
-     - md_req_addr[26]: 423.3
+     - ahb_hrdata[0]: 759.5
+     - ahb_hrdata[0]: 757.5
      - +2.0
+   * - SS
+     - ahb (hclk)
+     - clock to output, min
+     - ahb_hreadyout: 169.8
+     - ahb_hreadyout: 171.3
+     - +1.5
+   * - TT
+     - host (ref_clk)
+     - setup
+     - host_rd_ready: -36.6
+     - host_rd_ready: -36.6
+     - 0.0
+   * - TT
+     - host (ref_clk)
+     - hold
+     - host_rd_ready: 214.9
+     - host_rd_ready: 214.9
+     - 0.0
+   * - TT
+     - host (ref_clk)
+     - clock to output, max
+     - host_rd_data[225]: 459.8
+     - host_rd_data[225]: 458.3
+     - +1.5
+   * - TT
+     - host (ref_clk)
+     - clock to output, min
+     - host_rd_data[162]: 321.6
+     - host_rd_data[162]: 323.4
+     - +1.8
+   * - TT
+     - md (ref_clk)
+     - setup
+     - md_req_ready: -8.5
+     - md_req_ready: -8.5
+     - 0.0
+   * - TT
+     - md (ref_clk)
+     - hold
+     - md_fill_addr[8]: 200.9
+     - md_fill_addr[8]: 200.9
+     - 0.0
+   * - TT
+     - md (ref_clk)
+     - clock to output, max
+     - md_req_data[32]: 419.5
+     - md_req_data[32]: 417.7
+     - +1.8
    * - TT
      - md (ref_clk)
      - clock to output, min
-     - md_req_addr[29]: 314.6
-     - md_req_addr[29]: 316.4
+     - md_req_data[0]: 320.2
+     - md_req_data[0]: 322.0
      - +1.8
    * - TT
      - ahb (hclk)
      - setup
-     - ahb_haddr[4]: 180.2
-     - ahb_haddr[4]: 180.1
+     - ahb_haddr[4]: 215.9
+     - ahb_haddr[4]: 215.9
      - +0.1
    * - TT
      - ahb (hclk)
      - hold
-     - ahb_hwrite: 20.3
-     - ahb_hwrite: 20.3
+     - ahb_hwdata[14]: 5.8
+     - ahb_hwdata[14]: 5.8
      - 0.0
    * - TT
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[2]: 540.5
-     - ahb_hrdata[2]: 538.3
-     - +2.2
+     - ahb_hrdata[0]: 516.2
+     - ahb_hrdata[0]: 514.3
+     - +1.9
    * - TT
      - ahb (hclk)
      - clock to output, min
-     - ahb_hreadyout: 137.4
-     - ahb_hreadyout: 139.0
+     - ahb_hreadyout: 121.3
+     - ahb_hreadyout: 122.8
      - +1.5
    * - FF
      - host (ref_clk)
      - setup
-     - host_rd_ready: -28.5
-     - host_rd_ready: -28.5
+     - host_rd_ready: -36.2
+     - host_rd_ready: -36.2
      - 0.0
    * - FF
      - host (ref_clk)
      - hold
-     - host_wr_data[225]: 179.1
-     - host_wr_data[225]: 179.1
+     - host_rd_ready: 187.8
+     - host_rd_ready: 187.8
      - 0.0
    * - FF
      - host (ref_clk)
      - clock to output, max
-     - host_rd_data[92]: 391.4
-     - host_rd_data[92]: 389.8
-     - +1.7
+     - host_rd_data[93]: 384.8
+     - host_rd_data[93]: 383.2
+     - +1.6
    * - FF
      - host (ref_clk)
      - clock to output, min
-     - host_rd_addr[14]: 270.3
-     - host_rd_addr[14]: 271.9
+     - host_rd_data[162]: 264.8
+     - host_rd_data[162]: 266.4
      - +1.6
    * - FF
      - md (ref_clk)
      - setup
-     - md_req_ready: -25.9
-     - md_req_ready: -25.9
+     - md_req_ready: -17.8
+     - md_req_ready: -17.8
      - 0.0
    * - FF
      - md (ref_clk)
      - hold
-     - md_req_ready: 181.5
-     - md_req_ready: 181.5
+     - md_fill_data[24]: 185.1
+     - md_fill_data[24]: 185.1
      - 0.0
    * - FF
      - md (ref_clk)
      - clock to output, max
-     - md_req_addr[26]: 341.3
-     - md_req_addr[26]: 339.4
-     - +1.9
+     - md_req_data[32]: 338.8
+     - md_req_data[32]: 336.7
+     - +2.1
    * - FF
      - md (ref_clk)
      - clock to output, min
-     - md_req_addr[19]: 258.1
-     - md_req_addr[19]: 259.6
+     - md_req_addr[14]: 264.3
+     - md_req_addr[14]: 265.9
      - +1.5
    * - FF
      - ahb (hclk)
      - setup
-     - ahb_haddr[4]: 121.0
-     - ahb_haddr[4]: 120.9
+     - ahb_haddr[4]: 146.7
+     - ahb_haddr[4]: 146.7
      - 0.0
    * - FF
      - ahb (hclk)
      - hold
-     - ahb_hwrite: 21.9
-     - ahb_hwrite: 21.9
+     - ahb_hwdata[14]: 10.2
+     - ahb_hwdata[14]: 10.2
      - 0.0
    * - FF
      - ahb (hclk)
      - clock to output, max
-     - ahb_hrdata[2]: 397.7
-     - ahb_hrdata[2]: 395.6
-     - +2.1
+     - ahb_hrdata[0]: 381.4
+     - ahb_hrdata[0]: 379.6
+     - +1.8
    * - FF
      - ahb (hclk)
      - clock to output, min
-     - ahb_hreadyout: 105.3
-     - ahb_hreadyout: 106.8
+     - ahb_hreadyout: 93.4
+     - ahb_hreadyout: 94.9
      - +1.5
 
 .. end arc_table
@@ -1010,7 +1057,7 @@ delay against their chain's clock.
 
 .. begin scan_table
 
-.. list-table:: Scan chains, release 2.1's layout, commit 0c24f69 (the work build, whose final DEF is the release build's byte for byte)
+.. list-table:: Scan chains, release 2.2's layout, commit 9701b7f (the work build, whose final DEF is the release build's byte for byte)
    :header-rows: 1
    :widths: 40 12 14 34
 
@@ -1042,6 +1089,35 @@ follows the shifted data during shift. In functional use ``test_mode`` and
 
 Power
 =====
+
+For release 2.2 the sign-off's power run on its layout (the sustained
+workload at SS, 0.63 V and 1.2 GHz, ``runs/release_2_2.rst``) gives 122.0 mW,
+of which 98.9 mW in the macros (the SRAMs and the PHY with the
+specification's additions). Our own measurement of both releases alike
+(``make check-power``) reads, at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stretch of the testbench
+     - Release 2.1 (mW)
+     - Release 2.2 (mW)
+   * - sustained workload, its power window
+     - 193.5
+     - 129.2
+   * - idle, after the resets
+     - 184.6
+     - 74.3
+   * - idle, after traffic
+     - 184.8
+     - 74.4
+
+At idle no SRAM clock pin of release 2.2 toggles. In the busiest phase (the
+write phase, when the write queue's macros are clocked in every cycle) the
+block draws more than its average, and the drop at that phase has not been
+computed. The static drop at the workload's average is 1.59% on VDD and 1.47%
+on VSS at SS, both at the PHY's pins.
 
 For release 2.0 the sign-off's power run on its layout (the sustained
 workload at SS, 0.63 V and 1.2 GHz, ``runs/release_2_0.rst``) gives:
@@ -1102,7 +1178,7 @@ What the block leaves to the chip
   sites over its footprint, inside the keep-outs that our M8 and M9 leave
   (see `Supplies and IR drop`_). Elsewhere our M9 straps and bars still cross
   its footprint.
-* The spare cells of release 2.0. The chip keeps them, their tie cells and
+* The spare cells of releases 2.0 and 2.2. The chip keeps them, their tie cells and
   the spare flops' clock connections, even where an ECO uses a spare.
 * ``test_mode``. No logic in the block reads it, and it only names the mode
   in our constraints. The chip must drive it (to 0 in functional use), and
@@ -1126,7 +1202,7 @@ What is estimate
   those figures means that the block's PHY-side timing and hold padding must
   be checked again.
 * The SRAM power, which rests on their typical Liberty plus the
-  specification's 1.8 mW.
+  specification's 1.8 mW, and so the power saved by the SRAM clock gates.
 * At 1.2 GHz, the paths out of the SRAMs. Release 2.0 needs a derated read of
   at most about 282 ps at SS on the write queue's address macro (1.29 times
   the typical 218 ps), which a slow view of the macro must confirm.

@@ -1034,7 +1034,7 @@ injection.
 Revision 0x03
 -------------
 
-Revision 0x03 (release 2.1) has the registers, fields and reset values of
+Revision 0x03 (releases 2.1 and 2.2) has the registers, fields and reset values of
 revision 0x02. Only ``ID`` and the behaviour of a ``COMMAND`` or ``INJECT``
 across a reset of the ``clk`` domain differ.
 
@@ -1055,7 +1055,7 @@ across a reset of the ``clk`` domain differ.
      - 0x4B50_0208
      - may run twice (see `Snapshot`_)
    * - 0x03
-     - 2.1
+     - 2.1, 2.2
      - 0x4B50_0308
      - runs once (an injection, see below)
 
