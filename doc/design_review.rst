@@ -1227,8 +1227,10 @@ layout that followed, and the runs are in ``runs/release_2_2.rst``.
      - Clock-gating checks in both modes were not written down.
      - none
      - The section states them. ``scan_en`` is a case constant in both
-       modes, so the test pins are not timed.
-     - Sign-off ``slack``, ``constrained`` (both modes).
+       modes, so the test pins are not timed. In ``shift`` the enable
+       checks keep 9,235.7 ps of setup and 60.2 ps of hold.
+     - ``make cg22-gate-paths`` (both modes). Sign-off ``slack``,
+       ``constrained`` (both modes).
    * - C15
      - Missing from the plan: this review's entry, a run record, a rebuild
        of release 2.0 after the shared clock tree stage changed, and the

@@ -1918,7 +1918,8 @@ enable path, which is the tightest path a port has.
 ``scan_en`` is held by case analysis in both modes, so the gates' test enable
 pins are never timed, as for the block's other gates and scan flops. In
 ``func`` the enable's setup and hold checks at each gate are timed at
-833.3 ps, and in ``shift`` at 10 ns.
+833.3 ps, and in ``shift`` at 10 ns, where release 2.2's gates keep 9,235.7
+ps of setup at SS and 60.2 ps of hold at FF (``make cg22-gate-paths``).
 
 While ``rst_n`` is low the clock runs. On the first reset edge the enables
 still carry the state from before it, so the gates open on that edge as the

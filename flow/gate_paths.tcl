@@ -2,7 +2,7 @@
 # the slow corner and hold slack at the fast corner into its clock gate's
 # enable, or into the macro's enable pin where the port has no gate, and the
 # clock arrivals at the gate and at the macro pin from the PHY's clock pin at
-# the slow corner, in the functional mode.
+# the slow corner, in the mode of the constraints that FLOW_SDC names.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl

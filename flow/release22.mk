@@ -120,5 +120,12 @@ $(CG22_BUILD)/reports/gate_paths_2_1.tsv: flow/gate_paths.tcl $(ECO21_BUILD)/fin
 	$(CG22_VARS_ENV) GATE_LAYOUT=$(ECO21_BUILD) GATE_REPORT=$@ $(PNR) flow/gate_paths.tcl > $(CG22_BUILD)/logs/gate_paths_2_1.log 2>&1 || \
 		{ tail -n 30 $(CG22_BUILD)/logs/gate_paths_2_1.log; exit 1; }
 
-cg22-gate-paths: $(CG22_BUILD)/reports/gate_paths.tsv $(CG22_BUILD)/reports/gate_paths_2_1.tsv
+# the same in scan shift, where the gates' enable checks are timed at the shift clock
+$(CG22_BUILD)/reports/gate_paths_shift.tsv: flow/gate_paths.tcl $(CG22_BUILD)/final/kokopu_pfp.spef
+	@mkdir -p $(@D)
+	$(CG22_VARS_ENV) FLOW_SDC=constraints/shift.sdc GATE_LAYOUT=$(CG22_BUILD) GATE_REPORT=$@ $(PNR) flow/gate_paths.tcl \
+		> $(CG22_BUILD)/logs/gate_paths_shift.log 2>&1 || { tail -n 30 $(CG22_BUILD)/logs/gate_paths_shift.log; exit 1; }
+
+cg22-gate-paths: $(CG22_BUILD)/reports/gate_paths.tsv $(CG22_BUILD)/reports/gate_paths_2_1.tsv \
+	$(CG22_BUILD)/reports/gate_paths_shift.tsv
 .PHONY: cg22-gate-paths

@@ -81,6 +81,10 @@ a new net while the inner net kept the port's name. Release 2.0 never needed
 such a buffer, and it rebuilds byte for byte with the changed script (``make
 check-release-2.0`` passed on the work build after the change).
 
+In ``shift`` the same report (``reports/gate_paths_shift.tsv``) times every
+gate's enable check at the 10 ns shift clock: 9,235.7 ps of setup at SS and 60.2 ps of hold at FF at the worst
+gates.
+
 Power
 -----
 
@@ -146,9 +150,6 @@ Not done
 - The static drop at the busiest phase of the workload was not computed
   (design review C10). The sign-off judges the drop at the workload's
   average power.
-- The gates' enable checks in ``shift`` were not reported apart. The
-  sign-off's ``slack`` passes in both modes, with 7.7 ns of setup in
-  ``shift``.
 - No ATPG is run. The gates and their enables end at black-box macros, so
   their faults are untestable, and the scan chains differ from release 2.1's,
   so the chip's patterns change.
