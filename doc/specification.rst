@@ -2318,3 +2318,6 @@ These figures are estimates until a run replaces them:
 * The power, which rests on the SRAM's typical-only Liberty, and with it the
   static drop at the SRAM rows.
 * Every path through an SRAM macro, which rests on a typical-only view.
+* The power that the SRAM clock gates save, which rests on the same view.
+* The static drop of release 2.2 in the busiest phase of the workload, which
+  is above the average that the sign-off judges and has not been computed.
