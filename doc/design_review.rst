@@ -1199,10 +1199,11 @@ layout that followed, and the runs are in ``runs/release_2_2.rst``.
      - The static drop is judged at the workload's average power, which no
        longer shows the busiest phase.
      - medium
-     - Open. Release 2.1's drop with every macro clocked bounds that phase
-       on its own placement. Release 2.2's drop at its busiest phase has
-       not been computed.
-     - None. Sign-off ``ir`` at the workload.
+     - The sign-off's power and drop were run over the write phase alone,
+       where 52 of the 68 SRAM clock edges a cycle run: 166.6 mW, and 1.80%
+       on VDD and 1.55% on VSS, inside the 2%.
+     - Sign-off ``power`` and ``ir`` with
+       ``signoff/kokopu_pfp_1200_cg_write_phase.toml``.
    * - C11
      - The write queue's and the metadata writes' enables had no figures.
      - low

@@ -1114,9 +1114,10 @@ specification's additions). Our own measurement of both releases alike
      - 74.4
 
 At idle no SRAM clock pin of release 2.2 toggles. In the busiest phase (the
-write phase, when the write queue's macros are clocked in every cycle) the
-block draws more than its average, and the drop at that phase has not been
-computed. The static drop at the workload's average is 1.59% on VDD and 1.47%
+write phase, when every read port and the write queue's write ports are
+clocked in nearly every cycle) the sign-off's power and drop over that phase
+alone read 166.6 mW, and 1.80% on VDD and 1.55% on VSS, at the write queue's
+macros. The static drop at the workload's average is 1.59% on VDD and 1.47%
 on VSS at SS, both at the PHY's pins.
 
 For release 2.0 the sign-off's power run on its layout (the sustained

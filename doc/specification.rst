@@ -2030,10 +2030,13 @@ Static drop
 The sign-off judges the drop at the workload's average power, with each
 SRAM at its own figure plus the specification's 1.8 mW. With gating that
 average no longer shows the busiest phase: in the write phase the nine
-write-queue macros clock both ports in every cycle. Release 2.1's drop,
-with every macro clocked in every cycle, bounds that phase on release 2.1's
-placement (1.77% on VDD and 1.62% on VSS). Release 2.2's cells are placed
-anew, and its drop at the busiest phase has not been computed.
+write-queue macros clock both ports in every cycle. So the sign-off's power and drop
+are also run over the write phase alone (308.2 to 5,000 ns of the workload,
+``signoff/kokopu_pfp_1200_cg_write_phase.toml`` with ``--only power,ir``),
+where every read port and the write queue's write ports are clocked in
+nearly every cycle, 52 of the 68 clock pins' edges against 25 over the whole
+run. Release 2.2 draws 166.6 mW there, and the drop is 1.80% on VDD (at a
+write-queue macro) and 1.55% on VSS, inside the 2%.
 
 Test
 ====
@@ -2319,5 +2322,6 @@ These figures are estimates until a run replaces them:
   static drop at the SRAM rows.
 * Every path through an SRAM macro, which rests on a typical-only view.
 * The power that the SRAM clock gates save, which rests on the same view.
-* The static drop of release 2.2 in the busiest phase of the workload, which
-  is above the average that the sign-off judges and has not been computed.
+* The static drop of release 2.2 in the busiest phase of the workload
+  (1.80% on VDD in the write phase), which the sign-off judges only over the
+  whole run (1.59%).

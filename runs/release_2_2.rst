@@ -136,6 +136,21 @@ queue is busier than over the whole run, which is why release 2.2 reads
 power is the specification's additions (1.8 mW for each SRAM and 25 mW for
 the PHY), and the rest of it is the SRAMs' leakage.
 
+The busiest phase
+-----------------
+
+Over the whole workload run the SRAM ports see 25 clock edges a cycle of the
+68 they had in release 2.1, but in the write phase (308.2 to 5,000 ns) they
+see 52: every read port is open in nearly every cycle and the write queue
+writes at the line rate (from the access record of ``make cg22-predict``).
+``signoff run signoff/kokopu_pfp_1200_cg_write_phase.toml --only power,ir``,
+the same configuration with the sign-off's power window set to that phase,
+gave SIGNOFF PARTIAL with both checks passing::
+
+   power total 166.6 mW on the run test=workload, mode func, corner SS
+   ir drop/VDD 1.7979 % (at most 2), 11.3 mV at u_write_queue.g_data[4].u_data.u_macro (147.72, 19.104)
+   ir drop/VSS 1.5516 % (at most 2), 9.78 mV at u_write_queue.g_data[2].u_data.u_macro (122.63, 18.72)
+
 Record run
 ----------
 
@@ -147,9 +162,6 @@ levels, faults and record read N/A) and wrote release 2.2's rows of
 Not done
 --------
 
-- The static drop at the busiest phase of the workload was not computed
-  (design review C10). The sign-off judges the drop at the workload's
-  average power.
 - No ATPG is run. The gates and their enables end at black-box macros, so
   their faults are untestable, and the scan chains differ from release 2.1's,
   so the chip's patterns change.
