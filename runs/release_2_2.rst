@@ -159,6 +159,42 @@ commit 3cc49a9 gave SIGNOFF PASS (29 checks pass, and frozen, antenna,
 levels, faults and record read N/A) and wrote release 2.2's rows of
 ``runs/signoff.csv``. The goals passed, the power goal among them.
 
+Release run
+-----------
+
+On a clean clone of commit 9701b7f beside the specification's lock folder,
+``make signoff`` applied the three patches to copies under ``build/``, wrote
+the design file, synthesized at 833.3 ps, ran the flow to GDS in
+``build/kokopu_pfp_1200_cg``, wrote the hand-off views with their checks and
+the spare-cell list, ran the whole sign-off with
+``signoff/kokopu_pfp_1200_cg.toml`` and then our own checks, which built
+release 2.1 for the power check and release 1.2 for the grid comparison, in
+45.2 minutes. The verdict, as printed::
+
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS kokopu_pfp_1200_cg: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and ``make checks`` ended with ``checks passed``: scan shift through all 16
+chains (17,563 scan flops), the reset check with the 34 gates, insertion
+313.8 ps and skew 59.1 ps at SS (192.8 ps and 44.3 ps at FF), SLVT 6.33% of
+57,651 cells, starting utilization 53.27%, latency 3 and 7 cycles, the drop
+at the PHY's pins 1.59% and 1.47%, the bump array and the PHY sites'
+keep-outs, the abstract's 1,464 pins as release 1.3's, 103,231 M8, V8 and M9
+shapes as release 1.2's, 345 spare cells as the specification's table gives
+them, and the power check with the figures above, the same to the last digit
+as on the work build.
+
+The final DEF of release 2.2, ``build/kokopu_pfp_1200_cg/final/kokopu_pfp.def``,
+has the sha256 checksum
+``31587896c93d60afabba628d3f6cd21efa2bebd129c73753d9474859d0077b34``, in the
+release build and in the work build alike.
+
+Then ``signoff run signoff/kokopu_pfp_1200_cg.toml --release`` on the same
+build gave SIGNOFF PASS, 30 passed and the same four N/A, with nothing left
+out (``not_run`` empty in its report), in 26.4 minutes.
+
 Not done
 --------
 

@@ -37,3 +37,4 @@ cg22_full2,2026-12-22,8f7b228,signoff,21.1,0,8.6,0,0,10345,64.1,output port buff
 cg22_record,2026-12-22,3cc49a9,signoff,21.1,0,8.6,0,0,10345,64.1,signoff --record on release 2.2's layout: SIGNOFF PASS (29 checks pass; frozen antenna levels faults record N/A); power goal 116.6 to 128.9 mW met at 122.05 mW; rows of kokopu_pfp_1200_cg written to runs/signoff.csv
 cg22_power,2026-12-22,3cc49a9,checks,,,,,,,,make check-power: release 2.1 workload 193.46 mW (+0.9% on its sign-off); idle after reset 184.64 (2.1) and 74.25 mW (2.2); idle after traffic 184.77 and 74.38 mW; no SRAM clock pin transition in release 2.2 at idle
 cg22_write_phase,2026-12-22,d1e3ccd,signoff,,,,,,,,signoff --only power ir over the write phase (308.2 to 5000 ns): 166.6 mW; drop 1.80% VDD 1.55% VSS at the write-queue macros
+release_2_2,2026-12-22,9701b7f,signoff,21.1,0,8.6,0,0,10345,64.1,make signoff from a clean checkout (release 2.2 to GDS; its views; configuration signoff/kokopu_pfp_1200_cg.toml): SIGNOFF PASS (30 checks pass; 4 N/A with reasons); own checks pass (power check: idle 0.402 and 0.403 of release 2.1; no SRAM clock toggling at idle); 45.2 min; then signoff --release on the same build: SIGNOFF PASS with nothing left out (26.4 min)
