@@ -33,9 +33,9 @@ inside the SRAM wrapper, enabled by the port's access (specification, section
 `ID` still reads 0x4B50_0308. The RTL change is a third patch,
 `eco/sram_clock_gates.patch`, applied by make after the two of release 2.1
 to a copy under `build/cg22/src`, and it adds the testbench run `idle`. The
-outline, every pin, the PHY's place, the bump array, release 1.2's grid and
-the spare-cell pool are release 2.1's (`make check-lef-pins`, `check-grid`,
-`check-bumps`, `check-spares`). The power at SS on the sustained workload
+outline, every pin, the PHY's place, the bump array and release 1.2's grid
+are release 2.1's, and the spare-cell pool follows the same table in new
+places (`make check-lef-pins`, `check-grid`, `check-bumps`, `check-spares`). The power at SS on the sustained workload
 falls to 122.0 mW, against 122.8 mW predicted from the access counts before
 the layout's power was read, and at idle to 74.3 mW, against 184.6 mW for
 release 2.1 measured alike (`make check-power`). The plan, the trials and the
