@@ -14,7 +14,16 @@ read_lef $platform/lef/${sram_master}.lef
 read_lef $::env(FLOW_PHY_LEF)
 read_def $build/final/kokopu_pfp.def
 
-save_image -width 1000 -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+# Cut the image to the die. The viewer draws the PHY's 5 um placement halo
+# beyond the die's west and south edges, where it reads as the PHY sticking
+# out of the block.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+save_image -area $die_area -width 1000 -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
   $build/final/kokopu_pfp.png
