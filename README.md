@@ -71,13 +71,14 @@ runs of the two commits.
 ## What is open
 
 In the release runs of releases 2.2 and 1.3, every target of the specification
-is met at the corner given above. The sign-off command judged the targets that it
-measures and gave SIGNOFF PASS, and our own checks judged the rest and passed.
+is met at the corner given above and signed off. The sign-off command judged the
+targets that it measures and gave SIGNOFF PASS, and our own checks judged the
+rest and passed.
 Timing through the SRAMs is an estimate, because it rests on their typical-only
 view with a 10% derate.
 
 - Release 2.2's drop is signed off at the workload's average power, and the write phase alone reads 1.80% on VDD (design review C10).
-- The grade's SRAM reads need a slow view of the macro to confirm about 282 ps at most (design review G4).
+- At 1.2 GHz the write queue's address macro must read in about 282 ps at most with its derate, which a slow view of the macro must confirm (design review G4).
 - The power figures rest on the SRAM's typical-only view (release history, "Open in release 2.2").
 - No ATPG is run, and the chip's scan patterns change with each release from 1.3 on (release history, "Open in release 2.2").
 - The PHY's pin timing at 1.2 GHz, its supply split and its pads are for the PHY team to confirm (release history, "The PHY's supplies and sites").
@@ -88,9 +89,9 @@ view with a 10% derate.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest. It
-runs the Python tests, then release 2.2's bench, power prediction, layout
-through detailed placement, equivalence, early sign-off and reset check. `make signoff` rebuilds
-release 2.2 from a clean checkout and signs it off. Every make target,
+runs the Python tests, then release 2.2's bench, power prediction, layout through
+detailed placement, equivalence, early sign-off and reset check. `make signoff`
+rebuilds release 2.2 from a clean checkout and signs it off. Every make target,
 including each release's own, is listed in the release history
 ([doc/releases.rst](doc/releases.rst), section "Make targets").
 
