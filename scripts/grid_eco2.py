@@ -30,7 +30,6 @@ NETS = ("VDD", "VSS")
 PAD = 1.5            # our sites' footprint, um
 PAD_SPACING = 1.0    # M8.S.8 and M9.S.8: spacing beside edges of 1 um or more
 BRIDGE_SPACING = 1.0
-STRAP_PITCH = 5.018  # each net's M9 straps
 MIN_PIECE = (100, 500)  # narrowest and shortest piece of a cut wire that stays, dbu
 
 
@@ -136,6 +135,10 @@ def plan(def_file, phy_lef, pitch, origin, offset, span, height):
             base_holes[each]["M8"].append(box)
             base_holes[each]["M9"].append(box)
 
+    # each net's M9 strap pitch, from its straps
+    centres = sorted({round((s[0] + s[2]) / 2, 3) for s in straps_um["VDD"]})
+    strap_pitch = min(b - a for a, b in zip(centres, centres[1:]))
+
     bridges = []
     site_boxes = {net: [(dbu(x - PAD / 2), dbu(y - PAD / 2), dbu(x + PAD / 2), dbu(y + PAD / 2)) for x, y in points[net]]
                   for net in NETS}
@@ -144,7 +147,7 @@ def plan(def_file, phy_lef, pitch, origin, offset, span, height):
         for x, y in points[net]:
             joined = [s for s in straps_um[net]
                       if s[1] <= y - height / 2 and y + height / 2 <= s[3]
-                      and abs((s[0] + s[2]) / 2 - x) <= span * STRAP_PITCH + 0.01]
+                      and abs((s[0] + s[2]) / 2 - x) <= span * strap_pitch + 0.01]
             if len(joined) < 2:
                 continue
             left = max(0.0, min(s[0] for s in joined))
@@ -175,7 +178,7 @@ def plan(def_file, phy_lef, pitch, origin, offset, span, height):
         for net in NETS:
             kept_wires, kept_vias = cut_net(supplies, net, holes[net], changes)
             kept_wires += [("M9", box, "STRIPE", "bridge") for each, box, _ in bridges if each == net]
-            islands = prune(net, kept_wires, kept_vias, site_boxes[net], before[net], changes)
+            islands = prune(net, kept_wires, kept_vias, site_boxes[net], before[net], changes, die)
             if islands:
                 lost = (net, islands[0])
                 break
@@ -286,14 +289,17 @@ def components(wires, vias, sources):
     return lost_wires, lost_vias, floating_wires, floating_vias
 
 
-def prune(net, wires, vias, sources, before, changes):
+def prune(net, wires, vias, sources, before, changes, die=None):
     """Takes out the M8 and M9 pieces that the cuts leave reaching no source.
     Shapes that reached none before the ECO (fill that only the layout's rules
     ask for) are left as they were. A rail that the cuts cut off means that a
-    region has lost its supply: its box is returned to the caller."""
+    region has lost its supply, and a piece on the die's east or west edge
+    that a supply pin stands on, that the pin has: its box is returned to the caller."""
     lost_wires, lost_vias, floating_wires, floating_vias = components(wires, vias, sources)
     lost_wires = [index for index in lost_wires if (wires[index][0], wires[index][1]) not in before]
-    islands = [wires[index][1] for index in lost_wires if wires[index][2] == "FOLLOWPIN"]
+    islands = [wires[index][1] for index in lost_wires if wires[index][2] == "FOLLOWPIN"
+               or (die is not None and wires[index][0] == "M8" and wires[index][1][0] in (0, die[2]))
+               or (die is not None and wires[index][0] == "M8" and wires[index][1][2] in (0, die[2]))]
     if islands:
         return islands
     # Only M8, V8 and M9 may change, so a stack that now ends under a cut strap

@@ -138,3 +138,15 @@ def test_new_wires_of_the_two_nets_keep_their_spacing(tmp_path, array):
     clashes = [(vdd, vss) for vdd in boxes(lines, "wire", "VDD", "M9")
                for vss in boxes(lines, "wire", "VSS", "M9") if not apart(vdd, vss)]
     assert clashes == []
+
+
+def test_bridge_that_would_strand_an_edge_pin_stub_is_dropped(tmp_path):
+    # Drawn out to the die's east edge, the stub stands under an edge supply pin, so the
+    # VDD bridge that takes its only via must go rather than the stub.
+    layout = edited(tmp_path, "NEW M8 130 + SHAPE STRIPE ( 24340 7500 ) ( 25840 7500 )",
+                    "NEW M8 130 + SHAPE STRIPE ( 24340 7500 ) ( 30000 7500 )")
+    result, lines = plan(tmp_path, layout=layout)
+    assert result.returncode == 0, result.stderr
+    assert "no VDD bridge at (16813, 6500, 28349, 8500)" in result.stdout
+    assert VDD_BRIDGE not in boxes(lines, "wire", "VDD", "M9")
+    assert "unvia VSS via8_9_1500_130_1_13_114_114 25090 7500" not in lines
