@@ -208,7 +208,15 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def check_floorplan_report(report_path, design, results):
+def area_goal(limits):
+    """The largest die area that the limits allow, for an outline smaller than the grade's."""
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            return float(goal["max"])
+    return None
+
+
+def check_floorplan_report(report_path, design, results, max_area=None):
     report = {}
     for line in Path(report_path).read_text().splitlines():
         words = line.split()
@@ -216,14 +224,22 @@ def check_floorplan_report(report_path, design, results):
             report[words[0]] = float(words[1])
     units = design["units"]
     utilization = report.get("utilization")
-    results.check("utilization at the floorplan", utilization is not None
-                  and abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"{utilization} against {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
     die = design["die"]
     if not results.check("die area in the DEF", die is not None and len(die) == 2, "no rectangular DIEAREA"):
         return None
     (x0, y0), (x1, y1) = die
     width, height = (x1 - x0) / units, (y1 - y0) / units
+    if max_area is None:
+        results.check("utilization at the floorplan", utilization is not None
+                      and abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                      f"{utilization} against {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+    else:
+        # A compact outline is sized by its area, and its starting utilization is reported.
+        results.check(f"die area at most {max_area} um2", width * height <= max_area,
+                      f"{width} x {height} um is {width * height:.1f} um2")
+        if results.check("utilization at the floorplan reported", utilization is not None, "no utilization line"):
+            print(f"     starting utilization {100 * utilization:.2f}% of a "
+                  f"{width:.3f} x {height:.3f} um die ({width * height:.1f} um2)")
     results.check("die at the origin", (x0, y0) == (0, 0), f"die starts at {x0 / units}, {y0 / units} um")
     results.check("die matches the floorplan report",
                   abs(report.get("die_width_um", -1) - width) < 0.001 and abs(report.get("die_height_um", -1) - height) < 0.001,
@@ -574,7 +590,7 @@ def main():
             settings.update(read_settings(path, results))
         check_settings(settings, limits, results)
         design = read_def(args.def_file)
-        die = check_floorplan_report(args.floorplan, design, results)
+        die = check_floorplan_report(args.floorplan, design, results, area_goal(limits))
         check_phy(design, results)
         if die:
             check_srams(design, die, results)

@@ -120,3 +120,20 @@ def test_turned_phy_fails(tmp_path, capsys):
     assert "PASS PHY unturned" in capsys.readouterr().out
     check_phy(read_def(turned), results)
     assert any(line.startswith("FAIL PHY unturned") for line in capsys.readouterr().out.splitlines())
+
+
+
+def test_compact_area_goal(capsys):
+    import tomllib
+    from check_floorplan import area_goal, check_floorplan_report
+    limits = tomllib.loads((ROOT / "signoff" / "kokopu_pfp_1200_compact.limits.toml").read_text())
+    assert area_goal(limits) == 24187.9
+    design = read_def(CASES / "floorplan_bad.def")
+    check_floorplan_report(CASES / "floorplan_bad_report.txt", design, Results(), area_goal(limits))
+    lines = capsys.readouterr().out.splitlines()
+    assert any(line.startswith("FAIL die area at most 24187.9 um2: 205.362 x 138.24 um") for line in lines)
+    assert not any("utilization at the floorplan:" in line for line in lines)
+    check_floorplan_report(CASES / "floorplan_bad_report.txt", design, Results(), 30000.0)
+    lines = capsys.readouterr().out.splitlines()
+    assert "PASS die area at most 30000.0 um2" in lines
+    assert any(line.strip().startswith("starting utilization") for line in lines)
