@@ -2,6 +2,8 @@
 """Pin table of the block's abstract LEF, and its comparison with a release's table.
 
     lef_pins.py table --lef views/kokopu_pfp.lef --release 1.3 --out views/release_1_3_pins.csv
+    lef_pins.py table --def build/.../kokopu_pfp.placed.def --release 3.0 --out views/release_3_0_pins.csv
+    lef_pins.py summary --table views/release_3_0_pins.csv --release 3.0 --update doc/specification.rst
     lef_pins.py compare --lef build/.../views/kokopu_pfp.lef --reference views/release_1_3_pins.csv
 
 The table has one row for every port shape (pin, direction, use, layer, rectangle in um) and the
@@ -59,6 +61,72 @@ def read_lef(path):
         if shapes == 0:
             raise LefError(f"{path}: pin {name} has no shape")
     return (f"{float(size[1]):.3f}", f"{float(size[2]):.3f}"), rows
+
+
+def read_def_pins(path):
+    """Outline and signal pin rows of a floorplan's DEF, in the table's form."""
+    from check_floorplan import read_def
+    design = read_def(path)
+    if not design["die"] or design["die"][0] != (0, 0):
+        raise LefError(f"{path}: no DIEAREA from the origin")
+    units = design["units"]
+    outline = tuple(f"{value / units:.3f}" for value in design["die"][1])
+    rows = []
+    for name, entry in design["pins"].items():
+        if entry["at"] is None or entry["rect"] is None:
+            raise LefError(f"{path}: pin {name} is not placed")
+        x, y = entry["at"]
+        x1, y1, x2, y2 = entry["rect"]
+        rows.append([name.replace("\\", ""), entry["direction"], "SIGNAL", entry["layer"],
+                     *(f"{value / units:.3f}" for value in (x + x1, y + y1, x + x2, y + y2))])
+    if not rows:
+        raise LefError(f"{path}: no signal pins")
+    return outline, rows
+
+
+# Tracks a um on each pin layer (ASAP7 pitches), of which half are counted as usable for pins
+TRACKS_PER_UM = {"M4": 1 / 0.048, "M5": 1 / 0.048, "M6": 1 / 0.064, "M7": 1 / 0.064}
+
+
+def summary(outline, rows, release):
+    """The specification's table of pin groups: edge, layers, span, pitch on each layer and use."""
+    from pin_table import GROUPS, group_of
+    from rst_table import list_table
+    width, height = float(outline[0]), float(outline[1])
+    members = defaultdict(list)
+    for pin, _direction, use, layer, x1, y1, x2, y2 in rows:
+        if use in ("POWER", "GROUND"):
+            continue
+        group = group_of(pin)
+        if group is None:
+            raise LefError(f"pin {pin} belongs to no group")
+        members[group[0]].append((layer, float(x1), float(y1), float(x2), float(y2)))
+    table = []
+    for title, _patterns, _edge, _layers, _half in GROUPS:
+        pins = members.get(title, [])
+        if not pins:
+            raise LefError(f"no pins of the group {title}")
+        edges = {"west" if x1 <= 0 else "east" if x2 >= width else "north" if y2 >= height else "south"
+                 for _layer, x1, y1, x2, y2 in pins}
+        if len(edges) != 1:
+            raise LefError(f"the group {title} lies on the edges {sorted(edges)}")
+        edge = edges.pop()
+        along = [(y1 + y2) / 2 if edge in ("east", "west") else (x1 + x2) / 2 for _layer, x1, y1, x2, y2 in pins]
+        low, high = min(along), max(along)
+        length = max(high - low, 1.0)
+        layers = sorted({layer for layer, *_ in pins})
+        pitches = []
+        capacity = 0.0
+        for layer in layers:
+            count = sum(1 for each in pins if each[0] == layer)
+            pitches.append(f"{layer} {length / max(count - 1, 1):.3f}" if count > 1 else f"{layer} one pin")
+            capacity += length * TRACKS_PER_UM[layer] / 2
+        axis = "y" if edge in ("east", "west") else "x"
+        table.append([title, "{:,}".format(len(pins)), edge, f"{axis} = {low:.3f} to {high:.3f}",
+                      ", ".join(pitches), f"{100 * len(pins) / capacity:.0f}%"])
+    return list_table(f"Signal pins of release {release}, from its floorplan",
+                      ["Group", "Pins", "Edge", "Span (um)", "Pitch on each layer (um)", "Use of half the tracks"],
+                      table, [30, 8, 8, 20, 20, 14])
 
 
 def write_table(outline, rows, out, source):
@@ -146,22 +214,48 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     sub = parser.add_subparsers(dest="command", required=True)
     table = sub.add_parser("table")
-    table.add_argument("--lef", required=True)
+    source = table.add_mutually_exclusive_group(required=True)
+    source.add_argument("--lef")
+    source.add_argument("--def", dest="def_file", help="a floorplan's DEF, whose signal pins are taken")
     table.add_argument("--release", required=True, help="the release whose LEF this is, for the header")
     table.add_argument("--out", required=True)
+    spec = sub.add_parser("summary")
+    spec.add_argument("--table", required=True, help="a release's pin table")
+    spec.add_argument("--release", required=True)
+    spec.add_argument("--update", help="document whose compact_pin_table block is rewritten")
     check = sub.add_parser("compare")
     check.add_argument("--lef", required=True)
     check.add_argument("--reference", required=True, help="a release's pin table")
+    check.add_argument("--signals", action="store_true",
+                       help="compare the signal pins alone, for a table written from a floorplan")
     args = parser.parse_args()
 
     try:
+        if args.command == "summary":
+            text = summary(*read_table(args.table), args.release)
+            print(text)
+            if args.update:
+                from rst_table import replace_block
+                replace_block(args.update, "compact_pin_table", text)
+                print(f"updated {args.update}")
+            return 0
+        if args.command == "table" and args.def_file:
+            outline, rows = read_def_pins(args.def_file)
+            write_table(outline, rows, args.out, f"release {args.release}'s floorplan")
+            print(f"lef_pins: {len(rows)} signal pins written to {args.out}")
+            return 0
         outline, rows = read_lef(args.lef)
         if args.command == "table":
             write_table(outline, rows, args.out, f"release {args.release}'s abstract LEF")
             print(f"lef_pins: {len(set(row[0] for row in rows))} pins, {len(rows)} shapes written to {args.out}")
             return 0
         ref_outline, ref_rows = read_table(args.reference)
-    except (OSError, LefError, ValueError) as error:
+        if args.signals:
+            # A floorplan marks no port as a clock, which the abstract does.
+            rows = [row[:2] + ["SIGNAL"] + row[3:] for row in rows if row[2] not in ("POWER", "GROUND")]
+            if any(row[2] in ("POWER", "GROUND") for row in ref_rows):
+                raise LefError(f"{args.reference} holds supply pins, which --signals leaves out")
+    except (OSError, LefError, ValueError, KeyError) as error:
         print(f"FAIL inputs: {error}")
         return 1
     faults = compare(outline, rows, ref_outline, ref_rows)

@@ -74,3 +74,49 @@ def test_missing_pin_and_unread_line_fail(tmp_path, table):
                                                    "USE SIGNAL ;\n    PORT\n      CLASS CORE ;\n      LAYER M4"),
                        "--reference", table)
     assert code == 1 and "unread line" in output
+
+
+def floorplan_table(tmp_path):
+    out = tmp_path / "floorplan_pins.csv"
+    code, output = run("table", "--def", CASES / "floorplan_bad.def", "--release", "test", "--out", out)
+    assert code == 0, output
+    return out
+
+
+def test_floorplan_table_holds_signal_pins_alone(tmp_path):
+    rows = [line.split(",") for line in floorplan_table(tmp_path).read_text().splitlines() if not line.startswith("#")]
+    assert rows[0][0] == "pin"
+    assert {row[2] for row in rows[1:]} == {"SIGNAL"}
+    assert any(row[0] == "host_wr_data[0]" for row in rows[1:])
+
+
+def test_signal_comparison_refuses_a_table_with_supply_pins(table):
+    code, output = run("compare", "--lef", BLOCK, "--reference", table, "--signals")
+    assert code == 1
+    assert "holds supply pins" in output
+
+
+def test_signal_comparison_ignores_supply_pins_and_clock_use(tmp_path, table):
+    signals = tmp_path / "signals.csv"
+    signals.write_text("".join(line + "\n" for line in table.read_text().splitlines()
+                               if ",POWER," not in line and ",GROUND," not in line).replace(",CLOCK,", ",SIGNAL,"))
+    code, output = run("compare", "--lef", BLOCK, "--reference", signals, "--signals")
+    assert code == 0, output
+    code, output = run("compare", "--lef", changed(tmp_path, "RECT  2.000 29.916 2.024 30.000",
+                                                   "RECT  2.048 29.916 2.072 30.000"),
+                       "--reference", signals, "--signals")
+    assert code == 1 and "pin a[0] moved" in output
+
+
+def test_summary_fails_on_a_group_without_pins(tmp_path):
+    # The small floorplan has no host read pins.
+    table = floorplan_table(tmp_path)
+    code, output = run("summary", "--table", table, "--release", "test")
+    assert code == 1
+    assert "FAIL inputs: no pins of the group host read" in output
+
+
+def test_summary_of_the_compact_table():
+    code, output = run("summary", "--table", ROOT / "views" / "release_3_0_pins.csv", "--release", "3.0")
+    assert code == 0, output
+    assert "   * - host write, persist status\n     - 573\n     - east" in output
