@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/grade.mk
 include flow/release21.mk
 include flow/release22.mk
+include flow/release30.mk
 include scripts/checks.mk
 
 TOP := kokopu_pfp
@@ -168,9 +169,10 @@ signoff-1.0: check-generated final views
 # coverage and mutants, its power prediction, its flow through detailed
 # placement with the floorplan check, the placed netlist's equivalence with its
 # patched RTL, the sign-off's early checks on the placed layout, and the
-# four-state reset check with the SRAM gates
+# four-state reset check with the SRAM gates; then the same flow, floorplan
+# check, equivalence and early checks on release 3.0's compact layout
 ci: check-generated rebuilt test-python function-2.2 cg22-predict cg22-placed cg22-check_floorplan \
-	cg22-equivalence cg22-early cg22-reset-x
+	cg22-equivalence cg22-early cg22-reset-x cp30-placed cp30-check_floorplan cp30-equivalence cp30-early
 
 cg22-reset-x:
 	$(MAKE) --no-print-directory check-reset-x CHECK_LAYOUT=$(CG22_BUILD) CHECK_CONFIG=$(CG22_CONFIG)

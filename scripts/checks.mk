@@ -15,9 +15,10 @@ CHECK_CHAINS ?= $(if $(CHECK_RELEASE_2_1),$(GRADE_BUILD),$(CHECK_LAYOUT))/scan_c
 CHECK_ORDER ?= $(if $(CHECK_RELEASE_2_1),$(GRADE_BUILD),$(CHECK_LAYOUT))/scan_order.txt
 CHECK_RELEASE_1_3 := $(filter signoff/kokopu_pfp_eco3.toml,$(CHECK_CONFIG))
 CHECK_RELEASE_2_2 := $(filter $(CG22_CONFIG),$(CHECK_CONFIG))
-CHECK_GRADE := $(filter $(GRADE_CONFIG) $(ECO21_CONFIG) $(CG22_CONFIG),$(CHECK_CONFIG))
-CHECK_SYNTH ?= $(if $(CHECK_RELEASE_2_2),$(CG22_BUILD),$(if $(CHECK_RELEASE_2_1),$(ECO21_BUILD),$(if $(CHECK_GRADE),$(GRADE_BUILD),$(if $(CHECK_RELEASE_1_3),$(ECO3_BUILD),$(FLOW_BUILD)))))/synth/kokopu_pfp.v
-CHECK_DESIGN ?= $(if $(CHECK_RELEASE_2_2),$(CG22_DESIGN),$(if $(CHECK_RELEASE_2_1),$(ECO21_DESIGN),$(if $(CHECK_GRADE),$(GRADE_DESIGN),$(if $(CHECK_RELEASE_1_3),$(ECO3_SOURCE)/design.json,design.json))))
+CHECK_RELEASE_3_0 := $(filter $(CP30_CONFIG),$(CHECK_CONFIG))
+CHECK_GRADE := $(filter $(GRADE_CONFIG) $(ECO21_CONFIG) $(CG22_CONFIG) $(CP30_CONFIG),$(CHECK_CONFIG))
+CHECK_SYNTH ?= $(if $(CHECK_RELEASE_2_2)$(CHECK_RELEASE_3_0),$(CG22_BUILD),$(if $(CHECK_RELEASE_2_1),$(ECO21_BUILD),$(if $(CHECK_GRADE),$(GRADE_BUILD),$(if $(CHECK_RELEASE_1_3),$(ECO3_BUILD),$(FLOW_BUILD)))))/synth/kokopu_pfp.v
+CHECK_DESIGN ?= $(if $(CHECK_RELEASE_2_2)$(CHECK_RELEASE_3_0),$(CG22_DESIGN),$(if $(CHECK_RELEASE_2_1),$(ECO21_DESIGN),$(if $(CHECK_GRADE),$(GRADE_DESIGN),$(if $(CHECK_RELEASE_1_3),$(ECO3_SOURCE)/design.json,design.json))))
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(CHECK_CONFIG)))
 
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
@@ -49,7 +50,7 @@ check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_ORDER) $(if $(CHECK_GRADE),
 
 check-reset-x: $(CHECK_DESIGN)
 	python3 scripts/reset_x.py --design $(CHECK_DESIGN) --work $(CHECK_BUILD)/reset_x --simulator "$(SIMULATE)" \
-		$(if $(CHECK_RELEASE_2_2),--sram-gates)
+		$(if $(CHECK_RELEASE_2_2)$(CHECK_RELEASE_3_0),--sram-gates)
 
 check-clock-tree: $(CHECK_DEF)
 	python3 scripts/clock_tree.py --layout $(CHECK_DEF) --lef $(CHECK_LEFS) \
@@ -68,6 +69,12 @@ check-latency: $(CHECK_DESIGN)
 check-ir-phy: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv
 	python3 scripts/ir_phy.py --ir $(SIGNOFF_OUT)/ir
 
+# Release 3.0 is also signed off over the write phase, in a run of its own
+WRITE_PHASE_OUT ?= build/signoff/$(basename $(notdir $(CP30_WRITE_CONFIG)))
+
+check-ir-phy-write-phase: $(WRITE_PHASE_OUT)/ir/VDD.voltage.csv $(WRITE_PHASE_OUT)/ir/VSS.voltage.csv
+	python3 scripts/ir_phy.py --ir $(WRITE_PHASE_OUT)/ir
+
 # Release 1.0 is fed from its irregular sites, releases 1.1 and 1.2 from one
 # regular array of each net. Release 1.2 also keeps our M8 and M9 clear of the
 # PHY's own sites, by the deck's 1 um beside a pad of our sites' size.
@@ -78,7 +85,12 @@ BUMP_MIN_SPACING := 9.0
 BUMP_KEEPOUT := 1.0
 
 check-bumps: $(CHECK_DEF)
-ifeq ($(CHECK_CONFIG),signoff/kokopu_pfp.toml)
+ifneq ($(CHECK_RELEASE_3_0),)
+	python3 scripts/bump_array.py --def $(CHECK_DEF) --phy-lef views/ddr5_phy.lef $(CP30_BUMP_ARGS) \
+		--min-spacing $(BUMP_MIN_SPACING) --check $(CHECK_CONFIG) --keepout $(BUMP_KEEPOUT)
+	python3 scripts/bump_array.py --def $(CHECK_DEF) --phy-lef views/ddr5_phy.lef $(CP30_BUMP_ARGS) \
+		--min-spacing $(BUMP_MIN_SPACING) --check $(CP30_WRITE_CONFIG) --keepout $(BUMP_KEEPOUT)
+else ifeq ($(CHECK_CONFIG),signoff/kokopu_pfp.toml)
 	python3 scripts/bump_sources.py --def $(CHECK_DEF) --sram-lef $(CHECK_KIT)/lef/fakeregfile_128x64.lef \
 		--check $(CHECK_CONFIG)
 else ifeq ($(CHECK_CONFIG),signoff/kokopu_pfp_eco.toml)
@@ -131,9 +143,11 @@ endif
 check-eco-counts:
 	python3 scripts/eco_counts.py --build $(CHECK_LAYOUT) --check $(CHECK_CONFIG)
 
-# The grade's abstract against release 1.3's pins and supply pins
+# The grade's abstract against release 1.3's pins and supply pins, and release 3.0's
+# signal pins against the table written from its floorplan
 check-lef-pins: $(CHECK_LAYOUT)/views/kokopu_pfp.lef
-	python3 scripts/lef_pins.py compare --lef $< --reference views/release_1_3_pins.csv
+	python3 scripts/lef_pins.py compare --lef $< \
+		$(if $(CHECK_RELEASE_3_0),--reference $(CP30_PINS) --signals,--reference views/release_1_3_pins.csv)
 
 # Power of releases 2.1 and 2.2 at SS over the sustained workload and the idle
 # stretches, measured alike from a gate-level run of each final netlist with its
@@ -159,6 +173,8 @@ ifeq ($(CHECK_GRADE),)
 ifneq ($(CHECK_CONFIG),signoff/kokopu_pfp.toml)
 CHECKS += check-eco-nets
 endif
+else ifneq ($(CHECK_RELEASE_3_0),)
+CHECKS += check-lef-pins check-spares check-floorplan-3.0 check-ir-phy-write-phase
 else
 CHECKS += check-lef-pins check-grid check-spares
 endif
@@ -198,6 +214,11 @@ checks-1.1:
 checks-1.0:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(FLOW_BUILD) CHECK_CONFIG=signoff/kokopu_pfp.toml
 
+# Release 3.0's outline, shape, pin sides and table, keep-outs, macros, layers and chains
+check-floorplan-3.0:
+	$(MAKE) --no-print-directory cp30-check_floorplan
+
+.PHONY: check-ir-phy-write-phase check-floorplan-3.0
 .PHONY: check-power checks checks-2.1 checks-2.0 checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins check-grid check-spares \
 	$(CHECKS)
 
