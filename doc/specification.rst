@@ -2038,6 +2038,295 @@ nearly every cycle, 52 of the 68 clock pins' edges against 25 over the whole
 run. Release 2.2 draws 166.6 mW there, and the drop is 1.80% on VDD (at a
 write-queue macro) and 1.55% on VSS, inside the 2%.
 
+Compact outline
+===============
+
+Release 3.0 is release 2.2 in a smaller die, for a chip with less room. The
+function is release 2.2's exactly: the same patched sources, the same
+synthesized netlist, revision 0x03, ``ID`` 0x4B50_0308 and 8 lanes. Every
+target of the 1.2 GHz grade holds unchanged. What is new is the outline and
+all that follows from it: the macro rows, the pins, the supply grid with its
+bump array, the clock tree, the scan stitching and the spare cells, placed
+anew by the project's flow with ``flow/release30.tcl`` read after release
+2.2's settings. The specification's limits for the derivative ask for a 3:2
+die of at most 24,187.9 um², 85% of the grade's 28,456.4 um². The block keeps
+its name, ``kokopu_pfp``, and release 2.2 stays the drop-in for release 2.1's
+place.
+
+Area budget
+-----------
+
+Release 2.2 routed at 64.1% utilization (10,345 um² of cells), and its
+picture shows the band west of the write-queue macros, above the PHY, and
+the northwest corner nearly empty. The cells need about 10,345 um², the
+macros 7,175.2 um² (17 SRAMs of 8.36 x 33.6 um and the 60 x 40 um PHY), and
+the PHY's halo takes another 514 um² of the core. Release 2.2's core
+(205.848 x 133.920 um) leaves 19,878 um² beside the macros and the halo, of
+which its routed cells fill 52%.
+
+The outline keeps release 2.2's rules: heights in steps of 2.16 um, the core
+one step inside the die at the south and north edges, widths in 0.054 um
+sites. We judged four 3:2 outlines at placement and global route, each with
+the south row's channels, the PHY's register channel and the east margin
+shrunk to fit (section "Macro rows"). The figures are the flow's, at SS and
+FF with estimated parasitics, from ``make cp30-global_route`` with each
+candidate's settings file (``flow/compact``), in the runs recorded in
+``runs/release_3_0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 10 10 10 18
+
+   * - Die (um)
+     - Area
+     - Start
+     - Fill
+     - Placed
+     - Routed
+     - Setup, hold (ps)
+     - Clock skew, insertion (ps)
+   * - 189.756 x 127.440
+     - 85.0%
+     - 62.9%
+     - 66%
+     - 70.5%
+     - 75%
+     - +2.5, +8.0
+     - 62.9, 308.8
+   * - 184.680 x 123.120
+     - 79.9%
+     - 66.9%
+     - 73%
+     - 75.0%
+     - 80%
+     - +7.6, -3.1
+     - 57.2, 297.3
+   * - **181.440 x 120.960**
+     - **77.1%**
+     - **69.4%**
+     - **77%**
+     - **77.7%**
+     - **83%**
+     - **+6.6, +8.0**
+     - **65.7, 299.0**
+   * - 178.200 x 118.800
+     - 74.4%
+     - 72.0%
+     - 81%
+     - 80.5%
+     - 86%
+     - +7.4, +8.0
+     - 69.0, 301.1
+
+Start is the synthesized cells and the macros over the core, as the
+floorplan stage reports it. Fill is release 2.2's routed cells over the
+core left beside the macros and the halo. Placed is the utilization after
+detailed placement, and routed the area after the repairs at global route.
+Every candidate routed globally without overflow. The 80% outline ended
+global route with hold 3.1 ps short at FF, and the 74% outline with 86% of
+its core in cells.
+
+We take **181.440 x 120.960 um** (21,947.0 um², 77.1% of the grade's area,
+aspect 1.500). It is the smallest outline that met every figure at global
+route with the utilization still at 83%, where the router has about a sixth
+of the core for its detours, the spare cells and later ECOs. The 74% outline
+met its figures too, but at 86% the hold and setup repairs of a metal-only
+ECO would find no room beside the cells they change. The starting
+utilization is 69.39%: (7,509.5 + 7,175.2) / (181.440 x 116.640) um².
+
+Macro rows
+----------
+
+.. code-block:: text
+
+   y=121.0 +------------------------------------------------------------+
+           | AHB, register file |  [T0|D0] [T1|D1] [T2|D2] [T3|D3]  |   |
+           | pins above         |  metadata row, md pins above      |   | host
+           |                    +-----------------------------------+   | read
+           |   band, 49.4 um tall: both buses and the logic between     | pins
+   ref_clk,|                                                            |
+   rst_n   +-----------+---+----------------------------------------+   |
+           |  ddr5_phy |   | [A] [D0|D1] [D2|D3] [D4|D5] [D6|D7]    |   | host
+           |  60 x 40  |   |     write queue row                    |   | write
+   y=0     +-----------+---+----------------------------------------+---+ pins
+          x=0         60  72                                     172.3 181.4
+
+The rows keep release 2.2's order and orientation, and only their lengths
+change. The south row must hold the PHY and its 5 um halo (65 um), a channel
+east of the halo, nine macros (75.24 um), four shared channels and an east
+margin, in 181.44 um. The four channels are what is left after a 7 um channel
+at the PHY and a 9 um margin: (172.44 - 72.0 - 9 x 8.36) / 4 = 6.30 um,
+rounded down to the site, **6.264 um**. The row runs from x = 72.0 to
+172.296 um, and the metadata row above it from x = 80.36 um, so that the
+channels of both rows still line up. The rows stand flush with the core, the
+write queue from y = 2.16 to 35.76 um and the metadata cache from y = 85.2 to
+118.8 um.
+
+Each channel carries about 300 signals out of its two macros, as in release
+2.2. At 6.264 um the channel holds 174 M3 and 130 M5 tracks, so the pins
+leave on both layers and partly over the macros on M5, which the macros
+leave free above M4. The hold buffers of the macro inputs sit in the
+channels and the band. The metadata ways keep their tag check and compare
+in their channels, 6.264 um wide instead of 8.37 um.
+
+The PHY's east edge takes the westbound bus, 612 pins in 40 um on M4 and M6.
+The channel and the halo together are 12 um wide, with 770 vertical tracks
+on M3, M5 and M7, so the bus cannot come down to the pins in the channel
+alone as it could through release 2.2's 25 um. It comes west on M6 over the
+write-queue row, at the height of the pins (525 M6 tracks over the row's
+33.6 um), and down in the channel and halo for the rest. The PHY's north
+edge, with the eastbound bus and the clock, faces the band, 73.8 um tall
+west of the metadata row.
+
+The band
+--------
+
+The band between the rows is 49.44 um tall (release 2.2: 66.72 um), the same
+from x = 80.36 to 172.3 um, where both rows stand. That is the narrowest
+east-west cut in the block, and both 576-bit buses cross it with their
+control, 620 and 650 wires. The horizontal layers M4 and M6 have 20.8 and
+15.6 tracks per um, so the cut holds 1,800 wires on them, or 900 at half use
+(M2 is left to the cells). The buses need 1,270, so at half use about 370
+wires must run on M6 over the macro rows (262 over each row at half use).
+The cut is then at 89% of half use, where release 2.2's band alone held the
+buses. The global route of the chosen outline ended without overflow.
+
+Pins
+----
+
+The pins keep their edges, layers and order: host write and persist status
+on the south half of the east edge, host read on its north half, both on M4
+and M6, metadata fill over the metadata row and the AHB, ``hclk``,
+``hresetn``, ``test_mode`` and ``scan_en`` west of it on M5, the scan ports
+along the whole north edge on M7, and ``ref_clk`` and ``rst_n`` on the west
+edge above the PHY's halo. The table is written by ``scripts/pin_table.py``
+from the floorplan of ``make cp30-floorplan`` (``make cp30-pin-table``), and
+``views/release_3_0_pins.csv`` holds every pin's rectangle, to which the
+floorplan check holds the placed pins and ``make check-lef-pins`` the
+abstract.
+
+.. begin compact_pin_table
+
+.. list-table:: Signal pins of release 3.0, from its floorplan
+   :header-rows: 1
+   :widths: 30 8 8 20 20 14
+
+   * - Group
+     - Pins
+     - Edge
+     - Span (um)
+     - Pitch on each layer (um)
+     - Use of half the tracks
+   * - host write, persist status
+     - 573
+     - east
+     - y = 1.068 to 59.916
+     - M4 0.206, M6 0.206
+     - 53%
+   * - host read
+     - 555
+     - east
+     - y = 61.020 to 119.916
+     - M4 0.213, M6 0.213
+     - 52%
+   * - metadata
+     - 203
+     - north
+     - x = 80.604 to 172.236
+     - M5 0.454
+     - 21%
+   * - AHB, hclk, hresetn, test_mode, scan_en
+     - 97
+     - north
+     - x = 2.412 to 77.964
+     - M5 0.787
+     - 12%
+   * - scan chains
+     - 32
+     - north
+     - x = 4.752 to 176.656
+     - M7 5.545
+     - 2%
+   * - ref_clk, rst_n
+     - 2
+     - west
+     - y = 46.524 to 47.504
+     - M4 one pin, M6 one pin
+     - 11%
+
+.. end compact_pin_table
+
+Clock
+-----
+
+The clock leaves the PHY at ``u_phy/clk_out`` (59.0, 40.0 um) and the
+farthest sinks are the metadata macros at the northeast, about 192 um away
+(113 um east and 79 um north), against 230 um in release 2.2. The tree is
+built as in release 2.2, with each SRAM port's gate fed from the net above
+its leaf. At global route the insertion is 299.0 ps at SS, under the 350 ps
+limit, and the skew 65.7 ps, under 80 ps. Shorter wires leave less delay on
+the hold side, so hold at FF is watched after the tree and at sign-off
+(+8.0 ps at global route).
+
+Power grid and bumps
+--------------------
+
+The grid is release 2.2's, drawn by the grid stage: M1 and M2 rails, M8
+lines between them, M9 straps from the SRAM pair period, SRAM bars and PHY
+strips, one regular bump array of each net on the M9 straps, M9 bridges at
+the sites and keep-outs at the PHY's own sites. One thing cannot follow:
+with five straps of each net to a pair period of 22.984 um, the straps
+would stand 4.596 um apart, leaving 0.80 um between a VDD and a VSS strap of
+1.5 um, under the 1 um that M9 needs beside wide straps. The derivative puts
+**four straps of each net** on a period, 5.746 um apart from x = 4.226 um
+(VDD first), with 1.373 um between them. Each channel still holds a VDD and
+a VSS strap around its middle.
+
+A site must lie on a strap of its net with its whole 1.5 um footprint, so
+the array's pitch is a whole number of strap pitches. We start from the
+coarsest that the earlier arrays suggest, four strap pitches (22.984 um),
+against release 2.2's 25.090 um: the die's power density rises by 30%, and
+each site's area falls by 16%. The VDD array starts at (15.718, 21.000) um
+and the VSS array is offset by (-2.873, -9.500) um, so the closest two sites
+stand 9.925 um apart, over the 9 um of release 1.1's rule. There are eight
+columns and five rows of each net. The array's points over the PHY are the
+PHY's own sites: VDD at (15.718, 21.000) and (38.702, 21.000), VSS at
+x = 12.845, 35.829 and 58.813 um and y = 11.500 and 34.484 um. The origin
+keeps the westmost VSS site's keep-out clear of the PHY's VSS bar west of
+it. A bridge at the die's east or west edge that would cut off a strap under
+an edge supply pin is left out, as the grid planner already leaves out one
+that would cut off a region of the other net.
+
+The drop is signed off over the whole workload and over its write phase
+(308.2 to 5,000 ns), where release 2.2 read 1.80% on VDD. Scaled by the
+current each site carries (x 1.09) and by the thinner M9 (four straps of 1.5
+um to 22.984 um instead of five to 25.090 um, x 1.15), the write phase may
+read about 2.2%. If the array of four strap pitches misses 2% in either
+window, the next finer array, three strap pitches (17.238 um), is taken, with
+the VSS offset moved to half a pitch north-south so that sites stay 9 um
+apart. Section "Power grid and bumps" of the integration notes lists the
+final array and sites.
+
+Spare cells and scan
+--------------------
+
+The spare pool is section "Spare cells"' table, placed anew by query: one
+cluster at every point of a 5 x 3 grid over the band (y = 35.8 to 85.2 um)
+and at the registers of the register file, the error log and the AHB slave,
+345 cells in 23 clusters. The scan chains are stitched by location after
+global placement: 15 chains of 1,167 or 1,168 flops on ``clk`` and one of 47
+on ``hclk``, the same flops as in release 2.2 in a new order, so the chip's
+scan patterns change. The 32 scan ports spread along the north edge,
+177.4 um long.
+
+Power
+-----
+
+Shorter wires lower the switched capacitance a little, so the sign-off's
+power over the whole workload at SS must stay at or under release 2.2's
+122.05 mW plus 2%, 124.49 mW, a goal in the derivative's configuration.
+
+
 Test
 ====
 
