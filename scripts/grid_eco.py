@@ -8,7 +8,6 @@ import sys
 
 SRAM = "fakeregfile_128x64"
 PHY = "ddr5_phy"
-LINE_VIA = "via8_9_1500_130_1_13_114_114"
 GAP_STRAP_WIDTH = 130
 CUT_SPACING = 57
 MIN_SEGMENT = 1000
@@ -232,6 +231,18 @@ class Bins:
                     yield box, grow
 
 
+
+def line_via(vias):
+    """The V8 array that the grid builder put where a gap strap crosses a whole M9 strap."""
+    found = []
+    for name in vias:
+        match = re.fullmatch(r"via8_9_(\d+)_%d_1_\d+_114_114" % GAP_STRAP_WIDTH, name)
+        if match:
+            found.append((int(match.group(1)), name))
+    if not found:
+        raise PlanError("the DEF has no V8 array of a gap strap on an M9 strap to join the lines to M9")
+    return max(found)[1]
+
 def plan(text, vias, sizes, halo, line_height, die, phy_lef):
     macros = macro_boxes(text, sizes, halo)
     kept, cuts, rails, straps, removed, gap_straps, removals, tops = read_supplies(text, vias, macros)
@@ -240,14 +251,13 @@ def plan(text, vias, sizes, halo, line_height, die, phy_lef):
     stubs, stub_joins = edge_stubs(gap_straps, straps, die)
     for net, box in stubs:
         kept[net].append(box)
+    line_via_name = line_via(vias)
     for net, x, y in stub_joins:
-        box = vias[LINE_VIA]["V8"]
+        box = vias[line_via_name]["V8"]
         cuts.append(((x + box[0], y + box[1], x + box[2], y + box[3]), None))
     blocking = {net: Bins(boxes, spacing) for net, boxes in kept.items()}
-    if LINE_VIA not in vias:
-        raise PlanError("the DEF has no via %s to join the lines to M9" % LINE_VIA)
-    line_pad = vias[LINE_VIA]["M8"]
-    line_cut = vias[LINE_VIA]["V8"]
+    line_pad = vias[line_via_name]["M8"]
+    line_cut = vias[line_via_name]["V8"]
     cut_bins = Bins([cut for cut, _ in cuts])
     cut_owner = {id(cut): owner for cut, owner in cuts}
     lines = []
@@ -353,11 +363,11 @@ def main():
         for net, box in stubs:
             out.write("wire %s M8 %d %d %d %d\n" % (net, *box))
         for net, x, y in stub_joins:
-            out.write("via %s %s %d %d\n" % (net, LINE_VIA, x, y))
+            out.write("via %s %s %d %d\n" % (net, line_via(parse_vias(text)), x, y))
         for net, y, left, right in lines:
             out.write("wire %s M8 %d %d %d %d\n" % (net, left, max(0, y - height // 2), right, min(die[1], y + height // 2)))
         for net, x, y in joins:
-            out.write("via %s %s %d %d\n" % (net, LINE_VIA, x, y))
+            out.write("via %s %s %d %d\n" % (net, line_via(parse_vias(text)), x, y))
     print("grid ECO: remove %d M8 gap straps and %d V8 vias; keep %d stubs under the edge pins; add %d M8 lines and "
           "%d V8 arrays (%d crossings beside kept cuts, %d pieces that meet no strap left out)"
           % (len(gap_straps_of(text)), len(removals), len(stubs), len(lines), len(joins), left_out, floating))

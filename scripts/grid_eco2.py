@@ -150,16 +150,23 @@ def plan(def_file, phy_lef, pitch, origin, offset, span, height):
                       and abs((s[0] + s[2]) / 2 - x) <= span * strap_pitch + 0.01]
             if len(joined) < 2:
                 continue
-            left = max(0.0, min(s[0] for s in joined))
-            right = min(die_um[0], max(s[2] for s in joined))
-            box = (dbu(left), dbu(y - height / 2), dbu(right), dbu(y + height / 2))
-            clear = (box[0] - dbu(BRIDGE_SPACING), box[1] - dbu(BRIDGE_SPACING),
-                     box[2] + dbu(BRIDGE_SPACING), box[3] + dbu(BRIDGE_SPACING))
+
+            def bar(straps):
+                left = max(0.0, min(s[0] for s in straps))
+                right = min(die_um[0], max(s[2] for s in straps))
+                box = (dbu(left), dbu(y - height / 2), dbu(right), dbu(y + height / 2))
+                return box, (box[0] - dbu(BRIDGE_SPACING), box[1] - dbu(BRIDGE_SPACING),
+                             box[2] + dbu(BRIDGE_SPACING), box[3] + dbu(BRIDGE_SPACING))
+            box, clear = bar(joined)
+            # A bridge that must go is tried again as its west half, then its east half.
+            halves = [bar(side) for side in ([s for s in joined if (s[0] + s[2]) / 2 <= x + 0.01],
+                                             [s for s in joined if (s[0] + s[2]) / 2 >= x - 0.01])
+                      if 2 <= len(side) < len(joined)]
             if any(overlaps(clear, site) for site in site_boxes[other]):
                 raise PlanError("the %s bridge at (%.3f, %.3f) would cut a %s site" % (net, x, y, other))
             if any(overlaps(clear, keep[3]) for keep in keepouts):
                 raise PlanError("the %s bridge at (%.3f, %.3f) reaches a PHY site's keep-out" % (net, x, y))
-            bridges.append((net, box, clear))
+            bridges.append((net, box, clear, halves))
     for first in bridges:
         for second in bridges:
             if first[0] == "VDD" and second[0] == "VSS" and overlaps(first[2], second[1]):
@@ -169,15 +176,16 @@ def plan(def_file, phy_lef, pitch, origin, offset, span, height):
     # Bridges whose cuts would cut off a region of the other net are dropped, and the plan is made again.
     before = {net: unreached(supplies, net, site_boxes[net]) for net in NETS}
     dropped = []
+    narrowed = []
     while True:
         changes = {"unwire": [], "wire": [], "unvia": [], "keepouts": keepouts}
         holes = {net: {"M8": list(base_holes[net]["M8"]), "M9": list(base_holes[net]["M9"])} for net in NETS}
-        for net, box, clear in bridges:
+        for net, box, clear, _ in bridges:
             holes["VSS" if net == "VDD" else "VDD"]["M9"].append(clear)
         lost = None
         for net in NETS:
             kept_wires, kept_vias = cut_net(supplies, net, holes[net], changes)
-            kept_wires += [("M9", box, "STRIPE", "bridge") for each, box, _ in bridges if each == net]
+            kept_wires += [("M9", box, "STRIPE", "bridge") for each, box, _, _ in bridges if each == net]
             islands = prune(net, kept_wires, kept_vias, site_boxes[net], before[net], changes, die)
             if islands:
                 lost = (net, islands[0])
@@ -195,9 +203,14 @@ def plan(def_file, phy_lef, pitch, origin, offset, span, height):
             return (max(clear[0] - centre[0], 0, centre[0] - clear[2]) + max(clear[1] - centre[1], 0, centre[1] - clear[3]))
         worst = min(suspects, key=distance)
         bridges.remove(worst)
-        dropped.append(worst)
-    changes["bridge"] = [(net, box) for net, box, _ in bridges]
-    changes["dropped"] = [(net, box) for net, box, _ in dropped]
+        if worst[3]:
+            narrowed.append(worst)
+            bridges.append((worst[0], *worst[3][0], worst[3][1:]))
+        else:
+            dropped.append(worst)
+    changes["bridge"] = [(net, box) for net, box, _, _ in bridges]
+    changes["dropped"] = [(net, box) for net, box, _, _ in dropped]
+    changes["narrowed"] = [(net, box) for net, box, _, _ in narrowed]
     changes["die"] = die
     return changes, points
 
@@ -360,6 +373,9 @@ def main():
             out.write("wire %s M9 %d %d %d %d\n" % (net, *box))
     for net, box in changes["dropped"]:
         print("grid ECO 2: no %s bridge at %s, whose cuts would cut off a region of the other net" % (net, box))
+    for net, box in changes["narrowed"]:
+        print("grid ECO 2: %s bridge at %s narrowed to one side of its site, whose cuts would cut off a region "
+              "of the other net" % (net, box))
     print("grid ECO 2: %d PHY site keep-outs, %d M9 bridges; remove %d wires and %d vias, add %d pieces"
           % (len(changes["keepouts"]), len(changes["bridge"]), len(changes["unwire"]), len(changes["unvia"]),
              len(changes["wire"])))

@@ -42,10 +42,10 @@ def rail_lines(def_file, sram_lef, phy_lef, halo, height):
     plan = [("unwire", net, "M8", *box) for net, box in gap_straps]
     plan += [("unvia", net, name, x, y) for net, name, x, y in removals]
     plan += [("wire", net, "M8", *box) for net, box in stubs]
-    plan += [("via", net, grid_eco.LINE_VIA, x, y) for net, x, y in stub_joins]
+    plan += [("via", net, grid_eco.line_via(vias), x, y) for net, x, y in stub_joins]
     plan += [("wire", net, "M8", left, max(0, y - height // 2), right, min(die[1], y + height // 2))
              for net, y, left, right in lines]
-    plan += [("via", net, grid_eco.LINE_VIA, x, y) for net, x, y in joins]
+    plan += [("via", net, grid_eco.line_via(vias), x, y) for net, x, y in joins]
     summary = ("rail lines: remove %d M8 gap straps and %d V8 vias; keep %d stubs under the edge pins; "
                "add %d M8 lines and %d V8 arrays (%d crossings beside kept cuts, %d pieces that meet no strap left out)"
                % (len(gap_straps), len(removals), len(stubs), len(lines), len(joins) + len(stub_joins),
@@ -65,8 +65,11 @@ def bump_bridges(def_file, phy_lef, pitch, origin, offset, span, height):
              for net, x, y, box in changes["keepouts"]]
     notes += ["no %s bridge at %d %d %d %d, whose cuts would cut off a region of the other net" % (net, *box)
               for net, box in changes["dropped"]]
-    summary = ("bump bridges: %d PHY site keep-outs, %d M9 bridges (%d dropped); remove %d wires and %d vias, "
+    notes += ["%s bridge at %d %d %d %d narrowed to one side of its site, whose cuts would cut off a region of "
+              "the other net" % (net, *box) for net, box in changes["narrowed"]]
+    summary = ("bump bridges: %d PHY site keep-outs, %d M9 bridges (%d dropped%s); remove %d wires and %d vias, "
                "add %d pieces" % (len(changes["keepouts"]), len(changes["bridge"]), len(changes["dropped"]),
+                                  ", %d narrowed" % len(changes["narrowed"]) if changes["narrowed"] else "",
                                   len(changes["unwire"]), len(changes["unvia"]), len(changes["wire"])))
     return plan, summary, notes
 

@@ -16,6 +16,7 @@ STRAP = 1500
 TOP = 20000
 VDD_BRIDGE = (16813, 6500, 28349, 8500)
 VSS_BRIDGE = (9286, 16536, 20822, 18536)
+WEST_HALF = (16813, 6500, 23331, 8500)
 
 
 def plan(tmp_path, *extra, layout=CASES / "grid2_small.def", array=ARRAY):
@@ -109,16 +110,18 @@ def test_bridge_taller_than_two_um_is_refused(tmp_path):
     assert not (tmp_path / "changes.txt").exists()
 
 
-def test_bridge_that_would_strand_a_rail_is_dropped(tmp_path):
+def test_bridge_that_would_strand_a_rail_keeps_its_west_half(tmp_path):
     # Shortened, the VSS M8 line takes the rail's stack up only through the strap under the VDD bridge.
     layout = edited(tmp_path, "NEW M8 130 + SHAPE STRIPE ( 0 2160 ) ( 30000 2160 )",
                     "NEW M8 130 + SHAPE STRIPE ( 23000 2160 ) ( 30000 2160 )")
     result, lines = plan(tmp_path, layout=layout)
     assert result.returncode == 0, result.stderr
-    assert "no VDD bridge at (16813, 6500, 28349, 8500)" in result.stdout
+    assert "VDD bridge at (16813, 6500, 28349, 8500) narrowed to one side" in result.stdout
     assert VDD_BRIDGE not in boxes(lines, "wire", "VDD", "M9")
-    assert boxes(lines, "unwire", "VSS", "M9") == []
-    assert not any(line.startswith("unvia VSS") for line in lines)
+    assert WEST_HALF in boxes(lines, "wire", "VDD", "M9")
+    # Only the VSS strap west of the site is cut; the one that takes the rail's stack up stays whole.
+    assert boxes(lines, "unwire", "VSS", "M9") == [(19322, 0, 20822, 20000)]
+    assert not any(line.startswith("unvia VSS") and int(line.split()[3]) > 23331 for line in lines)
     assert VSS_BRIDGE in boxes(lines, "wire", "VSS", "M9")
 
 
@@ -140,13 +143,14 @@ def test_new_wires_of_the_two_nets_keep_their_spacing(tmp_path, array):
     assert clashes == []
 
 
-def test_bridge_that_would_strand_an_edge_pin_stub_is_dropped(tmp_path):
+def test_bridge_that_would_strand_an_edge_pin_stub_keeps_its_west_half(tmp_path):
     # Drawn out to the die's east edge, the stub stands under an edge supply pin, so the
     # VDD bridge that takes its only via must go rather than the stub.
     layout = edited(tmp_path, "NEW M8 130 + SHAPE STRIPE ( 24340 7500 ) ( 25840 7500 )",
                     "NEW M8 130 + SHAPE STRIPE ( 24340 7500 ) ( 30000 7500 )")
     result, lines = plan(tmp_path, layout=layout)
     assert result.returncode == 0, result.stderr
-    assert "no VDD bridge at (16813, 6500, 28349, 8500)" in result.stdout
+    assert "VDD bridge at (16813, 6500, 28349, 8500) narrowed to one side" in result.stdout
     assert VDD_BRIDGE not in boxes(lines, "wire", "VDD", "M9")
+    assert WEST_HALF in boxes(lines, "wire", "VDD", "M9")
     assert "unvia VSS via8_9_1500_130_1_13_114_114 25090 7500" not in lines
