@@ -1242,3 +1242,151 @@ layout that followed, and the runs are in ``runs/release_2_2.rst``.
        its flow settings and the abstract's pin check, as release 2.0 did,
        not by a frozen table.
      - ``make check-release-2.0``, ``make check-lef-pins``, the run record.
+
+Release 3.0: the compact outline
+================================
+
+Release 3.0 puts release 2.2 in a 3:2 outline of 77.1% of the grade's area.
+The review read the requirements, the specification's section "Compact
+outline" with its settings file, the other sections it builds on, both
+limits files, the SRAM's, the PHY's and the kit's technology LEF, and the
+derivative's pin table. It did not read the flow scripts, the run records or
+any layout, and it ran no tool; its figures are its own arithmetic. The four
+candidate outlines had been taken through global route before the review,
+and one earlier candidate (85%, with five M9 straps a net) had been routed
+once, as recorded in ``runs/release_3_0.rst``. The decisions below were
+taken before the first layout of the chosen outline, and the runs that cover
+them are in the run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - D1
+     - The requirements fix a 53% starting utilization. No 3:2 outline of
+       at most 85% of the grade's area starts below 62.9%, and the section
+       did not say so.
+     - high
+     - The section says it, and the floorplan check reports the starting
+       utilization (69.39%) under the area goal in place of the 53% target.
+       Listed as an open item of release 3.0.
+     - ``make cp30-check_floorplan`` (die area at most 24,187.9 um²).
+   * - D2
+     - The drop estimate. The section's own factors gave 2.26% in the write
+       phase, so it started from an array it expected to fail. Wider straps
+       were a better lever than a finer array: four straps a net can be up
+       to 1.87 um wide with 1 um between them. The metadata row's middle is
+       11 um from the nearest VDD site rows.
+     - high
+     - The straps are 1.8 um wide (0.313 of the width a net against
+       release 2.2's 0.299), and the estimate became 1.87%. Measured, the
+       array of four strap pitches missed (write-queue row 2.04% on VDD, the
+       PHY 5.0% on VSS), for the two reasons this finding and D4 point at.
+       The array is three strap pitches with a column of each net in the
+       PHY's halo and a VSS row on the PHY's VSS bar.
+     - Sign-off ``ir`` over the whole run and over the write phase
+       (``make signoff-3.0``), ``make check-ir-phy``,
+       ``check-ir-phy-write-phase``.
+   * - D3
+     - The 7 um register channel at the PHY holds 235 um², and the 612
+       drain output registers with their inverters need 250 um², so they
+       stand in the band and reach the PHY's write pins over longer wires.
+       The grade's write pins had about 33 ps in hand.
+     - high
+     - Kept at 7 um, since every um there comes out of the SRAM channels or
+       the east margin. The path from ``u_drain.phy_data_q`` to
+       ``wr_data`` is the class to watch, and the section names it.
+     - Sign-off ``slack`` at SS; the placement picture.
+   * - D4
+     - The PHY's own sites move and grow from six to eight, and each
+       keep-out cuts the PHY's M8 bar under it. The section claimed the
+       westmost keep-out was clear of the VSS bar, which it covers.
+     - medium
+     - The section says what the keep-outs cut, and the grid stage checks
+       that every piece still reaches a strap. With the final array the PHY
+       has fifteen sites, which the integration notes list for the PHY team.
+     - The grid stage's connectivity check; ``make check-bumps`` (keep-outs);
+       ``make check-ir-phy``.
+   * - D5
+     - M6 over the write-queue row was counted twice: the westbound bus's
+       last stretch to the PHY's pins needs about 523 of its 525 tracks,
+       and the SRAM stacks under the straps take some of them.
+     - medium
+     - The section names the row's M6 as the tightest place and leaves it to
+       the router's overflow and markers.
+     - The global route's overflow; the detailed route's marker count;
+       sign-off ``drc``.
+   * - D6
+     - The south channels are nearly full (99% of M3 and M5), and the count
+       left out 128 write-mask pins a pair and the rail stacks. The
+       metadata ways lose a quarter of their channel.
+     - medium
+     - As D5. The section corrects the count and release 2.2's channel width
+       (8.370 um).
+     - As D5; sign-off ``slack`` (metadata loop).
+   * - D7
+     - Hold at global route read +8.0 ps on three candidates, which is the
+       repair's own margin, not headroom. The scan chains are restitched
+       over shorter distances.
+     - medium
+     - The section says so. Hold is judged at FF in both modes at sign-off.
+     - Sign-off ``slack`` (hold, ``func`` and ``shift``).
+   * - D8
+     - The setup margin at global route (+6.6 ps) is thin, and the worst
+       path was not named.
+     - medium
+     - Named in the section (drain output registers to the PHY's write
+       pins).
+     - Sign-off ``slack`` at SS with 5% OCV.
+   * - D9
+     - The fallback array of three strap pitches keeps 9.085 um between
+       sites, moves the PHY's sites again (twelve) and cuts the PHY's VDD bar
+       at its top.
+     - low
+     - Taken, with the VSS offset at (2.873, 8.620) um: the closest sites
+       stand 9.08 um apart, and the PHY has fifteen sites. No keep-out
+       reaches the PHY's VDD bar at the top of its footprint.
+     - ``make check-bumps``; the grid stage's connectivity check; sign-off
+       ``ir``.
+   * - D10
+     - Four straps were not the only answer to M9 spacing: five of 1.298
+       um also keep 1 um.
+     - low
+     - Noted in the section. Four of 1.8 um give more M9.
+     - None needed.
+   * - D11
+     - The clock's farthest sinks are the flops in the northeast corner,
+       about 201 um from the PHY's clock pin, not the metadata macros
+       (182 um). The skew of 65.7 ps at global route leaves 14 ps.
+     - low
+     - Distances corrected in the section.
+     - ``make check-clock-tree``; sign-off ``clocks``.
+   * - D12
+     - The east margin of 9.144 um holds less than the 573 host write
+       registers need south of the band.
+     - medium
+     - The section says they spread into the band's east end.
+     - Sign-off ``slack`` on the host port budgets; the placement picture.
+   * - D13
+     - Bridges can be left out at the east edge, and the section did not
+       count them.
+     - low
+     - The planner now narrows such a bridge to one side of its site before
+       it leaves it out, and lists both; the run record gives the counts.
+     - The grid stage's log; sign-off ``ir``.
+   * - D14
+     - Figures that did not follow: the scan ports' span (171.9 um), the
+       drop estimate (2.26%), release 2.2's channel (8.370 um).
+     - low
+     - Corrected.
+     - None needed.
+   * - D15
+     - The SLVT share at 83% routed utilization was not given.
+     - low
+     - Reported with the release.
+     - ``make check-cell-mix`` (SLVT 25% or less).

@@ -2134,6 +2134,12 @@ met its figures too, but at 86% the hold and setup repairs of a metal-only
 ECO would find no room beside the cells they change. The starting
 utilization is 69.39%: (7,509.5 + 7,175.2) / (181.440 x 116.640) um².
 
+The requirements size the outline for 53% starting utilization, and every
+release up to 2.2 keeps that. A derivative of at most 85% of the grade's
+area cannot: the largest 3:2 outline under the area goal starts at 62.9%. So
+release 3.0's starting utilization is reported by the floorplan check, not
+held to 53%, and this is listed among the open items of the release.
+
 Macro rows
 ----------
 
@@ -2162,21 +2168,35 @@ channels of both rows still line up. The rows stand flush with the core, the
 write queue from y = 2.16 to 35.76 um and the metadata cache from y = 85.2 to
 118.8 um.
 
-Each channel carries about 300 signals out of its two macros, as in release
-2.2. At 6.264 um the channel holds 174 M3 and 130 M5 tracks, so the pins
-leave on both layers and partly over the macros on M5, which the macros
-leave free above M4. The hold buffers of the macro inputs sit in the
-channels and the band. The metadata ways keep their tag check and compare
-in their channels, 6.264 um wide instead of 8.37 um.
+Each channel faces the pins of two macros, about 300 signals and the 128
+write-mask pins, as in release 2.2. At 6.264 um (release 2.2: 8.370 um) the
+channel holds 174 M3 and 130 M5 tracks, fewer where the rail stacks under
+the channel's two M9 straps stand, so the pins leave on both layers and
+partly over the macros on M5, which the macros leave free above M4. The hold
+buffers of the macro inputs sit in the channels and the band. The metadata
+ways keep their tag check and compare in their channels, a quarter narrower
+than in release 2.2. Whether the channels route is judged by the global
+route's overflow and the detailed route's marker count there, and the
+metadata loop by its slack at SS.
 
 The PHY's east edge takes the westbound bus, 612 pins in 40 um on M4 and M6.
 The channel and the halo together are 12 um wide, with 770 vertical tracks
 on M3, M5 and M7, so the bus cannot come down to the pins in the channel
 alone as it could through release 2.2's 25 um. It comes west on M6 over the
 write-queue row, at the height of the pins (525 M6 tracks over the row's
-33.6 um), and down in the channel and halo for the rest. The PHY's north
-edge, with the eastbound bus and the clock, faces the band, 73.8 um tall
-west of the metadata row.
+33.6 um, fewer where the SRAM stacks stand), and down in the channel and halo
+for the rest. The 612 output registers of the drain, each a scan flop and an
+inverter of about 0.41 um², need 250 um², more than the 7 um channel's 235
+um², so most of them stand in the band above the row and reach the pins over
+it. That path, from ``u_drain.phy_data_q`` to the PHY's ``wr_data`` pins, is
+the worst setup path at global route (+5.5 ps at SS), against release 2.2's
+sign-off margin of 21.1 ps. The PHY's north edge, with the eastbound bus and
+the clock, faces the band, 73.8 um tall west of the metadata row.
+
+The east margin is 9.144 um wide (release 2.2: 12.128 um). The 573 host write
+registers alone take about 209 um², against the 307 um² of the margin south
+of the band, so they also spread into the band's east end. Both margins are
+judged by the placement picture and by the port budgets at SS.
 
 The band
 --------
@@ -2189,7 +2209,11 @@ control, 620 and 650 wires. The horizontal layers M4 and M6 have 20.8 and
 (M2 is left to the cells). The buses need 1,270, so at half use about 370
 wires must run on M6 over the macro rows (262 over each row at half use).
 The cut is then at 89% of half use, where release 2.2's band alone held the
-buses. The global route of the chosen outline ended without overflow.
+buses. The M6 over the write-queue row also carries the westbound bus's last
+stretch to the PHY's pins (262 of them on M6), so the row's M6 is the tightest
+place in the block. The global route of the chosen outline ended without
+overflow; the router's congestion report over the row and the detailed
+route's markers judge it.
 
 Pins
 ----
@@ -2259,14 +2283,17 @@ abstract.
 Clock
 -----
 
-The clock leaves the PHY at ``u_phy/clk_out`` (59.0, 40.0 um) and the
-farthest sinks are the metadata macros at the northeast, about 192 um away
-(113 um east and 79 um north), against 230 um in release 2.2. The tree is
+The clock leaves the PHY at ``u_phy/clk_out`` (59.0, 40.0 um). The farthest
+sinks are the flops in the northeast corner of the east margin, about 201 um
+away (122 um east and 79 um north), and the farthest macro clock pin, the
+last metadata macro's, 182 um away. In release 2.2 the farthest flops were
+245 um away. The tree is
 built as in release 2.2, with each SRAM port's gate fed from the net above
 its leaf. At global route the insertion is 299.0 ps at SS, under the 350 ps
 limit, and the skew 65.7 ps, under 80 ps. Shorter wires leave less delay on
 the hold side, so hold at FF is watched after the tree and at sign-off
-(+8.0 ps at global route).
+(+8.0 ps at global route, which is the repair's own hold margin of 8 ps
+rather than headroom).
 
 Power grid and bumps
 --------------------
@@ -2279,33 +2306,48 @@ with five straps of each net to a pair period of 22.984 um, the straps
 would stand 4.596 um apart, leaving 0.80 um between a VDD and a VSS strap of
 1.5 um, under the 1 um that M9 needs beside wide straps. The derivative puts
 **four straps of each net** on a period, 5.746 um apart from x = 4.226 um
-(VDD first), with 1.373 um between them. Each channel still holds a VDD and
-a VSS strap around its middle.
+(VDD first), and widens them to **1.8 um**, which leaves 1.073 um between a
+VDD and a VSS strap and stays under the 1.805 um from which M9 asks for more
+cuts. Each net then has 4 x 1.8 / 22.984 = 0.313 of the width in M9, against
+release 2.2's 5 x 1.5 / 25.090 = 0.299. Each channel still holds a VDD and a
+VSS strap around its middle. (Five straps of 1.298 um would also keep the
+spacing, with less M9 than four of 1.8 um.)
 
 A site must lie on a strap of its net with its whole 1.5 um footprint, so
-the array's pitch is a whole number of strap pitches. We start from the
-coarsest that the earlier arrays suggest, four strap pitches (22.984 um),
-against release 2.2's 25.090 um: the die's power density rises by 30%, and
-each site's area falls by 16%. The VDD array starts at (15.718, 21.000) um
-and the VSS array is offset by (-2.873, -9.500) um, so the closest two sites
-stand 9.925 um apart, over the 9 um of release 1.1's rule. There are eight
-columns and five rows of each net. The array's points over the PHY are the
-PHY's own sites: VDD at (15.718, 21.000) and (38.702, 21.000), VSS at
-x = 12.845, 35.829 and 58.813 um and y = 11.500 and 34.484 um. The origin
-keeps the westmost VSS site's keep-out clear of the PHY's VSS bar west of
-it. A bridge at the die's east or west edge that would cut off a strap under
-an edge supply pin is left out, as the grid planner already leaves out one
-that would cut off a region of the other net.
+the array's pitch is a whole number of strap pitches. The plan started from
+four strap pitches (22.984 um), against release 2.2's 25.090 um, and
+estimated 1.87% for the write phase (the power density up 30%, each site's
+area down 16%, and 0.955 for the wider M9). Measured, it missed in two
+places that the estimate did not model. One VDD site row over the 33.6 um
+tall write-queue row left every write-queue macro at 2.04% in the write
+phase, since their current runs along the M9 straps to the row's ends. And
+no VSS site could stand in the PHY's east halo: the only VSS strap there
+(x = 64.559 um) lies 2.873 um east of the only VDD strap there (61.686 um),
+and a VSS column at 58.813 um falls over the PHY, where its points are the
+PHY's own sites. The sign-off draws the PHY's 40 mA at one point, on its VSS
+bar at (52.4, 18.996) um, which then read 5.0%. The record gives every
+trial (``runs/release_3_0.rst``).
 
-The drop is signed off over the whole workload and over its write phase
-(308.2 to 5,000 ns), where release 2.2 read 1.80% on VDD. Scaled by the
-current each site carries (x 1.09) and by the thinner M9 (four straps of 1.5
-um to 22.984 um instead of five to 25.090 um, x 1.15), the write phase may
-read about 2.2%. If the array of four strap pitches misses 2% in either
-window, the next finer array, three strap pitches (17.238 um), is taken, with
-the VSS offset moved to half a pitch north-south so that sites stay 9 um
-apart. Section "Power grid and bumps" of the integration notes lists the
-final array and sites.
+The array is therefore **three strap pitches, 17.238 um**, the coarsest that
+met 2% in both windows. The VDD array starts at (61.686, 10.376) um, in the
+PHY's east halo, and the VSS array lies (2.873, 8.620) um from it, so that
+the VSS column at 64.559 um also stands in the halo and a VSS row runs along
+the PHY's VSS bar at y = 18.996 um. The closest two sites stand 9.08 um
+apart. Both nets have two site rows over each SRAM row, and ten columns
+(VDD from x = 9.972 to 165.114 um, VSS from 12.845 to 167.987 um). The
+array's points over the PHY are the PHY's own sites, fifteen where release
+2.2 had six: VDD at x = 9.972, 27.210 and 44.448 um and y = 10.376 and
+27.614 um, VSS at x = 12.845, 30.083 and 47.321 um and y = 1.758, 18.996
+and 36.234 um. The PHY team must take them (integration notes). Each
+keep-out cuts our M8 and M9 around its pad, and the grid stage checks that
+every piece still reaches a strap.
+
+A bridge joins the straps of its net on either side of its site. Where the
+cuts of a whole bridge would cut off a region of the other net (the rails of
+an SRAM channel, or an M8 stub under an edge supply pin), the grid planner
+now narrows it to the side of its site that cuts nothing, and leaves it out
+only if neither side will do. Over the SRAM rows about a third of the
+bridges are narrowed so. Every plan lists its narrowed and dropped bridges.
 
 Spare cells and scan
 --------------------
@@ -2316,8 +2358,7 @@ and at the registers of the register file, the error log and the AHB slave,
 345 cells in 23 clusters. The scan chains are stitched by location after
 global placement: 15 chains of 1,167 or 1,168 flops on ``clk`` and one of 47
 on ``hclk``, the same flops as in release 2.2 in a new order, so the chip's
-scan patterns change. The 32 scan ports spread along the north edge,
-177.4 um long.
+scan patterns change. The 32 scan ports spread over 171.9 um of the north edge.
 
 Power
 -----

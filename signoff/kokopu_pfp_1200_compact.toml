@@ -158,13 +158,13 @@ names = ["md_req_data[1]", "md_req_data[2]", "md_req_data[3]", "md_req_data[4]",
 reason = "each metadata byte carries the poison in bit 0, and bits 7 to 1 are zero by format"
 
 
-# Bumps on M9: one regular array of each net at four strap pitches, the VSS array at
+# Bumps on M9: one regular array of each net at three strap pitches, the VSS array at
 # a fixed offset from the VDD array, none over the PHY's footprint (specification,
 # "Compact outline"). Written by scripts/bump_array.py; make check-bumps compares them
 # with the layout and checks the keep-outs at the PHY's own sites.
 [power]
-sources.VDD = [["M9", 15.718, 43.984], ["M9", 15.718, 66.968], ["M9", 15.718, 89.952], ["M9", 15.718, 112.936], ["M9", 38.702, 43.984], ["M9", 38.702, 66.968], ["M9", 38.702, 89.952], ["M9", 38.702, 112.936], ["M9", 61.686, 21.000], ["M9", 61.686, 43.984], ["M9", 61.686, 66.968], ["M9", 61.686, 89.952], ["M9", 61.686, 112.936], ["M9", 84.670, 21.000], ["M9", 84.670, 43.984], ["M9", 84.670, 66.968], ["M9", 84.670, 89.952], ["M9", 84.670, 112.936], ["M9", 107.654, 21.000], ["M9", 107.654, 43.984], ["M9", 107.654, 66.968], ["M9", 107.654, 89.952], ["M9", 107.654, 112.936], ["M9", 130.638, 21.000], ["M9", 130.638, 43.984], ["M9", 130.638, 66.968], ["M9", 130.638, 89.952], ["M9", 130.638, 112.936], ["M9", 153.622, 21.000], ["M9", 153.622, 43.984], ["M9", 153.622, 66.968], ["M9", 153.622, 89.952], ["M9", 153.622, 112.936], ["M9", 176.606, 21.000], ["M9", 176.606, 43.984], ["M9", 176.606, 66.968], ["M9", 176.606, 89.952], ["M9", 176.606, 112.936]]
-sources.VSS = [["M9", 12.845, 57.468], ["M9", 12.845, 80.452], ["M9", 12.845, 103.436], ["M9", 35.829, 57.468], ["M9", 35.829, 80.452], ["M9", 35.829, 103.436], ["M9", 58.813, 57.468], ["M9", 58.813, 80.452], ["M9", 58.813, 103.436], ["M9", 81.797, 11.500], ["M9", 81.797, 34.484], ["M9", 81.797, 57.468], ["M9", 81.797, 80.452], ["M9", 81.797, 103.436], ["M9", 104.781, 11.500], ["M9", 104.781, 34.484], ["M9", 104.781, 57.468], ["M9", 104.781, 80.452], ["M9", 104.781, 103.436], ["M9", 127.765, 11.500], ["M9", 127.765, 34.484], ["M9", 127.765, 57.468], ["M9", 127.765, 80.452], ["M9", 127.765, 103.436], ["M9", 150.749, 11.500], ["M9", 150.749, 34.484], ["M9", 150.749, 57.468], ["M9", 150.749, 80.452], ["M9", 150.749, 103.436], ["M9", 173.733, 11.500], ["M9", 173.733, 34.484], ["M9", 173.733, 57.468], ["M9", 173.733, 80.452], ["M9", 173.733, 103.436]]
+sources.VDD = [["M9", 9.972, 44.852], ["M9", 9.972, 62.090], ["M9", 9.972, 79.328], ["M9", 9.972, 96.566], ["M9", 9.972, 113.804], ["M9", 27.210, 44.852], ["M9", 27.210, 62.090], ["M9", 27.210, 79.328], ["M9", 27.210, 96.566], ["M9", 27.210, 113.804], ["M9", 44.448, 44.852], ["M9", 44.448, 62.090], ["M9", 44.448, 79.328], ["M9", 44.448, 96.566], ["M9", 44.448, 113.804], ["M9", 61.686, 10.376], ["M9", 61.686, 27.614], ["M9", 61.686, 44.852], ["M9", 61.686, 62.090], ["M9", 61.686, 79.328], ["M9", 61.686, 96.566], ["M9", 61.686, 113.804], ["M9", 78.924, 10.376], ["M9", 78.924, 27.614], ["M9", 78.924, 44.852], ["M9", 78.924, 62.090], ["M9", 78.924, 79.328], ["M9", 78.924, 96.566], ["M9", 78.924, 113.804], ["M9", 96.162, 10.376], ["M9", 96.162, 27.614], ["M9", 96.162, 44.852], ["M9", 96.162, 62.090], ["M9", 96.162, 79.328], ["M9", 96.162, 96.566], ["M9", 96.162, 113.804], ["M9", 113.400, 10.376], ["M9", 113.400, 27.614], ["M9", 113.400, 44.852], ["M9", 113.400, 62.090], ["M9", 113.400, 79.328], ["M9", 113.400, 96.566], ["M9", 113.400, 113.804], ["M9", 130.638, 10.376], ["M9", 130.638, 27.614], ["M9", 130.638, 44.852], ["M9", 130.638, 62.090], ["M9", 130.638, 79.328], ["M9", 130.638, 96.566], ["M9", 130.638, 113.804], ["M9", 147.876, 10.376], ["M9", 147.876, 27.614], ["M9", 147.876, 44.852], ["M9", 147.876, 62.090], ["M9", 147.876, 79.328], ["M9", 147.876, 96.566], ["M9", 147.876, 113.804], ["M9", 165.114, 10.376], ["M9", 165.114, 27.614], ["M9", 165.114, 44.852], ["M9", 165.114, 62.090], ["M9", 165.114, 79.328], ["M9", 165.114, 96.566], ["M9", 165.114, 113.804]]
+sources.VSS = [["M9", 12.845, 53.472], ["M9", 12.845, 70.710], ["M9", 12.845, 87.948], ["M9", 12.845, 105.186], ["M9", 30.083, 53.472], ["M9", 30.083, 70.710], ["M9", 30.083, 87.948], ["M9", 30.083, 105.186], ["M9", 47.321, 53.472], ["M9", 47.321, 70.710], ["M9", 47.321, 87.948], ["M9", 47.321, 105.186], ["M9", 64.559, 1.758], ["M9", 64.559, 18.996], ["M9", 64.559, 36.234], ["M9", 64.559, 53.472], ["M9", 64.559, 70.710], ["M9", 64.559, 87.948], ["M9", 64.559, 105.186], ["M9", 81.797, 1.758], ["M9", 81.797, 18.996], ["M9", 81.797, 36.234], ["M9", 81.797, 53.472], ["M9", 81.797, 70.710], ["M9", 81.797, 87.948], ["M9", 81.797, 105.186], ["M9", 99.035, 1.758], ["M9", 99.035, 18.996], ["M9", 99.035, 36.234], ["M9", 99.035, 53.472], ["M9", 99.035, 70.710], ["M9", 99.035, 87.948], ["M9", 99.035, 105.186], ["M9", 116.273, 1.758], ["M9", 116.273, 18.996], ["M9", 116.273, 36.234], ["M9", 116.273, 53.472], ["M9", 116.273, 70.710], ["M9", 116.273, 87.948], ["M9", 116.273, 105.186], ["M9", 133.511, 1.758], ["M9", 133.511, 18.996], ["M9", 133.511, 36.234], ["M9", 133.511, 53.472], ["M9", 133.511, 70.710], ["M9", 133.511, 87.948], ["M9", 133.511, 105.186], ["M9", 150.749, 1.758], ["M9", 150.749, 18.996], ["M9", 150.749, 36.234], ["M9", 150.749, 53.472], ["M9", 150.749, 70.710], ["M9", 150.749, 87.948], ["M9", 150.749, 105.186], ["M9", 167.987, 1.758], ["M9", 167.987, 18.996], ["M9", 167.987, 36.234], ["M9", 167.987, 53.472], ["M9", 167.987, 70.710], ["M9", 167.987, 87.948], ["M9", 167.987, 105.186]]
 
 # Power at SS over the sustained workload's whole run: at most release 2.2's sign-off
 # figure, 122.05 mW, plus 2%.
