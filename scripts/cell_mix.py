@@ -117,6 +117,19 @@ def classify(cells, masters):
     return counts, areas, unknown
 
 
+def start_target(limits_path):
+    """The starting utilization to hold, or None where the limits set a die area ceiling instead."""
+    if limits_path is None:
+        return START_UTILIZATION
+    import tomllib
+    with open(limits_path, "rb") as handle:
+        limits = tomllib.load(handle)
+    # A fixed outline's area goal also has a floor; only a bare ceiling replaces the target.
+    if any(goal.get("figure") == "die_area_um2" and "min" not in goal for goal in limits.get("goal", [])):
+        return None
+    return START_UTILIZATION
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
@@ -125,6 +138,8 @@ def main():
     parser.add_argument("--synth", help="synthesized netlist, whose cells set the starting utilization")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells, the SRAM and the PHY")
     parser.add_argument("--max-slvt-share", type=float, default=MAX_SLVT_SHARE)
+    parser.add_argument("--limits", help="the specification's limits; an outline under a die area goal has its "
+                                         "starting utilization reported rather than held to 53%%")
     args = parser.parse_args()
 
     failures = []
@@ -164,9 +179,14 @@ def main():
                 report("every synthesized cell has a LEF size", not synth_unknown,
                        ", ".join(f"{count} {name}" for name, count in synth_unknown.most_common(5)))
                 start = (synth_areas["cell"] + areas["macro"]) / core
-                report(f"starting utilization {100 * start:.2f}% (synthesized cells and macros over the final core)",
-                       abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                       f"the target is {100 * START_UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.1f}%")
+                target = start_target(args.limits)
+                if target is None:
+                    print(f"starting utilization {100 * start:.2f}% (synthesized cells and macros over the final core), "
+                          f"reported: the limits hold the die to an area goal instead")
+                else:
+                    report(f"starting utilization {100 * start:.2f}% (synthesized cells and macros over the final core)",
+                           abs(start - target) <= UTILIZATION_TOLERANCE,
+                           f"the target is {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.1f}%")
     except (CheckError, OSError, ValueError) as error:
         report("the check could run", False, str(error))
 

@@ -209,9 +209,10 @@ def unescape(name):
 
 
 def area_goal(limits):
-    """The largest die area that the limits allow, for an outline smaller than the grade's."""
+    """The largest die area that the limits allow, where they set only a ceiling (a compact outline).
+    A fixed outline's goal, which also has a floor, keeps the 53% target."""
     for goal in limits.get("goal", []):
-        if goal.get("figure") == "die_area_um2":
+        if goal.get("figure") == "die_area_um2" and "max" in goal and "min" not in goal:
             return float(goal["max"])
     return None
 

@@ -59,7 +59,8 @@ check-clock-tree: $(CHECK_DEF)
 		--work $(CHECK_BUILD)/clock_tree --router "$(PNR)"
 
 check-cell-mix: $(CHECK_DEF) $(CHECK_SYNTH)
-	python3 scripts/cell_mix.py --def $(CHECK_DEF) --synth $(CHECK_SYNTH) --lef $(CHECK_LEFS)
+	python3 scripts/cell_mix.py --def $(CHECK_DEF) --synth $(CHECK_SYNTH) --lef $(CHECK_LEFS) \
+		$(if $(CHECK_RELEASE_3_0),--limits $(CP30_LIMITS))
 
 check-latency: $(CHECK_DESIGN)
 	python3 scripts/latency.py --design $(CHECK_DESIGN) \

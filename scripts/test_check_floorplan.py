@@ -128,6 +128,8 @@ def test_compact_area_goal(capsys):
     from check_floorplan import area_goal, check_floorplan_report
     limits = tomllib.loads((ROOT / "signoff" / "kokopu_pfp_1200_compact.limits.toml").read_text())
     assert area_goal(limits) == 24187.9
+    grade = tomllib.loads((ROOT / "signoff" / "kokopu_pfp_1200.limits.toml").read_text())
+    assert area_goal(grade) is None
     design = read_def(CASES / "floorplan_bad.def")
     check_floorplan_report(CASES / "floorplan_bad_report.txt", design, Results(), area_goal(limits))
     lines = capsys.readouterr().out.splitlines()

@@ -28,3 +28,11 @@ def test_def_without_rows_fails():
     assert code == 1
     assert "PASS SLVT share 0.00% of 4 cells (fill, decap and taps left aside)" in lines
     assert any(line.startswith("FAIL the check could run") and "no rows" in line for line in lines)
+
+
+def test_start_target_follows_the_limits():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    from cell_mix import START_UTILIZATION, start_target
+    assert start_target(None) == START_UTILIZATION
+    assert start_target(ROOT / "signoff" / "kokopu_pfp_1200.limits.toml") == START_UTILIZATION
+    assert start_target(ROOT / "signoff" / "kokopu_pfp_1200_compact.limits.toml") is None
