@@ -81,6 +81,66 @@ kokopu_pfp_1200_cg,synth_cells,39805
 kokopu_pfp_1200_cg,timed_endpoints,75868
 kokopu_pfp_1200_cg,wire_length_um,584574
 kokopu_pfp_1200_cg,write_gbps_per_lane,9.6
+kokopu_pfp_1200_compact,bench_cycles,22505
+kokopu_pfp_1200_compact,bench_idle_reset_from_ns,175406
+kokopu_pfp_1200_compact,bench_idle_reset_to_ns,177073
+kokopu_pfp_1200_compact,bench_idle_traffic_from_ns,177986
+kokopu_pfp_1200_compact,bench_idle_traffic_to_ns,179654
+kokopu_pfp_1200_compact,bench_lanes,8
+kokopu_pfp_1200_compact,bench_mixed_lines_per_cycle,1
+kokopu_pfp_1200_compact,bench_power_from_ns,308.2
+kokopu_pfp_1200_compact,bench_power_to_ns,16150.8
+kokopu_pfp_1200_compact,bench_read_gbps,76.8
+kokopu_pfp_1200_compact,bench_read_latency_cycles,7
+kokopu_pfp_1200_compact,bench_stream_read_bound,0.32
+kokopu_pfp_1200_compact,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_1200_compact,bench_write_gbps,76.8
+kokopu_pfp_1200_compact,bench_write_latency_cycles,3
+kokopu_pfp_1200_compact,cell_area_um2,10306.2
+kokopu_pfp_1200_compact,core_area_um2,21163.2
+kokopu_pfp_1200_compact,die_area_um2,21947
+kokopu_pfp_1200_compact,excepted_endpoints,1544
+kokopu_pfp_1200_compact,exceptions,13
+kokopu_pfp_1200_compact,hold_slack_ns,0.006838
+kokopu_pfp_1200_compact,max_delays_ns,13.3333
+kokopu_pfp_1200_compact,period_ns,0.8333
+kokopu_pfp_1200_compact,power_mw,122.31
+kokopu_pfp_1200_compact,read_gbps_per_lane,9.6
+kokopu_pfp_1200_compact,setup_slack_ns,0.017837
+kokopu_pfp_1200_compact,synth_cells,39805
+kokopu_pfp_1200_compact,timed_endpoints,75868
+kokopu_pfp_1200_compact,wire_length_um,540176
+kokopu_pfp_1200_compact,write_gbps_per_lane,9.6
+kokopu_pfp_1200_compact_write_phase,bench_cycles,22505
+kokopu_pfp_1200_compact_write_phase,bench_idle_reset_from_ns,175406
+kokopu_pfp_1200_compact_write_phase,bench_idle_reset_to_ns,177073
+kokopu_pfp_1200_compact_write_phase,bench_idle_traffic_from_ns,177986
+kokopu_pfp_1200_compact_write_phase,bench_idle_traffic_to_ns,179654
+kokopu_pfp_1200_compact_write_phase,bench_lanes,8
+kokopu_pfp_1200_compact_write_phase,bench_mixed_lines_per_cycle,1
+kokopu_pfp_1200_compact_write_phase,bench_power_from_ns,308.2
+kokopu_pfp_1200_compact_write_phase,bench_power_to_ns,16150.8
+kokopu_pfp_1200_compact_write_phase,bench_read_gbps,76.8
+kokopu_pfp_1200_compact_write_phase,bench_read_latency_cycles,7
+kokopu_pfp_1200_compact_write_phase,bench_stream_read_bound,0.32
+kokopu_pfp_1200_compact_write_phase,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_1200_compact_write_phase,bench_write_gbps,76.8
+kokopu_pfp_1200_compact_write_phase,bench_write_latency_cycles,3
+kokopu_pfp_1200_compact_write_phase,cell_area_um2,10306.2
+kokopu_pfp_1200_compact_write_phase,core_area_um2,21163.2
+kokopu_pfp_1200_compact_write_phase,die_area_um2,21947
+kokopu_pfp_1200_compact_write_phase,excepted_endpoints,1544
+kokopu_pfp_1200_compact_write_phase,exceptions,13
+kokopu_pfp_1200_compact_write_phase,hold_slack_ns,0.006838
+kokopu_pfp_1200_compact_write_phase,max_delays_ns,13.3333
+kokopu_pfp_1200_compact_write_phase,period_ns,0.8333
+kokopu_pfp_1200_compact_write_phase,power_mw,166.847
+kokopu_pfp_1200_compact_write_phase,read_gbps_per_lane,9.6
+kokopu_pfp_1200_compact_write_phase,setup_slack_ns,0.017837
+kokopu_pfp_1200_compact_write_phase,synth_cells,39805
+kokopu_pfp_1200_compact_write_phase,timed_endpoints,75868
+kokopu_pfp_1200_compact_write_phase,wire_length_um,540176
+kokopu_pfp_1200_compact_write_phase,write_gbps_per_lane,9.6
 kokopu_pfp_1200_eco,bench_cycles,22505
 kokopu_pfp_1200_eco,bench_lanes,8
 kokopu_pfp_1200_eco,bench_mixed_lines_per_cycle,1
