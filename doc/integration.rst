@@ -288,6 +288,87 @@ bump points, and every Liberty corner must carry the port arcs listed under
      - (document)
      - "Poison ordering in Kokopu-PFP", one page.
 
+The compact derivative, release 3.0
+===================================
+
+Release 3.0 is release 2.2 for a chip with less room: the same function,
+netlist, clocks, port budgets and timing targets in a 3:2 die of 181.440 x
+120.960 um (21,947.0 um², 77.1% of release 2.2's). It does not drop into
+release 2.2's place, because its outline, pins, bump sites and the PHY's own
+sites are new. ``make signoff-3.0`` builds it and writes its views into
+``build/kokopu_pfp_1200_compact/views/``, with the same files as release 2.2
+(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, scan
+chains, spare-cell list, the PHY's views and pin order). The reasons behind
+the numbers are in the specification, section "Compact outline".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Same as release 2.2
+     - Differs from release 2.2
+   * - Function, ports, registers
+     - every port, register and field, ``ID`` (0x4B50_0308), the netlist
+       before layout
+     - none
+   * - Outline
+     - 3:2, long side east-west, the PHY in the south-west corner at the
+       origin in ``R0`` with its 5 um halo
+     - 181.440 x 120.960 um, core from y = 2.160 to 118.800 um
+   * - Signal pins
+     - edges, layers and order of every group (host on the east edge on M4
+       and M6, write half south and read half north; metadata, AHB and scan
+       on the north edge; ``ref_clk`` and ``rst_n`` on the west edge above
+       the PHY's halo)
+     - every position, listed in ``views/release_3_0_pins.csv`` and summed
+       up in the specification's pin table; the abstract is held to it by
+       ``make check-lef-pins``
+   * - Supply grid and bumps
+     - M8 and M9 only, one regular array of each net, keep-outs of 1 um
+       around a 1.5 um pad at each of the PHY's own sites
+     - M9 straps 1.8 um wide every 5.746 um a net; array pitch 17.238 um
+       (table below)
+   * - PHY
+     - views, pin order, place, orientation and halo
+     - fifteen own supply sites instead of six (table below)
+   * - Clock and scan
+     - one tree from ``u_phy/clk_out``, SRAM ports behind their gates, 16
+       chains (15 on ``clk``, one on ``hclk``)
+     - chains stitched anew, so the chip's scan patterns change
+   * - Spare cells
+     - the specification's table, 345 cells in 23 clusters
+     - places (``spare_cells.csv`` in the views)
+
+The bump array of release 3.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Pitch, in x and in y
+     - 17.238 um (three M9 strap pitches)
+   * - VDD array
+     - from (61.686, 10.376) um: columns x = 9.972 + 17.238 k up to
+       165.114 um, rows y = 10.376 + 17.238 k up to 113.804 um
+   * - VSS array
+     - offset (2.873, 8.620) um from the VDD array: columns from x = 12.845
+       to 167.987 um, rows from y = 1.758 to 105.186 um
+   * - Our sites
+     - 64 VDD and 61 VSS, the closest two 9.08 um apart
+   * - The PHY's own sites
+     - VDD at x = 9.972, 27.210, 44.448 um and y = 10.376, 27.614 um; VSS
+       at x = 12.845, 30.083, 47.321 um and y = 1.758, 18.996, 36.234 um
+   * - Source of the table
+     - ``scripts/bump_array.py`` with the settings of ``flow/release30.tcl``;
+       the sign-off configurations list the same points
+       (``make check-bumps``)
+
+The PHY team must take the fifteen sites above in place of release 2.2's
+six. Our M8, V8 and M9 keep 1 um clear of a 1.5 um pad at each of them.
+
 Outline and the PHY
 ===================
 

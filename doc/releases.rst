@@ -718,6 +718,14 @@ then works on release 2.2:
    sign-off on the placed DEF.
 #. It runs the four-state reset check with the SRAM gates (``make
    cg22-reset-x``).
+#. It runs release 3.0's layout, the compact derivative, through detailed
+   placement on release 2.2's netlist, with the floorplan check (die area
+   under the limits' goal, starting utilization reported, 3:2 shape, pin
+   sides and every pin against ``views/release_3_0_pins.csv``, keep-outs,
+   macro orientation, routing layers, chains), the proof of the placed
+   netlist against the patched RTL, and the early sign-off
+   (``make cp30-placed``, ``cp30-check_floorplan``, ``cp30-equivalence``,
+   ``cp30-early``).
 
 The flow's stages stop on a constraint that matches nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply.
@@ -757,6 +765,27 @@ Make targets
        (``check-power``)
    * - ``make ci``
      - what CI runs, as described above
+   * - ``make signoff-3.0``
+     - release 3.0 from a clean checkout: release 2.2's synthesis, the
+       compact layout (``make cp30-final``), its views, the whole sign-off
+       run with ``signoff/kokopu_pfp_1200_compact.toml`` and with
+       ``signoff/kokopu_pfp_1200_compact_write_phase.toml``, and
+       ``make checks-3.0``
+   * - ``make checks-3.0``
+     - our own checks on release 3.0's layout: scan shift, reset with the
+       SRAM gates, clock tree, cell mix, latency, the drop at the PHY's pins
+       in both windows, bumps, abstract pins against release 3.0's table,
+       spares, and the floorplan check
+   * - ``make cp30-<stage>`` (``cp30-placed``, ``cp30-global_route``,
+       ``cp30-final`` and the other flow stages), ``make cp30-views``,
+       ``cp30-paths``, ``cp30-tables``, ``cp30-equivalence``,
+       ``cp30-early``
+     - the flow, views, reports, proof and early sign-off of release 3.0;
+       ``CP30_CANDIDATE=flow/compact/outline_85.tcl CP30_BUILD=...`` takes a
+       candidate outline into a build folder of its own
+   * - ``make cp30-pin-table``
+     - writes ``views/release_3_0_pins.csv`` from release 3.0's floorplan and
+       the pin table of the specification's section "Compact outline"
    * - ``make cg22-source``, ``make cg22-design``, ``make function-2.2``
      - release 2.2: the copy patched three times, its design file, and its
        bench, coverage and mutants through the sign-off

@@ -38,3 +38,10 @@ cg22_record,2026-12-22,3cc49a9,signoff,21.1,0,8.6,0,0,10345,64.1,signoff --recor
 cg22_power,2026-12-22,3cc49a9,checks,,,,,,,,make check-power: release 2.1 workload 193.46 mW (+0.9% on its sign-off); idle after reset 184.64 (2.1) and 74.25 mW (2.2); idle after traffic 184.77 and 74.38 mW; no SRAM clock pin transition in release 2.2 at idle
 cg22_write_phase,2026-12-22,d1e3ccd,signoff,,,,,,,,signoff --only power ir over the write phase (308.2 to 5000 ns): 166.6 mW; drop 1.80% VDD 1.55% VSS at the write-queue macros
 release_2_2,2026-12-22,9701b7f,signoff,21.1,0,8.6,0,0,10345,64.1,make signoff from a clean checkout (release 2.2 to GDS; its views; configuration signoff/kokopu_pfp_1200_cg.toml): SIGNOFF PASS (30 checks pass; 4 N/A with reasons); own checks pass (power check: idle 0.402 and 0.403 of release 2.1; no SRAM clock toggling at idle); 45.2 min; then signoff --release on the same build: SIGNOFF PASS with nothing left out (26.4 min)
+cp30_85_gr,2026-12-23,934c220,global_route,2.5,0,8.0,0,,10424,75,candidate outline 189.756 x 127.440 um (85.0%): start 62.86%; first overflow 2303 cleared by the repair passes; skew 62.9 ps insertion 308.8 ps at SS
+cp30_80_gr,2026-12-23,934c220,global_route,7.6,0,-3.1,0,,10327,80,candidate outline 184.680 x 123.120 um (79.9%): start 66.93%; first overflow 3743; hold -3.1 ps at FF (TNS -11.7 ps); skew 57.2 ps
+cp30_77_gr,2026-12-23,934c220,global_route,6.6,0,8.0,0,,10299,83,candidate outline 181.440 x 120.960 um (77.1%) chosen: start 69.39%; first overflow 4307; skew 65.7 ps insertion 299.0 ps at SS
+cp30_74_gr,2026-12-23,934c220,global_route,7.4,0,8.0,0,,10368,86,candidate outline 178.200 x 118.800 um (74.4%): start 71.98%; first overflow 4278; skew 69.0 ps
+cp30_full1,2026-12-23,uncommitted,signoff,17.3,0,6.2,0,0,10306,,first layout of the chosen outline (bump array of four strap pitches): 28 checks pass; ir fails (VSS 4.99% at the PHY's load point); record fails (no row yet); power 122.31 mW at SS
+cp30_full1_write,2026-12-23,uncommitted,signoff,,,,,,,,--only power ir over the write phase on the first layout: 166.85 mW; drop VDD 2.04% at the write-queue macros and VSS 5.00% at the PHY
+cp30_grid_trials,2026-12-23,171b3fa,signoff,,,,,,,,--only power ir of both windows on five grid trials (runs/release_3_0.rst); the array of three strap pitches with both nets in the PHY's halo and a VSS row on its bar met 2%: whole run 1.13/1.53% and write phase 1.69/1.62% (VDD/VSS)
