@@ -229,3 +229,125 @@ that meets 2% rests on reasoning from the trials above, not on a run. At
 row one VSS row, since the next rows fall at -3.988 and 41.980 um; the first
 trial's single VDD row over that row read 2.04%. Without a row on the bar,
 the PHY read 2.46 to 5.0% on VSS in every trial.
+
+First full layout
+-----------------
+
+The review of the plan (design review D1 to D15) was taken into the
+settings before the first full layout of the chosen outline: the M9 straps
+went to 1.8 um (D2). ``make cp30-final`` routed it with no router marker;
+the flow read +16.1 ps of setup at SS and +8.1 ps of hold at FF, and
+282.6 ps of insertion with 55.1 ps of skew at SS. The global route's first
+pass found 4,307 tracks of overflow, which its repair passes cleared. The
+sign-off (``signoff/kokopu_pfp_1200_compact.toml``, the whole run) passed 28
+checks and failed two, ``ir`` (above) and ``record``, which had no row yet.
+Its worst paths are those of the grade::
+
+   setup, SS:  +17.8 ps  host_rd_ready -> u_read_path.u_return_buffer.host_rd_data[296]
+   hold, FF:   +6.8 ps   host_wr_data[205] -> u_host_write_port.data_q[205]
+
+The drain's output registers to the PHY's write pins (D3), the worst path at
+global route, are not among the worst paths of the routed layout, whose
+setup is bounded by the +17.8 ps above, and every path group met its budget
+(sign-off ``slack``, 36 of 36).
+Only the grid changed after this layout, and placement and routing came out
+byte for byte the same in every later build.
+
+Closure by class
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Class
+     - Fix
+     - Before
+     - After
+   * - M9 strap spacing
+     - four straps a net to the pair period instead of five
+     - 0.80 um between straps (grid stage warning)
+     - 1.073 um at 1.8 um wide
+   * - Edge supply pins cut off by a bridge
+     - the planner treats their stubs like rails (commit 1f57720)
+     - grid stage stopped on ``PSM-0069``
+     - connected
+   * - Bridges over the SRAM rows dropped
+     - narrowed to one side of the site (commit 171b3fa)
+     - 17 of 80 dropped, PHY VSS 26.2 mV
+     - none dropped, PHY VSS 15.5 mV
+   * - Drop at the write-queue row and the PHY
+     - array of three strap pitches, both nets in the PHY's halo, a VSS row
+       on the PHY's VSS bar
+     - 2.04% VDD, 5.00% VSS (write phase)
+     - 1.69% VDD, 1.62% VSS
+
+Power and drop
+--------------
+
+From the sign-off runs with ``--record`` on the work build of commit
+a49de38, both SIGNOFF PASS with 29 checks passing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Window
+     - Power at SS
+     - Drop VDD
+     - Drop VSS
+     - The PHY's pins (VDD, VSS)
+   * - Whole workload (0 to 18,769.6 ns)
+     - 122.31 mW
+     - 1.13%
+     - 1.53%
+     - 1.03%, 1.53%
+   * - Write phase (308.2 to 5,000 ns)
+     - 166.85 mW
+     - 1.69%
+     - 1.62%
+     - 1.03%, 1.53%
+   * - Release 2.2, whole workload
+     - 122.05 mW
+     - 1.59%
+     - 1.47%
+     - 1.59%, 1.47%
+   * - Release 2.2, write phase (study)
+     - 166.6 mW
+     - 1.80%
+     - 1.55%
+     -
+
+The compact layout draws 0.2% more than release 2.2 over the whole run,
+inside the goal of 124.49 mW (release 2.2's figure plus 2%); its shorter
+wires (540,176 um against release 2.2's 584,574 um) did not lower it
+measurably. The worst VSS point in both windows is the PHY's load point.
+
+Own checks
+----------
+
+``make checks-3.0`` on the work build: scan shift of all 17,563 scan flops,
+the reset check with the SRAM gates, the clock tree (289.5 ps of insertion
+and 53.0 ps of skew at SS over 17,568 sinks, the macro pins behind their
+gates counted), the cell mix (SLVT 6.44% of 56,684 cells; starting
+utilization 69.39% reported under the area goal), latency (3 and 7 cycles),
+the drop at the PHY's pins in both windows, the bump array against both
+configurations with the keep-outs, the abstract's signal pins against
+``views/release_3_0_pins.csv``, the spare cells and the floorplan check.
+The first pass failed the cell mix on its 53% target, which the decision of
+D1 replaces by a report under the area ceiling; the check was changed so
+that a fixed outline (with a floor in its goal, as releases 1.x and 2.x
+have) still holds 53% (commit fd194b5).
+
+What was not run
+----------------
+
+* The array of four strap pitches was not run again after the planner
+  learned to narrow bridges (section "Supply grid and bump array").
+* The 74% outline was judged at global route only; that the 77% outline
+  keeps room for ECOs is a judgment, not a run of an ECO.
+* No ATPG was run, and the chains are new, so the chip's scan patterns
+  change.
+* The power and drop rest on the SRAM's typical-only view and are estimates,
+  as the sign-off notes. The formal models were not run again; the RTL is
+  release 2.2's.
