@@ -116,6 +116,9 @@ signoff-2.0: check-generated $(GRADE_DESIGN) grade-final
 check-release-2.2: cg22-final
 	python3 scripts/record_checksum.py --record runs/release_2_2.rst --file $(CG22_BUILD)/final/kokopu_pfp.def
 
+check-release-3.0: cp30-final
+	python3 scripts/record_checksum.py --record runs/release_3_0.rst --file $(CP30_BUILD)/final/kokopu_pfp.def
+
 check-release-2.1: eco21-final
 	python3 scripts/record_checksum.py --record runs/release_2_1.rst --file $(ECO21_BUILD)/final/kokopu_pfp.def
 
@@ -196,4 +199,4 @@ check-bumps-1.2:
 	$(MAKE) --no-print-directory check-bumps CHECK_LAYOUT=$(ECO2_BUILD) CHECK_CONFIG=$(ECO2_CONFIG)
 
 .PHONY: check-generated rebuilt test-python function function-1.0 function-1.3 synth synth-units equivalence early model \
-	model-1.3 signoff signoff-2.1 signoff-2.0 cg22-reset-x ci-2.1 check-release-2.2 check-release-2.1 check-release-2.0 ci-2.0 signoff-1.3 check-release-1.3 release-1.3-pins signoff-1.2 signoff-1.1 signoff-1.0 ci ci-1.3 check-bumps-1.2
+	model-1.3 signoff signoff-2.1 signoff-2.0 cg22-reset-x ci-2.1 check-release-3.0 check-release-2.2 check-release-2.1 check-release-2.0 ci-2.0 signoff-1.3 check-release-1.3 release-1.3-pins signoff-1.2 signoff-1.1 signoff-1.0 ci ci-1.3 check-bumps-1.2

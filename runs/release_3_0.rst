@@ -351,3 +351,40 @@ What was not run
 * The power and drop rest on the SRAM's typical-only view and are estimates,
   as the sign-off notes. The formal models were not run again; the RTL is
   release 2.2's.
+
+Release
+-------
+
+Release 3.0 is commit 20ab015. On a clean clone of that commit beside the
+specification's lock folder, ``make signoff-3.0`` ran in 48.6 minutes:
+release 2.2's synthesis, the compact layout to GDS, the hand-off views, the
+sign-off with both configurations and ``make checks-3.0``::
+
+   SIGNOFF PASS kokopu_pfp_1200_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS kokopu_pfp_1200_compact_write_phase: 30 passed; not applicable: frozen, antenna, levels, faults
+   checks passed
+
+Then ``signoff run`` of each configuration with ``--release`` on the same
+build, both at once, in 24.8 and 25.5 minutes, with nothing left out
+(``not_run`` empty in both reports)::
+
+   SIGNOFF PASS kokopu_pfp_1200_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS kokopu_pfp_1200_compact_write_phase: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The figures of the release build are those of the work build above
+(insertion 289.5 ps and skew 53.0 ps at SS, 172.9 and 32.8 ps at FF; SLVT
+6.44%; the PHY's pins 1.03% on VDD and 1.53% on VSS). The final DEF of
+release 3.0, ``build/kokopu_pfp_1200_compact/final/kokopu_pfp.def``, has the
+sha256 checksum
+``73c36f363284b76c4e9b9e9b82e3b9bc711856770c8e123e9ec648354ad6bc36``, in the
+release build and in the work build alike (``make check-release-3.0``).
+
+The older releases after the last change to the scripts they share (the
+grid planner at commit 171b3fa, the checks at fd194b5): ``make signoff`` on a
+clean clone of commit 20ab015 built release 2.2 and gave SIGNOFF PASS with
+30 checks passing and every own check passing (47.6 minutes), and its final
+DEF has the checksum of ``runs/release_2_2.rst``. On the work build,
+``make check-release-2.2``, ``check-release-2.1``, ``check-release-2.0`` and
+``check-release-1.3`` passed, the last one with release 1.3's LEF pins. The
+checksum of release 2.1 was also taken from a build of its own commit,
+0c24f69, and matched its record.

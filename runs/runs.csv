@@ -45,3 +45,6 @@ cp30_74_gr,2026-12-23,934c220,global_route,7.4,0,8.0,0,,10368,86,candidate outli
 cp30_full1,2026-12-23,uncommitted,signoff,17.3,0,6.2,0,0,10306,,first layout of the chosen outline (bump array of four strap pitches): 28 checks pass; ir fails (VSS 4.99% at the PHY's load point); record fails (no row yet); power 122.31 mW at SS
 cp30_full1_write,2026-12-23,uncommitted,signoff,,,,,,,,--only power ir over the write phase on the first layout: 166.85 mW; drop VDD 2.04% at the write-queue macros and VSS 5.00% at the PHY
 cp30_grid_trials,2026-12-23,171b3fa,signoff,,,,,,,,--only power ir of both windows on five grid trials (runs/release_3_0.rst); the array of three strap pitches with both nets in the PHY's halo and a VSS row on its bar met 2%: whole run 1.13/1.53% and write phase 1.69/1.62% (VDD/VSS)
+cp30_record,2026-12-23,a49de38,signoff,17.8,0,6.8,0,0,10306,83.2,signoff --record of both configurations on release 3.0's work build: SIGNOFF PASS (29 checks pass each; frozen antenna levels faults record N/A); power 122.31 mW (goal at most 124.49) and 166.85 mW over the write phase; drop 1.13/1.53% and 1.69/1.62% (VDD/VSS)
+release_3_0,2026-12-23,20ab015,signoff,17.8,0,6.8,0,0,10306,83.2,make signoff-3.0 from a clean checkout (compact layout to GDS; views; both configurations): SIGNOFF PASS twice (30 checks pass; 4 N/A with reasons); own checks pass; 48.6 min; then signoff --release of both configurations: SIGNOFF PASS with nothing left out (24.8 and 25.5 min)
+release_2_2_after_3_0,2026-12-23,20ab015,signoff,21.1,0,8.6,0,0,10345,64.1,make signoff (release 2.2) from a clean checkout after release 3.0's changes to the shared scripts: SIGNOFF PASS (30 checks pass); own checks pass; final DEF checksum as recorded; 47.6 min
