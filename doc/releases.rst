@@ -2,16 +2,104 @@
 Kokopu-PFP release history
 ============================
 
-``kokopu_pfp`` has had seven releases, four at the specification's
-1.125 GHz (releases 1.0 to 1.3) and three of the 1.2 GHz grade (releases
-2.0 to 2.2). Each release is rebuilt from a clean checkout of its commit by
+``kokopu_pfp`` has had eight releases, four at the specification's
+1.125 GHz (releases 1.0 to 1.3), three of the 1.2 GHz grade (releases 2.0
+to 2.2) and the grade's compact derivative (release 3.0). Each release is rebuilt from a clean checkout of its commit by
 its own make target, which runs the flow, writes the hand-off views, runs
 the sign-off command with the release's own configuration and then our own
 checks. Only the sign-off's verdict SIGNOFF PASS counts as signed off.
-Release 2.2 is the release to use.
+Release 2.2 is the release to use, and release 3.0 is the same block for a
+chip with less room.
 
 Every figure below names its release, commit and corner, and the run
 record that holds the run.
+
+Release 3.0
+===========
+
+Release 3.0 is release 2.2 in a compact outline, for a chip with less room:
+the same patched sources and synthesized netlist, revision 0x03 and ``ID``
+0x4B50_0308, laid out anew in a 3:2 die of 181.440 x 120.960 um (21,947.0
+um², 77.1% of the grade's 28,456.4 um²) with its own pins, grid and bump
+array (specification, section "Compact outline"). Four candidate outlines
+from 85% down to 74% of the grade's area were judged at placement and global
+route, and the 77% outline was taken as the smallest that met every figure
+there with room left for routing and ECOs. The macro rows keep release 2.2's
+order, the pins their edges, layers and order, and the PHY its place and
+halo. The M9 straps are four a net to the SRAM pair period and 1.8 um wide,
+and the bump array has a pitch of 17.238 um with a column of each net in
+the PHY's halo, so the PHY has fifteen own sites where release 2.2 had six.
+Release 3.0 does not drop into release 2.2's place.
+
+The drop is signed off over the whole workload and, with a second
+configuration, over its write phase, and both must pass. The first layout
+with an array of four strap pitches missed 2% in both windows; the trials
+that led to the final array are in ``runs/release_3_0.rst``. The review of
+the plan is design review D1 to D15. Release 3.0 starts at 69.39%
+utilization, not the requirements' 53%, because no 3:2 outline under the
+area goal starts below 62.9%.
+
+Release 3.0 is commit 20ab015 and is signed off at SS at 1.2 GHz in both
+configurations. On a clean checkout of that commit, ``make signoff-3.0``
+synthesized release 2.2's netlist, built the compact layout to GDS, wrote
+its hand-off views, ran the sign-off with
+``signoff/kokopu_pfp_1200_compact.toml`` (the whole workload) and with
+``signoff/kokopu_pfp_1200_compact_write_phase.toml`` (the write phase alone)
+and then our own checks, in 48.6 minutes. Both verdicts were SIGNOFF PASS,
+with 30 checks passing and four reading N/A with their reasons, and every
+own check passed. ``signoff run`` of both configurations with ``--release``
+on the same build also gave SIGNOFF PASS with nothing left out
+(24.8 and 25.5 minutes, run at once). The runs are recorded in ``runs/release_3_0.rst``, and
+its final DEF rebuilds byte for byte (``make check-release-3.0``).
+
+.. list-table:: Release 3.0 against the grade's targets (work build of commit a49de38, the sign-off's
+   figures at the corner named)
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Target
+     - Limit
+     - Release 3.0
+   * - Die area, shape
+     - at most 24,187.9 um², 3:2
+     - 21,947.0 um² (181.440 x 120.960 um), aspect 1.500
+   * - Setup of ``clk`` at 833.3 ps (worst mode)
+     - slack 0 or more
+     - +17.8 ps at SS
+   * - Hold (worst mode)
+     - slack 0 or more
+     - +6.8 ps at FF
+   * - Clock insertion and skew over every ``clk`` sink, SRAM pins behind
+       their gates counted
+     - 350 ps, 80 ps
+     - 289.5 ps and 53.0 ps at SS (``make check-clock-tree``)
+   * - Port budgets and PHY pin timing, ``hclk``, scan shift
+     - met
+     - met in ``func`` and ``shift`` at SS, TT and FF
+   * - Static drop, whole workload
+     - 2% a rail at SS
+     - 1.13% VDD, 1.53% VSS; the PHY's pins 1.03% VDD, 1.53% VSS
+   * - Static drop, write phase (308.2 to 5,000 ns)
+     - 2% a rail at SS
+     - 1.69% VDD, 1.62% VSS; the PHY's pins 1.03% VDD, 1.53% VSS
+   * - Power over the whole workload at SS
+     - at most 124.49 mW (release 2.2's 122.05 mW plus 2%)
+     - 122.31 mW (+0.2%); 166.85 mW over the write phase
+   * - SLVT share
+     - 25% or less
+     - 6.44% of 56,684 cells
+   * - Starting utilization
+     - 53% in the requirements
+     - 69.39%, reported, not met (the area goal allows no less than 62.9%)
+   * - Line rate and latency
+     - 9.504 GB/s a lane, 7 cycles
+     - 9.6 GB/s a lane at 8 lanes, 3 and 7 cycles (RTL simulation)
+   * - Router markers, DRC, LVS, equivalence
+     - none, pass
+     - 0, pass, pass, pass
+   * - Coverage and mutants
+     - 90%; 85% and 70%
+     - 99.4% and 99.0%; 93.3% and 90.0% (release 2.2's RTL)
 
 Release 2.2
 ===========
@@ -201,7 +289,9 @@ off at SS as it stands.
 Which release to use
 ====================
 
-Release 2.2 is the release to use. Release 2.1 is for a chip that keeps its
+Release 2.2 is the release to use. Release 3.0 is for a chip that needs the
+block in less room (77.1% of the grade's area) and can take new pins, bump
+sites and PHY sites. Release 2.1 is for a chip that keeps its
 SRAM clocks ungated, release 2.0 for a chip that keeps revision 0x02 at
 1.2 GHz, release 1.3 for a chip at 1.125 GHz, and release 1.2 for a chip
 that keeps revision 0x01 (``make signoff-1.2``). Release 1.1 is not signed
@@ -545,6 +635,25 @@ releases). What stays open is listed below, in the run
 records of each release (``runs/release_2_2.rst``, ``runs/release_2_1.rst``,
 ``runs/release_2_0.rst``, ``runs/release_1_3.rst`` and
 ``runs/release_1_2.rst``) and in the tables of the design review.
+
+Open in release 3.0
+-------------------
+
+Release 3.0 starts at 69.39% utilization, not the requirements' 53%,
+because the specification's limits for the derivative hold the die to at
+most 85% of the grade's area, and no 3:2 outline under that area starts
+below 62.9% (design review D1). Our own checks report its starting
+utilization rather than hold it.
+
+The PHY's own supply sites are fifteen, at new places, and the PHY team must
+take them (integration notes, section "The compact derivative, release
+3.0"). That the array of 17.238 um is the coarsest that meets 2% rests on
+the trials and on reasoning, since the array of four strap pitches was not
+run again after the grid planner learned to narrow bridges
+(``runs/release_3_0.rst``). The 77% outline keeps about a sixth of its core
+free after routing; that this is room enough for a metal-only ECO is a
+judgment, not a run. The open items of release 2.2 hold for release 3.0 as
+well, and its scan patterns are new.
 
 Open in release 2.2
 -------------------
