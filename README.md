@@ -89,12 +89,10 @@ rest and passed.
 Timing through the SRAMs is an estimate, because it rests on their typical-only
 view with a 10% derate.
 
-- Release 3.0 starts at 69.39%, not 53%: its area goal (at most 85% of the grade's) allows no less than 62.9% (design review D1).
-- Release 3.0 gives the PHY fifteen own supply sites at new places, which the PHY team must take (release history, "Open in release 3.0").
+- Release 3.0 starts at 69.39%, not 53%, since its area goal allows no less than 62.9%, and gives the PHY fifteen new supply sites for the PHY team to take (design review D1, release history "Open in release 3.0").
 - Release 2.2's drop is signed off at the workload's average power, and the write phase alone reads 1.80% on VDD (design review C10).
 - At 1.2 GHz the write queue's address macro must read in about 282 ps at most with its derate, which a slow view of the macro must confirm (design review G4).
-- The power figures rest on the SRAM's typical-only view (release history, "Open in release 2.2").
-- No ATPG is run, and the chip's scan patterns change with each release from 1.3 on (release history, "Open in release 2.2").
+- The power figures rest on the SRAM's typical-only view, no ATPG is run, and the chip's scan patterns change with each release from 1.3 on (release history, "Open in release 2.2").
 - The PHY's pin timing at 1.2 GHz, its supply split and its pads are for the PHY team to confirm (release history, "The PHY's supplies and sites").
 - An ECO keeps every spare flop and its clock, because the AHB budgets take one as reference (design review G6).
 - A new injection site must drop its word in a `clk` reset (design review E2).
