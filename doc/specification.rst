@@ -2368,6 +2368,327 @@ power over the whole workload at SS must stay at or under release 2.2's
 122.05 mW plus 2%, 124.49 mW, a goal in the derivative's configuration.
 
 
+1,024-entry metadata cache
+==========================
+
+Release 4.0 is a derivative of release 2.2 for a DIMM with twice the
+persistent capacity per buffer. Its metadata cache holds 1,024 entries in 4
+ways of 256 sets, each entry still covering eight lines, so the poison of
+8,192 lines stays on chip. Everything else is release 2.2's: the ports and
+their widths, 8 lanes, the write queue, the drain, the read path, the error
+log, ``TAG_ERRORS`` and ``INJECT``, the acknowledge hold through a ``clk``
+reset and the poison rule. The change is ``eco/cache_1024.patch``, applied
+after release 2.2's three patches to a copy of the sources, so ``rtl/`` and
+the testbench stay those of the earlier releases. Its layout is a new
+implementation in an outline of its own (section "Floorplan of the
+derivative" below).
+
+Address split
+-------------
+
+The set grows by one bit and the tag loses one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Field
+     - Release 2.2
+     - Release 4.0
+   * - entry address EA
+     - ``LA[33:3]``
+     - ``LA[33:3]``
+   * - set
+     - ``LA[9:3]``, 128 sets
+     - ``LA[10:3]``, 256 sets
+   * - bank
+     - none
+     - ``LA[10]``, the set's top bit
+   * - index inside the bank
+     - ``LA[9:3]``
+     - ``LA[9:3]``
+   * - tag
+     - ``LA[33:10]``
+     - ``LA[33:11]``
+   * - tag word's tag field, bits 23:0
+     - ``LA[33:10]``
+     - ``LA[33:10]`` (bit 0 is the bank)
+
+The bank is the set's top bit, so 128 consecutive entries fill one bank and
+the next 128 the other. A run of 1,024 consecutive entries aligned to 1,024
+uses every set of both banks exactly four times, once per way.
+
+Banks
+-----
+
+Each way keeps a tag store and a data store as before, and each store is
+two banks of 128 words, one ``sram_2p_128x64`` (a ``fakeregfile_128x64``
+with both port clocks gated by access, section "SRAM clock gates") for each
+bank. The instances are ``g_way[w].g_bank[b].u_tag`` and
+``g_way[w].g_bank[b].u_data``. That is 16 cache macros and the write queue's
+9, 25 in all, and 50 gated SRAM port clocks.
+
+Both banks take the same 7-bit read address, ``LA[9:3]`` of the raw control
+word, as release 2.2's macros do. The bank bit gates the read enables, so an
+op clocks the read ports of its own bank's eight macros and no others:
+
+* read enable of bank *b* = ``op_read_enable`` and (``LA[10]`` = *b*)
+
+The macros of the other bank keep their read clock stopped and hold their
+last word. A corrected control word whose error was in ``LA[10:3]`` replays
+the op, as one in ``LA[9:3]`` does in release 2.2, because the macros were
+read at the raw set.
+
+Writes follow the same rule. An install writes the tag and data words of
+the victim way in the bank of the missed entry, and the one-byte update at
+M4 writes the hit way's data word in the op's bank. The clear after a
+``clk`` reset writes an invalid word into one index of all eight tag macros
+in each cycle, so it still takes 128 cycles and clears both banks.
+
+Pipeline
+--------
+
+The stages are release 2.2's (section "Metadata pipeline"). The bank adds a
+select to M1 and one bit to the set compares, and no cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work in release 4.0
+   * - M0
+     - Issue. ``LA[9:3]`` goes to all 16 read addresses, and only the op's
+       bank has its read enables high.
+   * - M1
+     - For each way, the word of the op's bank is selected by the M1
+       register's ``LA[10]``, then the install registers take its place for
+       the victim way in the install cycle. The four tag words and four
+       data words are registered.
+   * - M2
+     - Tag words checked, tags compared over the 24-bit field, way
+       selected, and the bypass compare made over the 8-bit set.
+   * - M3
+     - Bypass and modify as before. The history holds the 8-bit set.
+   * - M4
+     - Masked byte write into the hit way of the op's bank, request, and an
+       R op's poison to its return buffer entry.
+
+The read latency stays 7 cycles, because no stage is added between the PHY
+pins and the host port. The bank select sits inside M1, between the macro
+outputs and registers that were already there.
+
+Bypass and back-to-back updates
+-------------------------------
+
+The bypass matches an op against the four ops ahead by set and way, with
+the bank included in the set. Two entries at one index in different banks
+(for example EA 0x05 and EA 0x85, index 5 in banks 0 and 1) are different
+sets: an update to one never feeds the other, even when both sit in the
+same way. A compare over ``LA[9:3]`` alone would hand the second entry the
+first one's byte. Back-to-back updates to one entry issue every cycle in
+either bank, and the bank boundary (EA 0x7F then 0x80) is crossed with no
+bubble, because consecutive ops read different macros.
+
+Fills and victims
+-----------------
+
+An R op that misses stops the stream and waits for its fill as before. An
+install happens only while M1 to M4 are empty, and an update to the same set
+behind the miss is squashed and issued again after the install, so a fill
+never meets an update of its set in flight, in either bank.
+
+The victim is chosen among the four ways of the missed entry's set, in its
+bank: a way with a bad tag word, else the lowest invalid way, else the
+round-robin way. The round-robin pointer is shared by all 256 sets, as it is
+by release 2.2's 128, and advances on every install. The state of the other
+bank never takes part. For example, with all four ways of index 9 valid in
+bank 1 and all invalid in bank 0, a miss to EA 0x09 installs in way 0 of
+bank 0, and a miss to a new entry of EA 0x89's set takes the pointer's way
+in bank 1.
+
+The freed tag bit
+-----------------
+
+The 24-bit tag field keeps ``LA[33:10]``, so its bit 0 holds the bank
+number, which is the same for every word of a bank. We keep it for three
+reasons. The compare, the install word, the check bits and the injection's
+bit map stay exactly release 2.2's. A word read from the wrong bank (a
+select fault) differs in that bit and misses, so it costs a refill and
+never a wrong hit. And the check bits still cover 25 bits, so an error in
+bit 0 is found like any other. The valid bit stays in bit 24.
+
+Tag-word errors and injection
+-----------------------------
+
+A lookup checks the four tag words of its own bank, and ``TAG_ERRORS``
+counts a lookup that finds a bad one among them, in either bank. A bad word
+in the other bank is not seen until a lookup of that bank reads it. A bad
+word never hits and goes first as a victim, so a refill repairs it. An
+armed tag-word injection flips the chosen bits of the word that the next
+install writes, in whichever bank that install goes, and the next lookup of
+that set finds it. ``INJECT`` and its bit numbers are unchanged.
+
+Resets
+------
+
+A reset of the ``clk`` domain alone clears the pipeline, the miss wait and
+the victim pointer, and starts the 128-cycle clear of both banks. An access
+in the first cycle after the reset ends waits in the op queue until the
+clear is done, as in release 2.2. A reset of the ``hclk`` domain alone leaves
+the cache running. ``MD_ENTRIES`` is a constant, so it reads 1,024 in the
+first access after either reset.
+
+Registers
+---------
+
+Revision 0x04 has one register more than revision 0x03, and ``ID`` reads
+0x4B50_0408.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x034
+     - ``MD_ENTRIES``
+     - RO
+     - 0x0000_0400
+     - [15:0] entries of the metadata cache (1,024), [31:16] reserved
+
+On revision 0x03 and earlier 0x034 is unmapped and gets the ERROR response,
+so software reads ``ID`` first. The port interface document (section
+"Revision 0x04") gives what software sees.
+
+Delay budget of the metadata loop
+---------------------------------
+
+The loop puts the macro read, the tag compare and the bypass into three
+consecutive cycles (M1, M2 and M3), so each has a whole period. The figures
+below are the worst path of each stage at SS on release 2.2's final layout,
+with its derates (5% OCV on cells and wires, the macro's typical view with
+10%) and 27 ps of setup uncertainty, by ``flow/loop_paths.tcl``. The added
+delay of the bank select is our estimate from the kit's cells at SS, to be
+replaced by the derivative's own report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 14 13 13
+
+   * - Stage
+     - Worst path in release 2.2
+     - Slack 2.2 (ps)
+     - Added (ps)
+     - Budget 4.0 (ps)
+   * - M1 read
+     - tag macro ``rdata_out`` to ``m2_tag_word``: clock at the macro
+       398.2, read 239.8 (218 + 10%), buffer and select 85.3
+     - 407.1
+     - 30 select, 20 wire
+     - 357
+   * - M2 compare
+     - ``m2_tag_word`` to ``m3_miss``, 14 cells
+     - 70.9
+     - 0
+     - 71
+   * - M3 bypass
+     - ``m3_hit`` to ``m4_push``, 18 cells
+     - 67.3
+     - 0
+     - 67
+   * - read gate enable
+     - ``miss_entry`` to a data macro's read gate, 11 cells
+     - 69.0
+     - 20 bank term
+     - 49
+
+Every stage keeps a positive budget at 833.3 ps. The M1 path needs the
+most room for the select and the longer wires of 16 macros, and it has it.
+The one-bit-wider set compare sits beside the tag compare in M2, not on its
+worst path. The gate enable is the tightest new term, and if the layout
+shows it short, the bank term can be computed from the raw control word one
+gate earlier than ``md_issue_ready``, which arrives last.
+
+Area budget
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Item
+     - um²
+   * - standard cells, release 2.2's synthesis
+     - 7,509.5
+   * - bank select, wider set compares and ``MD_ENTRIES`` (estimate)
+     - 60
+   * - SRAM macros, 25 x 8.36 x 33.6 um
+     - 7,022.4
+   * - PHY, 60 x 40 um
+     - 2,400.0
+   * - **total**
+     - **16,991.9**
+
+At 53% the core needs 16,991.9 / 0.53 = 32,060 um². With the rules of
+section "Floorplan" (heights in steps of 2.16 um, the core one step inside
+the die at the south and north edges, widths in 0.054 um sites) a 3:2 die
+of about 222.4 x 148.3 um (33,000 um²) follows. The floorplan script sizes
+it from the synthesized netlist, and the outline is fixed at the
+derivative's RTL freeze, from that commit's netlist.
+
+Floorplan of the derivative
+---------------------------
+
+The write queue's row keeps release 2.2's place along the south edge: the
+address macro east of the PHY's register channel and the eight data macros
+in pairs with 8.370 um channels. Its pair period (25.09 um) sets the M9
+strap pattern and the bump pitch, so the supply array keeps release 2.2's
+pitch and origin and the PHY's own sites stay exactly where they were. The
+wider die leaves a larger margin east of the row for the host ports' logic.
+
+The 16 cache macros stand at the north edge, where the fill port's pins
+are, in pairs that face one channel, tag and data of one way and bank. We
+judge two arrangements at placement and global route:
+
+* Stacked banks. Bank 0's eight macros in release 2.2's north row, and
+  bank 1's directly below them, so each way's two banks are one above the
+  other and the select sits under both.
+* One row. All eight pairs in one row, way by way with the two banks of a
+  way side by side, starting three pair periods west of release 2.2's row
+  so that the pairs keep its period.
+
+The first keeps the loop compact (about 100 x 67 um) but narrows the band
+between the rows to about 43 um above the write queue. The second keeps a
+77 um band the whole width of the die but spreads the loop over 192 um.
+The choice is recorded with its figures in the release record.
+
+Power
+-----
+
+The prediction starts from release 2.2's sign-off power and adds what the
+derivative changes: the 8 new macros at the specification's 1.8 mW each,
+their leakage (128.9 uW each in the macro's view), their 16 clock gates,
+the bank select, and the change in each port's enabled cycles over the
+workload, counted from the RTL testbench as for release 2.2. Reads stay the
+same, because an op clocks one bank. The prediction with 5% either side is
+the power goal of the derivative's configuration.
+
+The formal model
+----------------
+
+The pipeline model (section "Formal models") is one set with its stalls and
+bypasses. The derivative changes no stall and no bypass rule: the squash,
+the reissue, the install while the pipeline is empty, the request-buffer
+room and the clear are the same, and the bypass still matches set and way,
+with the set one bit wider. Ops of different sets never meet in the
+pipeline's data, in one bank or in two, so a model of one set covers every
+set of either bank, and we do not run it again for the derivative.
+
+
 Test
 ====
 
