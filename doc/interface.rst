@@ -1031,6 +1031,58 @@ in the cache brings one. Until an install comes, the injection stays armed,
 ``hclk`` domain followed by one of the ``clk`` domain always withdraws the
 injection.
 
+Revision 0x04
+-------------
+
+Revision 0x04 (release 4.0) is revision 0x03 with a metadata cache of 1,024
+entries, twice the 512 of the earlier revisions, in 4 ways of 256 sets. Its
+ports, their widths and protocols, the poison rule and every register of
+revision 0x03 are unchanged. ``ID`` reads 0x4B50_0408, and one register is
+added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 12 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x034
+     - ``MD_ENTRIES``
+     - RO
+     - 0x0000_0400
+     - [15:0] entries of the metadata cache, 1,024. [31:16] reserved, read
+       as 0.
+
+Addresses 0x038 to 0xFFF are unmapped in revision 0x04. On revision 0x03
+and earlier, 0x034 is unmapped and gets the ERROR response, so software
+reads ``ID`` first and takes 512 entries for a revision below 0x04.
+``MD_ENTRIES`` is a constant of the design and reads the same in the first
+access after a reset of either domain.
+
+The set is ``LA[10:3]`` and the tag ``LA[33:11]``. The tag word keeps the
+format of `Tag errors`_ with ``LA[33:10]`` in its tag field, so bit 0 of the
+field holds ``LA[10]``. Everything `Tag errors`_ says of a set holds for
+the 256 sets. A lookup reads the four ways of its own set only.
+
+What is seen at ``md_req`` changes with the geometry, and nothing else in
+the block's outcomes does:
+
+* A read stream whose working set hits the cache may be 1,024 entries
+  (8,192 lines) and runs at one line a cycle. A second pass over 1,024
+  consecutive entries aligned to 1,024 sends no fill request, where
+  revision 0x03 misses again on every entry that it evicted.
+* Entries that share ``LA[9:3]`` but differ in ``LA[10]`` are in different
+  sets, so fewer of them compete for the four ways, and a workload gets
+  fewer fills and other victims than on revision 0x03. The updates on
+  ``md_req`` follow the poison changes and W misses as before, so a W op
+  that hits here where it missed on revision 0x03 sends an update only if
+  it changes the poison.
+* A test that must predict ``TAG_ERRORS`` exactly keeps every set it uses
+  below four entries, as before, with the set counted over ``LA[10:3]``.
+
 Revision 0x03
 -------------
 
@@ -1058,6 +1110,10 @@ across a reset of the ``clk`` domain differ.
      - 2.1, 2.2
      - 0x4B50_0308
      - runs once (an injection, see below)
+   * - 0x04
+     - 4.0
+     - 0x4B50_0408
+     - runs once, as in revision 0x03
 
 In revision 0x03 the ``clk`` domain keeps the acknowledge of a command or an
 injection through its reset for as long as the request from ``hclk`` stays
