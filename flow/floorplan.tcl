@@ -106,8 +106,7 @@ proc sram_index {name} {
 }
 set write_queue_data {}
 set write_queue_address {}
-set metadata_tags {}
-set metadata_data {}
+set metadata_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
@@ -120,21 +119,24 @@ foreach inst [$block getInsts] {
       lappend write_queue_address $name
     }
   } elseif {[string match $metadata_pattern $name]} {
-    if {[string match *tag* $name]} {
-      lappend metadata_tags [list [sram_index $name] $name]
-    } else {
-      lappend metadata_data [list [sram_index $name] $name]
-    }
+    set bank 0
+    regexp {g_bank\[(\d+)\\?\]} $name -> bank
+    set store [expr {[string match *tag* $name] ? "tag" : "data"}]
+    dict set metadata_macros "[sram_index $name].$bank" $store $name
   } else {
     error "SRAM $name belongs to neither the write queue nor the metadata cache"
   }
 }
 set write_queue_data [lmap entry [lsort -integer -index 0 $write_queue_data] {lindex $entry 1}]
-set metadata_tags [lmap entry [lsort -integer -index 0 $metadata_tags] {lindex $entry 1}]
-set metadata_data [lmap entry [lsort -integer -index 0 $metadata_data] {lindex $entry 1}]
+set metadata_pairs [lsort [split [join $metadata_rows ,] ,]]
 if {[llength $write_queue_data] != 8 || [llength $write_queue_address] != 1 \
-    || [llength $metadata_tags] != 4 || [llength $metadata_data] != 4} {
-  error "expected 8 + 1 write queue and 4 + 4 metadata SRAMs"
+    || [lsort [dict keys $metadata_macros]] ne $metadata_pairs || [llength $metadata_pairs] != 4 * $metadata_banks} {
+  error "expected 8 + 1 write queue SRAMs and a tag and a data SRAM for each of $metadata_pairs"
+}
+dict for {pair stores} $metadata_macros {
+  if {![dict exists $stores tag] || ![dict exists $stores data]} {
+    error "metadata way and bank $pair lacks its tag or data SRAM"
+  }
 }
 
 # In R0 the SRAM pins lie on its west edge, in MY on its east edge. Each pair
@@ -144,8 +146,12 @@ set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set south_start [expr {$phy_east + $phy_halo + $phy_register_channel}]
 set south_end [expr {$width - $east_margin}]
-set channel [expr {($south_end - $south_start - 9 * $sram_width) / 4}]
-set channel [expr {floor($channel / ($site_width / double($dbu))) * $site_width / double($dbu)}]
+if {[info exists sram_channel]} {
+  set channel $sram_channel
+} else {
+  set channel [expr {($south_end - $south_start - 9 * $sram_width) / 4}]
+  set channel [expr {floor($channel / ($site_width / double($dbu))) * $site_width / double($dbu)}]
+}
 puts [format "Floorplan: SRAM channels %.3f um" $channel]
 if {$channel < $sram_channel_min} {
   error "SRAM channels of $channel um leave no room for logic"
@@ -162,15 +168,21 @@ foreach {west east} $write_queue_data {
   set x [expr {$x + $sram_width}]
 }
 
-# The metadata pairs stand right above the write queue pairs.
-set north_y [expr {$core_top - $sram_height}]
+# The metadata rows hang from the north core edge, the first row at the top. Their
+# pairs keep the write queue's period, from one macro east of the address SRAM,
+# shifted by whole periods.
+set period [expr {2 * $sram_width + $channel}]
 set north_start [expr {$south_start + $sram_width}]
-set x $north_start
-foreach tag $metadata_tags data $metadata_data {
-  place_macro -macro_name $tag -location [list $x $north_y] -orientation MY -exact
-  set x [expr {$x + $sram_width + $channel}]
-  place_macro -macro_name $data -location [list $x $north_y] -orientation R0 -exact
-  set x [expr {$x + $sram_width}]
+set north_y [expr {$core_top - $sram_height}]
+foreach row $metadata_rows {
+  set x [expr {$north_start + $metadata_row_shift * $period}]
+  foreach pair [split $row ,] {
+    place_macro -macro_name [dict get $metadata_macros $pair tag] -location [list $x $north_y] -orientation MY -exact
+    set x [expr {$x + $sram_width + $channel}]
+    place_macro -macro_name [dict get $metadata_macros $pair data] -location [list $x $north_y] -orientation R0 -exact
+    set x [expr {$x + $sram_width}]
+  }
+  set north_y [expr {$north_y - $sram_height}]
 }
 
 # Every macro inside the die, on the manufacturing grid and clear of the others.

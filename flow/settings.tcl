@@ -17,6 +17,11 @@ set sram_master fakeregfile_128x64
 set sram_row_halo 1.0
 set write_queue_pattern *write_queue*
 set metadata_pattern *metadata_cache*
+# Metadata rows from the north core edge down, each its pairs (way.bank) west to east,
+# and the rows' shift in pair periods from one macro east of the address SRAM
+set metadata_banks 1
+set metadata_rows {0.0,1.0,2.0,3.0}
+set metadata_row_shift 0
 set phy_register_channel 20.0
 set sram_channel_min 6.0
 set east_margin 12.0

@@ -271,15 +271,19 @@ def check_phy(design, results):
     results.check("no cell in the PHY keep-out", not intruders, f"{len(intruders)} cells, such as {intruders[:3]}")
 
 
-def check_srams(design, die, results):
+def check_srams(design, die, results, settings=None):
+    settings = settings or {}
+    banks = int(settings.get("metadata_banks", 1))
+    rows = settings.get("metadata_rows", ["0.0,1.0,2.0,3.0"])
+    rows = rows if isinstance(rows, list) else rows.split()
     units = design["units"]
     width, height, core = die
     sram_w, sram_h = (round(v * units) for v in SRAM_SIZE)
     srams = {name: entry for name, entry in design["components"].items() if entry["master"] == SRAM_MASTER}
     south = {n: e for n, e in srams.items() if "write_queue" in n}
     north = {n: e for n, e in srams.items() if "metadata_cache" in n}
-    results.check("SRAM count", len(south) == WRITE_QUEUE_SRAMS and len(north) == METADATA_SRAMS
-                  and len(srams) == WRITE_QUEUE_SRAMS + METADATA_SRAMS,
+    results.check("SRAM count", len(south) == WRITE_QUEUE_SRAMS and len(north) == METADATA_SRAMS * banks
+                  and len(srams) == WRITE_QUEUE_SRAMS + METADATA_SRAMS * banks,
                   f"{len(south)} write queue, {len(north)} metadata, {len(srams)} in all")
     upright = [n for n, e in srams.items() if e["orient"] not in ("N", "FN") or e["status"] not in ("FIXED", "FIRM")]
     results.check("SRAMs upright and fixed", not upright, f"{upright[:4]}")
@@ -287,8 +291,9 @@ def check_srams(design, die, results):
     top = round(core[1] * units) - sram_h if core[1] is not None else None
     results.check("write queue row flush with the south core edge", all(e["at"] and e["at"][1] == bottom for e in south.values()),
                   str(sorted({e["at"] for e in south.values() if e["at"] and e["at"][1] != bottom})))
-    results.check("metadata row flush with the north core edge", all(e["at"] and e["at"][1] == top for e in north.values()),
-                  str(sorted({e["at"] for e in north.values() if e["at"] and e["at"][1] != top})))
+    tops = {top - row * sram_h for row in range(len(rows))} if top is not None else set()
+    results.check("metadata rows stacked from the north core edge", all(e["at"] and e["at"][1] in tops for e in north.values()),
+                  str(sorted({e["at"] for e in north.values() if e["at"] and e["at"][1] not in tops})))
     phy_east = round((PHY_SIZE[0] + PHY_HALO) * units)
     results.check("write queue row east of the PHY keep-out", all(e["at"] and e["at"][0] >= phy_east for e in south.values()),
                   "an SRAM reaches into the PHY's halo")
@@ -296,7 +301,8 @@ def check_srams(design, die, results):
     # R0 (N) has its pins on the west edge and MY (FN) on the east edge. Each FN
     # macro faces the next N macro east of it in its row across a channel.
     unpaired = []
-    for row in (south, north):
+    north_rows = [{n: e for n, e in north.items() if e["at"] and e["at"][1] == y} for y in sorted(tops)]
+    for row in [south] + north_rows:
         ordered = sorted((e["at"][0], n, e["orient"]) for n, e in row.items() if e["at"])
         for left, right in zip(ordered, ordered[1:]):
             if right[0] < left[0] + sram_w:
@@ -594,7 +600,7 @@ def main():
         die = check_floorplan_report(args.floorplan, design, results, area_goal(limits))
         check_phy(design, results)
         if die:
-            check_srams(design, die, results)
+            check_srams(design, die, results, settings)
             check_pins(design, die, settings, results)
         if args.pins:
             check_pin_reference(design, args.pins, results)
