@@ -1390,3 +1390,155 @@ them are in the run record.
      - low
      - Reported with the release.
      - ``make check-cell-mix`` (SLVT 25% or less).
+
+Review of the 1,024-entry metadata cache
+========================================
+
+Release 4.0 doubles the metadata cache to 1,024 entries, with each way's tag
+and data store split into two banks of 128 words, so the block carries 25
+SRAM macros. The review read the requirements, the specification's section
+"1,024-entry metadata cache" and the sections it builds on ("Data formats
+and the code", "Metadata pipeline", "Floorplan", "Power grid", "The 1.2 GHz
+grade", "SRAM clock gates" and "Compact outline"), the port interface
+document's sections on the metadata port, the registers, tag errors,
+``INJECT`` and resets, the derivative's limits, and the views of the SRAM
+and the PHY. It did not read the patch, the RTL, the flow scripts, the run
+records or any layout, and it ran no tool. Its figures are its own
+arithmetic. Wire delays are taken at the 0.6 ps per um that section "Clock
+tree" uses for a repeated wire. The decisions are the fixes we propose, and
+the plan settles them. The decisions below were taken before the RTL was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - H1
+     - One row does not fit the die. At release 2.2's pair period the row
+       runs from x = 18.09 to 218.81 um, which leaves 2.70 um to the east
+       edge of the 221.508 um die that the rules give (3.59 um in the
+       section's 222.4 um), where release 2.2 had 12.128 um. About 250 of
+       the 555 host read pins face that gap, half of them on M4, which the
+       macros block, and their registers need about 100 um² beside 91 um².
+       A die that keeps the 12.128 um is 230.958 x 153.36 um (35,419.7 um²)
+       and starts at 49.4%, so it misses the 53%.
+     - high
+     - The one row at the write queue's period is dropped. The second
+       arrangement judged is one row with channels of 6.264 um (release
+       3.0's), 183.9 um long from x = 18.09 um, which leaves about 19 um to
+       the east edge. The M9 straps follow the write queue's row and cross
+       every macro of a row at any period, so the grid and the bump array
+       stay release 2.2's.
+     - The floorplan check (53%, pin sides, macro places). The arrangements
+       at global route in the release record.
+   * - H2
+     - The die in the section (222.4 x 148.3 um) does not follow the rules
+       it cites. The 16,991.9 um² at 53% need a core of 32,060 um². With
+       the inset a 3:2 die is 148.37 um tall, which rounds to 69 steps
+       (149.04 um) and leaves a core 144.72 um tall, and the width comes to
+       4,102 sites. The die is therefore 221.508 x 149.04 um (33,013.6 um²,
+       aspect 1.486) at 53.01%. The one row spans 200.7 um of macros, not
+       192 um.
+     - low
+     - The section gives the derived die and the bands that follow from
+       it. The floorplan script still sizes the outline from the netlist at
+       RTL freeze.
+     - The floorplan check (die area goal, 3:2, 53%).
+   * - H3
+     - The loop table adds wire to the M1 read alone. A macro's clock and
+       enable pins sit 31.8 um up its pin edge, so with stacked banks the
+       read gates of bank 0 stand 65.4 um above the band, against 31.8 um
+       in release 2.2. The extra 33.6 um cost about 20 ps, and the
+       read-gate enable keeps about 29 ps, not 49. In one row the farthest
+       gate of a bank lies about 50 um farther along the row (19 ps left),
+       and M2 combines four ways over 150.5 um instead of 75.3 um, which
+       costs it about 23 ps (48 ps left).
+     - low
+     - The table gives every stage its wire term. With stacked banks, bank
+       0 is placed flipped about x (MX for the data macros, R180 for the
+       tag macros), so that its clock and enable pins face bank 1. Its
+       gates then stand about 35 um from the band, and the M1 read, which
+       has 357 ps, pays about 20 ps for the longer read data wires.
+     - The sign-off's timing at SS (the gate enables and the loop), with
+       the derivative's own loop report in place of the estimate.
+   * - H4
+     - Two entries of one index in two banks. A W op to EA 0x05 line 2
+       with poison 1 hits way 1 of bank 0 in cycle *n*, and a W op to EA
+       0x85 line 3 with poison 0 hits way 1 of bank 1 in cycle *n* + 1. A
+       bypass compare without the bank bit hands the second op the first
+       one's word, so bank 1 then holds poison on line 2 of EA 0x85, which
+       the host never wrote, while the update on ``md_req`` carries line 3
+       alone and the scheduler's store stays clean. The section names this
+       hazard, but a model of one set cannot build the pair, and no bench
+       run is named for it.
+     - medium
+     - A bench run alternates EA 0x05 and 0x85 in one way every cycle,
+       crosses from EA 0x7F to 0x80, and repeats the back-to-back tests in
+       bank 1, and it must fail on a copy whose bypass compare drops the
+       bank bit. The pipeline model keeps its one set, because its ops
+       carry no set and the fault is the compare's width, which the bench
+       run shows. A two-set model was not run.
+     - Bench run ``bank_updates``, on the RTL and the final netlist, and
+       its failure on the broken copy.
+   * - H5
+     - The section sends software to the port interface document's section
+       "Revision 0x04", which does not exist. That document still gives a
+       cache of 512 entries in 128 sets (``LA[9:3]``), a working set of
+       4,096 lines, ``ID`` 0x4B50_0308 and 0x034 to 0xFFF unmapped. A
+       testbench written from it expects the ERROR response at 0x034, so
+       it cannot read ``MD_ENTRIES`` for the limits' entry count, and it
+       has no rule for the 1,024-entry warm pass.
+     - medium
+     - The port interface document has section "Revision 0x04" with
+       ``ID`` 0x4B50_0408, ``MD_ENTRIES`` at 0x034 with 0x038 to 0xFFF
+       unmapped, 256 sets with the set ``LA[10:3]``, 1,024 entries and
+       8,192 lines of working set, and the tag errors of the 256 sets.
+     - Bench run ``bank_resets``, which reads ``ID`` and ``MD_ENTRIES`` in
+       the first access after each reset alone. Bench run ``cache_warm``.
+   * - H6
+     - The section says that 1,024 consecutive entries aligned to 1,024
+       use every set exactly four times, once per way, which holds only
+       from an empty cache. Take EA 0x005 in way 0 of set 0x05 from an
+       earlier read, and a run from EA 0x400. EA 0x405, 0x505 and 0x605
+       take ways 1 to 3, and EA 0x705 takes the shared round-robin way,
+       which evicts one of them unless the pointer stands at 0. The second
+       pass then requests a fill, and the warm fill count misses its limit
+       of 0.
+     - low
+     - The two-pass run starts after a ``clk`` reset and its clear, with no
+       read before it and no injection armed, and the section says so.
+     - Bench run ``cache_warm`` (``md_entries``, ``md_fills_warm``),
+       started from a ``clk`` reset.
+   * - H7
+     - The section sets a power goal but gives no drop figure and names no
+       run over the busiest phase, which release 2.2 needed (1.80% on VDD
+       in its write phase, at a write-queue macro). Our count of macro
+       height a site row carries shows no new peak with stacked banks: at
+       most 25.09 um on a VDD row (27.3 um under release 2.2's north row),
+       and 25.09 um on a VSS row against 21.9 um, of which only one bank is
+       clocked in any cycle. Without the run, the limit over the busiest
+       phase goes unchecked.
+     - low
+     - The derivative has a write-phase configuration like release 2.2's,
+       and power and drop are signed off over the whole workload and over
+       that phase with 1.8 mW on each of the 25 macros.
+     - The sign-off's ``ir`` check over the whole run and over the write
+       phase.
+
+Worked without a fault: back-to-back updates to one entry in bank 0 (EA
+0x05) and in bank 1 (EA 0x85) and the crossing from EA 0x7F to 0x80, a fill
+that returns while an update of its set is in flight (the install waits
+until M1 to M4 are empty), the victim rule with index 9 full in bank 1 and
+empty in bank 0, a bad tag word and a ``TARGET`` 4 injection on bit 0 (the
+bank bit) in bank 1, the read latency of 7 cycles, the M1 read (357 ps) and
+the M3 bypass (67 ps), the stacked rows against the PHY and its halo with a
+band that carries the buses at 80% of half use (799 wires in the band and
+786 on M6 over the three rows, against 1,270), the clock to the farthest
+gated pin (231.4 um from ``u_phy/clk_out`` with stacked banks, against
+220.6 um and 304.2 ps in release 2.2), the PHY's six supply sites, hold at
+FF, the register map and a reset of each domain alone.

@@ -2416,7 +2416,12 @@ The set grows by one bit and the tag loses one.
 
 The bank is the set's top bit, so 128 consecutive entries fill one bank and
 the next 128 the other. A run of 1,024 consecutive entries aligned to 1,024
-uses every set of both banks exactly four times, once per way.
+uses every set of both banks exactly four times. From an empty cache (after
+a ``clk`` reset and its clear, with no read before it) each set takes its
+four entries into its four invalid ways and evicts nothing, so a second
+pass hits on every entry. An older entry in a set would make the shared
+round-robin pointer evict one of the run's own, which is why the bench's
+two-pass run starts from a ``clk`` reset.
 
 Banks
 -----
@@ -2603,10 +2608,13 @@ replaced by the derivative's own report.
    * - read gate enable
      - ``miss_entry`` to a data macro's read gate, 11 cells
      - 69.0
-     - 20 bank term
-     - 49
+     - 20 bank term, 5 wire
+     - 44
 
-Every stage keeps a positive budget at 833.3 ps. The M1 path needs the
+Every stage keeps a positive budget at 833.3 ps. The wire terms are those
+of stacked banks with bank 0 flipped (below), at the 0.6 ps per um of a
+repeated wire. Unflipped, bank 0's gates would stand 33.6 um farther from
+the logic and the enable would keep about 24 ps. The M1 path needs the
 most room for the select and the longer wires of 16 macros, and it has it.
 The one-bit-wider set compare sits beside the tag compare in M2, not on its
 worst path. The gate enable is the tightest new term, and if the layout
@@ -2635,10 +2643,11 @@ Area budget
 
 At 53% the core needs 16,991.9 / 0.53 = 32,060 um². With the rules of
 section "Floorplan" (heights in steps of 2.16 um, the core one step inside
-the die at the south and north edges, widths in 0.054 um sites) a 3:2 die
-of about 222.4 x 148.3 um (33,000 um²) follows. The floorplan script sizes
-it from the synthesized netlist, and the outline is fixed at the
-derivative's RTL freeze, from that commit's netlist.
+the die at the south and north edges, widths in 0.054 um sites) the die is
+221.508 x 149.040 um (33,013.6 um², aspect 1.486), inside the limits' goal
+of 31,500 to 35,500 um². The floorplan script sizes it from the synthesized
+netlist, and the outline is fixed at the derivative's RTL freeze, from that
+commit's netlist.
 
 Floorplan of the derivative
 ---------------------------
@@ -2654,17 +2663,24 @@ The 16 cache macros stand at the north edge, where the fill port's pins
 are, in pairs that face one channel, tag and data of one way and bank. We
 judge two arrangements at placement and global route:
 
-* Stacked banks. Bank 0's eight macros in release 2.2's north row, and
-  bank 1's directly below them, so each way's two banks are one above the
-  other and the select sits under both.
+* Stacked banks. Bank 0's eight macros in release 2.2's north row, flipped
+  about x (tag macros R180, data macros MX), and bank 1's directly below
+  them upright, so each way's two banks are one above the other and the
+  clock and enable pins of both banks meet where the rows touch. Bank 0's
+  read data leave from the top of its macros, 60 um from the logic, which
+  the M1 read can pay.
 * One row. All eight pairs in one row, way by way with the two banks of a
-  way side by side, starting three pair periods west of release 2.2's row
-  so that the pairs keep its period.
+  way side by side, from x = 18.09 um with channels of 6.264 um (release
+  3.0's), 183.9 um long, which leaves about 19 um to the east edge. At the
+  write queue's channels the row would be 200.7 um long and stop 2.7 um
+  from the east edge, in front of the host read pins.
 
-The first keeps the loop compact (about 100 x 67 um) but narrows the band
-between the rows to about 43 um above the write queue. The second keeps a
-77 um band the whole width of the die but spreads the loop over 192 um.
-The choice is recorded with its figures in the release record.
+The M9 straps follow the write queue's row and cross every macro whatever
+its place, so both keep release 2.2's grid and bump array. The first keeps
+the loop compact (about 100 x 67 um) but leaves a band of 43.9 um between
+the rows. The second keeps a 77.5 um band the whole width of the die but
+spreads the loop over 184 um. The choice is recorded with its figures in
+the release record.
 
 Power
 -----

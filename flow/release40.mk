@@ -1,0 +1,144 @@
+# Release 4.0: release 2.2's function with a 1,024-entry metadata cache in two banks
+# (25 SRAM macros), a new implementation from synthesis to GDS in an outline of its
+# own. Release 2.2's patched copy gets two more patches under build/c40/src, one for
+# the RTL and one for the bench, so rtl/ and the older releases stay as they were.
+# The layout runs the flow of flow/flow.mk with release 2.2's settings and
+# flow/release40.tcl. A macro arrangement or outline is judged by adding its settings
+# file and a build folder on the command line:
+#   make c40-global_route C40_CANDIDATE=flow/cache1024/one_row.tcl C40_BUILD=build/c40_one_row
+# The Makefile includes this file after flow/release30.mk.
+
+C40_RTL_PATCH := eco/cache_1024.patch
+C40_BENCH_PATCH := eco/cache_1024_bench.patch
+C40_SOURCE := build/c40/src
+C40_BUILD ?= build/kokopu_pfp_1200_cache1024
+C40_CANDIDATE ?=
+C40_CONFIG := signoff/kokopu_pfp_1200_cache1024.toml
+C40_WRITE_CONFIG := signoff/kokopu_pfp_1200_cache1024_write_phase.toml
+C40_LIMITS := signoff/kokopu_pfp_1200_cache1024.limits.toml
+C40_SETTINGS := $(CG22_SETTINGS) flow/release40.tcl $(C40_CANDIDATE)
+C40_DESIGN := build/kokopu_pfp_1200_cache1024/src/design.json
+C40_SYNTH_BUILD := build/kokopu_pfp_1200_cache1024
+C40_NETLIST := $(C40_SYNTH_BUILD)/synth/kokopu_pfp.v
+C40_PINS := views/release_4_0_pins.csv
+C40_VARS_ENV := FLOW_BUILD=$(C40_BUILD) FLOW_NETLIST=$(C40_NETLIST) FLOW_SDC=$(GRADE_SDC) \
+	FLOW_PHY_LEF=$(FLOW_PHY_LEF) FLOW_PHY_LIB=$(FLOW_PHY_LIB) FLOW_SETTINGS="$(C40_SETTINGS)"
+C40_VARS := FLOW_BUILD=$(C40_BUILD) FLOW_NETLIST=$(C40_NETLIST) FLOW_SDC=$(GRADE_SDC) \
+	FLOW_SETTINGS="$(C40_SETTINGS)" FLOW_LIMITS=$(C40_LIMITS) \
+	FLOW_PIN_REFERENCE=$(if $(C40_CANDIDATE),,$(wildcard $(C40_PINS)))
+
+$(C40_SYNTH_BUILD)/stamps/source.sha $(C40_SYNTH_BUILD)/stamps/design.sha $(C40_SYNTH_BUILD)/stamps/synth.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# --- sources and function ----------------------------------------------------
+
+$(C40_SYNTH_BUILD)/stamps/source.sha: $(C40_RTL_PATCH) $(C40_BENCH_PATCH) $(CG22_BUILD)/stamps/source.sha
+
+# release 2.2's patched copy, then the RTL and bench patches of the derivative
+$(C40_SOURCE)/design.json: $(C40_SYNTH_BUILD)/stamps/source.sha $(CG22_SOURCE)/design.json
+	rm -rf $(C40_SOURCE)
+	@mkdir -p $(dir $(C40_SOURCE))
+	cp -r $(CG22_SOURCE) $(C40_SOURCE)
+	sed -i 's#$(CG22_SOURCE)/#$(C40_SOURCE)/#g' $(C40_SOURCE)/design.json
+	patch -p1 -s --no-backup-if-mismatch -d $(C40_SOURCE) < $(C40_RTL_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(C40_SOURCE) < $(C40_BENCH_PATCH)
+
+c40-source: $(C40_SOURCE)/design.json
+
+# the grade's design file from the patched one
+$(C40_SYNTH_BUILD)/stamps/design.sha: scripts/grade_design.py $(GRADE_LIMITS) $(GRADE_SDC) $(C40_SYNTH_BUILD)/stamps/source.sha
+
+$(C40_DESIGN): $(C40_SYNTH_BUILD)/stamps/design.sha $(C40_SOURCE)/design.json
+	python3 scripts/grade_design.py --design $(C40_SOURCE)/design.json --limits $(GRADE_LIMITS) \
+		--sdc $(GRADE_SDC) --out $@
+
+c40-design: $(C40_DESIGN)
+
+# the function checks of the sign-off on the derivative's patched RTL and bench
+function-4.0: $(C40_DESIGN)
+	signoff run $(C40_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_4_0 -j 4
+
+.PHONY: c40-source c40-design function-4.0
+
+# --- synthesis and layout -----------------------------------------------------
+
+$(C40_SYNTH_BUILD)/stamps/synth.sha: $(C40_SYNTH_BUILD)/stamps/source.sha tools/synth.tcl $(GRADE_SDC) $(FLOW_PHY_LIB)
+
+$(C40_NETLIST): $(C40_SYNTH_BUILD)/stamps/synth.sha $(C40_SOURCE)/design.json
+	@mkdir -p $(C40_SYNTH_BUILD)/logs
+	@echo "flow: synthesis of release 4.0"
+	@SYNTH_RTL=$(C40_SOURCE)/rtl SYNTH_SDC=$(GRADE_SDC) $(SYNTHESIS) $(C40_SYNTH_BUILD)/synth \
+		> $(C40_SYNTH_BUILD)/logs/synth.log 2>&1 || { tail -30 $(C40_SYNTH_BUILD)/logs/synth.log; exit 1; }
+
+c40-synth: $(C40_NETLIST)
+
+# The flow's stages: make c40-placed, c40-cts, c40-final and so on
+$(addprefix c40-,$(GRADE_FLOW_TARGETS)): c40-%: $(C40_NETLIST)
+	$(MAKE) --no-print-directory $* $(C40_VARS)
+
+# Equivalence of the placed, scan-stitched netlist with the patched RTL
+c40-equivalence: c40-placed
+	$(EQUIVALENCE) $(C40_BUILD)/kokopu_pfp.placed.v --rtl $(C40_SOURCE)/rtl --stages $(C40_SYNTH_BUILD)/synth/stages \
+		--work $(C40_BUILD)/equivalence --budget 1800
+
+# The sign-off's constraint and tap checks on the placed layout
+c40-early: c40-placed $(C40_DESIGN)
+	signoff run $(C40_CONFIG) --early $(C40_BUILD)/kokopu_pfp.placed.def --out build/signoff/c40_early
+
+.PHONY: c40-synth c40-equivalence c40-early $(addprefix c40-,$(GRADE_FLOW_TARGETS))
+
+# The metadata loop's stages at SS, on the placed layout with estimated parasitics
+# or on the final one with its SPEF
+c40-loop-paths: c40-placed
+	@mkdir -p $(C40_BUILD)/reports
+	$(C40_VARS_ENV) LOOP_LAYOUT=$(C40_BUILD) LOOP_DEF=$(C40_BUILD)/kokopu_pfp.placed.def \
+		LOOP_REPORT=$(C40_BUILD)/reports/loop_paths_placed.tsv $(PNR) flow/loop_paths.tcl \
+		> $(C40_BUILD)/logs/loop_paths_placed.log 2>&1 || { tail -n 30 $(C40_BUILD)/logs/loop_paths_placed.log; exit 1; }
+	@cat $(C40_BUILD)/reports/loop_paths_placed.tsv
+
+c40-loop-paths-final: c40-final
+	$(C40_VARS_ENV) LOOP_LAYOUT=$(C40_BUILD) LOOP_REPORT=$(C40_BUILD)/reports/loop_paths.tsv $(PNR) flow/loop_paths.tcl \
+		> $(C40_BUILD)/logs/loop_paths.log 2>&1 || { tail -n 30 $(C40_BUILD)/logs/loop_paths.log; exit 1; }
+	@cat $(C40_BUILD)/reports/loop_paths.tsv
+
+.PHONY: c40-loop-paths c40-loop-paths-final
+
+# The derivative's pin table, from the pins that the floorplan stage placed, and its
+# summary in the specification (section "1,024-entry metadata cache")
+c40-pin-table: c40-placed
+	python3 scripts/lef_pins.py table --def $(C40_BUILD)/kokopu_pfp.placed.def --release 4.0 --out $(C40_PINS)
+	python3 scripts/lef_pins.py summary --table $(C40_PINS) --release 4.0 --update doc/specification.rst
+
+.PHONY: c40-pin-table
+
+# --- hand-off views and sign-off ---------------------------------------------------
+
+C40_VIEW_VARS = $(C40_VARS) VIEW_BUILD=$(C40_BUILD) VIEW_CONFIG=$(C40_CONFIG)
+
+c40-views: c40-final
+	$(MAKE) --no-print-directory views $(C40_VIEW_VARS)
+	$(MAKE) --no-print-directory check-spares CHECK_LAYOUT=$(C40_BUILD) CHECK_CONFIG=$(C40_CONFIG)
+
+c40-paths: c40-final
+	$(MAKE) --no-print-directory path-reports $(C40_VIEW_VARS)
+
+c40-tables: c40-final
+	$(MAKE) --no-print-directory integration-tables $(C40_VIEW_VARS) RUN="$(RUN)"
+
+# Release 4.0 from a clean checkout: synthesis of the patched sources, the layout to
+# GDS, its hand-off views, the sign-off over the whole workload and over its write
+# phase, then our own checks on its layout
+signoff-4.0: check-generated $(C40_DESIGN) c40-final
+	@status=0; \
+	$(MAKE) --no-print-directory c40-views || status=1; \
+	signoff run $(C40_CONFIG) -j 8 || status=1; \
+	signoff run $(C40_WRITE_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks-4.0 || status=1; \
+	exit $$status
+
+checks-4.0:
+	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(C40_BUILD) CHECK_CONFIG=$(C40_CONFIG)
+
+.PHONY: c40-views c40-paths c40-tables signoff-4.0 checks-4.0

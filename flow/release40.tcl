@@ -1,0 +1,11 @@
+# Kokopu-PFP release 4.0, the 1,024-entry metadata cache: settings that differ from
+# the grade's and release 2.2's files, read after them.
+
+# Floorplan
+# The write queue's row keeps release 2.2's channels, so its pair period (25.09 um) and
+# with it the M9 straps, the bump array and the PHY's own sites stay release 2.2's
+# (specification, "Floorplan of the derivative"). The 16 cache macros are two banks.
+set sram_channel 8.370
+set metadata_banks 2
+set metadata_rows {0.0,1.0,2.0,3.0 0.1,1.1,2.1,3.1}
+set metadata_row_shift 0
