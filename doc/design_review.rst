@@ -1459,11 +1459,13 @@ written.
        and M2 combines four ways over 150.5 um instead of 75.3 um, which
        costs it about 23 ps (48 ps left).
      - low
-     - The table gives every stage its wire term. With stacked banks, bank
-       0 is placed flipped about x (MX for the data macros, R180 for the
-       tag macros), so that its clock and enable pins face bank 1. Its
-       gates then stand about 35 um from the band, and the M1 read, which
-       has 357 ps, pays about 20 ps for the longer read data wires.
+     - The table gives every stage its wire term, and the enable keeps
+       about 29 ps. Bank 0 is not flipped about x: mirrored in y, the
+       macro's M4 pins would sit half a track off the M4 grid and its
+       supply bars 0.096 um off the gaps of the macro straps (section
+       "Floorplan of the derivative"). The RTL combines the bank term with
+       the raw set first, so that ``md_issue_ready`` stays the last input
+       of the enable.
      - The sign-off's timing at SS (the gate enables and the loop), with
        the derivative's own loop report in place of the estimate.
    * - H4

@@ -2608,14 +2608,14 @@ replaced by the derivative's own report.
    * - read gate enable
      - ``miss_entry`` to a data macro's read gate, 11 cells
      - 69.0
-     - 20 bank term, 5 wire
-     - 44
+     - 20 bank term, 20 wire
+     - 29
 
 Every stage keeps a positive budget at 833.3 ps. The wire terms are those
-of stacked banks with bank 0 flipped (below), at the 0.6 ps per um of a
-repeated wire. Unflipped, bank 0's gates would stand 33.6 um farther from
-the logic and the enable would keep about 24 ps. The M1 path needs the
-most room for the select and the longer wires of 16 macros, and it has it.
+of stacked banks (below), at the 0.6 ps per um of a repeated wire: bank 0's
+read gates stand beside clock pins 33.6 um farther from the logic than
+release 2.2's. The M1 path needs the most room for the select and the
+longer wires of 16 macros, and it has it.
 The one-bit-wider set compare sits beside the tag compare in M2, not on its
 worst path. The gate enable is the tightest new term, and if the layout
 shows it short, the bank term can be computed from the raw control word one
@@ -2663,12 +2663,14 @@ The 16 cache macros stand at the north edge, where the fill port's pins
 are, in pairs that face one channel, tag and data of one way and bank. We
 judge two arrangements at placement and global route:
 
-* Stacked banks. Bank 0's eight macros in release 2.2's north row, flipped
-  about x (tag macros R180, data macros MX), and bank 1's directly below
-  them upright, so each way's two banks are one above the other and the
-  clock and enable pins of both banks meet where the rows touch. Bank 0's
-  read data leave from the top of its macros, 60 um from the logic, which
-  the M1 read can pay.
+* Stacked banks. Bank 0's eight macros in release 2.2's north row, and
+  bank 1's directly below them, so each way's two banks are one above the
+  other. The macros stay upright. Flipped about x, bank 0's clock and enable
+  pins would meet bank 1's, but the macro's M4 pins would then sit half a
+  track off the M4 grid (its pins stand 0.06 um above a track from its
+  lower edge and 33.54 um below its upper edge), and its supply bars, on a
+  0.768 um pitch from 0 (VSS) and 0.384 um (VDD), would land 0.096 um off
+  the gaps that the grid's macro straps take.
 * One row. All eight pairs in one row, way by way with the two banks of a
   way side by side, from x = 18.09 um with channels of 6.264 um (release
   3.0's), 183.9 um long, which leaves about 19 um to the east edge. At the

@@ -65,7 +65,7 @@ set height [expr {double($height_units) / $dbu}]
 
 # Since RTL freeze the outline is fixed, and the sizing above only reports how
 # far the netlist has moved from 53%.
-if {[info exists frozen_outline]} {
+if {[info exists frozen_outline] && [llength $frozen_outline] == 2} {
   puts [format "Floorplan: sizing from the netlist gives %.3f x %.3f um; the frozen outline is used" $width $height]
   lassign $frozen_outline width height
 }
@@ -120,7 +120,7 @@ foreach inst [$block getInsts] {
     }
   } elseif {[string match $metadata_pattern $name]} {
     set bank 0
-    regexp {g_bank\[(\d+)\\?\]} $name -> bank
+    regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank
     set store [expr {[string match *tag* $name] ? "tag" : "data"}]
     dict set metadata_macros "[sram_index $name].$bank" $store $name
   } else {
