@@ -168,17 +168,17 @@ foreach {west east} $write_queue_data {
   set x [expr {$x + $sram_width}]
 }
 
-# The metadata rows hang from the north core edge, the first row at the top. Their
-# pairs keep the write queue's period, from one macro east of the address SRAM,
-# shifted by whole periods.
+# The metadata rows hang from the north core edge, the first row at the top. They
+# start one macro east of the address SRAM, shifted by whole write queue periods.
 set period [expr {2 * $sram_width + $channel}]
 set north_start [expr {$south_start + $sram_width}]
 set north_y [expr {$core_top - $sram_height}]
+set north_channel [expr {[info exists metadata_channel] ? $metadata_channel : $channel}]
 foreach row $metadata_rows {
   set x [expr {$north_start + $metadata_row_shift * $period}]
   foreach pair [split $row ,] {
     place_macro -macro_name [dict get $metadata_macros $pair tag] -location [list $x $north_y] -orientation MY -exact
-    set x [expr {$x + $sram_width + $channel}]
+    set x [expr {$x + $sram_width + $north_channel}]
     place_macro -macro_name [dict get $metadata_macros $pair data] -location [list $x $north_y] -orientation R0 -exact
     set x [expr {$x + $sram_width}]
   }
