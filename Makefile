@@ -10,6 +10,7 @@ include flow/grade.mk
 include flow/release21.mk
 include flow/release22.mk
 include flow/release30.mk
+include flow/release40.mk
 include scripts/checks.mk
 
 TOP := kokopu_pfp

@@ -16,9 +16,10 @@ CHECK_ORDER ?= $(if $(CHECK_RELEASE_2_1),$(GRADE_BUILD),$(CHECK_LAYOUT))/scan_or
 CHECK_RELEASE_1_3 := $(filter signoff/kokopu_pfp_eco3.toml,$(CHECK_CONFIG))
 CHECK_RELEASE_2_2 := $(filter $(CG22_CONFIG),$(CHECK_CONFIG))
 CHECK_RELEASE_3_0 := $(filter $(CP30_CONFIG),$(CHECK_CONFIG))
-CHECK_GRADE := $(filter $(GRADE_CONFIG) $(ECO21_CONFIG) $(CG22_CONFIG) $(CP30_CONFIG),$(CHECK_CONFIG))
-CHECK_SYNTH ?= $(if $(CHECK_RELEASE_2_2)$(CHECK_RELEASE_3_0),$(CG22_BUILD),$(if $(CHECK_RELEASE_2_1),$(ECO21_BUILD),$(if $(CHECK_GRADE),$(GRADE_BUILD),$(if $(CHECK_RELEASE_1_3),$(ECO3_BUILD),$(FLOW_BUILD)))))/synth/kokopu_pfp.v
-CHECK_DESIGN ?= $(if $(CHECK_RELEASE_2_2)$(CHECK_RELEASE_3_0),$(CG22_DESIGN),$(if $(CHECK_RELEASE_2_1),$(ECO21_DESIGN),$(if $(CHECK_GRADE),$(GRADE_DESIGN),$(if $(CHECK_RELEASE_1_3),$(ECO3_SOURCE)/design.json,design.json))))
+CHECK_RELEASE_4_0 := $(filter $(C40_CONFIG),$(CHECK_CONFIG))
+CHECK_GRADE := $(filter $(GRADE_CONFIG) $(ECO21_CONFIG) $(CG22_CONFIG) $(CP30_CONFIG) $(C40_CONFIG),$(CHECK_CONFIG))
+CHECK_SYNTH ?= $(if $(CHECK_RELEASE_4_0),$(C40_SYNTH_BUILD),$(if $(CHECK_RELEASE_2_2)$(CHECK_RELEASE_3_0),$(CG22_BUILD),$(if $(CHECK_RELEASE_2_1),$(ECO21_BUILD),$(if $(CHECK_GRADE),$(GRADE_BUILD),$(if $(CHECK_RELEASE_1_3),$(ECO3_BUILD),$(FLOW_BUILD))))))/synth/kokopu_pfp.v
+CHECK_DESIGN ?= $(if $(CHECK_RELEASE_4_0),$(C40_DESIGN),$(if $(CHECK_RELEASE_2_2)$(CHECK_RELEASE_3_0),$(CG22_DESIGN),$(if $(CHECK_RELEASE_2_1),$(ECO21_DESIGN),$(if $(CHECK_GRADE),$(GRADE_DESIGN),$(if $(CHECK_RELEASE_1_3),$(ECO3_SOURCE)/design.json,design.json)))))
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(CHECK_CONFIG)))
 
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
@@ -50,7 +51,7 @@ check-scan: $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_ORDER) $(if $(CHECK_GRADE),
 
 check-reset-x: $(CHECK_DESIGN)
 	python3 scripts/reset_x.py --design $(CHECK_DESIGN) --work $(CHECK_BUILD)/reset_x --simulator "$(SIMULATE)" \
-		$(if $(CHECK_RELEASE_2_2)$(CHECK_RELEASE_3_0),--sram-gates)
+		$(if $(CHECK_RELEASE_2_2)$(CHECK_RELEASE_3_0)$(CHECK_RELEASE_4_0),--sram-gates) $(if $(CHECK_RELEASE_4_0),--sram-banks)
 
 check-clock-tree: $(CHECK_DEF)
 	python3 scripts/clock_tree.py --layout $(CHECK_DEF) --lef $(CHECK_LEFS) \
@@ -60,7 +61,7 @@ check-clock-tree: $(CHECK_DEF)
 
 check-cell-mix: $(CHECK_DEF) $(CHECK_SYNTH)
 	python3 scripts/cell_mix.py --def $(CHECK_DEF) --synth $(CHECK_SYNTH) --lef $(CHECK_LEFS) \
-		$(if $(CHECK_RELEASE_3_0),--limits $(CP30_LIMITS))
+		$(if $(CHECK_RELEASE_3_0),--limits $(CP30_LIMITS)) $(if $(CHECK_RELEASE_4_0),--limits $(C40_LIMITS))
 
 check-latency: $(CHECK_DESIGN)
 	python3 scripts/latency.py --design $(CHECK_DESIGN) \
@@ -70,8 +71,8 @@ check-latency: $(CHECK_DESIGN)
 check-ir-phy: $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv
 	python3 scripts/ir_phy.py --ir $(SIGNOFF_OUT)/ir
 
-# Release 3.0 is also signed off over the write phase, in a run of its own
-WRITE_PHASE_OUT ?= build/signoff/$(basename $(notdir $(CP30_WRITE_CONFIG)))
+# Releases 3.0 and 4.0 are also signed off over the write phase, in a run of their own
+WRITE_PHASE_OUT ?= build/signoff/$(basename $(notdir $(if $(CHECK_RELEASE_4_0),$(C40_WRITE_CONFIG),$(CP30_WRITE_CONFIG))))
 
 check-ir-phy-write-phase: $(WRITE_PHASE_OUT)/ir/VDD.voltage.csv $(WRITE_PHASE_OUT)/ir/VSS.voltage.csv
 	python3 scripts/ir_phy.py --ir $(WRITE_PHASE_OUT)/ir
@@ -91,6 +92,13 @@ ifneq ($(CHECK_RELEASE_3_0),)
 		--min-spacing $(BUMP_MIN_SPACING) --check $(CHECK_CONFIG) --keepout $(BUMP_KEEPOUT)
 	python3 scripts/bump_array.py --def $(CHECK_DEF) --phy-lef views/ddr5_phy.lef $(CP30_BUMP_ARGS) \
 		--min-spacing $(BUMP_MIN_SPACING) --check $(CP30_WRITE_CONFIG) --keepout $(BUMP_KEEPOUT)
+else ifneq ($(CHECK_RELEASE_4_0),)
+	python3 scripts/bump_array.py --def $(CHECK_DEF) --phy-lef views/ddr5_phy.lef --pitch $(ECO2_PITCH) \
+		--origin $(ECO2_ORIGIN) --offset $(ECO2_OFFSET) --min-spacing $(BUMP_MIN_SPACING) --check $(CHECK_CONFIG) \
+		--keepout $(BUMP_KEEPOUT)
+	python3 scripts/bump_array.py --def $(CHECK_DEF) --phy-lef views/ddr5_phy.lef --pitch $(ECO2_PITCH) \
+		--origin $(ECO2_ORIGIN) --offset $(ECO2_OFFSET) --min-spacing $(BUMP_MIN_SPACING) --check $(C40_WRITE_CONFIG) \
+		--keepout $(BUMP_KEEPOUT)
 else ifeq ($(CHECK_CONFIG),signoff/kokopu_pfp.toml)
 	python3 scripts/bump_sources.py --def $(CHECK_DEF) --sram-lef $(CHECK_KIT)/lef/fakeregfile_128x64.lef \
 		--check $(CHECK_CONFIG)
@@ -148,7 +156,7 @@ check-eco-counts:
 # signal pins against the table written from its floorplan
 check-lef-pins: $(CHECK_LAYOUT)/views/kokopu_pfp.lef
 	python3 scripts/lef_pins.py compare --lef $< \
-		$(if $(CHECK_RELEASE_3_0),--reference $(CP30_PINS) --signals,--reference views/release_1_3_pins.csv)
+		$(if $(CHECK_RELEASE_3_0),--reference $(CP30_PINS) --signals,$(if $(CHECK_RELEASE_4_0),--reference $(C40_PINS) --signals,--reference views/release_1_3_pins.csv))
 
 # Power of releases 2.1 and 2.2 at SS over the sustained workload and the idle
 # stretches, measured alike from a gate-level run of each final netlist with its
@@ -176,6 +184,8 @@ CHECKS += check-eco-nets
 endif
 else ifneq ($(CHECK_RELEASE_3_0),)
 CHECKS += check-lef-pins check-spares check-floorplan-3.0 check-ir-phy-write-phase
+else ifneq ($(CHECK_RELEASE_4_0),)
+CHECKS += check-lef-pins check-spares check-floorplan-4.0 check-ir-phy-write-phase
 else
 CHECKS += check-lef-pins check-grid check-spares
 endif
@@ -219,7 +229,11 @@ checks-1.0:
 check-floorplan-3.0:
 	$(MAKE) --no-print-directory cp30-check_floorplan
 
-.PHONY: check-ir-phy-write-phase check-floorplan-3.0
+# Release 4.0's outline at 53%, shape, pin sides and table, keep-outs, macro rows, layers and chains
+check-floorplan-4.0:
+	$(MAKE) --no-print-directory c40-check_floorplan
+
+.PHONY: check-ir-phy-write-phase check-floorplan-3.0 check-floorplan-4.0
 .PHONY: check-power checks checks-2.1 checks-2.0 checks-1.3 checks-1.2 checks-1.1 checks-1.0 bump-array check-eco-nets check-eco-counts check-lef-pins check-grid check-spares \
 	$(CHECKS)
 

@@ -17,6 +17,8 @@ def main():
     parser.add_argument("--simulator", help="simulator command, by default SIMULATE of tools/tools.mk")
     parser.add_argument("--sram-gates", action="store_true",
                         help="also require each SRAM port clock gate's enable and macro clock to be known")
+    parser.add_argument("--sram-banks", action="store_true",
+                        help="with --sram-gates, the metadata cache's macros are two banks a way")
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
     args = parser.parse_args()
 
@@ -36,6 +38,7 @@ def main():
         files = [work / "cells.v", ROOT / "views" / "fakeregfile_128x64.sv", ROOT / "scripts" / "ddr5_phy_stub.sv",
                  *rtl, ROOT / "scripts" / "reset_x_tb.sv"]
         defines = ["+define+RESET_X_SRAM_GATES\n"] if args.sram_gates else []
+        defines += ["+define+RESET_X_SRAM_BANKS\n"] if args.sram_gates and args.sram_banks else []
         (work / "files.f").write_text("".join(defines) + "".join(f"{file}\n" for file in files))
         simulator = args.simulator.split() if args.simulator else tool_command("SIMULATE")
         code, log = run(simulator + ["-f", str(work / "files.f"), "--top", "reset_x_tb", "--seed", "1"],

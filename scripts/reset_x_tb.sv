@@ -144,6 +144,26 @@ module reset_x_tb;
                       dut.u_write_queue.u_address.u_macro.wclk);
   end
 
+`ifdef RESET_X_SRAM_BANKS
+  for (genvar way = 0; way < 4; way++) begin : g_cache
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      always @(negedge ref_clk or posedge ref_clk) begin
+        expect_gate_known($sformatf("u_metadata_cache.g_way[%0d].g_bank[%0d].u_tag read gate", way, bank),
+                          dut.u_metadata_cache.g_way[way].g_bank[bank].u_tag.u_read_gate.enable,
+                          dut.u_metadata_cache.g_way[way].g_bank[bank].u_tag.u_macro.rclk);
+        expect_gate_known($sformatf("u_metadata_cache.g_way[%0d].g_bank[%0d].u_tag write gate", way, bank),
+                          dut.u_metadata_cache.g_way[way].g_bank[bank].u_tag.u_write_gate.enable,
+                          dut.u_metadata_cache.g_way[way].g_bank[bank].u_tag.u_macro.wclk);
+        expect_gate_known($sformatf("u_metadata_cache.g_way[%0d].g_bank[%0d].u_data read gate", way, bank),
+                          dut.u_metadata_cache.g_way[way].g_bank[bank].u_data.u_read_gate.enable,
+                          dut.u_metadata_cache.g_way[way].g_bank[bank].u_data.u_macro.rclk);
+        expect_gate_known($sformatf("u_metadata_cache.g_way[%0d].g_bank[%0d].u_data write gate", way, bank),
+                          dut.u_metadata_cache.g_way[way].g_bank[bank].u_data.u_write_gate.enable,
+                          dut.u_metadata_cache.g_way[way].g_bank[bank].u_data.u_macro.wclk);
+      end
+    end
+  end
+`else
   for (genvar way = 0; way < 4; way++) begin : g_cache
     always @(negedge ref_clk or posedge ref_clk) begin
       expect_gate_known($sformatf("u_metadata_cache.g_way[%0d].u_tag read gate", way),
@@ -160,6 +180,7 @@ module reset_x_tb;
                         dut.u_metadata_cache.g_way[way].u_data.u_macro.wclk);
     end
   end
+`endif
 `endif
 
   // Each domain runs from edge R + 2, where R is the first edge with its reset pin high.
