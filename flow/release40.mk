@@ -64,9 +64,11 @@ function-4.0: $(C40_DESIGN)
 
 # --- synthesis and layout -----------------------------------------------------
 
-$(C40_SYNTH_BUILD)/stamps/synth.sha: $(C40_SYNTH_BUILD)/stamps/source.sha tools/synth.tcl $(GRADE_SDC) $(FLOW_PHY_LIB)
+# Synthesis reads the RTL alone, so a change of the bench patch starts none.
+$(C40_SYNTH_BUILD)/stamps/synth.sha: $(C40_RTL_PATCH) $(CG22_BUILD)/stamps/source.sha tools/synth.tcl $(GRADE_SDC) \
+	$(FLOW_PHY_LIB)
 
-$(C40_NETLIST): $(C40_SYNTH_BUILD)/stamps/synth.sha $(C40_SOURCE)/design.json
+$(C40_NETLIST): $(C40_SYNTH_BUILD)/stamps/synth.sha | $(C40_SOURCE)/design.json
 	@mkdir -p $(C40_SYNTH_BUILD)/logs
 	@echo "flow: synthesis of release 4.0"
 	@SYNTH_RTL=$(C40_SOURCE)/rtl SYNTH_SDC=$(GRADE_SDC) $(SYNTHESIS) $(C40_SYNTH_BUILD)/synth \
@@ -112,6 +114,25 @@ c40-pin-table: c40-placed
 	python3 scripts/lef_pins.py summary --table $(C40_PINS) --release 4.0 --update doc/specification.rst
 
 .PHONY: c40-pin-table
+
+# --- power ----------------------------------------------------------------------
+
+# The prediction: release 2.2's sign-off power over its whole workload run, changed by each
+# macro port's enabled cycles over the derivative's run against release 2.2's (both from the
+# RTL bench), the 16 added gates, and the 8 added macros at the specification's 1.8 mW each
+# with their leakage (specification, section "1,024-entry metadata cache")
+C40_BASE_MW := 122.05
+
+$(C40_SYNTH_BUILD)/power/base.json: $(CG22_DESIGN) scripts/sram_access.py scripts/sram_access_tb.sv
+	python3 scripts/sram_access.py --work $(C40_SYNTH_BUILD)/power/base --design $(CG22_DESIGN) --config $(CG22_CONFIG) \
+		--span run $(CG22_REFERENCE) --gate-cell ICGx4_ASAP7_75t_L --out $@ --simulator "$(SIMULATE)"
+
+c40-predict: $(C40_DESIGN) $(C40_SYNTH_BUILD)/power/base.json
+	python3 scripts/sram_access.py --work $(C40_SYNTH_BUILD)/power/access --design $(C40_DESIGN) --config $(C40_CONFIG) \
+		--span run --banks --base $(C40_SYNTH_BUILD)/power/base.json --base-mw $(C40_BASE_MW) --added-macros 8 \
+		--gate-cell ICGx4_ASAP7_75t_L --out $(C40_SYNTH_BUILD)/power/prediction.json --simulator "$(SIMULATE)"
+
+.PHONY: c40-predict
 
 # --- hand-off views and sign-off ---------------------------------------------------
 

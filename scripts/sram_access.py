@@ -22,6 +22,16 @@ GROUPS = (
     ("metadata data", r"u_metadata_cache\.g_way\[\d+\]\.u_data", 4),
 )
 BENCH_TOP = "sram_access_tb"
+
+# The derivative with two banks a way
+BANKED_MACROS = 25
+BANKED_GROUPS = (
+    ("write queue data", r"u_write_queue\.g_data\[\d+\]\.u_data", 8),
+    ("write queue address", r"u_write_queue\.u_address", 1),
+    ("metadata tag", r"u_metadata_cache\.g_way\[\d+\]\.g_bank\[\d+\]\.u_tag", 8),
+    ("metadata data", r"u_metadata_cache\.g_way\[\d+\]\.g_bank\[\d+\]\.u_data", 8),
+)
+BANKED_BENCH_TOP = "sram_access_banks_tb"
 UNITS = {"f": 1e-15, "p": 1e-12, "n": 1e-9, "u": 1e-6, "m": 1e-3, "": 1.0}
 
 
@@ -238,6 +248,16 @@ def gate_energy(path, cell_name, slew_ps, load_farad):
     return cycle[1], cycle[0], average * units["leakage"] / 1e-3
 
 
+def macro_leakage_mw(path, cell_name):
+    """The macro's leakage power in mW."""
+    library = read_library(path)
+    units = library_units(library)
+    cell = cell_of(library, cell_name)
+    if "cell_leakage_power" not in cell.attributes or units["leakage"] is None:
+        raise liberty.LibertyError(f"{cell_name} has no cell_leakage_power with a unit")
+    return float(cell.attributes["cell_leakage_power"]) * units["leakage"] / 1e-3
+
+
 # Reference
 
 def reference_power(path, span):
@@ -308,7 +328,17 @@ def main():
     parser.add_argument("--out", help="results as JSON (.json) or TSV")
     parser.add_argument("--simulator", help="simulator command, by default SIMULATE of tools/tools.mk")
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
+    parser.add_argument("--banks", action="store_true", help="the derivative whose cache has two banks a way")
+    parser.add_argument("--base", help="results (.json) of this script on the release that the derivative starts "
+                        "from, over the whole run; the prediction then starts from that release's sign-off power")
+    parser.add_argument("--base-mw", type=float, help="that release's sign-off power in mW, with --base")
+    parser.add_argument("--added-macros", type=int, default=0,
+                        help="macros that the derivative adds, each at --macro-mw plus its leakage")
+    parser.add_argument("--macro-mw", type=float, default=1.8, help="the specification's power of each SRAM macro")
     args = parser.parse_args()
+    global MACROS, GROUPS, BENCH_TOP
+    if args.banks:
+        MACROS, GROUPS, BENCH_TOP = BANKED_MACROS, BANKED_GROUPS, BANKED_BENCH_TOP
 
     failures = []
 
@@ -339,7 +369,7 @@ def main():
             command = bench_command(args.design, args.config, work, simulator)
             command[command.index("--top") + 1] = BENCH_TOP
             with open(work / "files.f", "a") as files:
-                files.write(f"{ROOT / 'scripts' / 'sram_access_tb.sv'}\n")
+                files.write(f"{ROOT / 'scripts' / (BENCH_TOP + '.sv')}\n")
             code, log = run(command + [f"+sram_access_file={record}"], work / "workload.log", args.timeout)
             errors = [line.strip() for line in log.splitlines() if re.search(r"\berror\b", line, re.IGNORECASE)]
             report("the simulator ran the workload", code == 0,
@@ -355,7 +385,12 @@ def main():
             report(f"every enable of the {MACROS} macros is 0 or 1 at each clk edge of the window", True)
         window_ns = end - start
 
-        if args.reference_mw is not None:
+        if args.base:
+            if args.base_mw is None or args.span != "run":
+                raise CheckError("--base needs --base-mw and --span run")
+            base = json.loads(Path(args.base).read_text())
+            reference_mw, reference_from, reference_to = args.base_mw, start, end
+        elif args.reference_mw is not None:
             if args.reference_ns is None or args.span != "run":
                 raise CheckError("--reference-mw needs --reference-ns and --span run")
             reference_mw, reference_from, reference_to = args.reference_mw, 0.0, args.reference_ns
@@ -372,6 +407,7 @@ def main():
         gate_on, gate_off, gate_leakage = gate_energy(args.gate_lib, args.gate_cell, args.clock_slew_ps,
                                                       port_load["read"])
         report(f"{args.gate_cell} energies read from {Path(args.gate_lib).name}", True)
+        macro_leakage = macro_leakage_mw(args.macro_lib, args.macro_cell) if args.added_macros else 0.0
     except (CheckError, OSError, KeyError, ValueError, liberty.LibertyError, json.JSONDecodeError,
             tomllib.TOMLDecodeError) as error:
         report("the estimate could be made", False, str(error))
@@ -414,6 +450,21 @@ def main():
     removed = sum(row["removed_mw"] for row in ports)
     gates = sum(row["gate_mw"] for row in ports)
     predicted = reference_mw - removed + gates
+    # A derivative: the base release's sign-off power, changed by the macro clock and gate power of the
+    # enabled cycles of each release over its own run, plus the added macros' own figure and leakage.
+    clocked = sum(row["enabled_cycles"] * port_energy[row["port"]] for row in ports) / window_ns
+    derivative = None
+    if args.base:
+        base_ports = base["ports"]
+        base_ns = base["inputs"]["window_ns"]
+        base_clocked = sum(row["enabled_cycles"] * port_energy[row["port"]] for row in base_ports) / base_ns
+        base_gates = sum(row["gate_mw"] for row in base_ports)
+        added = args.added_macros * (args.macro_mw + macro_leakage)
+        predicted = args.base_mw + (clocked - base_clocked) + (gates - base_gates) + added
+        derivative = {"base_mw": args.base_mw, "base_run_ns": base_ns, "run_ns": window_ns,
+                      "base_clocked_mw": base_clocked, "clocked_mw": clocked, "base_gates_mw": base_gates,
+                      "gates_mw": gates, "added_macros": args.added_macros, "macro_mw": args.macro_mw,
+                      "macro_leakage_mw": macro_leakage, "added_mw": added}
     inputs = {"power_from_ns": start, "power_to_ns": end, "window_ns": window_ns, "window_cycles": window_cycles,
               "span": args.span, "rclk_energy_pj": port_energy["read"], "wclk_energy_pj": port_energy["write"],
               "clock_pin_load_ff": port_load["read"] / 1e-15, "clock_slew_ps": args.clock_slew_ps,
@@ -421,15 +472,24 @@ def main():
               "gate_disabled_cycle_pj": gate_off, "gate_leakage_mw": gate_leakage,
               "macro_lib": str(args.macro_lib), "gate_lib": str(args.gate_lib), "reference": str(args.reference)}
     power = {"reference_mw": reference_mw, "removed_mw": removed, "gates_mw": gates, "predicted_mw": predicted}
+    if derivative:
+        power["derivative"] = derivative
     print()
     print(f"window {start} to {end} ns, {window_ns:.1f} ns, {window_cycles} clk cycles")
     print(f"rclk {port_energy['read']:.4f} pJ and wclk {port_energy['write']:.4f} pJ a cycle (rise plus fall)")
     print(f"{args.gate_cell} at {args.clock_slew_ps:g} ps and {port_load['read'] / 1e-15:g} fF: "
           f"{gate_on * 1e3:.4f} fJ enabled, {gate_off * 1e3:.4f} fJ disabled a cycle, "
           f"{gate_leakage * 1e6:.4f} nW leakage")
-    print(f"reference power {reference_mw:.3f} mW")
-    print(f"removed by gating {removed:.3f} mW")
-    print(f"added by {len(ports)} gates {gates:.4f} mW")
+    if derivative:
+        print(f"base release's sign-off power {args.base_mw:.3f} mW over {derivative['base_run_ns']:.1f} ns")
+        print(f"macro clocks {derivative['base_clocked_mw']:.3f} -> {clocked:.3f} mW, "
+              f"gates {derivative['base_gates_mw']:.4f} -> {gates:.4f} mW")
+        print(f"{args.added_macros} added macros at {args.macro_mw:g} mW and {macro_leakage:.4f} mW leakage each: "
+              f"{derivative['added_mw']:.3f} mW")
+    else:
+        print(f"reference power {reference_mw:.3f} mW")
+        print(f"removed by gating {removed:.3f} mW")
+        print(f"added by {len(ports)} gates {gates:.4f} mW")
     print(f"predicted power at SS {predicted:.3f} mW")
 
     if args.out:

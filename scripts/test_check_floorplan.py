@@ -8,7 +8,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
 sys.path.insert(0, str(ROOT / "scripts"))
-from check_floorplan import Results, check_pin_reference, check_scan, read_def, read_settings  # noqa: E402
+from check_floorplan import Results, check_pin_reference, check_scan, check_srams, read_def, read_settings  # noqa: E402
 
 
 def run_check(settings):
@@ -139,3 +139,46 @@ def test_compact_area_goal(capsys):
     lines = capsys.readouterr().out.splitlines()
     assert "PASS die area at most 30000.0 um2" in lines
     assert any(line.strip().startswith("starting utilization") for line in lines)
+
+
+def banked_design(drop_row=None):
+    """Release 4.0's macro rows in DEF units: the write queue at the south core edge, two cache rows at the north."""
+    units = 1000
+    sram_w, sram_h = 8360, 33600
+    components = {}
+    x = 85000
+    components["u_write_queue.u_address.u_macro"] = {"master": "fakeregfile_128x64", "at": (x, 2160), "orient": "N",
+                                                     "status": "FIRM"}
+    x += sram_w
+    for pair in range(4):
+        for lane, orient in ((2 * pair, "FN"), (2 * pair + 1, "N")):
+            components[f"u_write_queue.g_data[{lane}].u_data.u_macro"] = {
+                "master": "fakeregfile_128x64", "at": (x, 2160), "orient": orient, "status": "FIRM"}
+            x += sram_w + (8370 if orient == "FN" else 0)
+    top = 146880 - sram_h
+    for bank in range(2):
+        x = 93360
+        y = top - bank * sram_h - (sram_h if bank == drop_row else 0)
+        for way in range(4):
+            for store, orient in (("tag", "FN"), ("data", "N")):
+                components[f"u_metadata_cache.g_way[{way}].g_bank[{bank}].u_{store}.u_macro"] = {
+                    "master": "fakeregfile_128x64", "at": (x, y), "orient": orient, "status": "FIRM"}
+                x += sram_w + (8370 if store == "tag" else 0)
+    return {"units": units, "components": components}
+
+
+def test_banked_rows_pass_and_a_dropped_row_fails():
+    settings = {"metadata_banks": "2", "metadata_rows": ["0.0,1.0,2.0,3.0", "0.1,1.1,2.1,3.1"]}
+    die = (221508, 149040, (2.160, 146.880))
+    results = Results()
+    check_srams(banked_design(), die, results, settings)
+    assert results.failed == 0
+
+    results = Results()
+    check_srams(banked_design(drop_row=1), die, results, settings)
+    assert results.failed == 1
+
+    # Release 2.2's settings expect one row of eight
+    results = Results()
+    check_srams(banked_design(), die, results, {})
+    assert results.failed >= 1
