@@ -11,24 +11,29 @@ source $flow_dir/backend.tcl
 
 set out $::env(LOOP_LAYOUT)
 set report_file $::env(LOOP_REPORT)
-set def_file [expr {[info exists ::env(LOOP_DEF)] ? $::env(LOOP_DEF) : "$out/final/$design.def"}]
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $platform_vts {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+# A database after the clock tree (LOOP_DB) is timed with placement parasitics, the final
+# layout with its extraction.
+if {[info exists ::env(LOOP_DB)]} {
+  read_db $::env(LOOP_DB)
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $platform_vts {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/${sram_master}.lef
+  read_lef $::env(FLOW_PHY_LEF)
+  read_def $out/final/$design.def
 }
-read_lef $platform/lef/${sram_master}.lef
-read_lef $::env(FLOW_PHY_LEF)
-read_def $def_file
 
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints
 set_clock_wire_parasitics
-if {[file exists $out/final/$design.spef] && ![info exists ::env(LOOP_DEF)]} {
-  read_spef $out/final/$design.spef
-} else {
+if {[info exists ::env(LOOP_DB)]} {
   estimate_parasitics -placement
+} else {
+  read_spef $out/final/$design.spef
 }
 
 # stage name, launch pins, capture pins

@@ -91,14 +91,14 @@ c40-early: c40-placed $(C40_DESIGN)
 
 .PHONY: c40-synth c40-equivalence c40-early $(addprefix c40-,$(GRADE_FLOW_TARGETS))
 
-# The metadata loop's stages at SS, on the placed layout with estimated parasitics
-# or on the final one with its SPEF
-c40-loop-paths: c40-placed
+# The metadata loop's stages at SS, after the clock tree with placement parasitics, and on
+# the final layout with its extraction
+c40-loop-paths: c40-cts
 	@mkdir -p $(C40_BUILD)/reports
-	$(C40_VARS_ENV) LOOP_LAYOUT=$(C40_BUILD) LOOP_DEF=$(C40_BUILD)/kokopu_pfp.placed.def \
-		LOOP_REPORT=$(C40_BUILD)/reports/loop_paths_placed.tsv $(PNR) flow/loop_paths.tcl \
-		> $(C40_BUILD)/logs/loop_paths_placed.log 2>&1 || { tail -n 30 $(C40_BUILD)/logs/loop_paths_placed.log; exit 1; }
-	@cat $(C40_BUILD)/reports/loop_paths_placed.tsv
+	$(C40_VARS_ENV) LOOP_LAYOUT=$(C40_BUILD) LOOP_DB=$(C40_BUILD)/7_cts.odb \
+		LOOP_REPORT=$(C40_BUILD)/reports/loop_paths_cts.tsv $(PNR) flow/loop_paths.tcl \
+		> $(C40_BUILD)/logs/loop_paths_cts.log 2>&1 || { tail -n 30 $(C40_BUILD)/logs/loop_paths_cts.log; exit 1; }
+	@cat $(C40_BUILD)/reports/loop_paths_cts.tsv
 
 c40-loop-paths-final: c40-final
 	$(C40_VARS_ENV) LOOP_LAYOUT=$(C40_BUILD) LOOP_REPORT=$(C40_BUILD)/reports/loop_paths.tsv $(PNR) flow/loop_paths.tcl \

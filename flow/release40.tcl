@@ -6,8 +6,13 @@
 set frozen_outline {}
 # The write queue's row keeps release 2.2's channels, so its pair period (25.09 um) and
 # with it the M9 straps, the bump array and the PHY's own sites stay release 2.2's
-# (specification, "Floorplan of the derivative"). The 16 cache macros are two banks.
+# (specification, "Floorplan of the derivative").
 set sram_channel 8.370
+# The 16 cache macros are two banks, in one row along the north edge, way by way with a
+# way's two banks side by side, from three write queue periods west of release 2.2's row
+# and with release 3.0's channels, so that the row ends 19 um from the east edge. Stacked
+# banks (flow/cache1024/stacked.tcl) were judged too (release record).
 set metadata_banks 2
-set metadata_rows {0.0,1.0,2.0,3.0 0.1,1.1,2.1,3.1}
-set metadata_row_shift 0
+set metadata_rows {0.0,0.1,1.0,1.1,2.0,2.1,3.0,3.1}
+set metadata_row_shift -3
+set metadata_channel 6.264
