@@ -2690,10 +2690,33 @@ Power
 The prediction starts from release 2.2's sign-off power and adds what the
 derivative changes: the 8 new macros at the specification's 1.8 mW each,
 their leakage (128.9 uW each in the macro's view), their 16 clock gates,
-the bank select, and the change in each port's enabled cycles over the
-workload, counted from the RTL testbench as for release 2.2. Reads stay the
-same, because an op clocks one bank. The prediction with 5% either side is
-the power goal of the derivative's configuration.
+and the change in each port's enabled cycles over the workload, counted
+from the RTL testbench of each release over the whole run as for release
+2.2 (``make c40-predict``). Reads stay the same, because an op clocks one
+bank: the 8 tag macros' read ports are enabled in 0.373 of the cycles where
+release 2.2's 4 were enabled in 0.745.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - mW at SS
+   * - release 2.2's sign-off power, whole workload run (22,505 cycles)
+     - 122.050
+   * - macro clock edges of enabled cycles (40.600 to 40.687), mostly the
+       clear writing eight tag macros
+     - +0.087
+   * - 16 more ``ICGx4`` gates
+     - +0.008
+   * - 8 macros at 1.8 mW and 0.129 mW leakage
+     - +15.431
+   * - **prediction**
+     - **137.58**
+
+The bank select, the wider compares and ``MD_ENTRIES`` add about 60 um² of
+cells, whose power the 5% covers with the new clock tree. The derivative's
+configuration holds ``power_mw`` between 130.7 and 144.5 mW.
 
 The formal model
 ----------------
