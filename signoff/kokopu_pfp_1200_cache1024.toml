@@ -159,13 +159,14 @@ names = ["md_req_data[1]", "md_req_data[2]", "md_req_data[3]", "md_req_data[4]",
 reason = "each metadata byte carries the poison in bit 0, and bits 7 to 1 are zero by format"
 
 
-# Bumps on M9: release 1.1's array, one regular array of each net, the VSS
-# array at a fixed offset from the VDD array, none over the PHY's footprint.
+# Bumps on M9: release 2.2's array (pitch 25.09 um, origin and VSS offset) over the
+# derivative's die, none over the PHY's footprint, so the PHY's own six sites are
+# release 2.2's.
 # Written by scripts/bump_array.py; make check-bumps compares them with the
 # layout and checks the keep-outs at the PHY's own sites.
 [power]
-sources.VDD = [["M9", 14.327, 46.090], ["M9", 14.327, 71.180], ["M9", 14.327, 96.270], ["M9", 14.327, 121.360], ["M9", 39.417, 46.090], ["M9", 39.417, 71.180], ["M9", 39.417, 96.270], ["M9", 39.417, 121.360], ["M9", 64.507, 21.000], ["M9", 64.507, 46.090], ["M9", 64.507, 71.180], ["M9", 64.507, 96.270], ["M9", 64.507, 121.360], ["M9", 89.597, 21.000], ["M9", 89.597, 46.090], ["M9", 89.597, 71.180], ["M9", 89.597, 96.270], ["M9", 89.597, 121.360], ["M9", 114.687, 21.000], ["M9", 114.687, 46.090], ["M9", 114.687, 71.180], ["M9", 114.687, 96.270], ["M9", 114.687, 121.360], ["M9", 139.777, 21.000], ["M9", 139.777, 46.090], ["M9", 139.777, 71.180], ["M9", 139.777, 96.270], ["M9", 139.777, 121.360], ["M9", 164.867, 21.000], ["M9", 164.867, 46.090], ["M9", 164.867, 71.180], ["M9", 164.867, 96.270], ["M9", 164.867, 121.360], ["M9", 189.957, 21.000], ["M9", 189.957, 46.090], ["M9", 189.957, 71.180], ["M9", 189.957, 96.270], ["M9", 189.957, 121.360]]
-sources.VSS = [["M9", 11.818, 61.680], ["M9", 11.818, 86.770], ["M9", 11.818, 111.860], ["M9", 11.818, 136.950], ["M9", 36.908, 61.680], ["M9", 36.908, 86.770], ["M9", 36.908, 111.860], ["M9", 36.908, 136.950], ["M9", 61.998, 11.500], ["M9", 61.998, 36.590], ["M9", 61.998, 61.680], ["M9", 61.998, 86.770], ["M9", 61.998, 111.860], ["M9", 61.998, 136.950], ["M9", 87.088, 11.500], ["M9", 87.088, 36.590], ["M9", 87.088, 61.680], ["M9", 87.088, 86.770], ["M9", 87.088, 111.860], ["M9", 87.088, 136.950], ["M9", 112.178, 11.500], ["M9", 112.178, 36.590], ["M9", 112.178, 61.680], ["M9", 112.178, 86.770], ["M9", 112.178, 111.860], ["M9", 112.178, 136.950], ["M9", 137.268, 11.500], ["M9", 137.268, 36.590], ["M9", 137.268, 61.680], ["M9", 137.268, 86.770], ["M9", 137.268, 111.860], ["M9", 137.268, 136.950], ["M9", 162.358, 11.500], ["M9", 162.358, 36.590], ["M9", 162.358, 61.680], ["M9", 162.358, 86.770], ["M9", 162.358, 111.860], ["M9", 162.358, 136.950], ["M9", 187.448, 11.500], ["M9", 187.448, 36.590], ["M9", 187.448, 61.680], ["M9", 187.448, 86.770], ["M9", 187.448, 111.860], ["M9", 187.448, 136.950]]
+sources.VDD = [["M9", 14.327, 46.090], ["M9", 14.327, 71.180], ["M9", 14.327, 96.270], ["M9", 14.327, 121.360], ["M9", 14.327, 146.450], ["M9", 39.417, 46.090], ["M9", 39.417, 71.180], ["M9", 39.417, 96.270], ["M9", 39.417, 121.360], ["M9", 39.417, 146.450], ["M9", 64.507, 21.000], ["M9", 64.507, 46.090], ["M9", 64.507, 71.180], ["M9", 64.507, 96.270], ["M9", 64.507, 121.360], ["M9", 64.507, 146.450], ["M9", 89.597, 21.000], ["M9", 89.597, 46.090], ["M9", 89.597, 71.180], ["M9", 89.597, 96.270], ["M9", 89.597, 121.360], ["M9", 89.597, 146.450], ["M9", 114.687, 21.000], ["M9", 114.687, 46.090], ["M9", 114.687, 71.180], ["M9", 114.687, 96.270], ["M9", 114.687, 121.360], ["M9", 114.687, 146.450], ["M9", 139.777, 21.000], ["M9", 139.777, 46.090], ["M9", 139.777, 71.180], ["M9", 139.777, 96.270], ["M9", 139.777, 121.360], ["M9", 139.777, 146.450], ["M9", 164.867, 21.000], ["M9", 164.867, 46.090], ["M9", 164.867, 71.180], ["M9", 164.867, 96.270], ["M9", 164.867, 121.360], ["M9", 164.867, 146.450], ["M9", 189.957, 21.000], ["M9", 189.957, 46.090], ["M9", 189.957, 71.180], ["M9", 189.957, 96.270], ["M9", 189.957, 121.360], ["M9", 189.957, 146.450], ["M9", 215.047, 21.000], ["M9", 215.047, 46.090], ["M9", 215.047, 71.180], ["M9", 215.047, 96.270], ["M9", 215.047, 121.360], ["M9", 215.047, 146.450]]
+sources.VSS = [["M9", 11.818, 61.680], ["M9", 11.818, 86.770], ["M9", 11.818, 111.860], ["M9", 11.818, 136.950], ["M9", 36.908, 61.680], ["M9", 36.908, 86.770], ["M9", 36.908, 111.860], ["M9", 36.908, 136.950], ["M9", 61.998, 11.500], ["M9", 61.998, 36.590], ["M9", 61.998, 61.680], ["M9", 61.998, 86.770], ["M9", 61.998, 111.860], ["M9", 61.998, 136.950], ["M9", 87.088, 11.500], ["M9", 87.088, 36.590], ["M9", 87.088, 61.680], ["M9", 87.088, 86.770], ["M9", 87.088, 111.860], ["M9", 87.088, 136.950], ["M9", 112.178, 11.500], ["M9", 112.178, 36.590], ["M9", 112.178, 61.680], ["M9", 112.178, 86.770], ["M9", 112.178, 111.860], ["M9", 112.178, 136.950], ["M9", 137.268, 11.500], ["M9", 137.268, 36.590], ["M9", 137.268, 61.680], ["M9", 137.268, 86.770], ["M9", 137.268, 111.860], ["M9", 137.268, 136.950], ["M9", 162.358, 11.500], ["M9", 162.358, 36.590], ["M9", 162.358, 61.680], ["M9", 162.358, 86.770], ["M9", 162.358, 111.860], ["M9", 162.358, 136.950], ["M9", 187.448, 11.500], ["M9", 187.448, 36.590], ["M9", 187.448, 61.680], ["M9", 187.448, 86.770], ["M9", 187.448, 111.860], ["M9", 187.448, 136.950], ["M9", 212.538, 11.500], ["M9", 212.538, 36.590], ["M9", 212.538, 61.680], ["M9", 212.538, 86.770], ["M9", 212.538, 111.860], ["M9", 212.538, 136.950]]
 
 # Power at SS over the sustained workload's whole run: release 2.2's sign-off 122.05 mW,
 # changed by the macro ports' enabled cycles (+0.087 mW), the 16 added gates (+0.008 mW)
