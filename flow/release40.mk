@@ -60,7 +60,43 @@ c40-design: $(C40_DESIGN)
 function-4.0: $(C40_DESIGN)
 	signoff run $(C40_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_4_0 -j 4
 
-.PHONY: c40-source c40-design function-4.0
+# The new runs, each seen to fail on release 2.2's RTL or on a broken copy of the derivative's
+# (the bank select tied to bank 0, the bypass compare without the bank bit). bank_updates and
+# bank_fill_race use at most four entries of a release 2.2 set, so they pass on release 2.2.
+C40_BROKEN := $(C40_SYNTH_BUILD)/broken
+C40_GEOMETRY_RUNS := cache_warm bank_victims bank_tag_errors bank_resets
+C40_TIED_RUNS := cache_warm bank_victims bank_tag_errors bank_resets bank_fill_race
+C40_CUT_RUNS := bank_updates
+
+check-new-runs-4.0: $(C40_DESIGN)
+	rm -rf $(C40_BROKEN)
+	@for copy in release_2_2 bank_tied bypass_cut; do mkdir -p $(C40_BROKEN)/$$copy/src; \
+		cp -r $(C40_SOURCE)/rtl $(C40_SOURCE)/tb $(C40_BROKEN)/$$copy/src/; \
+		sed 's#$(C40_SOURCE)/#$(C40_BROKEN)/'$$copy'/src/#' $(C40_DESIGN) > $(C40_BROKEN)/$$copy/src/design.json; done
+	rm -rf $(C40_BROKEN)/release_2_2/src/rtl
+	cp -r $(CG22_SOURCE)/rtl $(C40_BROKEN)/release_2_2/src/
+	patch -p1 -s -d $(C40_BROKEN)/bank_tied/src < tests/cases/cache_1024_bank_tied.patch
+	patch -p1 -s -d $(C40_BROKEN)/bypass_cut/src < tests/cases/cache_1024_bypass_cut.patch
+	@status=0; \
+	python3 scripts/failing_runs.py --design $(C40_BROKEN)/release_2_2/src/design.json --runs $(C40_GEOMETRY_RUNS) \
+		--work $(C40_BROKEN)/release_2_2 --out $(C40_BROKEN)/release_2_2/failures.txt --simulator "$(SIMULATE)" || status=1; \
+	python3 scripts/failing_runs.py --design $(C40_BROKEN)/bank_tied/src/design.json --runs $(C40_TIED_RUNS) \
+		--work $(C40_BROKEN)/bank_tied --out $(C40_BROKEN)/bank_tied/failures.txt --simulator "$(SIMULATE)" || status=1; \
+	python3 scripts/failing_runs.py --design $(C40_BROKEN)/bypass_cut/src/design.json --runs $(C40_CUT_RUNS) \
+		--work $(C40_BROKEN)/bypass_cut --out $(C40_BROKEN)/bypass_cut/failures.txt --simulator "$(SIMULATE)" || status=1; \
+	exit $$status
+
+# The two-pass run on release 2.2's RTL, where its second pass must take fills again
+c40-warm-2.2: $(C40_DESIGN)
+	rm -rf $(C40_BROKEN)/warm_2_2
+	@mkdir -p $(C40_BROKEN)/warm_2_2/src
+	cp -r $(CG22_SOURCE)/rtl $(C40_SOURCE)/tb $(C40_BROKEN)/warm_2_2/src/
+	sed 's#$(C40_SOURCE)/#$(C40_BROKEN)/warm_2_2/src/#' $(C40_DESIGN) > $(C40_BROKEN)/warm_2_2/src/design.json
+	python3 scripts/failing_runs.py --design $(C40_BROKEN)/warm_2_2/src/design.json --runs cache_warm \
+		--plusargs +allow_fills --passing --figure md_fills_warm --above 0 \
+		--work $(C40_BROKEN)/warm_2_2 --out $(C40_BROKEN)/warm_2_2/figures.txt --simulator "$(SIMULATE)"
+
+.PHONY: c40-source c40-design function-4.0 check-new-runs-4.0 c40-warm-2.2
 
 # --- synthesis and layout -----------------------------------------------------
 

@@ -3,11 +3,13 @@
 
 A run counts as failed only when the bench itself says BENCH FAIL. A run that
 passes, or that ends without a verdict (a build error, a crash, a time-out),
-fails this check.
+fails this check. With --passing the runs must pass instead and print the
+figure that --figure names above --above.
 """
 
 import argparse
 import json
+import re
 import shlex
 import sys
 from pathlib import Path
@@ -37,7 +39,13 @@ def main():
     parser.add_argument("--out", required=True, help="file that gets one line for each run")
     parser.add_argument("--simulator", help="simulator command, by default SIMULATE of tools/tools.mk")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for every run")
+    parser.add_argument("--passing", action="store_true", help="the runs must pass and print --figure")
+    parser.add_argument("--figure", help="with --passing, a FIGURE that each run must print")
+    parser.add_argument("--above", type=float, default=0.0, help="with --passing, the figure must exceed this")
     args = parser.parse_args()
+    if args.passing and not args.figure:
+        parser.error("--passing needs --figure")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -61,13 +69,26 @@ def main():
     for name in args.runs:
         log = work / f"{name}.log"
         command = simulator + ["-f", str(listing), "--top", design["bench"]["top"], "--seed", "1",
-                               f"+test={name}", f"+period_ns={period}"]
+                               f"+test={name}", *args.plusargs, f"+period_ns={period}"]
         try:
             _, text = run(command, log, args.timeout)
             state, line = verdict(text)
         except CheckError as error:
             state, line = "none", str(error)
-        if state == "fail":
+        if args.passing:
+            values = re.findall(rf"^\s*FIGURE {re.escape(args.figure)} (\S+)\s*$", text if state != "none" else "",
+                                re.MULTILINE)
+            try:
+                value = float(values[-1]) if values else None
+            except ValueError:
+                value = None
+            if state == "pass" and value is not None and value > args.above:
+                lines.append(f"{name}: passes with {args.figure} {values[-1]}")
+            else:
+                bad += 1
+                lines.append(f"{name}: {state}, {args.figure} {values[-1] if values else 'not printed'}, "
+                             f"needs a pass with more than {args.above:g}, see {log}")
+        elif state == "fail":
             lines.append(f"{name}: fails: {line}")
         elif state == "pass":
             bad += 1
@@ -78,7 +99,8 @@ def main():
         print(lines[-1])
 
     Path(args.out).write_text("".join(f"{line}\n" for line in lines))
-    print(f"failing_runs: {len(args.runs) - bad} of {len(args.runs)} runs fail as required, written to {args.out}")
+    print(f"failing_runs: {len(args.runs) - bad} of {len(args.runs)} runs "
+          f"{'pass' if args.passing else 'fail'} as required, written to {args.out}")
     return 1 if bad else 0
 
 
