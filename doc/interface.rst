@@ -397,8 +397,9 @@ Metadata port
        *i*. Bits 7:1 of each byte are ignored.
      - clk
 
-The block keeps a 4-way cache of 512 entries and writes it through. It
-sends a request in these cases, and in no other:
+The block keeps a 4-way cache of 512 entries (1,024 in revision 0x04, see
+`Revision 0x04`_) and writes it through. It sends a request in these cases,
+and in no other:
 
 * An update for every W op that misses, whatever its poison.
 * An update for every op that hits and changes the line's poison (a W op
@@ -716,7 +717,8 @@ All registers are 32 bits. The counters and the error capture live on
      - 0x0000_0000
      - Metadata cache lookups that found a bad tag word
 
-Addresses 0x034 to 0xFFF are unmapped. The reset value of ``ID`` is shown
+Addresses 0x034 to 0xFFF are unmapped (revision 0x04 maps 0x034, see
+`Revision 0x04`_). The reset value of ``ID`` is shown
 for ``LANES`` = 8, and that of ``STATUS`` with the ``clk`` domain running
 (``CLK_READY`` = 1).
 
@@ -793,7 +795,8 @@ Tag errors
 ~~~~~~~~~~
 
 The metadata cache holds a tag word for every way of each of its 128 sets
-(the set is ``LA[9:3]`` and the tag ``LA[33:10]``). The word is a shortened
+(the set is ``LA[9:3]`` and the tag ``LA[33:10]``, and in revision 0x04 256
+sets with the set ``LA[10:3]``). The word is a shortened
 Hsiao codeword ``{check[7:0], valid, tag[23:0]}``, with the tag in data bits
 0 to 23, the valid bit in data bit 24 and the check bits of
 ``check_bits()`` over those 25 bits. A way whose word fails its check never
