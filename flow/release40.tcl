@@ -9,10 +9,13 @@ set frozen_outline {}
 # (specification, "Floorplan of the derivative").
 set sram_channel 8.370
 # The 16 cache macros are two banks, in one row along the north edge, way by way with a
-# way's two banks side by side, from three write queue periods west of release 2.2's row
-# and with release 3.0's channels, so that the row ends 19 um from the east edge. Stacked
-# banks (flow/cache1024/stacked.tcl) were judged too (release record).
+# way's two banks side by side, from three write queue periods west of release 2.2's row.
+# Their pair period is nine M9 strap pitches (22.581 um, channels of 5.861 um), so every
+# back-to-back macro edge keeps release 2.2's place between two straps. At release 3.0's
+# 6.264 um a strap stood over the edge at x = 110.026 um, and six V7 pads of the macro
+# beside it were left between its M8 straps (18 M8 markers). Stacked banks
+# (flow/cache1024/stacked.tcl) were judged too (release record).
 set metadata_banks 2
 set metadata_rows {0.0,0.1,1.0,1.1,2.0,2.1,3.0,3.1}
 set metadata_row_shift -3
-set metadata_channel 6.264
+set metadata_channel 5.861
