@@ -2646,8 +2646,10 @@ section "Floorplan" (heights in steps of 2.16 um, the core one step inside
 the die at the south and north edges, widths in 0.054 um sites) the die is
 221.508 x 149.040 um (33,013.6 um², aspect 1.486), inside the limits' goal
 of 31,500 to 35,500 um². The floorplan script sizes it from the synthesized
-netlist, and the outline is fixed at the derivative's RTL freeze, from that
-commit's netlist.
+netlist. At the derivative's RTL freeze (commit f7bd51e) synthesis gave
+7,502.6 um² of cells, 7 um² under release 2.2's, so the bank select cost
+less than our estimate, and the outline was fixed at 220.644 x 149.040 um
+(32,884.8 um², aspect 1.480, 53.00%).
 
 Floorplan of the derivative
 ---------------------------
@@ -2672,17 +2674,22 @@ judge two arrangements at placement and global route:
   0.768 um pitch from 0 (VSS) and 0.384 um (VDD), would land 0.096 um off
   the gaps that the grid's macro straps take.
 * One row. All eight pairs in one row, way by way with the two banks of a
-  way side by side, from x = 18.09 um with channels of 6.264 um (release
-  3.0's), 183.9 um long, which leaves about 19 um to the east edge. At the
-  write queue's channels the row would be 200.7 um long and stop 2.7 um
-  from the east edge, in front of the host read pins.
+  way side by side, from x = 18.09 um, 180.6 um long with channels of
+  5.861 um, which leaves 21.9 um to the east edge. At the write queue's
+  channels the row would be 200.7 um long and stop 2.7 um from the east
+  edge, in front of the host read pins. The pair period is nine M9 strap
+  pitches (22.581 um), so every edge where two macros stand back to back
+  lies between two straps, as in release 2.2. The first layout had release
+  3.0's 6.264 um channels, and a strap over the edge at x = 110.026 um left
+  six of the macro's V7 pads between its M8 straps (18 markers).
 
-The M9 straps follow the write queue's row and cross every macro whatever
-its place, so both keep release 2.2's grid and bump array. The first keeps
-the loop compact (about 100 x 67 um) but leaves a band of 43.9 um between
-the rows. The second keeps a 77.5 um band the whole width of the die but
-spreads the loop over 184 um. The choice is recorded with its figures in
-the release record.
+The M9 straps follow the write queue's row and cross every macro, so both
+keep release 2.2's grid and bump array. The first keeps the loop compact
+(about 100 x 67 um) but leaves a band of 43.9 um between the rows. The
+second keeps a 77.5 um band the whole width of the die but spreads the
+loop over 181 um. We chose one row, at global route: stacked banks crowded
+the west band and missed the PHY's write-data budget by 34.7 ps, with
+three times the congested M6 edges (release record).
 
 Power
 -----

@@ -2,8 +2,8 @@
 # the grade's and release 2.2's files, read after them.
 
 # Floorplan
-# The outline follows the netlist until the derivative's RTL freeze.
-set frozen_outline {}
+# Fixed at the derivative's RTL freeze (commit f7bd51e), from that netlist's cells at 53%
+set frozen_outline {220.644 149.040}
 # The write queue's row keeps release 2.2's channels, so its pair period (25.09 um) and
 # with it the M9 straps, the bump array and the PHY's own sites stay release 2.2's
 # (specification, "Floorplan of the derivative").
