@@ -2691,6 +2691,65 @@ loop over 181 um. We chose one row, at global route: stacked banks crowded
 the west band and missed the PHY's write-data budget by 34.7 ps, with
 three times the congested M6 edges (release record).
 
+Pins
+----
+
+The pins keep release 2.2's sides, layers and order, spread over the
+derivative's edges by the floorplan script. The table below is written from
+the floorplan by ``make c40-pin-table`` (``views/release_4_0_pins.csv``), and
+the abstract is held to it.
+
+.. begin cache1024_pin_table
+
+.. list-table:: Signal pins of release 4.0, from its floorplan
+   :header-rows: 1
+   :widths: 30 8 8 20 20 14
+
+   * - Group
+     - Pins
+     - Edge
+     - Span (um)
+     - Pitch on each layer (um)
+     - Use of half the tracks
+   * - host write, persist status
+     - 573
+     - east
+     - y = 1.068 to 73.980
+     - M4 0.255, M6 0.256
+     - 43%
+   * - host read
+     - 555
+     - east
+     - y = 75.084 to 147.996
+     - M4 0.263, M6 0.264
+     - 42%
+   * - metadata
+     - 203
+     - north
+     - x = 93.660 to 208.380
+     - M5 0.568
+     - 17%
+   * - AHB, hclk, hresetn, test_mode, scan_en
+     - 97
+     - north
+     - x = 2.460 to 90.876
+     - M5 0.921
+     - 11%
+   * - scan chains
+     - 32
+     - north
+     - x = 5.392 to 215.248
+     - M7 6.770
+     - 2%
+   * - ref_clk, rst_n
+     - 2
+     - west
+     - y = 46.524 to 47.504
+     - M4 one pin, M6 one pin
+     - 11%
+
+.. end cache1024_pin_table
+
 Power
 -----
 

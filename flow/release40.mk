@@ -147,7 +147,8 @@ c40-loop-paths-final: c40-final
 # summary in the specification (section "1,024-entry metadata cache")
 c40-pin-table: c40-placed
 	python3 scripts/lef_pins.py table --def $(C40_BUILD)/kokopu_pfp.placed.def --release 4.0 --out $(C40_PINS)
-	python3 scripts/lef_pins.py summary --table $(C40_PINS) --release 4.0 --update doc/specification.rst
+	python3 scripts/lef_pins.py summary --table $(C40_PINS) --release 4.0 --update doc/specification.rst \
+		--block cache1024_pin_table
 
 .PHONY: c40-pin-table
 

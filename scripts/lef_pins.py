@@ -222,7 +222,8 @@ def main():
     spec = sub.add_parser("summary")
     spec.add_argument("--table", required=True, help="a release's pin table")
     spec.add_argument("--release", required=True)
-    spec.add_argument("--update", help="document whose compact_pin_table block is rewritten")
+    spec.add_argument("--update", help="document whose pin table block is rewritten")
+    spec.add_argument("--block", default="compact_pin_table", help="the block's name in that document")
     check = sub.add_parser("compare")
     check.add_argument("--lef", required=True)
     check.add_argument("--reference", required=True, help="a release's pin table")
@@ -236,7 +237,7 @@ def main():
             print(text)
             if args.update:
                 from rst_table import replace_block
-                replace_block(args.update, "compact_pin_table", text)
+                replace_block(args.update, args.block, text)
                 print(f"updated {args.update}")
             return 0
         if args.command == "table" and args.def_file:
