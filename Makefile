@@ -117,6 +117,9 @@ signoff-2.0: check-generated $(GRADE_DESIGN) grade-final
 check-release-2.2: cg22-final
 	python3 scripts/record_checksum.py --record runs/release_2_2.rst --file $(CG22_BUILD)/final/kokopu_pfp.def
 
+check-release-4.0: c40-final
+	python3 scripts/record_checksum.py --record runs/release_4_0.rst --file $(C40_BUILD)/final/kokopu_pfp.def
+
 check-release-3.0: cp30-final
 	python3 scripts/record_checksum.py --record runs/release_3_0.rst --file $(CP30_BUILD)/final/kokopu_pfp.def
 
@@ -176,10 +179,17 @@ signoff-1.0: check-generated final views
 # coverage and mutants, its power prediction, its flow through detailed
 # placement with the floorplan check, the placed netlist's equivalence with its
 # patched RTL, the sign-off's early checks on the placed layout, and the
-# four-state reset check with the SRAM gates; then the same flow, floorplan
-# check, equivalence and early checks on release 3.0's compact layout
+# four-state reset check with the SRAM gates; then release 4.0's bench,
+# coverage and mutants on its patched sources, its new runs against release
+# 2.2's RTL and the broken copies, its flow through detailed placement with the
+# floorplan check, equivalence and early checks. Release 3.0's layout is rebuilt
+# by make signoff-3.0 and its CI steps stay as make ci-3.0.
 ci: check-generated rebuilt test-python function-2.2 cg22-predict cg22-placed cg22-check_floorplan \
-	cg22-equivalence cg22-early cg22-reset-x cp30-placed cp30-check_floorplan cp30-equivalence cp30-early
+	cg22-equivalence cg22-early cg22-reset-x function-4.0 check-new-runs-4.0 c40-placed c40-check_floorplan \
+	c40-equivalence c40-early
+
+# what continuous integration ran for release 3.0 beside release 2.2's steps
+ci-3.0: cp30-placed cp30-check_floorplan cp30-equivalence cp30-early
 
 cg22-reset-x:
 	$(MAKE) --no-print-directory check-reset-x CHECK_LAYOUT=$(CG22_BUILD) CHECK_CONFIG=$(CG22_CONFIG)
@@ -200,4 +210,4 @@ check-bumps-1.2:
 	$(MAKE) --no-print-directory check-bumps CHECK_LAYOUT=$(ECO2_BUILD) CHECK_CONFIG=$(ECO2_CONFIG)
 
 .PHONY: check-generated rebuilt test-python function function-1.0 function-1.3 synth synth-units equivalence early model \
-	model-1.3 signoff signoff-2.1 signoff-2.0 cg22-reset-x ci-2.1 check-release-3.0 check-release-2.2 check-release-2.1 check-release-2.0 ci-2.0 signoff-1.3 check-release-1.3 release-1.3-pins signoff-1.2 signoff-1.1 signoff-1.0 ci ci-1.3 check-bumps-1.2
+	model-1.3 signoff signoff-2.1 signoff-2.0 cg22-reset-x ci-2.1 check-release-3.0 check-release-2.2 check-release-2.1 check-release-2.0 ci-2.0 signoff-1.3 check-release-1.3 release-1.3-pins signoff-1.2 signoff-1.1 signoff-1.0 ci ci-3.0 ci-1.3 check-bumps-1.2 check-release-4.0
