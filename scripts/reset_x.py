@@ -44,14 +44,19 @@ def main():
         code, log = run(simulator + ["-f", str(work / "files.f"), "--top", "reset_x_tb", "--seed", "1"],
                         work / "simulation.log", args.timeout)
         unknowns = [line[line.index("UNKNOWN ") + 8:] for line in log.splitlines() if "UNKNOWN " in line]
+        moves = [line[line.index("MOVES ") + 6:] for line in log.splitlines() if "MOVES " in line]
         errors = [line for line in log.splitlines() if re.match(r"\s*error\b", line, re.IGNORECASE)
                   or ": error:" in line.lower()]
         verdict = re.search(r"^RESET X (PASS|FAIL), (\d+) unknown values", log, re.MULTILINE)
         report("the simulation ran to its end", verdict is not None, f"exit {code}, see {work / 'simulation.log'}")
-        report("the simulator reported no other error", (code == 0 or unknowns)
-               and all("UNKNOWN " in line for line in errors), f"exit {code}, see {work / 'simulation.log'}")
-        report("every control output is 0 or 1 after its reset", verdict is not None and verdict[1] == "PASS"
-               and not unknowns, "; ".join(unknowns) or "no verdict")
+        report("the simulator reported no other error", (code == 0 or unknowns or moves)
+               and all("UNKNOWN " in line or "MOVES " in line for line in errors),
+               f"exit {code}, see {work / 'simulation.log'}")
+        report("every control output is 0 or 1 after its reset", verdict is not None and not unknowns
+               and (verdict[1] == "PASS" or moves), "; ".join(unknowns) or "no verdict")
+        if args.sram_gates:
+            report("no macro clock moves behind a closed gate", verdict is not None and verdict[1] == "PASS"
+                   and not moves, "; ".join(moves) or "no verdict")
     except (CheckError, OSError, KeyError, ValueError) as error:
         report("the check could run", False, str(error))
 

@@ -119,10 +119,26 @@ module reset_x_tb;
   int clk_cycle = 0;
 
 `ifdef RESET_X_SRAM_GATES
+  // A gate whose enable was low through the clock's low phase must leave its macro clock low
+  // at the next rising edge, so a gate held open (its test enable stuck at 1) shows too.
+  int unsigned moves = 0;
+  bit gate_closed[string];
+
   task automatic expect_gate_known(input string name, input logic enable, input logic macro_clk);
     if (clk_checking) begin
       expect_known({name, " enable"}, {31'b0, enable}, clk_cycle);
       expect_known({name, " macro clock"}, {31'b0, macro_clk}, clk_cycle);
+      if (ref_clk === 1'b0) begin
+        gate_closed[name] = (enable === 1'b0) && (scan_en === 1'b0);
+      end else if (gate_closed.exists(name) && gate_closed[name]) begin
+        #0.1;
+        if (macro_clk !== 1'b0) begin
+          moves++;
+          if (!reported.exists({name, " moves"}))
+            $error("MOVES %s macro clock in cycle %0d with its enable low", name, clk_cycle);
+          reported[{name, " moves"}] = 1'b1;
+        end
+      end
     end
   endtask
 
@@ -224,7 +240,12 @@ module reset_x_tb;
       check_clk_domain();
       check_hclk_domain();
     join
+`ifdef RESET_X_SRAM_GATES
+    $display("RESET X %s, %0d unknown values, %0d macro clocks moved behind a closed gate",
+             unknowns == 0 && moves == 0 ? "PASS" : "FAIL", unknowns, moves);
+`else
     $display("RESET X %s, %0d unknown values", unknowns == 0 ? "PASS" : "FAIL", unknowns);
+`endif
     $finish;
   end
 
