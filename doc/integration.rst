@@ -1294,3 +1294,69 @@ What is estimate
   write pins keep 32.9 ps of setup at SS with them. The PHY team is asked to
   confirm that these figures hold at 1.2 GHz.
 * The GDS, which holds no layout for the PHY or the SRAMs.
+
+The 1,024-entry derivative, release 4.0
+=======================================
+
+Release 4.0 is release 2.2 with a metadata cache of 1,024 entries, for a
+DIMM with twice the persistent capacity per buffer. Its ports, their widths,
+protocols and budgets, the clocks, resets and timing targets are release
+2.2's, but it does not drop into release 2.2's place: its outline, pin
+positions and bump sites are new, and its function differs at the registers
+and at ``md_req``. ``make signoff-4.0`` builds it and writes its views into
+``build/kokopu_pfp_1200_cache1024/views/``, with the same files as release
+2.2. The reasons behind the numbers are in the specification, section
+"1,024-entry metadata cache".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Same as release 2.2
+     - Differs from release 2.2
+   * - Ports
+     - every port, its width, protocol and budget
+     - what is seen at ``md_req``: fewer fills and other victims for a
+       working set over 512 entries (port interface document, section
+       "Revision 0x04")
+   * - Registers
+     - every register and field of revision 0x03
+     - ``ID`` 0x4B50_0408 (revision 0x04); ``MD_ENTRIES`` at 0x034 reads
+       0x0000_0400, where revision 0x03 answers ERROR
+   * - Outline
+     - 3:2, long side east-west, the PHY in the south-west corner at the
+       origin in ``R0`` with its 5 um halo
+     - 220.644 x 149.040 um (32,884.8 um²), core from y = 2.160 to 146.880 um
+   * - Signal pins
+     - edges, layers and order of every group
+     - every position, listed in ``views/release_4_0_pins.csv`` and summed
+       up in the specification's pin table; the abstract is held to it by
+       ``make check-lef-pins``
+   * - Macros
+     - the write queue's nine in release 2.2's places along the south edge
+     - 16 cache macros, two banks a way, in one row along the north edge
+       from x = 18.090 um
+   * - Supply grid and bumps
+     - M8 and M9 only, release 2.2's straps, array pitch (25.09 um), VDD
+       origin and VSS offset, keep-outs of 1 um around a 1.5 um pad at each
+       of the PHY's own sites
+     - 52 VDD and 50 VSS sites over the larger die, listed in the sign-off
+       configurations (``make check-bumps``)
+   * - PHY
+     - views, pin order, place, orientation, halo, and its six own supply
+       sites: VDD at (14.327, 21.000) and (39.417, 21.000) um, VSS at
+       (11.818, 11.500), (11.818, 36.590), (36.908, 11.500) and (36.908,
+       36.590) um
+     - none
+   * - Clock and scan
+     - one tree from ``u_phy/clk_out``, SRAM ports behind their gates (50
+       gated macro clocks), 16 chains (15 on ``clk``, one on ``hclk``)
+     - chains stitched anew, so the chip's scan patterns change
+   * - Spare cells
+     - the specification's table, 345 cells in 23 clusters
+     - places (``spare_cells.csv`` in the views)
+   * - Power
+     - 25 mW for the PHY, 1.8 mW for each SRAM
+     - 8 more macros: predicted 137.58 mW at SS over the workload, where
+       release 2.2 signed off at 122.05 mW
