@@ -1,0 +1,149 @@
+==================================================
+Release 4.0: the 1,024-entry metadata cache
+==================================================
+
+Release 4.0 is release 2.2's function with a metadata cache of 1,024
+entries in two banks of macros, 25 SRAMs in all (specification, section
+"1,024-entry metadata cache"). This record follows the work in the order it
+was done: the arrangements judged, the first layout, the closure, power and
+drop, our own checks and the release.
+
+Macro arrangements
+------------------
+
+Both arrangements of the specification were taken through global route with
+the derivative's first netlist (7,502.6 um² of cells, a die of 220.644 x
+149.040 um at 53.00%) at commit bd915a6, in build folders of their own
+(``make global_route`` with ``flow/cache1024/stacked.tcl`` or
+``flow/cache1024/one_row.tcl`` after ``flow/release40.tcl``). Setup is at SS
+and hold at FF with global-route parasitics after the stage's repairs. The
+loop's stages are ``flow/loop_paths.tcl`` on the database after the clock
+tree, with placement parasitics, at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Stacked banks
+     - One row
+     - Release 2.2
+   * - placement congestion report entries
+     - 4,279
+     - 1,622
+     - 1,090
+   * - global route, first routes' overflow (tracks)
+     - 75,427
+     - 54,034
+     - 46,224
+   * - global route, tracks over capacity after the passes
+     - 5,501 (5,357 on M6)
+     - 2,081 (1,826 on M6)
+     - 1,756 (1,557 on M6)
+   * - worst setup (ps)
+     - -34.7, ``u_drain.phy_data_q[399]`` to ``u_phy``
+     - +8.0, ``host_rd_ready`` to the return buffer
+     - -3.4 at this stage
+   * - worst hold (ps)
+     - +6.2
+     - +8.0
+     - +8.1
+   * - clock insertion, skew at SS (ps)
+     - 332.9, 60.6
+     - 321.1, 61.9
+     - 314.8, 57.4
+   * - loop: M1 read, M2 compare, M3 bypass (ps)
+     - 396.4, 75.7, 79.1
+     - 383.6, 99.8, 202.6
+     - 407.1, 70.9, 67.3 (final)
+   * - loop: worst read gate enable (ps)
+     - 79.9
+     - 40.3
+     - 69.0 (final)
+
+One row was chosen. Stacked banks put 67 um of macros at the north edge, so
+the band above the write queue is 43.9 um tall, and the placement picture
+shows the logic pushed west over the PHY and into the band's west end. Its
+M6, the layer that carries the buses east and west over the macros, had
+three times the congested edges of one row. The clock tree reached the
+drain's PHY output registers at 397.5 ps (latency at the register, with the
+PHY's 50 ps arc from ``ref_clk``), later than in any other arrangement,
+because the tree was balanced to the far bank's clock pins at the die's top
+edge, and the drain then missed the PHY's write-data budget by 34.7 ps. One
+row keeps a 77.5 um band the whole width of the die, which the picture shows
+evenly filled, and met every figure at global route. Its cost is the read
+gate enable of the row's west end (``g_way[0].g_bank[1].u_tag``), with 40.3
+ps against 79.9 ps stacked, and the spread of the M2 combine, which still
+keeps 99.8 ps.
+
+First full layout
+-----------------
+
+The first full layout (commit c0bdb2c, the one row with release 3.0's 6.264
+um channels) went from synthesis to GDS in one pass with ``make c40-final``.
+The flow's final timing at SS with its extraction met setup by 12.3 ps
+(``host_rd_ready`` into the return buffer's reservation count, the same
+path as release 2.2's worst) and hold at FF by 8.9 ps. The clock reached
+the farthest gated macro pin (``g_way[3].g_bank[1].u_data`` read clock) in
+310.6 ps at SS with 63.3 ps of skew. The sign-off run of that layout
+(``signoff run signoff/kokopu_pfp_1200_cache1024.toml``) passed every check
+but ``record``, which had no row yet: setup +19.9 ps at SS, hold +8.7 ps at
+FF, power 138.22 mW, static drop 1.58%, and its DRC and routing checks found
+no violation.
+
+The router did not close it: 18 markers were left, 12 minimum steps and 6
+minimum widths on M8, all on VDD at x = 110.119 to 110.373 um in rows 0.768
+um apart (y = 113.696 and 135.200 to 138.272 um)::
+
+    [WARNING DRT-9910] 18 violations are left after 5 rounds; this layout does not close.
+    Violations left: 12 Min Step on M8, 6 Min Width on M8.
+
+They sit at the back-to-back edge of two cache macros at x = 110.026 um,
+under an M9 strap (1.5 um wide at x = 109.669 um) that stood over that
+edge. The strap's stacks into the tag macro's VDD bars left V7 pads
+(``via7_8_345_96``) between the macro's M8 straps, where the grid's fill did
+not reach them. The cache row's pair period (22.984 um) is not a multiple of
+the M9 strap pitch (2.509 um from a VDD to the next VSS strap), so the row's
+back-to-back edges fall at every phase of the straps, and this one fell
+under a strap. Release 2.2's rows have a period of ten strap pitches, and
+every such edge lies between two straps.
+
+The fix is a pair period of nine strap pitches (22.581 um, channels of
+5.861 um, commit f7bd51e), which puts every back-to-back edge at release
+2.2's phase. The row is then 180.6 um long and ends 21.9 um from the east
+edge. That layout routed with no marker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (flow, final extraction)
+     - 6.264 um channels (c0bdb2c)
+     - 5.861 um channels (f7bd51e)
+   * - router markers
+     - 18 (M8)
+     - 0
+   * - setup at SS, worst path
+     - +12.3 ps, ``host_rd_ready``
+     - +17.2 ps, ``host_rd_ready``
+   * - hold at FF
+     - +8.9 ps
+     - +9.0 ps
+   * - clock insertion, skew at SS
+     - 310.6, 63.3 ps
+     - 312.5, 55.3 ps
+   * - clock insertion, skew at FF
+     - 191.4, 44.1 ps
+     - 190.1, 41.0 ps
+   * - loop at SS: M1 read, M2 compare, M3 bypass
+     - 375.5, 93.1, 204.6 ps
+     - 373.8, 157.4, 150.6 ps
+   * - loop at SS: worst read gate enable
+     - 66.8 ps (``miss_entry`` to ``g_way[0].g_bank[1].u_tag``)
+     - 54.4 ps (``u_op_queue.issue`` to ``g_way[3].g_bank[0].u_data``)
+
+The loop figures are ``flow/loop_paths.tcl`` on each final layout with its
+SPEF. The worst paths of the 5.861 um layout after the host read ready are
+the drain's PHY output registers into ``u_phy`` write data (+20.3 ps and
+up), the class that stacked banks failed.
+
