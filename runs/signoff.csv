@@ -51,6 +51,70 @@ kokopu_pfp_1200,synth_cells,39661
 kokopu_pfp_1200,timed_endpoints,75800
 kokopu_pfp_1200,wire_length_um,591833
 kokopu_pfp_1200,write_gbps_per_lane,9.6
+kokopu_pfp_1200_cache1024,bench_cycles,22505
+kokopu_pfp_1200_cache1024,bench_idle_reset_from_ns,175406
+kokopu_pfp_1200_cache1024,bench_idle_reset_to_ns,177073
+kokopu_pfp_1200_cache1024,bench_idle_traffic_from_ns,177986
+kokopu_pfp_1200_cache1024,bench_idle_traffic_to_ns,179654
+kokopu_pfp_1200_cache1024,bench_lanes,8
+kokopu_pfp_1200_cache1024,bench_md_entries,1024
+kokopu_pfp_1200_cache1024,bench_md_fills_warm,0
+kokopu_pfp_1200_cache1024,bench_mixed_lines_per_cycle,1
+kokopu_pfp_1200_cache1024,bench_power_from_ns,308.2
+kokopu_pfp_1200_cache1024,bench_power_to_ns,16150.8
+kokopu_pfp_1200_cache1024,bench_read_gbps,76.8
+kokopu_pfp_1200_cache1024,bench_read_latency_cycles,7
+kokopu_pfp_1200_cache1024,bench_stream_read_bound,0.32
+kokopu_pfp_1200_cache1024,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_1200_cache1024,bench_write_gbps,76.8
+kokopu_pfp_1200_cache1024,bench_write_latency_cycles,3
+kokopu_pfp_1200_cache1024,cell_area_um2,10481.9
+kokopu_pfp_1200_cache1024,core_area_um2,31931.6
+kokopu_pfp_1200_cache1024,die_area_um2,32884.8
+kokopu_pfp_1200_cache1024,excepted_endpoints,1544
+kokopu_pfp_1200_cache1024,exceptions,13
+kokopu_pfp_1200_cache1024,hold_slack_ns,0.008506
+kokopu_pfp_1200_cache1024,max_delays_ns,13.3333
+kokopu_pfp_1200_cache1024,period_ns,0.8333
+kokopu_pfp_1200_cache1024,power_mw,138.443
+kokopu_pfp_1200_cache1024,read_gbps_per_lane,9.6
+kokopu_pfp_1200_cache1024,setup_slack_ns,0.02183
+kokopu_pfp_1200_cache1024,synth_cells,39816
+kokopu_pfp_1200_cache1024,timed_endpoints,77456
+kokopu_pfp_1200_cache1024,wire_length_um,632166
+kokopu_pfp_1200_cache1024,write_gbps_per_lane,9.6
+kokopu_pfp_1200_cache1024_write_phase,bench_cycles,22505
+kokopu_pfp_1200_cache1024_write_phase,bench_idle_reset_from_ns,175406
+kokopu_pfp_1200_cache1024_write_phase,bench_idle_reset_to_ns,177073
+kokopu_pfp_1200_cache1024_write_phase,bench_idle_traffic_from_ns,177986
+kokopu_pfp_1200_cache1024_write_phase,bench_idle_traffic_to_ns,179654
+kokopu_pfp_1200_cache1024_write_phase,bench_lanes,8
+kokopu_pfp_1200_cache1024_write_phase,bench_md_entries,1024
+kokopu_pfp_1200_cache1024_write_phase,bench_md_fills_warm,0
+kokopu_pfp_1200_cache1024_write_phase,bench_mixed_lines_per_cycle,1
+kokopu_pfp_1200_cache1024_write_phase,bench_power_from_ns,308.2
+kokopu_pfp_1200_cache1024_write_phase,bench_power_to_ns,16150.8
+kokopu_pfp_1200_cache1024_write_phase,bench_read_gbps,76.8
+kokopu_pfp_1200_cache1024_write_phase,bench_read_latency_cycles,7
+kokopu_pfp_1200_cache1024_write_phase,bench_stream_read_bound,0.32
+kokopu_pfp_1200_cache1024_write_phase,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_1200_cache1024_write_phase,bench_write_gbps,76.8
+kokopu_pfp_1200_cache1024_write_phase,bench_write_latency_cycles,3
+kokopu_pfp_1200_cache1024_write_phase,cell_area_um2,10481.9
+kokopu_pfp_1200_cache1024_write_phase,core_area_um2,31931.6
+kokopu_pfp_1200_cache1024_write_phase,die_area_um2,32884.8
+kokopu_pfp_1200_cache1024_write_phase,excepted_endpoints,1544
+kokopu_pfp_1200_cache1024_write_phase,exceptions,13
+kokopu_pfp_1200_cache1024_write_phase,hold_slack_ns,0.008506
+kokopu_pfp_1200_cache1024_write_phase,max_delays_ns,13.3333
+kokopu_pfp_1200_cache1024_write_phase,period_ns,0.8333
+kokopu_pfp_1200_cache1024_write_phase,power_mw,183.073
+kokopu_pfp_1200_cache1024_write_phase,read_gbps_per_lane,9.6
+kokopu_pfp_1200_cache1024_write_phase,setup_slack_ns,0.02183
+kokopu_pfp_1200_cache1024_write_phase,synth_cells,39816
+kokopu_pfp_1200_cache1024_write_phase,timed_endpoints,77456
+kokopu_pfp_1200_cache1024_write_phase,wire_length_um,632166
+kokopu_pfp_1200_cache1024_write_phase,write_gbps_per_lane,9.6
 kokopu_pfp_1200_cg,bench_cycles,22505
 kokopu_pfp_1200_cg,bench_idle_reset_from_ns,175406
 kokopu_pfp_1200_cg,bench_idle_reset_to_ns,177073
