@@ -147,3 +147,175 @@ SPEF. The worst paths of the 5.861 um layout after the host read ready are
 the drain's PHY output registers into ``u_phy`` write data (+20.3 ps and
 up), the class that stacked banks failed.
 
+Function
+--------
+
+The RTL patch (``eco/cache_1024.patch``) and the bench patch
+(``eco/cache_1024_bench.patch``) were written side by side from the
+specification, the bench's without reading the RTL's. On the patched
+sources ``make function-4.0`` (the sign-off's lock, design, bench, coverage
+and mutants) passed: 16 bench items, line and branch coverage 99.4% and
+99.0%, mutants caught 90.0% of all and 90.0% of control (bars 85% and 70%).
+The bench prints ``md_entries`` 1024 and ``md_fills_warm`` 0, the limits'
+figures, and the workload's figures are release 2.2's (9.6 GB/s a lane,
+latency 3 and 7 cycles, 22,505 cycles).
+
+The new runs, each seen to fail (``make check-new-runs-4.0``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Run
+     - Fails on
+     - First failing line
+   * - ``cache_warm``
+     - release 2.2's RTL
+     - ``MD_ENTRIES`` answers ERROR, and the second pass takes 696 fills
+   * - ``bank_victims``
+     - release 2.2's RTL
+     - "md_req carried fill ...89 ... fill ...09, expected nothing"
+   * - ``bank_tag_errors``
+     - release 2.2's RTL
+     - "bank 0 lookups beside the bad word: TAG_ERRORS is 2, expected 0"
+   * - ``bank_resets``
+     - release 2.2's RTL
+     - "register 000 reads 4b500308 in the first access, expected 4b500408"
+   * - the four above and ``bank_fill_race``
+     - bank select tied to bank 0
+     - "a control output is unknown" (the other bank's words)
+   * - ``bank_updates``
+     - bypass compare without the bank bit
+     - "line 00070002b returned with poison 1, expected 0"
+
+``bank_updates`` and ``bank_fill_race`` use at most four entries of a
+release 2.2 set, so they pass on release 2.2's RTL. On release 2.2's RTL with
+``+allow_fills``, ``cache_warm`` passes and its second pass takes 696 fill
+requests, against 0 on the derivative (``make c40-warm-2.2``).
+
+Expectations of the existing runs that depend on the geometry, as the bench
+patch changes them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Release 2.2
+     - Release 4.0
+     - Why
+   * - ``ID``
+     - 0x4B50_0308
+     - 0x4B50_0408
+     - revision 0x04
+   * - unmapped address of the AHB run's ERROR checks
+     - 0x034
+     - 0x038
+     - ``MD_ENTRIES``
+   * - the bench's entries of one set
+     - ``{tag, LA[9:3]}``
+     - ``{tag, LA[10:3]}``
+     - keeps each run's sets whole
+   * - ``tag_errors``, another entry of the set
+     - +128
+     - +256
+     - +128 is the other bank
+   * - cycles, updates and fills of every other run
+     - as 2.2
+     - as 2.2
+     - the runs keep their sets
+
+Five mutants survive, 7, 10, 17, 92 and 95. Numbers 7, 92 and 95 are
+release 2.2's survivors (``out_present`` of the metadata port, ``~m3_error``
+and the counters' saturation), and 17 is release 2.2's survivor 16 on a
+bank's macro (a read enable stuck at 1 at ``ren_in`` behind its gate). No
+port-level run can tell these from the design, for the reasons in the
+release history. Number 10 is new: a write gate's test enable stuck at 1,
+which leaves the gate open and the macro's clock running while ``wen_in``
+stays low, so the macro writes nothing and the ports see no change. Our
+reset check now also requires a macro clock to stay low behind a closed
+gate, and it fails on a reduced design with one tag write gate held open
+that way (``tests/test_reset_x.py``). It passes on releases 2.2 and 4.0.
+
+Closure
+-------
+
+The layout needed no ECO. The changes by class, with the flow's figures at
+SS and FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Class
+     - Before
+     - After
+   * - macro arrangement
+     - stacked banks: setup -34.7 ps at global route (drain into the PHY),
+       5,501 tracks over capacity
+     - one row: +8.0 ps, 2,081 tracks
+   * - cache row period
+     - 6.264 um channels: 18 M8 markers at one back-to-back edge
+     - 5.861 um channels (nine strap pitches): 0 markers, setup +17.2 ps
+
+Sign-off
+--------
+
+On the work build of commit 99d0922, ``signoff run --record`` of both
+configurations gave SIGNOFF PASS (29 checks pass each; frozen, antenna,
+levels, faults and record N/A) and wrote their rows of
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Whole workload
+     - Write phase (308.2 to 5,000 ns)
+   * - power at SS
+     - 138.44 mW (prediction 137.58, goal 130.7 to 144.5)
+     - 183.07 mW
+   * - static drop VDD, VSS
+     - 1.58% (at ``u_phy``), 1.47%
+     - 1.80% (at ``u_write_queue.g_data[4]``), 1.54%
+   * - drop at the PHY's pins VDD, VSS (``make check-ir-phy``)
+     - 1.58%, 1.47%
+     - 1.58%, 1.46%
+   * - setup at SS, hold at FF
+     - +21.8 ps, +8.5 ps
+     - as whole
+   * - clock insertion, skew, SRAM pins behind gates (``make check-clock-tree``)
+     - 322.8 ps, 57.0 ps at SS; 196.3 ps, 43.4 ps at FF
+     - as whole
+   * - SLVT, starting utilization (``make check-cell-mix``)
+     - 5.77% of 58,257 cells, 53.00%
+     - as whole
+
+The sign-off's power is 0.6% over the prediction and 16.39 mW over release
+2.2's 122.05 mW. The prediction put 15.43 mW on the 8 macros' own figure and
+leakage and 0.10 mW on their clocks and gates, so the layout's cells and
+tree add about 0.9 mW. Over the write phase, where every write-queue port
+and one bank's read ports are clocked in nearly every cycle, the drop peaks
+at a write-queue macro as in release 2.2 (1.80% there), and the 16 cache
+macros at the north edge add no peak.
+
+Our own checks (``make checks-4.0`` on the work build) passed: scan shift
+of 17,566 flops, the reset check with the banked gates, clock tree, cell
+mix, latency 3 and 7 cycles, the drop at the PHY's pins in both windows,
+both configurations' bumps (the PHY's six own sites as in release 2.2),
+the abstract's pins against ``views/release_4_0_pins.csv``, the spare
+cells and the floorplan check (53.00%, 3:2 within 2%).
+
+Not run
+-------
+
+* No ATPG; the scan chains are stitched anew, so the chip's patterns
+  change.
+* Power and drop rest on the SRAM's typical-only view, like release 2.2's.
+* The Murphi pipeline model was not run again (specification, section
+  "1,024-entry metadata cache"), and no two-set model was written (design
+  review H4); the bench run ``bank_updates`` and its broken copy stand for
+  the bypass compare.
+* The bench was not run at 1.125 GHz.
+
