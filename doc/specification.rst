@@ -2617,9 +2617,11 @@ read gates stand beside clock pins 33.6 um farther from the logic than
 release 2.2's. The M1 path needs the most room for the select and the
 longer wires of 16 macros, and it has it.
 The one-bit-wider set compare sits beside the tag compare in M2, not on its
-worst path. The gate enable is the tightest new term, and if the layout
-shows it short, the bank term can be computed from the raw control word one
-gate earlier than ``md_issue_ready``, which arrives last.
+worst path. The gate enable is the tightest new term, so the RTL combines the bank
+term with the raw set first and takes ``md_issue_ready``, which arrives
+last, in the final gate. On the derivative's final layout the stages keep
+373.8 ps (M1 read), 157.4 ps (M2), 150.6 ps (M3) and 54.4 ps (the worst read
+gate enable) at SS, by the same script (``make c40-loop-paths-final``).
 
 Area budget
 -----------
