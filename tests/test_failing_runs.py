@@ -45,3 +45,26 @@ def test_a_missing_file_fails_the_check(tmp_path):
     assert result.returncode == 1
     assert "no_such_file.sv" in result.stderr
     assert text == ""
+
+
+def passing(tmp_path, *runs):
+    out = tmp_path / "figures.txt"
+    result = subprocess.run([sys.executable, str(SCRIPT), "--design", str(CASE / "design.json"), "--runs", *runs,
+                             "--plusargs", "+allow_fills", "--passing", "--figure", "md_fills_warm", "--above", "0",
+                             "--work", str(tmp_path / "work"), "--out", str(out), "--simulator", SIMULATOR],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result, out.read_text() if out.exists() else ""
+
+
+def test_a_passing_run_with_its_figure_passes(tmp_path):
+    result, text = passing(tmp_path, "figure_and_pass")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert text == "figure_and_pass: passes with md_fills_warm 696\n"
+
+
+def test_a_passing_run_without_its_figure_or_a_failing_run_fails(tmp_path):
+    result, text = passing(tmp_path, "runs_and_passes", "figure_but_fails")
+    assert result.returncode == 1
+    lines = text.splitlines()
+    assert lines[0].startswith("runs_and_passes: pass, md_fills_warm not printed")
+    assert lines[1].startswith("figure_but_fails: fail, md_fills_warm 696")

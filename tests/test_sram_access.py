@@ -106,3 +106,15 @@ def test_window_other_than_the_reference_fails(tmp_path):
     assert code == 1
     assert "FAIL the window span is the reference's" in text
     assert results["power"]["removed_mw"] == pytest.approx(50.5)
+
+
+def test_base_without_its_power_fails(tmp_path):
+    base = tmp_path / "base.json"
+    base.write_text(json.dumps({"ports": [], "inputs": {"window_ns": 6.0}}))
+    command = [sys.executable, str(ROOT / "scripts" / "sram_access.py"), "--log", str(CASES / "sram_access_workload.log"),
+               "--record", str(CASES / "sram_access_record.txt"), "--macro-lib", str(CASES / "sram_access_macro.lib"),
+               "--macro-cell", "small_regfile", "--gate-lib", str(CASES / "sram_access_gate.lib"),
+               "--gate-cell", "SMALL_ICG", "--span", "run", "--base", str(base)]
+    result = subprocess.run(command, capture_output=True, text=True, check=False, timeout=60)
+    assert result.returncode == 1
+    assert "FAIL the estimate could be made: --base needs --base-mw and --span run" in result.stdout

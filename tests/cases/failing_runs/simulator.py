@@ -7,6 +7,8 @@ if "crash" in name:
     print("%Error: build stopped")
     sys.exit(2)
 print(f"test {name} seed 1")
+if "figure" in name:
+    print("FIGURE md_fills_warm 696")
 if "pass" in name:
     print("BENCH PASS")
 else:
