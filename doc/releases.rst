@@ -2,17 +2,107 @@
 Kokopu-PFP release history
 ============================
 
-``kokopu_pfp`` has had eight releases, four at the specification's
+``kokopu_pfp`` has had nine releases, four at the specification's
 1.125 GHz (releases 1.0 to 1.3), three of the 1.2 GHz grade (releases 2.0
-to 2.2) and the grade's compact derivative (release 3.0). Each release is rebuilt from a clean checkout of its commit by
-its own make target, which runs the flow, writes the hand-off views, runs
-the sign-off command with the release's own configuration and then our own
-checks. Only the sign-off's verdict SIGNOFF PASS counts as signed off.
-Release 2.2 is the release to use, and release 3.0 is the same block for a
-chip with less room.
+to 2.2), the grade's compact derivative (release 3.0) and its derivative
+with a 1,024-entry metadata cache (release 4.0). Each release is rebuilt
+from a clean checkout of its commit by its own make target, which runs the
+flow, writes the hand-off views, runs the sign-off command with the
+release's own configuration and then our own checks. Only the sign-off's
+verdict SIGNOFF PASS counts as signed off. Release 2.2 is the release to
+use, release 3.0 is the same block for a chip with less room, and release
+4.0 is the block for a DIMM with twice the persistent capacity per buffer.
 
 Every figure below names its release, commit and corner, and the run
 record that holds the run.
+
+Release 4.0
+===========
+
+Release 4.0 is release 2.2's function with a metadata cache of 1,024
+entries, 4 ways of 256 sets, each way's tag and data store in two banks of
+one macro each, 25 SRAMs in all (specification, section "1,024-entry
+metadata cache"). The bank is ``LA[10]``, an op clocks the read ports of its
+own bank alone, the select sits in M1 and adds no cycle, and the tag word's
+freed bit holds the bank. Revision 0x04 reads ``ID`` 0x4B50_0408 and adds
+``MD_ENTRIES`` at 0x034 (port interface document, section "Revision
+0x04"). The change is ``eco/cache_1024.patch`` after release 2.2's three
+patches, and the bench's is ``eco/cache_1024_bench.patch`` with six new
+runs. The review of the plan is design review H1 to H7.
+
+The layout is new, in a 3:2 die of 220.644 x 149.040 um (32,884.8 um²,
+53.00% at RTL freeze, commit f7bd51e). The write queue keeps release 2.2's
+places, so the M9 straps, the bump array's pitch, origin and offset, and the
+PHY's six own sites are release 2.2's. The 16 cache macros stand in one row
+along the north edge at nine strap pitches a pair, chosen over stacked
+banks at global route (``runs/release_4_0.rst``). Power is signed off
+against its prediction from the RTL's access counts (137.58 mW), and the
+drop over the whole workload and over its write phase, in two
+configurations that must both pass.
+
+Release 4.0 is commit da1c2af and is signed off at SS at 1.2 GHz in both
+configurations. On a clean checkout of that commit, ``make signoff-4.0``
+applied the patches, synthesized the derivative, built its layout to GDS,
+wrote its hand-off views, ran the sign-off with
+``signoff/kokopu_pfp_1200_cache1024.toml`` (the whole workload) and with
+``signoff/kokopu_pfp_1200_cache1024_write_phase.toml`` (the write phase
+alone) and then our own checks, in 53 minutes. Both verdicts were SIGNOFF
+PASS, with 30 checks passing and four reading N/A with their reasons, and
+every own check passed. ``signoff run`` of both configurations with
+``--release`` on the same build also gave SIGNOFF PASS with nothing left out
+(23 and 21 minutes, run at once). The runs are recorded in
+``runs/release_4_0.rst``, and its final DEF rebuilds byte for byte (``make
+check-release-4.0``).
+
+.. list-table:: Release 4.0 against the grade's targets (work build of commit 99d0922, the sign-off's
+   figures at the corner named)
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Target
+     - Limit
+     - Release 4.0
+   * - Die area, shape, starting utilization
+     - 31,500 to 35,500 um², 3:2, 53%
+     - 32,884.8 um² (220.644 x 149.040 um), aspect 1.480, 53.00%
+   * - Entries, warm fills of the two-pass run
+     - 1,024, 0
+     - 1,024 (``MD_ENTRIES``), 0 (release 2.2: 696)
+   * - Setup of ``clk`` at 833.3 ps (worst mode)
+     - slack 0 or more
+     - +21.8 ps at SS
+   * - Hold (worst mode)
+     - slack 0 or more
+     - +8.5 ps at FF
+   * - Clock insertion and skew over every ``clk`` sink, SRAM pins behind
+       their gates counted
+     - 350 ps, 80 ps
+     - 322.8 ps and 57.0 ps at SS, 196.3 ps and 43.4 ps at FF
+       (``make check-clock-tree``)
+   * - Port budgets and PHY pin timing, ``hclk``, scan shift
+     - met
+     - met in ``func`` and ``shift`` at SS, TT and FF
+   * - Static drop, whole workload
+     - 2% a rail at SS
+     - 1.58% VDD, 1.47% VSS; the PHY's pins 1.58%, 1.47%
+   * - Static drop, write phase (308.2 to 5,000 ns)
+     - 2% a rail at SS
+     - 1.80% VDD, 1.54% VSS; the PHY's pins 1.58%, 1.46%
+   * - Power over the whole workload at SS
+     - 130.7 to 144.5 mW (the prediction, 137.58 mW, within 5%)
+     - 138.44 mW; 183.07 mW over the write phase
+   * - SLVT share
+     - 25% or less
+     - 5.77% of 58,257 cells
+   * - Line rate and latency
+     - 9.504 GB/s a lane, 7 cycles
+     - 9.6 GB/s a lane at 8 lanes, 3 and 7 cycles (RTL simulation)
+   * - Router markers, DRC, LVS, equivalence
+     - none, pass
+     - 0, pass, pass, pass
+   * - Coverage and mutants
+     - 90%; 85% and 70%
+     - 99.4% and 99.0%; 90.0% and 90.0%
 
 Release 3.0
 ===========
@@ -291,7 +381,9 @@ Which release to use
 
 Release 2.2 is the release to use. Release 3.0 is for a chip that needs the
 block in less room (77.1% of the grade's area) and can take new pins, bump
-sites and PHY sites. Release 2.1 is for a chip that keeps its
+sites and PHY sites. Release 4.0 is for a DIMM that needs 1,024 entries of
+poison cache and can take its larger outline, new pins and bump sites and
+revision 0x04's register; its PHY sites are release 2.2's. Release 2.1 is for a chip that keeps its
 SRAM clocks ungated, release 2.0 for a chip that keeps revision 0x02 at
 1.2 GHz, release 1.3 for a chip at 1.125 GHz, and release 1.2 for a chip
 that keeps revision 0x01 (``make signoff-1.2``). Release 1.1 is not signed
@@ -636,6 +728,18 @@ records of each release (``runs/release_2_2.rst``, ``runs/release_2_1.rst``,
 ``runs/release_2_0.rst``, ``runs/release_1_3.rst`` and
 ``runs/release_1_2.rst``) and in the tables of the design review.
 
+Open in release 4.0
+-------------------
+
+The macro model's typical-only view carries the power and drop figures, as
+for release 2.2, and the drop over the write phase is 1.80% on VDD at a
+write-queue macro. No ATPG is run and the scan chains are new. The pipeline
+model was not run again for the banks, and the bypass compare rests on the
+bench run ``bank_updates`` with its broken copy (design review H4). Mutant
+10 (a write gate's test enable stuck at 1) survives the sign-off's benches
+and is caught by our reset check on a reduced design only. The open items
+of release 2.2 hold for release 4.0 as well.
+
 Open in release 3.0
 -------------------
 
@@ -758,6 +862,11 @@ sign-off's proof did not decide them. The other two (``~m3_error`` stuck at
 1, and the saturation of the error counters) cannot be reached from the
 ports. Our own runs ``east_word`` and ``counter_saturation`` reach inside
 the block and catch them, but the sign-off counts port-level benches only.
+Release 4.0's draw has five survivors: those four (the read enable on a
+bank's data macro) and a write gate's test enable stuck at 1, which keeps
+the gate open with the macro's write enable low and changes nothing at the
+ports. Our reset check holds every macro clock low behind a closed gate and
+fails on a reduced design with that fault (``runs/release_4_0.rst``).
 
 Known weaknesses
 ----------------
@@ -782,6 +891,9 @@ Hand-off views
 views of release 2.2 into ``build/kokopu_pfp_1200_cg/views/`` and checks
 them. The other releases have their own targets:
 
+* ``make c40-views`` writes release 4.0's views into
+  ``build/kokopu_pfp_1200_cache1024/views/``, and ``make cp30-views``
+  release 3.0's into ``build/kokopu_pfp_1200_compact/views/``.
 * ``make eco21-views`` writes release 2.1's views into
   ``build/kokopu_pfp_1200_eco/views/``, with the spare-cell list marking the
   four spares used.
@@ -827,20 +939,28 @@ then works on release 2.2:
    sign-off on the placed DEF.
 #. It runs the four-state reset check with the SRAM gates (``make
    cg22-reset-x``).
-#. It runs release 3.0's layout, the compact derivative, through detailed
-   placement on release 2.2's netlist, with the floorplan check (die area
-   under the limits' goal, starting utilization reported, 3:2 shape, pin
-   sides and every pin against ``views/release_3_0_pins.csv``, keep-outs,
-   macro orientation, routing layers, chains), the proof of the placed
-   netlist against the patched RTL, and the early sign-off
-   (``make cp30-placed``, ``cp30-check_floorplan``, ``cp30-equivalence``,
-   ``cp30-early``).
+#. It applies release 4.0's RTL and bench patches on release 2.2's copy and
+   runs the bench, coverage and mutants through the sign-off command
+   (``make function-4.0``), then the new runs on release 2.2's RTL and on the
+   two broken copies, each of which must fail (``make check-new-runs-4.0``).
+#. It synthesizes release 4.0 and runs its layout through detailed
+   placement with the floorplan check (53% and 3:2, pin sides and every pin
+   against ``views/release_4_0_pins.csv``, keep-outs, the cache row,
+   routing layers, chains), the proof of the placed netlist against the
+   patched RTL, and the early sign-off (``make c40-placed``,
+   ``c40-check_floorplan``, ``c40-equivalence``, ``c40-early``).
 
 The flow's stages stop on a constraint that matches nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply.
 
 What CI ran for earlier releases and no longer runs stays in make targets of
 their own:
+
+* ``make ci-3.0`` runs release 3.0's layout through detailed placement on
+  release 2.2's netlist with its floorplan check, the proof of the placed
+  netlist and the early sign-off. It left CI to keep CI within 20 minutes
+  when release 4.0 came in, and ``make signoff-3.0`` still rebuilds the
+  whole release.
 
 * ``make ci-2.1`` runs release 2.1's bench, coverage and mutants, its new
   runs on release 2.0's RTL, release 2.0's placement, floorplan check,
@@ -874,6 +994,34 @@ Make targets
        (``check-power``)
    * - ``make ci``
      - what CI runs, as described above
+   * - ``make signoff-4.0``
+     - release 4.0 from a clean checkout: release 2.2's copy with the two
+       patches of release 4.0, its synthesis, its layout
+       (``make c40-final``), its views, the whole sign-off run with
+       ``signoff/kokopu_pfp_1200_cache1024.toml`` and with
+       ``signoff/kokopu_pfp_1200_cache1024_write_phase.toml``, and
+       ``make checks-4.0``
+   * - ``make checks-4.0``
+     - our own checks on release 4.0's layout: scan shift, reset with the
+       banked SRAM gates, clock tree, cell mix at 53%, latency, the drop at
+       the PHY's pins in both windows, bumps of both configurations,
+       abstract pins against release 4.0's table, spares, and the floorplan
+       check
+   * - ``make c40-<stage>``, ``c40-views``, ``c40-paths``, ``c40-tables``,
+       ``c40-equivalence``, ``c40-early``, ``c40-loop-paths``,
+       ``c40-loop-paths-final``
+     - the flow, views, reports, proof, early sign-off and the metadata
+       loop's paths of release 4.0; ``C40_CANDIDATE=flow/cache1024/stacked.tcl
+       C40_BUILD=...`` takes another macro arrangement into a build folder
+       of its own
+   * - ``make c40-source``, ``c40-design``, ``function-4.0``,
+       ``check-new-runs-4.0``, ``c40-warm-2.2``
+     - release 4.0's patched copy, its design file, its bench, coverage and
+       mutants, its new runs on release 2.2's RTL and the broken copies, and
+       the two-pass run on release 2.2's RTL
+   * - ``make c40-predict``, ``c40-pin-table``, ``check-release-4.0``
+     - the power prediction, the pin table from the floorplan, and the final
+       DEF against the checksum of the record
    * - ``make signoff-3.0``
      - release 3.0 from a clean checkout: release 2.2's synthesis, the
        compact layout (``make cp30-final``), its views, the whole sign-off

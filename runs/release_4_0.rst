@@ -319,3 +319,41 @@ Not run
   the bypass compare.
 * The bench was not run at 1.125 GHz.
 
+Release
+-------
+
+Release 4.0 is commit da1c2af. On a clean clone of it beside the lock
+folder (``signoff lock``: LOCK PASS), ``make signoff-4.0`` applied the
+patches, synthesized the derivative, built its layout to GDS, wrote its
+views, ran the sign-off with ``signoff/kokopu_pfp_1200_cache1024.toml`` and
+with ``signoff/kokopu_pfp_1200_cache1024_write_phase.toml``, and then our
+own checks, in 53 minutes. Both verdicts were SIGNOFF PASS, with 30 checks
+passing and frozen, antenna, levels and faults N/A with their reasons, and
+``checks passed``. The figures are those of the work build above: setup
++21.8 ps at SS, hold +8.5 ps at FF, power 138.44 mW and 183.07 mW over the
+write phase, ``md_entries`` 1024 and ``md_fills_warm`` 0, clock insertion
+322.8 ps and skew 57.0 ps at SS, SLVT 5.77%, starting utilization 53.00%,
+and at the PHY's pins 1.58% and 1.47% over the whole run and 1.58% and 1.46%
+over the write phase.
+
+Then ``signoff run`` of both configurations with ``--release`` on the same
+build, run at once, gave SIGNOFF PASS with 30 checks passing, the same four
+N/A and nothing left out (``not_run`` empty), in 23 and 21 minutes.
+
+The final DEF of release 4.0,
+``build/kokopu_pfp_1200_cache1024/final/kokopu_pfp.def``, has the sha256
+checksum
+``34d30d52adced7bd0a097ae21d4edef2058aa505d527648b965c7942333826be``, in the
+release build and in the work build alike (``make check-release-4.0``).
+
+The older releases after the last change to the scripts they share: on a
+clean clone of commit da1c2af, ``make signoff`` built release 2.2 and gave
+SIGNOFF PASS with 30 checks passing and every own check passing (46
+minutes), and ``make check-release-2.2`` then matched the checksum of
+``runs/release_2_2.rst``. On the work build, ``make check-release-3.0``,
+``check-release-2.1``, ``check-release-2.0`` and ``check-release-1.3`` passed
+after the flow scripts' last change (the floorplan script at commit bd915a6), the last one
+with release 1.3's LEF pins.
+
+``.ci/run`` on a clean clone of commit 3922ceb with an empty HOME, with both
+release runs going on the machine, took 18.2 minutes.

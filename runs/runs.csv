@@ -48,3 +48,8 @@ cp30_grid_trials,2026-12-23,171b3fa,signoff,,,,,,,,--only power ir of both windo
 cp30_record,2026-12-23,a49de38,signoff,17.8,0,6.8,0,0,10306,83.2,signoff --record of both configurations on release 3.0's work build: SIGNOFF PASS (29 checks pass each; frozen antenna levels faults record N/A); power 122.31 mW (goal at most 124.49) and 166.85 mW over the write phase; drop 1.13/1.53% and 1.69/1.62% (VDD/VSS)
 release_3_0,2026-12-23,20ab015,signoff,17.8,0,6.8,0,0,10306,83.2,make signoff-3.0 from a clean checkout (compact layout to GDS; views; both configurations): SIGNOFF PASS twice (30 checks pass; 4 N/A with reasons); own checks pass; 48.6 min; then signoff --release of both configurations: SIGNOFF PASS with nothing left out (24.8 and 25.5 min)
 release_2_2_after_3_0,2026-12-23,20ab015,signoff,21.1,0,8.6,0,0,10345,64.1,make signoff (release 2.2) from a clean checkout after release 3.0's changes to the shared scripts: SIGNOFF PASS (30 checks pass); own checks pass; final DEF checksum as recorded; 47.6 min
+c40_arrangements,2026-12-23,bd915a6,global_route,8.0,0,8.0,2081,,,59,stacked banks and one row at global route on release 4.0's first netlist (runs/release_4_0.rst): stacked -34.7 ps setup (drain into the PHY) with 5501 tracks over capacity; one row +8.0 ps with 2081; one row taken
+c40_first_layout,2026-12-23,c0bdb2c,signoff,19.9,0,8.7,0,18,10391,,first full layout (cache channels 6.264 um): signoff passed every check but record (no row yet); power 138.22 mW; drop 1.58%; the router left 18 M8 markers at one back-to-back macro edge under an M9 strap
+c40_record,2026-12-23,99d0922,signoff,21.8,0,8.5,0,0,10482,62.9,signoff --record of both configurations on release 4.0's work build (cache pair period of nine strap pitches): SIGNOFF PASS (29 checks pass each; frozen antenna levels faults record N/A); power 138.44 mW (prediction 137.58) and 183.07 mW over the write phase; drop 1.58/1.47% and 1.80/1.54% (VDD/VSS)
+release_4_0,2026-12-23,da1c2af,signoff,21.8,0,8.5,0,0,10482,62.9,make signoff-4.0 from a clean checkout (synthesis; layout to GDS; views; both configurations; own checks): SIGNOFF PASS twice (30 checks pass; 4 N/A with reasons); own checks pass; 53 min
+release_2_2_after_4_0,2026-12-23,da1c2af,signoff,21.1,0,8.6,0,0,10345,64.1,make signoff (release 2.2) from a clean checkout after release 4.0's changes to the shared scripts: SIGNOFF PASS (30 checks pass); own checks pass; final DEF checksum as recorded; 46 min
