@@ -200,3 +200,17 @@ checks-4.0:
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(C40_BUILD) CHECK_CONFIG=$(C40_CONFIG)
 
 .PHONY: c40-views c40-paths c40-tables signoff-4.0 checks-4.0
+
+# The SRAM ports' enable paths on release 4.0 in both modes, as for release 2.2
+$(C40_BUILD)/reports/gate_paths.tsv: flow/gate_paths.tcl $(C40_BUILD)/final/kokopu_pfp.spef
+	@mkdir -p $(@D)
+	$(C40_VARS_ENV) GATE_LAYOUT=$(C40_BUILD) GATE_REPORT=$@ $(PNR) flow/gate_paths.tcl > $(C40_BUILD)/logs/gate_paths.log 2>&1 || \
+		{ tail -n 30 $(C40_BUILD)/logs/gate_paths.log; exit 1; }
+
+$(C40_BUILD)/reports/gate_paths_shift.tsv: flow/gate_paths.tcl $(C40_BUILD)/final/kokopu_pfp.spef
+	@mkdir -p $(@D)
+	$(C40_VARS_ENV) FLOW_SDC=constraints/shift.sdc GATE_LAYOUT=$(C40_BUILD) GATE_REPORT=$@ $(PNR) flow/gate_paths.tcl \
+		> $(C40_BUILD)/logs/gate_paths_shift.log 2>&1 || { tail -n 30 $(C40_BUILD)/logs/gate_paths_shift.log; exit 1; }
+
+c40-gate-paths: $(C40_BUILD)/reports/gate_paths.tsv $(C40_BUILD)/reports/gate_paths_shift.tsv
+.PHONY: c40-gate-paths

@@ -307,6 +307,32 @@ both configurations' bumps (the PHY's six own sites as in release 2.2),
 the abstract's pins against ``views/release_4_0_pins.csv``, the spare
 cells and the floorplan check (53.00%, 3:2 within 2%).
 
+Enable paths of the gates
+-------------------------
+
+``make c40-gate-paths`` reports, on the final layout with its SPEF, the worst
+setup at SS and hold at FF into each of the 50 gates' enables, in both
+modes, as release 2.2's record does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mode
+     - Worst setup at SS
+     - Worst hold at FF
+   * - ``func`` (833.3 ps)
+     - 54.4 ps, the read gate of ``g_way[3].g_bank[0].u_data``
+     - 71.1 ps, the write gate of ``u_write_queue.g_data[7]``
+   * - ``shift`` (10 ns)
+     - 9,221.1 ps, the same gate
+     - 71.1 ps, the same gate
+
+The gates' clock pins see the clock between 234.4 and 249.7 ps at SS, and
+the macro pins behind them at most 312.5 ps. The tightest enable is a cache
+read gate, as in release 2.2 (69.0 ps there), and it keeps more than the
+29 ps that the specification budgets.
+
 Not run
 -------
 
