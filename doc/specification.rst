@@ -2786,6 +2786,42 @@ The bank select, the wider compares and ``MD_ENTRIES`` add about 60 um² of
 cells, whose power the 5% covers with the new clock tree. The derivative's
 configuration holds ``power_mw`` between 130.7 and 144.5 mW.
 
+Tests
+-----
+
+The bench patch (``eco/cache_1024_bench.patch``) moves the bench's reference
+to the new set and tag, ``ID`` and ``MD_ENTRIES``, and adds six runs to the
+existing twelve entries. Each is seen to fail on release 2.2's RTL or on a
+broken copy of the derivative's (``make check-new-runs-4.0``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it checks
+   * - ``cache_warm``
+     - From a ``clk`` reset, two read passes over 1,024 consecutive entries
+       aligned to 1,024: ``FIGURE md_entries`` from ``MD_ENTRIES`` and
+       ``FIGURE md_fills_warm``, the fills of the second pass, which the
+       limits hold at 1,024 and 0.
+   * - ``bank_updates``
+     - Back-to-back updates to one entry in each bank, across EA 0x7F to
+       0x80, and alternating between EA 0x05 and 0x85 in one way.
+   * - ``bank_fill_race``
+     - A fill returning while an update to its set is in flight, in both
+       banks.
+   * - ``bank_victims``
+     - The victim rule with one bank's four ways valid and the other's
+       invalid, then both full.
+   * - ``bank_tag_errors``
+     - A bad tag word and an injection in bank 1, counted and repaired as
+       the port interface document says, with bank 0 lookups not counting.
+   * - ``bank_resets``
+     - Each reset alone in traffic over both banks, ``ID`` and
+       ``MD_ENTRIES`` in the first access after it, and the clear of both
+       banks.
+
 The formal model
 ----------------
 
