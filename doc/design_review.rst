@@ -1432,8 +1432,11 @@ written.
        arrangement judged is one row with channels of 6.264 um (release
        3.0's), 183.9 um long from x = 18.09 um, which leaves about 19 um to
        the east edge. The M9 straps follow the write queue's row and cross
-       every macro of a row at any period, so the grid and the bump array
-       stay release 2.2's.
+       every macro of a row, so the grid and the bump array stay release
+       2.2's. One row was chosen at global route; after the first layout
+       its channels became 5.861 um (nine strap pitches a pair, 21.9 um to
+       the east edge), because a strap over a back-to-back edge left M8
+       markers (release record).
      - The floorplan check (53%, pin sides, macro places). The arrangements
        at global route in the release record.
    * - H2
