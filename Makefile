@@ -182,13 +182,13 @@ signoff-1.0: check-generated final views
 # four-state reset check with the SRAM gates; then release 4.0's bench,
 # coverage and mutants on its patched sources, its new runs against release
 # 2.2's RTL and the broken copies, its flow through detailed placement with the
-# floorplan check, equivalence and early checks. Release 3.0's layout is rebuilt
-# by make signoff-3.0 and its CI steps stay as make ci-3.0.
+# floorplan check, equivalence and early checks; then the same flow, floorplan
+# check, equivalence and early checks on release 3.0's compact layout
 ci: check-generated rebuilt test-python function-2.2 cg22-predict cg22-placed cg22-check_floorplan \
 	cg22-equivalence cg22-early cg22-reset-x function-4.0 check-new-runs-4.0 c40-placed c40-check_floorplan \
-	c40-equivalence c40-early
+	c40-equivalence c40-early ci-3.0
 
-# what continuous integration ran for release 3.0 beside release 2.2's steps
+# release 3.0's steps of continuous integration
 ci-3.0: cp30-placed cp30-check_floorplan cp30-equivalence cp30-early
 
 cg22-reset-x:

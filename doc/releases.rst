@@ -949,6 +949,14 @@ then works on release 2.2:
    routing layers, chains), the proof of the placed netlist against the
    patched RTL, and the early sign-off (``make c40-placed``,
    ``c40-check_floorplan``, ``c40-equivalence``, ``c40-early``).
+#. It runs release 3.0's layout, the compact derivative, through detailed
+   placement on release 2.2's netlist, with the floorplan check (die area
+   under the limits' goal, starting utilization reported, 3:2 shape, pin
+   sides and every pin against ``views/release_3_0_pins.csv``, keep-outs,
+   macro orientation, routing layers, chains), the proof of the placed
+   netlist against the patched RTL, and the early sign-off (``make ci-3.0``:
+   ``cp30-placed``, ``cp30-check_floorplan``, ``cp30-equivalence``,
+   ``cp30-early``).
 
 The flow's stages stop on a constraint that matches nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply.
@@ -956,11 +964,6 @@ unconstrained endpoint, an illegal macro or an unconnected supply.
 What CI ran for earlier releases and no longer runs stays in make targets of
 their own:
 
-* ``make ci-3.0`` runs release 3.0's layout through detailed placement on
-  release 2.2's netlist with its floorplan check, the proof of the placed
-  netlist and the early sign-off. It left CI to keep CI within 20 minutes
-  when release 4.0 came in, and ``make signoff-3.0`` still rebuilds the
-  whole release.
 
 * ``make ci-2.1`` runs release 2.1's bench, coverage and mutants, its new
   runs on release 2.0's RTL, release 2.0's placement, floorplan check,

@@ -118,8 +118,9 @@ runs the Python tests, then release 2.2's bench, power prediction, layout throug
 detailed placement, equivalence, early sign-off and reset check, and release
 4.0's bench, coverage and mutants, its new runs against release 2.2 and two
 broken copies, and its layout through detailed placement with its floorplan
-check, equivalence and early sign-off. Release 3.0's layout left CI to keep it
-within 20 minutes (`make ci-3.0` runs those steps). `make signoff` rebuilds
+check, equivalence and early sign-off, and release 3.0's layout through
+detailed placement with its floorplan check, equivalence and early sign-off.
+`make signoff` rebuilds
 release 2.2 from a clean checkout and signs it off, and `make signoff-3.0` and
 `make signoff-4.0` do the same for releases 3.0 and 4.0 with both of their
 configurations. Every make target,
