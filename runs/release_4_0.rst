@@ -381,5 +381,7 @@ minutes), and ``make check-release-2.2`` then matched the checksum of
 after the flow scripts' last change (the floorplan script at commit bd915a6), the last one
 with release 1.3's LEF pins.
 
-``.ci/run`` on a clean clone of commit 3922ceb with an empty HOME, with both
-release runs going on the machine, took 18.2 minutes.
+``.ci/run`` on a clean clone with an empty HOME: 18.2 minutes at commit
+3922ceb with both release runs going on the machine and without release
+3.0's layout steps, 12.2 minutes alone at commit b4a293a, and 14.9 minutes
+alone at commit 2ccbca5 with release 3.0's steps back in, all with exit 0.
