@@ -292,8 +292,9 @@ levels, faults and record N/A) and wrote their rows of
      - 5.77% of 58,257 cells, 53.00%
      - as whole
 
-The sign-off's power is 0.6% over the prediction and 16.39 mW over release
-2.2's 122.05 mW. The prediction put 15.43 mW on the 8 macros' own figure and
+The prediction (``make c40-predict``) was computed after the two
+arrangements' global routes and before any layout's power was read. The
+sign-off's power is 0.6% over it and 16.39 mW over release 2.2's 122.05 mW. The prediction put 15.43 mW on the 8 macros' own figure and
 leakage and 0.10 mW on their clocks and gates, so the layout's cells and
 tree add about 0.9 mW. Over the write phase, where every write-queue port
 and one bank's read ports are clocked in nearly every cycle, the drop peaks
