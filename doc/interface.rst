@@ -272,15 +272,33 @@ credits.
 Every line that the PHY returns is offered on this port once, in the order
 in which the PHY returned it. The block never drops or reorders a line.
 
-Each of the eight codewords of the line is decoded as in the Hsiao model
-(model/hsiao.py). Word *w* of ``host_rd_data`` is the corrected data of
+Each of the eight codewords of the line is decoded with the Hsiao (72,64)
+code whose columns are given below. Word *w* of ``host_rd_data`` is the corrected data of
 lane *w* for a clean or corrected codeword, and the received data bits
 unchanged for an uncorrectable one. A codeword with the poison pattern is
 uncorrectable in this sense.
 
-When ``host_rd_ready`` is low the lines wait in the return buffer, and the
-block stops granting read credits once the buffer's 16 entries are all
-promised, so the PHY stops returning lines. Host backpressure never stops
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Codeword bit
+     - Column (check bits 7 to 0)
+   * - data bit *j* < 56
+     - the *j*-th byte of weight 3 in ascending order (0x07, 0x0B, 0x0D,
+       0x0E, 0x13, ...)
+   * - data bit 56 + *k*
+     - the complement of 0x07 rotated left by *k* (0xF8, 0xF1, 0xE3, 0xC7,
+       0x8F, 0x1F, 0x3E, 0x7C)
+   * - check bit *i* (codeword bit 64 + *i*)
+     - 1 << *i*
+
+The check bits of a data word are the XOR of the columns of its data bits
+that are 1. ``COLUMN[p]`` is the column of codeword bit *p*.
+
+When ``host_rd_ready`` is low, up to 17 lines wait, 16 in the return buffer
+and one on the port, and the block stops granting read credits once the
+buffer's 16 entries are all promised, so the PHY stops returning lines. Host backpressure never stops
 host writes, the metadata pipeline or epoch reports.
 
 Poison rule
@@ -321,7 +339,8 @@ Write latency is counted from the cycle in which the host write transfers
 to the first cycle in which ``wr_valid`` is 1 for that line at the PHY pins,
 less 3. The 3 cycles are the queue entry (port register, macro write, and
 the earliest read of that macro word, which cannot share the write's
-edge). The result is the queue read to the PHY pins. It must be 7 cycles or
+edge). For a line that finds the write queue empty, the result is the
+queue read to the PHY pins. It must be 7 cycles or
 fewer and is 3 when the queue is empty and the drain holds a PHY write
 credit and an op-queue slot, as the same run measures.
 
@@ -1001,7 +1020,9 @@ is at most 10 ``hclk`` cycles after the word passed its site (for
      - ``GO``
      - Write 1 to arm. Reads as ``INJ_BUSY``.
 
-Bits 0 to 33 and 64 to 71 are carried by every control word. A flip at
+Bits 0 to 33 and 64 to 71 are carried by every control word. Bits 0 to 33
+hold ``LA[33:0]`` of the word's transfer (for an eastbound pair, the read's
+in word 0 and the W event's in word 1). A flip at
 another position may be corrected, ignored or refused, and which one is
 free.
 A single flip at position *p* gives the syndrome ``COLUMN[p]`` for *p* < 64
@@ -1202,9 +1223,9 @@ Requests that meet
        R and W crossing the PHY pins in one cycle, count 1, and the W op
        hits after the repair.
    * - Two epochs done in one cycle
-     - The pulses come one a cycle, in order. This happens when the later
-       epoch's last update is taken in the same cycle as the earlier
-       epoch's slot is freed.
+     - The pulses come one a cycle, in order. This happens when the last
+       update that both epochs wait for is taken after both of their slots
+       were freed.
    * - An AHB read against a counter update
      - A counter update on ``clk`` never changes what a read returns. Only
        a completed snapshot does, and it changes every snapshot register
@@ -1271,9 +1292,10 @@ Reset of the hclk domain alone
 
 * ``INJECT``, ``SNAP_VALID`` and the pending state of any command are
   cleared. A command or injection already passed to the ``clk`` domain
-  may still be carried out there. A ``TARGET`` 4 injection left armed on
-  ``clk`` still flips the next install, and an ``INJECT`` written before
-  that install completes with it without arming a flip of its own.
+  may still be carried out there. An injection left armed on ``clk`` still
+  flips the next word of its kind (for ``TARGET`` 4 the next install), and
+  an ``INJECT`` written before then completes with it without arming a flip
+  of its own.
   Software that resets ``hclk`` with an injection armed should reset
   ``clk`` as well.
 * The counters, the capture and ``FATAL`` on ``clk`` are kept and go on

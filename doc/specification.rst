@@ -438,13 +438,11 @@ The loss per miss, from the missing op's first M0 to its reissue, is:
      - *F*
    * - fill registered, then installed with the op reissued at M0
      - 1
-   * - less the cycle that the op would have used anyway
-     - -1
 
-That is 5 + *F* cycles, inside the 7 + *F* that the port interface document
+That is 6 + *F* cycles, inside the 7 + *F* that the port interface document
 allows. A read stream over new entries has one miss every 8 lines and runs at
-8 / (13 + *F*) lines a cycle as planned (8 / (15 + *F*) as specified). With a
-fill latency of 20 cycles that is 0.24 line a cycle. The workload run
+8 / (14 + *F*) lines a cycle as planned (8 / (15 + *F*) as specified). With a
+fill latency of 20 cycles that is 0.235 line a cycle. The workload run
 streams reads over new entries at 0.333 line a cycle, against 0.320 from the
 specified formula at the fill latency of its scheduler (commit f06df78).
 The read line rate holds
@@ -492,8 +490,8 @@ reused every:
 
    * - Step
      - Cycles
-   * - host takes the line, entry freed and credit registered in
-       ``read_path``
+   * - line moves into the host read registers, entry freed and credit
+       registered in ``read_path``
      - 1
    * - credit joins the westbound control word (codeword register stage)
      - 1
