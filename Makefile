@@ -11,6 +11,7 @@ include flow/release21.mk
 include flow/release22.mk
 include flow/release30.mk
 include flow/release40.mk
+include flow/release23.mk
 include scripts/checks.mk
 
 TOP := kokopu_pfp
@@ -81,12 +82,13 @@ model-1.3: eco3-source
 # Release 2.2 from a clean checkout: revision 0x03 with its SRAM clocks gated,
 # built by the flow to GDS, its hand-off views, the sign-off command with its
 # configuration, then our own checks on its layout, the power check among
-# them, which also builds release 2.1
+# them, which also builds release 2.1. make signoff runs the same for release
+# 2.3 (flow/release23.mk).
 ECO_CONFIG := signoff/kokopu_pfp_eco.toml
 ECO2_CONFIG := signoff/kokopu_pfp_eco2.toml
 ECO3_CONFIG := signoff/kokopu_pfp_eco3.toml
 
-signoff: check-generated $(CG22_DESIGN) cg22-final
+signoff-2.2: check-generated $(CG22_DESIGN) cg22-final
 	@status=0; \
 	$(MAKE) --no-print-directory cg22-views || status=1; \
 	signoff run $(CG22_CONFIG) -j 8 || status=1; \
@@ -175,20 +177,25 @@ signoff-1.0: check-generated final views
 	$(MAKE) --no-print-directory checks-1.0 || status=1; \
 	exit $$status
 
-# what continuous integration runs on every landing: release 2.2's bench,
-# coverage and mutants, its power prediction, its flow through detailed
-# placement with the floorplan check, the placed netlist's equivalence with its
-# patched RTL, the sign-off's early checks on the placed layout, and the
-# four-state reset check with the SRAM gates; then release 4.0's bench,
-# coverage and mutants on its patched sources, its new runs against release
-# 2.2's RTL and the broken copies, its flow through detailed placement with the
-# floorplan check, equivalence and early checks; then the same flow, floorplan
-# check, equivalence and early checks on release 3.0's compact layout
-ci: check-generated rebuilt test-python function-2.2 cg22-predict cg22-placed cg22-check_floorplan \
+# what continuous integration runs on every landing: release 2.3's bench,
+# coverage and mutants, its new runs against release 2.2's sources, its power
+# prediction, its flow through detailed placement with the floorplan check, the
+# placed netlist's equivalence with its patched RTL, the sign-off's early
+# checks on the placed layout, and the four-state reset check with the SRAM
+# gates; then release 4.1's bench, coverage and mutants, its cache runs against
+# release 2.3's RTL and the broken copies, its flow through detailed placement
+# with the floorplan check, equivalence and early checks; then the same flow,
+# floorplan check, equivalence and early checks on release 3.1's compact layout
+ci: check-generated rebuilt test-python r23-function-2.2 check-new-runs-2.3 r23-cg22-predict r23-cg22-placed \
+	r23-cg22-check_floorplan r23-cg22-equivalence r23-cg22-early r23-cg22-reset-x r41-function-4.0 \
+	r41-check-new-runs-4.0 r41-c40-placed r41-c40-check_floorplan r41-c40-equivalence r41-c40-early r31-ci-3.0
+
+# what continuous integration ran for releases 2.2, 3.0 and 4.0
+ci-4.0: check-generated rebuilt test-python function-2.2 cg22-predict cg22-placed cg22-check_floorplan \
 	cg22-equivalence cg22-early cg22-reset-x function-4.0 check-new-runs-4.0 c40-placed c40-check_floorplan \
 	c40-equivalence c40-early ci-3.0
 
-# release 3.0's steps of continuous integration
+# release 3.0's steps of continuous integration, and release 3.1's with make r31-ci-3.0
 ci-3.0: cp30-placed cp30-check_floorplan cp30-equivalence cp30-early
 
 cg22-reset-x:
@@ -210,4 +217,4 @@ check-bumps-1.2:
 	$(MAKE) --no-print-directory check-bumps CHECK_LAYOUT=$(ECO2_BUILD) CHECK_CONFIG=$(ECO2_CONFIG)
 
 .PHONY: check-generated rebuilt test-python function function-1.0 function-1.3 synth synth-units equivalence early model \
-	model-1.3 signoff signoff-2.1 signoff-2.0 cg22-reset-x ci-2.1 check-release-3.0 check-release-2.2 check-release-2.1 check-release-2.0 ci-2.0 signoff-1.3 check-release-1.3 release-1.3-pins signoff-1.2 signoff-1.1 signoff-1.0 ci ci-3.0 ci-1.3 check-bumps-1.2 check-release-4.0
+	model-1.3 signoff-2.2 signoff-2.1 signoff-2.0 cg22-reset-x ci-2.1 check-release-3.0 check-release-2.2 check-release-2.1 check-release-2.0 ci-2.0 signoff-1.3 check-release-1.3 release-1.3-pins signoff-1.2 signoff-1.1 signoff-1.0 ci ci-4.0 ci-3.0 ci-1.3 check-bumps-1.2 check-release-4.0

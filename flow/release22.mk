@@ -7,6 +7,7 @@
 # The Makefile includes this file after flow/release21.mk.
 
 CG22_PATCH := eco/sram_clock_gates.patch
+CG22_MORE_PATCHES ?=
 CG22_SOURCE := build/cg22/src
 CG22_BUILD := build/kokopu_pfp_1200_cg
 CG22_CONFIG := signoff/kokopu_pfp_1200_cg.toml
@@ -25,15 +26,18 @@ $(CG22_BUILD)/stamps/source.sha $(CG22_BUILD)/stamps/design.sha $(CG22_BUILD)/st
 
 # --- sources and function ----------------------------------------------------
 
-$(CG22_BUILD)/stamps/source.sha: $(CG22_PATCH) $(ECO21_BUILD)/stamps/source.sha
+$(CG22_BUILD)/stamps/source.sha: $(CG22_PATCH) $(CG22_MORE_PATCHES) $(ECO21_BUILD)/stamps/source.sha
 
-# release 2.1's patched copy, then the third patch
+# release 2.1's patched copy, then the third patch and those of a later release
+# (flow/release23.mk)
 $(CG22_SOURCE)/design.json: $(CG22_BUILD)/stamps/source.sha $(ECO21_SOURCE)/design.json
 	rm -rf $(CG22_SOURCE)
 	@mkdir -p $(dir $(CG22_SOURCE))
 	cp -r $(ECO21_SOURCE) $(CG22_SOURCE)
 	sed -i 's#$(ECO21_SOURCE)/#$(CG22_SOURCE)/#g' $(CG22_SOURCE)/design.json
 	patch -p1 -s --no-backup-if-mismatch -d $(CG22_SOURCE) < $(CG22_PATCH)
+	@for file in $(CG22_MORE_PATCHES); do echo "patch $$file"; \
+		patch -p1 -s --no-backup-if-mismatch -d $(CG22_SOURCE) < $$file || exit 1; done
 
 cg22-source: $(CG22_SOURCE)/design.json
 
@@ -48,17 +52,19 @@ cg22-design: $(CG22_DESIGN)
 
 # the function checks of the sign-off on release 2.2's patched RTL and bench
 function-2.2: $(CG22_DESIGN)
-	signoff run $(CG22_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_2_2 -j 4
+	signoff run $(CG22_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(basename $(notdir $(CG22_CONFIG))) -j 4
 
 .PHONY: cg22-source cg22-design function-2.2
 
 # --- synthesis and layout -----------------------------------------------------
 
-$(CG22_BUILD)/stamps/synth.sha: $(CG22_BUILD)/stamps/source.sha tools/synth.tcl $(GRADE_SDC) $(FLOW_PHY_LIB)
+# Synthesis reads the RTL alone, so a change of a later release's bench patch starts none.
+$(CG22_BUILD)/stamps/synth.sha: $(ECO21_BUILD)/stamps/source.sha $(CG22_PATCH) $(filter-out %_bench.patch,$(CG22_MORE_PATCHES)) \
+	tools/synth.tcl $(GRADE_SDC) $(FLOW_PHY_LIB)
 
-$(CG22_NETLIST): $(CG22_BUILD)/stamps/synth.sha $(CG22_SOURCE)/design.json
+$(CG22_NETLIST): $(CG22_BUILD)/stamps/synth.sha | $(CG22_SOURCE)/design.json
 	@mkdir -p $(CG22_BUILD)/logs
-	@echo "flow: synthesis of release 2.2"
+	@echo "flow: synthesis of $(CG22_SOURCE)"
 	@SYNTH_RTL=$(CG22_SOURCE)/rtl SYNTH_SDC=$(GRADE_SDC) $(SYNTHESIS) $(CG22_BUILD)/synth \
 		> $(CG22_BUILD)/logs/synth.log 2>&1 || { tail -30 $(CG22_BUILD)/logs/synth.log; exit 1; }
 
@@ -75,7 +81,7 @@ cg22-equivalence: cg22-placed
 
 # The sign-off's constraint and tap checks on the placed layout
 cg22-early: cg22-placed $(CG22_DESIGN)
-	signoff run $(CG22_CONFIG) --early $(CG22_BUILD)/kokopu_pfp.placed.def --out build/signoff/cg22_early
+	signoff run $(CG22_CONFIG) --early $(CG22_BUILD)/kokopu_pfp.placed.def --out build/signoff/early_$(basename $(notdir $(CG22_CONFIG)))
 
 .PHONY: cg22-synth cg22-equivalence cg22-early $(addprefix cg22-,$(GRADE_FLOW_TARGETS))
 

@@ -37,7 +37,7 @@ cp30-equivalence: cp30-placed
 
 # The sign-off's constraint and tap checks on the placed layout
 cp30-early: cp30-placed $(CG22_DESIGN)
-	signoff run $(CP30_CONFIG) --early $(CP30_BUILD)/kokopu_pfp.placed.def --out build/signoff/cp30_early
+	signoff run $(CP30_CONFIG) --early $(CP30_BUILD)/kokopu_pfp.placed.def --out build/signoff/early_$(basename $(notdir $(CP30_CONFIG)))
 
 .PHONY: cp30-equivalence cp30-early $(addprefix cp30-,$(GRADE_FLOW_TARGETS))
 

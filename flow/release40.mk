@@ -17,8 +17,8 @@ C40_CONFIG := signoff/kokopu_pfp_1200_cache1024.toml
 C40_WRITE_CONFIG := signoff/kokopu_pfp_1200_cache1024_write_phase.toml
 C40_LIMITS := signoff/kokopu_pfp_1200_cache1024.limits.toml
 C40_SETTINGS := $(CG22_SETTINGS) flow/release40.tcl $(C40_CANDIDATE)
-C40_DESIGN := build/kokopu_pfp_1200_cache1024/src/design.json
 C40_SYNTH_BUILD := build/kokopu_pfp_1200_cache1024
+C40_DESIGN := $(C40_SYNTH_BUILD)/src/design.json
 C40_NETLIST := $(C40_SYNTH_BUILD)/synth/kokopu_pfp.v
 C40_PINS := views/release_4_0_pins.csv
 C40_VARS_ENV := FLOW_BUILD=$(C40_BUILD) FLOW_NETLIST=$(C40_NETLIST) FLOW_SDC=$(GRADE_SDC) \
@@ -58,7 +58,7 @@ c40-design: $(C40_DESIGN)
 
 # the function checks of the sign-off on the derivative's patched RTL and bench
 function-4.0: $(C40_DESIGN)
-	signoff run $(C40_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_4_0 -j 4
+	signoff run $(C40_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(basename $(notdir $(C40_CONFIG))) -j 4
 
 # The new runs, each seen to fail on release 2.2's RTL or on a broken copy of the derivative's
 # (the bank select tied to bank 0, the bypass compare without the bank bit). bank_updates and
@@ -101,12 +101,12 @@ c40-warm-2.2: $(C40_DESIGN)
 # --- synthesis and layout -----------------------------------------------------
 
 # Synthesis reads the RTL alone, so a change of the bench patch starts none.
-$(C40_SYNTH_BUILD)/stamps/synth.sha: $(C40_RTL_PATCH) $(CG22_BUILD)/stamps/source.sha tools/synth.tcl $(GRADE_SDC) \
-	$(FLOW_PHY_LIB)
+$(C40_SYNTH_BUILD)/stamps/synth.sha: $(C40_RTL_PATCH) $(ECO21_BUILD)/stamps/source.sha $(CG22_PATCH) \
+	$(filter-out %_bench.patch,$(CG22_MORE_PATCHES)) tools/synth.tcl $(GRADE_SDC) $(FLOW_PHY_LIB)
 
 $(C40_NETLIST): $(C40_SYNTH_BUILD)/stamps/synth.sha | $(C40_SOURCE)/design.json
 	@mkdir -p $(C40_SYNTH_BUILD)/logs
-	@echo "flow: synthesis of release 4.0"
+	@echo "flow: synthesis of $(C40_SOURCE)"
 	@SYNTH_RTL=$(C40_SOURCE)/rtl SYNTH_SDC=$(GRADE_SDC) $(SYNTHESIS) $(C40_SYNTH_BUILD)/synth \
 		> $(C40_SYNTH_BUILD)/logs/synth.log 2>&1 || { tail -30 $(C40_SYNTH_BUILD)/logs/synth.log; exit 1; }
 
@@ -123,7 +123,7 @@ c40-equivalence: c40-placed
 
 # The sign-off's constraint and tap checks on the placed layout
 c40-early: c40-placed $(C40_DESIGN)
-	signoff run $(C40_CONFIG) --early $(C40_BUILD)/kokopu_pfp.placed.def --out build/signoff/c40_early
+	signoff run $(C40_CONFIG) --early $(C40_BUILD)/kokopu_pfp.placed.def --out build/signoff/early_$(basename $(notdir $(C40_CONFIG)))
 
 .PHONY: c40-synth c40-equivalence c40-early $(addprefix c40-,$(GRADE_FLOW_TARGETS))
 
