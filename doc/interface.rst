@@ -1292,7 +1292,8 @@ Reset of the hclk domain alone
 
 * ``INJECT``, ``SNAP_VALID`` and the pending state of any command are
   cleared. A command or injection already passed to the ``clk`` domain
-  may still be carried out there. An injection left armed on ``clk`` still
+  may still be carried out there, and it is then carried out whole, with
+  the bits that software wrote. An injection left armed on ``clk`` still
   flips the next word of its kind (for ``TARGET`` 4 the next install), and
   an ``INJECT`` written before then completes with it without arming a flip
   of its own.

@@ -144,9 +144,15 @@ document (section "Resets").
 The only crossings between the domains are in ``error_log`` and
 ``register_file``. Single-bit levels (``FATAL``, the ``clk`` domain's reset
 state) cross through ``sync_2ff``. The snapshot, clear and injection
-commands use a request and acknowledge pair, each through ``sync_2ff``, and
-the data that goes with them is held stable until the other side has
-answered.
+commands use a request and acknowledge pair, each through ``sync_2ff``. The
+bits that go with a request are loaded only by the write that raises it and
+have no reset, so they stay stable until ``clk`` has taken the request or let
+it go, an ``hclk`` reset included. That reset clears the request, and ``clk``
+can still take it for up to three of its periods, while the first write
+after the reset comes two ``hclk`` periods or more after the reset's first
+edge. The fields that ``INJECT`` reads are a second copy, which the reset
+clears. The held snapshot registers on ``clk`` change only when a snapshot
+is taken, and ``hclk`` reads them only after its acknowledge.
 
 Data formats and the code
 =========================
