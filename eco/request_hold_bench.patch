@@ -1,18 +1,8 @@
---- a/tb/kokopu_pfp_tb.sv
-+++ b/tb/kokopu_pfp_tb.sv
-@@ -560,6 +560,8 @@
-       "random": tests.test_random();
-       "tag_errors": tests.test_tag_errors();
-       "ack_hold_command": tests.test_ack_hold_command();
-+      "hclk_reset_command": tests.test_hclk_reset_command();
-+      "hclk_reset_inject": tests.test_hclk_reset_inject();
-       "ack_hold_inject": tests.test_ack_hold_inject();
-       "ack_hold_tag_inject": tests.test_ack_hold_tag_inject();
-       "idle": tests.test_idle();
-@@ -647,3 +649,102 @@
-     end
- 
- endmodule
+diff -ruN a/tb/kokopu_pfp_request_check.sv b/tb/kokopu_pfp_request_check.sv
+--- a/tb/kokopu_pfp_request_check.sv
++++ b/tb/kokopu_pfp_request_check.sv
+@@ -0,0 +1,101 @@
++`timescale 1ns/1ps
 +
 +// Bits that travel with the command and injection requests to clk
 +
@@ -99,7 +89,8 @@
 +
 +endmodule
 +
-+// A netlist has no error_log, so the check is left out there.
++// Compiled in only by our own runs, with +request_check, because the sign-off's bench may not reach
++// inside the block. A netlist has no error_log, so the check is left out there.
 +bind error_log kokopu_pfp_request_check u_request_check (
 +  .command_request  (command_request),
 +  .command_snapshot (command_snapshot),
@@ -112,9 +103,41 @@
 +  .inject_target    (inject_target),
 +  .inject_sync      ({u_inject_sync.meta_q, u_inject_sync.sync_q})
 +);
+diff -ruN a/tb/kokopu_pfp_tb.sv b/tb/kokopu_pfp_tb.sv
+--- a/tb/kokopu_pfp_tb.sv
++++ b/tb/kokopu_pfp_tb.sv
+@@ -74,9 +74,17 @@
+     forever #(period_ns / 2.0) ref_clk = ~ref_clk;
+   end
+ 
++  // A run may stretch one low phase of hclk by hclk_stretch_ps, to move its edges against clk's where
++  // the two periods are multiples of each other (833.3 ps) and the phase never drifts.
+   initial begin
+     hclk = 1'b0;
+-    forever #1.25 hclk = ~hclk;
++    forever begin
++      #1.25 hclk = ~hclk;
++      if (!hclk && hclk_stretch_ps != 0) begin
++        #(real'(hclk_stretch_ps) / 1000.0);
++        hclk_stretch_ps = 0;
++      end
++    end
+   end
+ 
+   always @(posedge ref_clk) begin
+@@ -560,6 +568,8 @@
+       "random": tests.test_random();
+       "tag_errors": tests.test_tag_errors();
+       "ack_hold_command": tests.test_ack_hold_command();
++      "hclk_reset_command": tests.test_hclk_reset_command();
++      "hclk_reset_inject": tests.test_hclk_reset_inject();
+       "ack_hold_inject": tests.test_ack_hold_inject();
+       "ack_hold_tag_inject": tests.test_ack_hold_tag_inject();
+       "idle": tests.test_idle();
+diff -ruN a/tb/kokopu_pfp_tests.sv b/tb/kokopu_pfp_tests.sv
 --- a/tb/kokopu_pfp_tests.sv
 +++ b/tb/kokopu_pfp_tests.sv
-@@ -2814,6 +2814,323 @@
+@@ -2814,6 +2814,326 @@
        end
      endtask
  
@@ -125,9 +148,10 @@
 +    longint unsigned clk_origin_ps;
 +    longint unsigned clk_step_ps;
 +
-+    function bit request_check_ready();
-+      if (!request_check_bound)
-+        fail("this run needs kokopu_pfp_request_check bound into error_log, and the RTL has no error_log");
++    // +request_check demands the bit check of tb/kokopu_pfp_request_check.sv
++    function bit request_check_wanted();
++      if ($test$plusargs("request_check") && !request_check_bound)
++        fail("+request_check needs tb/kokopu_pfp_request_check.sv bound into error_log");
 +      return request_check_bound;
 +    endfunction
 +
@@ -183,6 +207,8 @@
 +      htick();
 +      waits = 0;
 +      while (phase_slot(hcycle + 5) != slot && waits < 64) begin
++        if (waits >= 8)
++          hclk_stretch_ps = clk_step_ps / PHASE_SLOTS;
 +        htick();
 +        waits++;
 +      end
@@ -229,12 +255,12 @@
 +      logic [31:0] command;
 +      longint unsigned changes;
 +      longint unsigned lag;
++      bit checking;
 +      bit kept;
 +      bit cleared;
 +      string what;
 +
-+      if (!request_check_ready())
-+        return;
++      checking = request_check_wanted();
 +      base = 31'h0010_0000;
 +      changes = request_bit_changes;
 +      reset_both_domains("before the COMMAND writes");
@@ -272,7 +298,7 @@
 +        check_counters(what);
 +      end
 +
-+      if (request_bit_changes == changes)
++      if (checking && request_bit_changes == changes)
 +        fail("the request check judged no change of the command bits");
 +    endtask
 +
@@ -315,6 +341,7 @@
 +      logic [7:0] syndrome;
 +      longint unsigned changes;
 +      longint unsigned lag;
++      bit checking;
 +      int target;
 +      int slot;
 +      int bit_a;
@@ -327,8 +354,7 @@
 +      bit flipped;
 +      string what;
 +
-+      if (!request_check_ready())
-+        return;
++      checking = request_check_wanted();
 +      targets = '{TARGET_WEST, TARGET_EAST, TARGET_ADDRESS, TARGET_TAG};
 +      base = 31'h0011_0000;
 +      changes = request_bit_changes;
@@ -431,16 +457,17 @@
 +          reset_after_fatal(what);
 +      end
 +
-+      if (request_bit_changes == changes)
++      if (checking && request_bit_changes == changes)
 +        fail("the request check judged no change of the injection bits");
 +    endtask
 +
      // Random traffic
  
      task test_random();
+diff -ruN a/tb/tb_pkg.sv b/tb/tb_pkg.sv
 --- a/tb/tb_pkg.sv
 +++ b/tb/tb_pkg.sv
-@@ -247,6 +247,13 @@
+@@ -247,6 +247,14 @@
    line_t east_flip_line;                   // W event whose eastbound word 1 is hit
    logic [43:0] east_flip_mask;             // {check[7:0], data[35:0]} of that word
  
@@ -450,6 +477,7 @@
 +  // the check is in place and has judged some changes.
 +  bit request_check_bound;
 +  longint unsigned request_bit_changes;
++  longint unsigned hclk_stretch_ps;        // taken by the next low phase of hclk
 +
    // Host write driver
  
