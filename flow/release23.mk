@@ -17,8 +17,11 @@ R23_VARS := CG22_MORE_PATCHES="$(HOLD_PATCHES)" CG22_SOURCE=build/src_2_3 CG22_B
 	CG22_CONFIG=signoff/kokopu_pfp_2_3.toml
 R31_VARS := $(R23_VARS) CP30_BUILD=build/release_3_1 CP30_CONFIG=signoff/kokopu_pfp_3_1.toml \
 	CP30_WRITE_CONFIG=signoff/kokopu_pfp_3_1_write_phase.toml
+# Release 4.1's timing model put the hold of md_req_ready at SS 2.25 ps under flat timing
+# (235.68 against 237.93 ps, at ideal slews), so its views raise every setup and hold
+# requirement by 3 ps (integration notes, section "Timing model").
 R41_VARS := $(R23_VARS) C40_SOURCE=build/src_4_1 C40_BUILD=build/release_4_1 C40_SYNTH_BUILD=build/release_4_1 \
-	C40_CONFIG=signoff/kokopu_pfp_4_1.toml C40_WRITE_CONFIG=signoff/kokopu_pfp_4_1_write_phase.toml
+	C40_CONFIG=signoff/kokopu_pfp_4_1.toml C40_WRITE_CONFIG=signoff/kokopu_pfp_4_1_write_phase.toml VIEW_CHECK_GUARD=3
 
 r23-%:
 	$(MAKE) --no-print-directory $* $(R23_VARS)
@@ -29,7 +32,8 @@ r31-%:
 r41-%:
 	$(MAKE) --no-print-directory $* $(R41_VARS)
 
-# The new runs, each seen to fail on release 2.2's sources with the bench patch alone
+# The new runs with the request check, each seen to fail on release 2.2's sources with the bench
+# patch alone
 HOLD_RUNS := hclk_reset_command hclk_reset_inject
 HOLD_BROKEN := build/release_2_3/broken
 
@@ -40,7 +44,16 @@ check-new-runs-2.3: cg22-source
 	sed -i 's#$(CG22_SOURCE)/#$(HOLD_BROKEN)/src/#g' $(HOLD_BROKEN)/src/design.json
 	patch -p1 -s --no-backup-if-mismatch -d $(HOLD_BROKEN)/src < eco/request_hold_bench.patch
 	python3 scripts/failing_runs.py --design $(HOLD_BROKEN)/src/design.json --runs $(HOLD_RUNS) \
+		--extra $(HOLD_BROKEN)/src/tb/kokopu_pfp_request_check.sv --plusargs +request_check \
 		--work $(HOLD_BROKEN) --out $(HOLD_BROKEN)/failures.txt --simulator "$(SIMULATE)"
+
+# The runs with an hclk reset under the request check, on releases 2.3 and 4.1
+check-request-hold-2.3:
+	$(MAKE) --no-print-directory check-request-hold $(R23_VARS)
+
+check-request-hold-4.1:
+	$(MAKE) --no-print-directory check-request-hold $(R41_VARS) CHECK_LAYOUT=build/release_4_1 \
+		CHECK_CONFIG=signoff/kokopu_pfp_4_1.toml
 
 # Releases 2.3, 3.1 and 4.1 from a clean checkout
 signoff: check-generated
@@ -71,5 +84,5 @@ check-release-3.1: r31-cp30-final
 check-release-4.1: r41-c40-final
 	python3 scripts/record_checksum.py --record runs/release_2_3.rst --file build/release_4_1/final/kokopu_pfp.def
 
-.PHONY: check-new-runs-2.3 signoff signoff-3.1 signoff-4.1 checks-2.3 checks-3.1 checks-4.1 \
+.PHONY: check-new-runs-2.3 check-request-hold-2.3 check-request-hold-4.1 signoff signoff-3.1 signoff-4.1 checks-2.3 checks-3.1 checks-4.1 \
 	check-release-2.3 check-release-3.1 check-release-4.1

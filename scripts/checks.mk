@@ -176,6 +176,17 @@ check-power: $(ECO21_BUILD)/final/kokopu_pfp.v $(ECO21_BUILD)/final/kokopu_pfp.s
 		--idle-windows idle_reset,idle_traffic --base 2.1 --gated 2.2 --idle-ratio 0.5 \
 		--work $(POWER_BUILD) --out $(POWER_BUILD)/power.tsv --verilate "$(VERILATE)" --pnr "$(PNR)"
 
+# The bench's runs with an hclk reset, with the check that the bits travelling with a request hold
+# while clk may take them, which the sign-off's bench may not compile because it looks inside the block
+REQUEST_CHECK_RUNS := hclk_reset_command hclk_reset_inject ack_hold_command ack_hold_inject ack_hold_tag_inject \
+	ahb clk_reset
+REQUEST_CHECK_FILE = $(if $(CHECK_RELEASE_4_0),$(C40_SOURCE),$(CG22_SOURCE))/tb/kokopu_pfp_request_check.sv
+
+check-request-hold: $(CHECK_DESIGN)
+	python3 scripts/failing_runs.py --design $(CHECK_DESIGN) --runs $(REQUEST_CHECK_RUNS) --passing \
+		--extra $(REQUEST_CHECK_FILE) --plusargs +request_check --work $(CHECK_BUILD)/request_hold \
+		--out $(CHECK_BUILD)/request_hold/passes.txt --simulator "$(SIMULATE)"
+
 # Every check runs, and the target fails if any of them failed.
 CHECKS := check-scan check-reset-x check-clock-tree check-cell-mix check-latency check-ir-phy check-bumps
 ifeq ($(CHECK_GRADE),)
@@ -197,6 +208,9 @@ CHECKS += check-eco-nets check-eco-counts check-masks check-scan-same
 endif
 ifneq ($(CHECK_RELEASE_2_2),)
 CHECKS += check-power
+endif
+ifneq ($(CG22_MORE_PATCHES),)
+CHECKS += check-request-hold
 endif
 
 checks:

@@ -3,8 +3,8 @@
 
 A run counts as failed only when the bench itself says BENCH FAIL. A run that
 passes, or that ends without a verdict (a build error, a crash, a time-out),
-fails this check. With --passing the runs must pass instead and print the
-figure that --figure names above --above.
+fails this check. With --passing the runs must pass instead, and print the
+figure that --figure names above --above where --figure is given.
 """
 
 import argparse
@@ -40,12 +40,11 @@ def main():
     parser.add_argument("--simulator", help="simulator command, by default SIMULATE of tools/tools.mk")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
     parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for every run")
-    parser.add_argument("--passing", action="store_true", help="the runs must pass and print --figure")
+    parser.add_argument("--extra", nargs="*", default=[], help="more bench files, compiled after the design's")
+    parser.add_argument("--passing", action="store_true", help="the runs must pass, and print --figure if given")
     parser.add_argument("--figure", help="with --passing, a FIGURE that each run must print")
     parser.add_argument("--above", type=float, default=0.0, help="with --passing, the figure must exceed this")
     args = parser.parse_args()
-    if args.passing and not args.figure:
-        parser.error("--passing needs --figure")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -53,7 +52,7 @@ def main():
         design = json.loads(Path(args.design).read_text())
         simulator = shlex.split(args.simulator) if args.simulator else tool_command("SIMULATE")
         files = [ROOT / name for name in MODELS] + design_files(args.design) + \
-            [ROOT / name for name in design["bench"]["files"]]
+            [ROOT / name for name in design["bench"]["files"]] + [ROOT / name for name in args.extra]
         missing = [str(path) for path in files if not path.is_file()]
         if missing:
             raise CheckError(f"missing files: {', '.join(missing)}")
@@ -75,7 +74,13 @@ def main():
             state, line = verdict(text)
         except CheckError as error:
             state, line = "none", str(error)
-        if args.passing:
+        if args.passing and not args.figure:
+            if state == "pass":
+                lines.append(f"{name}: passes")
+            else:
+                bad += 1
+                lines.append(f"{name}: {state}, needs a pass, see {log}" + (f" ({line})" if line else ""))
+        elif args.passing:
             values = re.findall(rf"^\s*FIGURE {re.escape(args.figure)} (\S+)\s*$", text if state != "none" else "",
                                 re.MULTILINE)
             try:

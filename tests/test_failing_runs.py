@@ -68,3 +68,34 @@ def test_a_passing_run_without_its_figure_or_a_failing_run_fails(tmp_path):
     lines = text.splitlines()
     assert lines[0].startswith("runs_and_passes: pass, md_fills_warm not printed")
     assert lines[1].startswith("figure_but_fails: fail, md_fills_warm 696")
+
+
+def plain(tmp_path, *runs, extra=()):
+    out = tmp_path / "passes.txt"
+    result = subprocess.run([sys.executable, str(SCRIPT), "--design", str(CASE / "design.json"), "--runs", *runs,
+                             "--passing", *(["--extra", *extra] if extra else []),
+                             "--work", str(tmp_path / "work"), "--out", str(out), "--simulator", SIMULATOR],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result, out.read_text() if out.exists() else ""
+
+
+def test_passing_without_a_figure_needs_the_bench_pass(tmp_path):
+    result, text = plain(tmp_path, "runs_and_passes")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert text == "runs_and_passes: passes\n"
+    (tmp_path / "failing").mkdir()
+    result, text = plain(tmp_path / "failing", "figure_but_fails", "build_crash")
+    assert result.returncode == 1
+    lines = text.splitlines()
+    assert lines[0].startswith("figure_but_fails: fail, needs a pass")
+    assert lines[1].startswith("build_crash: none, needs a pass")
+
+
+def test_an_extra_bench_file_is_compiled_and_must_exist(tmp_path):
+    result, _ = plain(tmp_path, "runs_and_passes", extra=["tb/kokopu_pfp_tb.sv"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "tb/kokopu_pfp_tb.sv" in (tmp_path / "work" / "files.f").read_text().splitlines()[-1]
+    (tmp_path / "missing").mkdir()
+    result, text = plain(tmp_path / "missing", "runs_and_passes", extra=["tb/no_such_check.sv"])
+    assert result.returncode == 1
+    assert "no_such_check.sv" in result.stderr and text == ""
