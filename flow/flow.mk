@@ -183,10 +183,15 @@ $(VIEW_RAW_LIBS): $(VIEW_RAW_DIR)/kokopu_pfp_%.lib: $(VIEW_BUILD)/stamps/views.s
 # points (Kokopu-PFP integration notes, section "Timing model").
 VIEW_MODEL_GUARD := 1.5
 
+# A release can raise every setup and hold requirement of the model as well, where a
+# check's table fell below flat timing (release 4.1, flow/release23.mk).
+VIEW_CHECK_GUARD ?= 0
+
 $(VIEW_LIBS): $(VIEW_DIR)/kokopu_pfp_%.lib: $(VIEW_RAW_DIR)/kokopu_pfp_%.lib scripts/derate_model.py scripts/liberty.py \
 		$(FLOW_SDC_FILES)
 	@mkdir -p $(@D)
-	python3 scripts/derate_model.py --model $< --sdc $(FLOW_SDC_FILES) --guard $(VIEW_MODEL_GUARD) --out $@
+	python3 scripts/derate_model.py --model $< --sdc $(FLOW_SDC_FILES) --guard $(VIEW_MODEL_GUARD) \
+		$(if $(filter-out 0,$(VIEW_CHECK_GUARD)),--check-guard $(VIEW_CHECK_GUARD)) --out $@
 
 $(VIEW_DIR)/kokopu_pfp_%.sdc: $(VIEW_BUILD)/stamps/views.sha
 	$(call flow_view,$*)

@@ -12,6 +12,8 @@ KEPT_TYPES = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "r
               "removal_rising", "removal_falling", "min_pulse_width", "minimum_period", "max_clock_tree_path",
               "min_clock_tree_path"}
 DELAY_TABLES = ("cell_rise", "cell_fall")
+CHECK_TYPES = {"setup_rising", "setup_falling", "hold_rising", "hold_falling"}
+CHECK_TABLES = ("rise_constraint", "fall_constraint")
 
 
 class DerateError(Exception):
@@ -87,6 +89,20 @@ def delay_tables(library):
     return tables
 
 
+def check_tables(library):
+    """Each setup and hold table of the model's inputs."""
+    tables = []
+    for pin in pins_of(library.find("cell")[0]):
+        for timing in pin.find("timing"):
+            if timing.attributes.get("timing_type") in CHECK_TYPES:
+                for table in timing.groups:
+                    if table.kind in CHECK_TABLES:
+                        if "values" not in table.spans:
+                            raise DerateError("a %s table of pin %s has no values" % (table.kind, pin.args[0]))
+                        tables.append(table)
+    return tables
+
+
 def number(value):
     text = "%.2f" % value
     text = text.rstrip("0").rstrip(".")
@@ -113,6 +129,8 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True, help="the constraints that hold the derates")
     parser.add_argument("--guard", type=float, required=True,
                         help="ps added to late and taken off early delays, for the error of the model's tables")
+    parser.add_argument("--check-guard", type=float, default=0.0,
+                        help="ps added to every setup and hold requirement at the inputs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -129,11 +147,16 @@ def main():
             factor = derates["early" if early else "late"]
             start, end = table.spans["values"]
             edits.append((start, end, scaled(table, factor, args.guard, early)))
+        checks = check_tables(library) if args.check_guard else []
+        for table in checks:
+            start, end = table.spans["values"]
+            edits.append((start, end, scaled(table, 1.0, args.check_guard, False)))
         for start, end, values in sorted(edits, reverse=True):
             text = text[:start] + values + text[end:]
         header = ("/* Written by scripts/derate_model.py from %s: delay arcs scaled by the constraints' derates "
-                  "(late %g, early %g) and moved %g ps away from flat timing. */\n"
-                  % (args.model, derates["late"], derates["early"], args.guard))
+                  "(late %g, early %g) and moved %g ps away from flat timing%s. */\n"
+                  % (args.model, derates["late"], derates["early"], args.guard,
+                     ", setup and hold requirements raised %g ps" % args.check_guard if checks else ""))
         text = header + text
         written = liberty.parse(text, args.out)
         if len(delay_tables(written)) != len(tables):

@@ -16,10 +16,10 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import liberty  # noqa: E402
 
 
-def run(tmp_path, model=MODEL, sdc=(SDC,), guard="1.5"):
+def run(tmp_path, model=MODEL, sdc=(SDC,), guard="1.5", more=()):
     out = tmp_path / "out_SS.lib"
     command = [sys.executable, str(ROOT / "scripts" / "derate_model.py"), "--model", str(model),
-               "--sdc", *[str(path) for path in sdc], "--guard", guard, "--out", str(out)]
+               "--sdc", *[str(path) for path in sdc], "--guard", guard, *more, "--out", str(out)]
     result = subprocess.run(command, capture_output=True, text=True, check=False, timeout=60)
     return result.returncode, result.stdout + result.stderr, out
 
@@ -138,3 +138,23 @@ def test_spans_point_at_the_values_in_the_text():
     table = pin.find("timing")[1].find("cell_fall")[0]
     start, end = table.spans["values"]
     assert text[start:end] == '("590,630",\\\n "600,640")'
+
+
+def test_check_guard_raises_setup_and_hold_alone(tmp_path):
+    plain_code, plain_output, plain_out = run(tmp_path)
+    assert plain_code == 0, plain_output
+    plain = tables(plain_out)
+    (tmp_path / "guarded").mkdir()
+    code, output, out = run(tmp_path / "guarded", more=("--check-guard", "2.5"))
+    assert code == 0, output
+    assert "setup and hold requirements raised 2.5 ps" in out.read_text().splitlines()[0]
+    after = tables(out)
+    raised = 0
+    for key, values in plain.items():
+        kind = key[2]
+        if kind.startswith("setup_") or kind.startswith("hold_"):
+            assert after[key] == [math.ceil((value + 2.5) * 100 - 1e-6) / 100 for value in values], key
+            raised += 1
+        else:
+            assert after[key] == values, key
+    assert raised > 0
