@@ -178,7 +178,8 @@ signoff-1.0: check-generated final views
 	exit $$status
 
 # what continuous integration runs on every landing: release 2.3's bench,
-# coverage and mutants, its new runs against release 2.2's sources, its power
+# coverage and mutants, its new runs against release 2.2's sources, the hclk
+# reset runs under the request check on releases 2.3 and 4.1, its power
 # prediction, its flow through detailed placement with the floorplan check, the
 # placed netlist's equivalence with its patched RTL, the sign-off's early
 # checks on the placed layout, and the four-state reset check with the SRAM
@@ -186,9 +187,10 @@ signoff-1.0: check-generated final views
 # release 2.3's RTL and the broken copies, its flow through detailed placement
 # with the floorplan check, equivalence and early checks; then the same flow,
 # floorplan check, equivalence and early checks on release 3.1's compact layout
-ci: check-generated rebuilt test-python r23-function-2.2 check-new-runs-2.3 r23-cg22-predict r23-cg22-placed \
-	r23-cg22-check_floorplan r23-cg22-equivalence r23-cg22-early r23-cg22-reset-x r41-function-4.0 \
-	r41-check-new-runs-4.0 r41-c40-placed r41-c40-check_floorplan r41-c40-equivalence r41-c40-early r31-ci-3.0
+ci: check-generated rebuilt test-python r23-function-2.2 check-new-runs-2.3 check-request-hold-2.3 r23-cg22-predict \
+	r23-cg22-placed r23-cg22-check_floorplan r23-cg22-equivalence r23-cg22-early r23-cg22-reset-x r41-function-4.0 \
+	check-request-hold-4.1 r41-check-new-runs-4.0 r41-c40-placed r41-c40-check_floorplan r41-c40-equivalence \
+	r41-c40-early r31-ci-3.0
 
 # what continuous integration ran for releases 2.2, 3.0 and 4.0
 ci-4.0: check-generated rebuilt test-python function-2.2 cg22-predict cg22-placed cg22-check_floorplan \

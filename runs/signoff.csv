@@ -231,6 +231,98 @@ kokopu_pfp_1200_eco,synth_cells,39979
 kokopu_pfp_1200_eco,timed_endpoints,75800
 kokopu_pfp_1200_eco,wire_length_um,592015
 kokopu_pfp_1200_eco,write_gbps_per_lane,9.6
+kokopu_pfp_2_3,bench_cycles,22505
+kokopu_pfp_2_3,bench_idle_reset_from_ns,210637
+kokopu_pfp_2_3,bench_idle_reset_to_ns,212304
+kokopu_pfp_2_3,bench_idle_traffic_from_ns,213217
+kokopu_pfp_2_3,bench_idle_traffic_to_ns,214885
+kokopu_pfp_2_3,bench_lanes,8
+kokopu_pfp_2_3,bench_mixed_lines_per_cycle,1
+kokopu_pfp_2_3,bench_power_from_ns,308.2
+kokopu_pfp_2_3,bench_power_to_ns,16150.8
+kokopu_pfp_2_3,bench_read_gbps,76.8
+kokopu_pfp_2_3,bench_read_latency_cycles,7
+kokopu_pfp_2_3,bench_stream_read_bound,0.32
+kokopu_pfp_2_3,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_2_3,bench_write_gbps,76.8
+kokopu_pfp_2_3,bench_write_latency_cycles,3
+kokopu_pfp_2_3,cell_area_um2,10501.1
+kokopu_pfp_2_3,core_area_um2,27567.2
+kokopu_pfp_2_3,die_area_um2,28456.4
+kokopu_pfp_2_3,excepted_endpoints,1544
+kokopu_pfp_2_3,exceptions,13
+kokopu_pfp_2_3,hold_slack_ns,0.008039
+kokopu_pfp_2_3,max_delays_ns,13.3333
+kokopu_pfp_2_3,period_ns,0.8333
+kokopu_pfp_2_3,power_mw,122.957
+kokopu_pfp_2_3,read_gbps_per_lane,9.6
+kokopu_pfp_2_3,setup_slack_ns,0.010765
+kokopu_pfp_2_3,synth_cells,40366
+kokopu_pfp_2_3,timed_endpoints,75940
+kokopu_pfp_2_3,wire_length_um,586245
+kokopu_pfp_2_3,write_gbps_per_lane,9.6
+kokopu_pfp_3_1,bench_cycles,22505
+kokopu_pfp_3_1,bench_idle_reset_from_ns,210637
+kokopu_pfp_3_1,bench_idle_reset_to_ns,212304
+kokopu_pfp_3_1,bench_idle_traffic_from_ns,213217
+kokopu_pfp_3_1,bench_idle_traffic_to_ns,214885
+kokopu_pfp_3_1,bench_lanes,8
+kokopu_pfp_3_1,bench_mixed_lines_per_cycle,1
+kokopu_pfp_3_1,bench_power_from_ns,308.2
+kokopu_pfp_3_1,bench_power_to_ns,16150.8
+kokopu_pfp_3_1,bench_read_gbps,76.8
+kokopu_pfp_3_1,bench_read_latency_cycles,7
+kokopu_pfp_3_1,bench_stream_read_bound,0.32
+kokopu_pfp_3_1,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_3_1,bench_write_gbps,76.8
+kokopu_pfp_3_1,bench_write_latency_cycles,3
+kokopu_pfp_3_1,cell_area_um2,10317.5
+kokopu_pfp_3_1,core_area_um2,21163.2
+kokopu_pfp_3_1,die_area_um2,21947
+kokopu_pfp_3_1,excepted_endpoints,1544
+kokopu_pfp_3_1,exceptions,13
+kokopu_pfp_3_1,hold_slack_ns,0.005791
+kokopu_pfp_3_1,max_delays_ns,13.3333
+kokopu_pfp_3_1,period_ns,0.8333
+kokopu_pfp_3_1,power_mw,122.472
+kokopu_pfp_3_1,read_gbps_per_lane,9.6
+kokopu_pfp_3_1,setup_slack_ns,0.009244
+kokopu_pfp_3_1,synth_cells,40366
+kokopu_pfp_3_1,timed_endpoints,75940
+kokopu_pfp_3_1,wire_length_um,555101
+kokopu_pfp_3_1,write_gbps_per_lane,9.6
+kokopu_pfp_4_1,bench_cycles,22505
+kokopu_pfp_4_1,bench_idle_reset_from_ns,210637
+kokopu_pfp_4_1,bench_idle_reset_to_ns,212304
+kokopu_pfp_4_1,bench_idle_traffic_from_ns,213217
+kokopu_pfp_4_1,bench_idle_traffic_to_ns,214885
+kokopu_pfp_4_1,bench_lanes,8
+kokopu_pfp_4_1,bench_md_entries,1024
+kokopu_pfp_4_1,bench_md_fills_warm,0
+kokopu_pfp_4_1,bench_mixed_lines_per_cycle,1
+kokopu_pfp_4_1,bench_power_from_ns,308.2
+kokopu_pfp_4_1,bench_power_to_ns,16150.8
+kokopu_pfp_4_1,bench_read_gbps,76.8
+kokopu_pfp_4_1,bench_read_latency_cycles,7
+kokopu_pfp_4_1,bench_stream_read_bound,0.32
+kokopu_pfp_4_1,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_4_1,bench_write_gbps,76.8
+kokopu_pfp_4_1,bench_write_latency_cycles,3
+kokopu_pfp_4_1,cell_area_um2,10611.8
+kokopu_pfp_4_1,core_area_um2,31931.6
+kokopu_pfp_4_1,die_area_um2,32884.8
+kokopu_pfp_4_1,excepted_endpoints,1544
+kokopu_pfp_4_1,exceptions,13
+kokopu_pfp_4_1,hold_slack_ns,0.00778
+kokopu_pfp_4_1,max_delays_ns,13.3333
+kokopu_pfp_4_1,period_ns,0.8333
+kokopu_pfp_4_1,power_mw,138.488
+kokopu_pfp_4_1,read_gbps_per_lane,9.6
+kokopu_pfp_4_1,setup_slack_ns,0.017445
+kokopu_pfp_4_1,synth_cells,40162
+kokopu_pfp_4_1,timed_endpoints,77528
+kokopu_pfp_4_1,wire_length_um,631695
+kokopu_pfp_4_1,write_gbps_per_lane,9.6
 kokopu_pfp_eco,bench_cycles,22505
 kokopu_pfp_eco,bench_lanes,8
 kokopu_pfp_eco,bench_mixed_lines_per_cycle,1
