@@ -163,17 +163,18 @@ check-lef-pins: $(CHECK_LAYOUT)/views/kokopu_pfp.lef
 # parasitics, on release 2.2's bench, which has the run idle. Release 2.1's
 # sign-off read 191.784 mW (runs/release_2_1.rst).
 POWER_BUILD ?= $(CG22_BUILD)/checks/power
+POWER_GATED := $(if $(CG22_MORE_PATCHES),2.3,2.2)
 
 check-power: $(ECO21_BUILD)/final/kokopu_pfp.v $(ECO21_BUILD)/final/kokopu_pfp.spef \
 		$(CG22_BUILD)/final/kokopu_pfp.v $(CG22_BUILD)/final/kokopu_pfp.spef $(CG22_DESIGN)
 	python3 scripts/power_windows.py \
 		--release 2.1 $(ECO21_BUILD)/final/kokopu_pfp.v $(ECO21_BUILD)/final/kokopu_pfp.spef $(CG22_DESIGN) \
-		--release 2.2 $(CG22_BUILD)/final/kokopu_pfp.v $(CG22_BUILD)/final/kokopu_pfp.spef $(CG22_DESIGN) \
+		--release $(POWER_GATED) $(CG22_BUILD)/final/kokopu_pfp.v $(CG22_BUILD)/final/kokopu_pfp.spef $(CG22_DESIGN) \
 		--window workload +test=workload power_from_ns power_to_ns \
 		--window idle_reset +test=idle idle_reset_from_ns idle_reset_to_ns \
 		--window idle_traffic +test=idle idle_traffic_from_ns idle_traffic_to_ns \
 		--reference-mw 191.784 --reference-release 2.1 --reference-window workload --tolerance 0.05 \
-		--idle-windows idle_reset,idle_traffic --base 2.1 --gated 2.2 --idle-ratio 0.5 \
+		--idle-windows idle_reset,idle_traffic --base 2.1 --gated $(POWER_GATED) --idle-ratio 0.5 \
 		--work $(POWER_BUILD) --out $(POWER_BUILD)/power.tsv --verilate "$(VERILATE)" --pnr "$(PNR)"
 
 # The bench's runs with an hclk reset, with the check that the bits travelling with a request hold
