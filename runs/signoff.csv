@@ -291,6 +291,36 @@ kokopu_pfp_3_1,synth_cells,40366
 kokopu_pfp_3_1,timed_endpoints,75940
 kokopu_pfp_3_1,wire_length_um,555101
 kokopu_pfp_3_1,write_gbps_per_lane,9.6
+kokopu_pfp_3_1_write_phase,bench_cycles,22505
+kokopu_pfp_3_1_write_phase,bench_idle_reset_from_ns,210637
+kokopu_pfp_3_1_write_phase,bench_idle_reset_to_ns,212304
+kokopu_pfp_3_1_write_phase,bench_idle_traffic_from_ns,213217
+kokopu_pfp_3_1_write_phase,bench_idle_traffic_to_ns,214885
+kokopu_pfp_3_1_write_phase,bench_lanes,8
+kokopu_pfp_3_1_write_phase,bench_mixed_lines_per_cycle,1
+kokopu_pfp_3_1_write_phase,bench_power_from_ns,308.2
+kokopu_pfp_3_1_write_phase,bench_power_to_ns,16150.8
+kokopu_pfp_3_1_write_phase,bench_read_gbps,76.8
+kokopu_pfp_3_1_write_phase,bench_read_latency_cycles,7
+kokopu_pfp_3_1_write_phase,bench_stream_read_bound,0.32
+kokopu_pfp_3_1_write_phase,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_3_1_write_phase,bench_write_gbps,76.8
+kokopu_pfp_3_1_write_phase,bench_write_latency_cycles,3
+kokopu_pfp_3_1_write_phase,cell_area_um2,10317.5
+kokopu_pfp_3_1_write_phase,core_area_um2,21163.2
+kokopu_pfp_3_1_write_phase,die_area_um2,21947
+kokopu_pfp_3_1_write_phase,excepted_endpoints,1544
+kokopu_pfp_3_1_write_phase,exceptions,13
+kokopu_pfp_3_1_write_phase,hold_slack_ns,0.005791
+kokopu_pfp_3_1_write_phase,max_delays_ns,13.3333
+kokopu_pfp_3_1_write_phase,period_ns,0.8333
+kokopu_pfp_3_1_write_phase,power_mw,167.165
+kokopu_pfp_3_1_write_phase,read_gbps_per_lane,9.6
+kokopu_pfp_3_1_write_phase,setup_slack_ns,0.009244
+kokopu_pfp_3_1_write_phase,synth_cells,40366
+kokopu_pfp_3_1_write_phase,timed_endpoints,75940
+kokopu_pfp_3_1_write_phase,wire_length_um,555101
+kokopu_pfp_3_1_write_phase,write_gbps_per_lane,9.6
 kokopu_pfp_4_1,bench_cycles,22505
 kokopu_pfp_4_1,bench_idle_reset_from_ns,210637
 kokopu_pfp_4_1,bench_idle_reset_to_ns,212304
@@ -323,6 +353,38 @@ kokopu_pfp_4_1,synth_cells,40162
 kokopu_pfp_4_1,timed_endpoints,77528
 kokopu_pfp_4_1,wire_length_um,631695
 kokopu_pfp_4_1,write_gbps_per_lane,9.6
+kokopu_pfp_4_1_write_phase,bench_cycles,22505
+kokopu_pfp_4_1_write_phase,bench_idle_reset_from_ns,210637
+kokopu_pfp_4_1_write_phase,bench_idle_reset_to_ns,212304
+kokopu_pfp_4_1_write_phase,bench_idle_traffic_from_ns,213217
+kokopu_pfp_4_1_write_phase,bench_idle_traffic_to_ns,214885
+kokopu_pfp_4_1_write_phase,bench_lanes,8
+kokopu_pfp_4_1_write_phase,bench_md_entries,1024
+kokopu_pfp_4_1_write_phase,bench_md_fills_warm,0
+kokopu_pfp_4_1_write_phase,bench_mixed_lines_per_cycle,1
+kokopu_pfp_4_1_write_phase,bench_power_from_ns,308.2
+kokopu_pfp_4_1_write_phase,bench_power_to_ns,16150.8
+kokopu_pfp_4_1_write_phase,bench_read_gbps,76.8
+kokopu_pfp_4_1_write_phase,bench_read_latency_cycles,7
+kokopu_pfp_4_1_write_phase,bench_stream_read_bound,0.32
+kokopu_pfp_4_1_write_phase,bench_stream_read_lines_per_cycle,0.333
+kokopu_pfp_4_1_write_phase,bench_write_gbps,76.8
+kokopu_pfp_4_1_write_phase,bench_write_latency_cycles,3
+kokopu_pfp_4_1_write_phase,cell_area_um2,10611.8
+kokopu_pfp_4_1_write_phase,core_area_um2,31931.6
+kokopu_pfp_4_1_write_phase,die_area_um2,32884.8
+kokopu_pfp_4_1_write_phase,excepted_endpoints,1544
+kokopu_pfp_4_1_write_phase,exceptions,13
+kokopu_pfp_4_1_write_phase,hold_slack_ns,0.00778
+kokopu_pfp_4_1_write_phase,max_delays_ns,13.3333
+kokopu_pfp_4_1_write_phase,period_ns,0.8333
+kokopu_pfp_4_1_write_phase,power_mw,183.164
+kokopu_pfp_4_1_write_phase,read_gbps_per_lane,9.6
+kokopu_pfp_4_1_write_phase,setup_slack_ns,0.017445
+kokopu_pfp_4_1_write_phase,synth_cells,40162
+kokopu_pfp_4_1_write_phase,timed_endpoints,77528
+kokopu_pfp_4_1_write_phase,wire_length_um,631695
+kokopu_pfp_4_1_write_phase,write_gbps_per_lane,9.6
 kokopu_pfp_eco,bench_cycles,22505
 kokopu_pfp_eco,bench_lanes,8
 kokopu_pfp_eco,bench_mixed_lines_per_cycle,1
