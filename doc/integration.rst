@@ -18,7 +18,39 @@ they can be renewed after each layout.
 Hand-off
 ========
 
-Release 2.2 is revision 0x03 at 1.2 GHz and the release to use. It is a new
+Release 2.3 is the release to use. It is release 2.2 with the bits that
+travel with a ``COMMAND`` or ``INJECT`` request kept through an ``hclk``
+reset, laid out anew in release 2.2's place, so everything below holds for
+it except what this table gives. Releases 3.1 and 4.1 stand to releases 3.0
+and 4.0 in the same way. ``make signoff`` writes release 2.3's views into
+``build/release_2_3/views/``, and ``make signoff-3.1`` and ``signoff-4.1``
+into ``build/release_3_1/views/`` and ``build/release_4_1/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Same as release 2.2, 3.0 or 4.0
+     - Differs
+   * - Function, ports, registers
+     - every port, register and field, ``ID``
+     - a command or injection that ``clk`` takes after an ``hclk`` reset is
+       carried out whole, with the bits that software wrote
+   * - Abstract LEF, grid, bumps, PHY
+     - outline, every signal pin and its layer and order, grid, bump array,
+       the PHY's place, halo and sites (``make check-lef-pins``,
+       ``check-bumps``)
+     - none
+   * - Masks, timing views, scan chains
+     - none is kept
+     - every layer, the views' figures, the flops' order in the chains, so
+       scan patterns are generated again
+   * - Spare cells
+     - the specification's table of 345 cells
+     - their places
+
+Release 2.2 is revision 0x03 at 1.2 GHz. It is a new
 implementation of every layer, in which each SRAM port's clock passes through
 a clock gate that its access enables, which takes the block's power on the
 sustained workload from 191.8 to 122.0 mW at SS, and at idle from about
@@ -686,6 +718,12 @@ early ones, which leaves at least 0.6 ps in hand at every output and load
 that we compare. The clock tree paths of ``ref_clk`` and ``hclk`` are left
 as the router writes them, without derates, since the chip's clock tree
 balances against them.
+
+Release 4.1's model put the hold of ``md_req_ready`` at SS 2.25 ps under
+flat timing (235.68 against 237.93 ps), so its views raise every setup and
+hold requirement by 3 ps (``VIEW_CHECK_GUARD``). Its setup arcs then read
+3.0 to 3.4 ps and its hold arcs 0.75 to 3.0 ps above flat timing at SS.
+The other releases' requirements are as the router writes them.
 
 We hold every arc of each model to flat timing of the routed netlist and
 SPEF at the same corner (``make check-views``, which ``make views`` runs). The
