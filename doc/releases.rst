@@ -2,19 +2,61 @@
 Kokopu-PFP release history
 ============================
 
-``kokopu_pfp`` has had nine releases, four at the specification's
-1.125 GHz (releases 1.0 to 1.3), three of the 1.2 GHz grade (releases 2.0
-to 2.2), the grade's compact derivative (release 3.0) and its derivative
-with a 1,024-entry metadata cache (release 4.0). Each release is rebuilt
+``kokopu_pfp`` has had twelve releases, four at the specification's
+1.125 GHz (releases 1.0 to 1.3), four of the 1.2 GHz grade (releases 2.0
+to 2.3), the grade's compact derivative (releases 3.0 and 3.1) and its
+derivative with a 1,024-entry metadata cache (releases 4.0 and 4.1). Each release is rebuilt
 from a clean checkout of its commit by its own make target, which runs the
 flow, writes the hand-off views, runs the sign-off command with the
 release's own configuration and then our own checks. Only the sign-off's
-verdict SIGNOFF PASS counts as signed off. Release 2.2 is the release to
-use, release 3.0 is the same block for a chip with less room, and release
-4.0 is the block for a DIMM with twice the persistent capacity per buffer.
+verdict SIGNOFF PASS counts as signed off. Release 2.3 is the release to
+use, release 3.1 is the same block for a chip with less room, and release
+4.1 is the block for a DIMM with twice the persistent capacity per buffer.
+Releases 1.0 to 4.0 keep the hclk reset fault that releases 2.3, 3.1 and
+4.1 mend (see `The hclk reset fault of releases 1.0 to 4.0`_).
 
 Every figure below names its release, commit and corner, and the run
 record that holds the run.
+
+Releases 2.3, 3.1 and 4.1
+=========================
+
+Releases 2.3, 3.1 and 4.1 are releases 2.2, 3.0 and 4.0 with the bits that
+travel with a ``COMMAND`` or ``INJECT`` request kept through an ``hclk``
+reset (specification, section "Clocks, modes and resets"). The command bits
+have no reset and change only with the write that raises the request, and
+``clk`` takes the injection's fields from a copy of its own, loaded by the
+same write, while the fields that ``INJECT`` reads keep their reset. ``ID``
+and every register read are unchanged. The change is
+``eco/request_hold.patch`` after release 2.2's three patches, and the
+bench's is ``eco/request_hold_bench.patch`` with the runs
+``hclk_reset_command`` and ``hclk_reset_inject`` and the request check
+that our own runs compile in. Release 4.1 adds release 4.0's two patches on
+top, and release 3.1 lays out release 2.3's netlist.
+
+Each is a new layout from synthesis on, in its older release's outline,
+pins, grid, bump array and PHY sites, with the same settings and no ECO.
+``flow/release23.mk`` runs the older releases' targets with the new sources,
+build folders and configurations (``signoff/kokopu_pfp_2_3.toml``,
+``kokopu_pfp_3_1.toml``, ``kokopu_pfp_3_1_write_phase.toml``,
+``kokopu_pfp_4_1.toml`` and ``kokopu_pfp_4_1_write_phase.toml``), whose
+crossing reasons give what the mended register file does. Release 4.1's
+views raise every setup and hold requirement by 3 ps (integration notes,
+section "Timing model"). The layout picture of the project
+(``doc/layout.png``) is release 2.3 after routing, and ``doc/layout_3_1.png``
+and ``doc/layout_4_1.png`` show releases 3.1 and 4.1.
+
+Release 2.3 is commit 2215532, and releases 3.1 and 4.1 are commit 705d4b5,
+which adds only record rows and a check's label. All three are signed off
+at SS at 1.2 GHz. On clean checkouts, ``make signoff``, ``make signoff-3.1`` and ``make signoff-4.1``
+built them to GDS, wrote their views, ran the sign-off with their
+configurations and then our own checks. Every verdict was SIGNOFF PASS, with
+30 checks passing and four reading N/A with their reasons, and every own
+check passed. The ``--release`` runs and what became of them are in the
+record. The runs,
+the figures against releases 2.2, 3.0 and 4.0 and the final DEFs' checksums
+are in ``runs/release_2_3.rst`` (``make check-release-2.3``,
+``check-release-3.1`` and ``check-release-4.1``).
 
 Release 4.0
 ===========
@@ -376,14 +418,34 @@ clean checkout gave SIGNOFF PASS with power and static drop judged at TT,
 fails because its power was recorded at TT, so release 1.0 is not signed
 off at SS as it stands.
 
+The hclk reset fault of releases 1.0 to 4.0
+===========================================
+
+In every release from 1.0 to 4.0 an ``hclk`` reset clears the bits that
+travel with a ``COMMAND`` or ``INJECT`` request on the same edge as the
+request, while ``clk`` may still take the request for up to three of its
+periods. When an ``hclk`` reset's first edge comes right after the edge
+that ends a ``COMMAND`` or ``INJECT`` write, ``clk`` can then act on bits
+that are changing: some counters or bits of a counter cleared and others
+not, a capture cleared in half, a single flip armed as a double flip of
+the written position and position 0 (an uncorrectable control word and
+``FATAL``), or, from release 1.3 on, ``TARGET`` 4 taken as 0. Zero-delay simulation does not show
+the command side, and our bench did not look for it before release 2.3.
+Releases 2.3, 3.1 and 4.1 keep the bits through the reset. A chip on an
+older release must not reset ``hclk`` alone within two ``hclk`` periods of
+a ``COMMAND`` or ``INJECT`` write.
+
 Which release to use
 ====================
 
-Release 2.2 is the release to use. Release 3.0 is for a chip that needs the
+Release 2.3 is the release to use. Release 3.1 is for a chip that needs the
 block in less room (77.1% of the grade's area) and can take new pins, bump
-sites and PHY sites. Release 4.0 is for a DIMM that needs 1,024 entries of
+sites and PHY sites. Release 4.1 is for a DIMM that needs 1,024 entries of
 poison cache and can take its larger outline, new pins and bump sites and
-revision 0x04's register; its PHY sites are release 2.2's. Release 2.1 is for a chip that keeps its
+revision 0x04's register; its PHY sites are release 2.2's. Releases 2.2,
+3.0 and 4.0 are for a chip that already holds them and never resets
+``hclk`` alone within two ``hclk`` periods of a ``COMMAND`` or ``INJECT``
+write. Release 2.1 is for a chip that keeps its
 SRAM clocks ungated, release 2.0 for a chip that keeps revision 0x02 at
 1.2 GHz, release 1.3 for a chip at 1.125 GHz, and release 1.2 for a chip
 that keeps revision 0x01 (``make signoff-1.2``). Release 1.1 is not signed
@@ -405,11 +467,17 @@ static drop is 2% of the supply, which is 14 mV at TT and 12.6 mV at SS.
      - Static drop as signed off (TT, 14 mV)
      - Static drop at SS (12.6 mV)
      - Sign-off at SS
+   * - 2.3
+     - 2215532
+     - not judged
+     - 1.59% on VDD, 1.47% on VSS at 1.2 GHz (``make signoff`` at commit
+       2215532)
+     - SIGNOFF PASS, and with ``--release``
    * - 2.2
      - 9701b7f
      - not judged
-     - 1.59% on VDD, 1.47% on VSS at 1.2 GHz (``make signoff`` at commit
-       9701b7f)
+     - 1.59% on VDD, 1.47% on VSS at 1.2 GHz (``make signoff``, now
+       ``make signoff-2.2``, at commit 9701b7f)
      - SIGNOFF PASS, and with ``--release``
    * - 2.1
      - 0c24f69
@@ -513,7 +581,8 @@ The figures come from ``make signoff`` on clean checkouts of commit 9701b7f
 2.1, ``runs/release_2_1.rst``), commit e7df5f6 (release 2.0,
 ``runs/release_2_0.rst``) and commit 7d5af5a (release 1.3,
 ``runs/release_1_3.rst``), at the corner that the row names. Where the
-grade's limit differs, the row gives both.
+grade's limit differs, the row gives both. The figures of releases 2.3, 3.1
+and 4.1 are in the project's README and in ``runs/release_2_3.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -719,12 +788,29 @@ derate, so it is an estimate.
 Open items
 ==========
 
-Every target of the specification is met in releases 2.2, 2.1, 2.0 and 1.3
-at the corner that the table gives. The sign-off command signed off each of
+Open in releases 2.3, 3.1 and 4.1
+---------------------------------
+
+The check that the request bits hold while ``clk`` may take them is our own
+bench check (``make check-request-hold``), because the sign-off's bench may
+not look inside the block, and the sign-off's crossing check judges the
+structure alone. The check samples at ``hclk`` edges. In zero delay the
+request is up for a whole ``hclk`` period, so ``clk`` took every request in
+the new runs and the "not at all" outcome is not exercised. For ``TARGET`` 4
+the ports show only whether a tag word was flipped, so which bit was
+flipped is left to the check. The bound that the first write after an
+``hclk`` reset comes two ``hclk`` periods after its first edge, against the
+three ``clk`` periods that ``clk`` may still take a request, holds only
+while ``clk`` runs at its rate, and rests on reasoning. The formal models
+were not run again. The open items of releases 2.2, 3.0 and 4.0 hold for
+releases 2.3, 3.1 and 4.1, and the scan chains are new again.
+
+Every target of the specification is met in releases 2.3, 2.2, 2.1, 2.0 and
+1.3 at the corner that the table gives. The sign-off command signed off each of
 them, apart from the targets that it does not measure, which our own checks
 judge (``make checks``, and ``make checks-2.1`` and so on for the earlier
 releases). What stays open is listed below, in the run
-records of each release (``runs/release_2_2.rst``, ``runs/release_2_1.rst``,
+records of each release (``runs/release_2_3.rst``, ``runs/release_2_2.rst``, ``runs/release_2_1.rst``,
 ``runs/release_2_0.rst``, ``runs/release_1_3.rst`` and
 ``runs/release_1_2.rst``) and in the tables of the design review.
 
@@ -924,39 +1010,44 @@ what it needs. It checks the generated sources and views, runs the
 sign-off's ``rebuilt`` check on the committed PHY views (``make rebuilt``),
 and runs the Python tests of the model and of our own checks, with the
 assertion runs from random starts and the two runs inside the block. It
-then works on release 2.2:
+then works on release 2.3, the release to use, and on releases 4.1 and 3.1,
+which are built from its sources:
 
-#. It applies ``eco/tag_errors.patch``, ``eco/ack_hold.patch`` and
-   ``eco/sram_clock_gates.patch`` to copies under ``build/`` and writes the
-   design file.
+#. It applies ``eco/tag_errors.patch``, ``eco/ack_hold.patch``,
+   ``eco/sram_clock_gates.patch``, ``eco/request_hold.patch`` and
+   ``eco/request_hold_bench.patch`` to copies under ``build/`` and writes
+   the design file.
 #. It runs the bench, coverage and mutants through the sign-off command
-   (``make function-2.2``).
-#. It predicts the power from the SRAM accesses (``make cg22-predict``).
-#. It synthesizes release 2.2 at 833.3 ps and runs its layout through
+   (``make r23-function-2.2``), then the two hclk reset runs on release
+   2.2's sources with the request check, where both must fail (``make
+   check-new-runs-2.3``), and the hclk reset runs under the request check on
+   release 2.3, where all must pass (``make check-request-hold-2.3``).
+#. It predicts the power from the SRAM accesses (``make r23-cg22-predict``).
+#. It synthesizes release 2.3 at 833.3 ps and runs its layout through
    detailed placement with the floorplan check, which also holds every
    placed signal pin to release 1.3's pin table and the PHY unturned.
 #. It proves the placed netlist equal to the patched RTL and runs the early
    sign-off on the placed DEF.
 #. It runs the four-state reset check with the SRAM gates (``make
-   cg22-reset-x``).
-#. It applies release 4.0's RTL and bench patches on release 2.2's copy and
+   r23-cg22-reset-x``).
+#. It applies release 4.0's RTL and bench patches on release 2.3's copy and
    runs the bench, coverage and mutants through the sign-off command
-   (``make function-4.0``), then the new runs on release 2.2's RTL and on the
-   two broken copies, each of which must fail (``make check-new-runs-4.0``).
-#. It synthesizes release 4.0 and runs its layout through detailed
+   (``make r41-function-4.0``), the hclk reset runs under the request check
+   (``make check-request-hold-4.1``), then the cache runs on release 2.3's
+   RTL and on the two broken copies, each of which must fail (``make
+   r41-check-new-runs-4.0``).
+#. It synthesizes release 4.1 and runs its layout through detailed
    placement with the floorplan check (53% and 3:2, pin sides and every pin
    against ``views/release_4_0_pins.csv``, keep-outs, the cache row,
    routing layers, chains), the proof of the placed netlist against the
-   patched RTL, and the early sign-off (``make c40-placed``,
-   ``c40-check_floorplan``, ``c40-equivalence``, ``c40-early``).
-#. It runs release 3.0's layout, the compact derivative, through detailed
-   placement on release 2.2's netlist, with the floorplan check (die area
-   under the limits' goal, starting utilization reported, 3:2 shape, pin
-   sides and every pin against ``views/release_3_0_pins.csv``, keep-outs,
-   macro orientation, routing layers, chains), the proof of the placed
-   netlist against the patched RTL, and the early sign-off (``make ci-3.0``:
-   ``cp30-placed``, ``cp30-check_floorplan``, ``cp30-equivalence``,
-   ``cp30-early``).
+   patched RTL, and the early sign-off (``make r41-c40-placed``,
+   ``r41-c40-check_floorplan``, ``r41-c40-equivalence``, ``r41-c40-early``).
+#. It runs release 3.1's compact layout through detailed placement on
+   release 2.3's netlist, with the floorplan check (die area under the
+   limits' goal, starting utilization reported, 3:2 shape, pin sides and
+   every pin against ``views/release_3_0_pins.csv``, keep-outs, macro
+   orientation, routing layers, chains), the proof of the placed netlist
+   against the patched RTL, and the early sign-off (``make r31-ci-3.0``).
 
 The flow's stages stop on a constraint that matches nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply.
@@ -964,6 +1055,7 @@ unconstrained endpoint, an illegal macro or an unconnected supply.
 What CI ran for earlier releases and no longer runs stays in make targets of
 their own:
 
+* ``make ci-4.0`` runs the same steps on releases 2.2, 4.0 and 3.0.
 
 * ``make ci-2.1`` runs release 2.1's bench, coverage and mutants, its new
   runs on release 2.0's RTL, release 2.0's placement, floorplan check,
@@ -988,6 +1080,30 @@ Make targets
    * - Target
      - What it does
    * - ``make signoff``
+     - release 2.3 from a clean checkout: release 2.2's recipe
+       (``signoff-2.2``) with release 2.3's sources, folders and
+       ``signoff/kokopu_pfp_2_3.toml`` (``flow/release23.mk``)
+   * - ``make signoff-3.1``, ``make signoff-4.1``
+     - releases 3.1 and 4.1 from a clean checkout: the recipes of
+       ``signoff-3.0`` and ``signoff-4.0`` with the new releases' sources,
+       folders and two configurations each
+   * - ``make checks-2.3``, ``checks-3.1``, ``checks-4.1``
+     - our own checks on the new releases' layouts, as for releases 2.2, 3.0
+       and 4.0, with the hclk reset runs under the request check
+       (``check-request-hold``)
+   * - ``make r23-<target>``, ``r31-<target>``, ``r41-<target>``
+     - any target of releases 2.2, 3.0 and 4.0 for release 2.3, 3.1 or 4.1
+       (``make r23-cg22-final``, ``r31-cp30-views``, ``r41-c40-placed``)
+   * - ``make check-new-runs-2.3``, ``check-request-hold-2.3``,
+       ``check-request-hold-4.1``
+     - the two hclk reset runs on release 2.2's sources with the request
+       check, where both must fail, and the hclk reset runs under the
+       request check on releases 2.3 and 4.1, where all must pass
+   * - ``make check-release-2.3``, ``check-release-3.1``,
+       ``check-release-4.1``
+     - each new release's final DEF against the checksum of
+       ``runs/release_2_3.rst``
+   * - ``make signoff-2.2``
      - release 2.2 from a clean checkout: its layout (``make cg22-final``),
        its views, the whole sign-off run with
        ``signoff/kokopu_pfp_1200_cg.toml`` and ``make checks``
@@ -995,8 +1111,8 @@ Make targets
      - our own checks on release 2.2's layout: those of release 2.0 below,
        the reset check with the SRAM gates, and the power check
        (``check-power``)
-   * - ``make ci``
-     - what CI runs, as described above
+   * - ``make ci``, ``make ci-4.0``
+     - what CI runs, and what it ran up to release 4.0, as described above
    * - ``make signoff-4.0``
      - release 4.0 from a clean checkout: release 2.2's copy with the two
        patches of release 4.0, its synthesis, its layout

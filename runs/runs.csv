@@ -53,3 +53,9 @@ c40_first_layout,2026-12-23,c0bdb2c,signoff,19.9,0,8.7,0,18,10391,,first full la
 c40_record,2026-12-23,99d0922,signoff,21.8,0,8.5,0,0,10482,62.9,signoff --record of both configurations on release 4.0's work build (cache pair period of nine strap pitches): SIGNOFF PASS (29 checks pass each; frozen antenna levels faults record N/A); power 138.44 mW (prediction 137.58) and 183.07 mW over the write phase; drop 1.58/1.47% and 1.80/1.54% (VDD/VSS)
 release_4_0,2026-12-23,da1c2af,signoff,21.8,0,8.5,0,0,10482,62.9,make signoff-4.0 from a clean checkout (synthesis; layout to GDS; views; both configurations; own checks): SIGNOFF PASS twice (30 checks pass; 4 N/A with reasons); own checks pass; 53 min
 release_2_2_after_4_0,2026-12-23,da1c2af,signoff,21.1,0,8.6,0,0,10345,64.1,make signoff (release 2.2) from a clean checkout after release 4.0's changes to the shared scripts: SIGNOFF PASS (30 checks pass); own checks pass; final DEF checksum as recorded; 46 min
+hold23_record,2026-12-23,eb01072,signoff,10.8,0,8.0,0,0,10501,64.6,signoff --record of release 2.3 on the work build (request bits held through an hclk reset; new layout from synthesis): SIGNOFF PASS (29 checks pass; frozen antenna levels faults record N/A); power 122.96 mW; drop 1.59/1.47%
+hold31_record,2026-12-23,eb01072,signoff,9.2,0,5.8,0,0,10318,83.2,signoff --record of both configurations of release 3.1 on the work build: SIGNOFF PASS (29 checks pass each); power 122.47 mW and 167.16 mW over the write phase; drop 1.23/1.54% and 1.84/1.62% (VDD/VSS)
+hold41_record,2026-12-23,eb01072,signoff,17.4,0,7.8,0,0,10612,63.3,signoff --record of both configurations of release 4.1 on the work build: SIGNOFF PASS (29 checks pass each); power 138.49 mW and 183.16 mW over the write phase; drop 1.58/1.47% and 1.81/1.55%; views with a 3 ps check guard after the arc check put md_req_ready's SS hold 2.25 ps under flat timing
+release_2_3,2026-12-23,2215532,signoff,10.8,0,8.0,0,0,10501,64.6,make signoff (release 2.3) from a clean checkout: SIGNOFF PASS (30 checks pass; 4 N/A with reasons); own checks pass; final DEF as the work build's; 153 min on a machine shared with the other release runs
+release_3_1,2026-12-23,705d4b5,signoff,9.2,0,5.8,0,0,10318,83.2,make signoff-3.1 from a clean checkout (release 2.3's synthesis; compact layout to GDS; views; both configurations; own checks): SIGNOFF PASS twice (30 checks pass; 4 N/A with reasons); own checks pass; final DEF as the work build's; 140 min on a shared machine
+release_4_1,2026-12-23,705d4b5,signoff,17.4,0,7.8,0,0,10612,63.3,make signoff-4.1 from a clean checkout (synthesis; layout to GDS; views; both configurations; own checks): SIGNOFF PASS twice (30 checks pass; 4 N/A with reasons); own checks pass; final DEF as the work build's; 156 min on a shared machine
