@@ -209,9 +209,11 @@ given above.
 The ``--release`` runs went out of memory: with five sign-off runs at once
 each held about 5.8 GB, and the kernel stopped release 2.3's first run and
 one of release 4.1's. Those of releases 3.1 and 4.1 that were still running
-were then stopped to keep the ``make`` runs going. Release 2.3's second ``--release`` run and one of release 3.1's whole
-workload were started again and had not ended when this round's work was
-landed, so no ``--release`` verdict of these releases is recorded. A ``--release`` run adds the release bars, under which
+were then stopped to keep the ``make`` runs going. Release 2.3's second ``--release`` run, on the same build, gave SIGNOFF
+PASS (30 checks pass; frozen, antenna, levels and faults N/A) with nothing
+left out. One of release 3.1's whole workload was started again and had not
+ended when this round's work was landed, so no ``--release`` verdict of
+releases 3.1 and 4.1 is recorded. A ``--release`` run adds the release bars, under which
 nothing may be open.
 
 The final DEF of release 2.3 from ``make signoff``,

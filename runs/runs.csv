@@ -59,3 +59,4 @@ hold41_record,2026-12-23,eb01072,signoff,17.4,0,7.8,0,0,10612,63.3,signoff --rec
 release_2_3,2026-12-23,2215532,signoff,10.8,0,8.0,0,0,10501,64.6,make signoff (release 2.3) from a clean checkout: SIGNOFF PASS (30 checks pass; 4 N/A with reasons); own checks pass; final DEF as the work build's; 153 min on a machine shared with the other release runs
 release_3_1,2026-12-23,705d4b5,signoff,9.2,0,5.8,0,0,10318,83.2,make signoff-3.1 from a clean checkout (release 2.3's synthesis; compact layout to GDS; views; both configurations; own checks): SIGNOFF PASS twice (30 checks pass; 4 N/A with reasons); own checks pass; final DEF as the work build's; 140 min on a shared machine
 release_4_1,2026-12-23,705d4b5,signoff,17.4,0,7.8,0,0,10612,63.3,make signoff-4.1 from a clean checkout (synthesis; layout to GDS; views; both configurations; own checks): SIGNOFF PASS twice (30 checks pass; 4 N/A with reasons); own checks pass; final DEF as the work build's; 156 min on a shared machine
+release_2_3_release,2026-12-24,2215532,signoff,10.8,0,8.0,0,0,10501,64.6,signoff run signoff/kokopu_pfp_2_3.toml --release on the clean-checkout build of release 2.3: SIGNOFF PASS (30 checks pass; frozen antenna levels faults N/A); nothing left out

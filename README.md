@@ -28,7 +28,8 @@ through an `hclk` reset, so that a command or injection that `clk` takes
 after such a reset is carried out whole. It is laid out anew in release
 2.2's place and pins, and signed off at SS at 1.2 GHz from a clean
 checkout: `make signoff` gave SIGNOFF PASS with every own check passing
-([runs/release_2_3.rst](runs/release_2_3.rst)). Its `--release` run was not completed in this round.
+([runs/release_2_3.rst](runs/release_2_3.rst)). `signoff run signoff/kokopu_pfp_2_3.toml --release` on the same build
+also gave SIGNOFF PASS, with nothing left out.
 
 Releases 3.1 and 4.1 (commit 705d4b5) carry the same mend into release
 3.0's compact outline (181.440 x 120.960 um, 77.1% of the grade's area,
@@ -81,7 +82,7 @@ of commit eb01072.
 |---|---|---|---|---|---|---|
 | 4.1 | 705d4b5 | 1.2 GHz | 0x04 | release 4.0 with the request bits held through an `hclk` reset, laid out anew in release 4.0's outline | SIGNOFF PASS at SS in both configurations; `--release` not run to its end | `make signoff-4.1` |
 | 3.1 | 705d4b5 | 1.2 GHz | 0x03 | release 3.0 with the request bits held through an `hclk` reset, laid out anew in release 3.0's outline | SIGNOFF PASS at SS in both configurations; `--release` not run to its end | `make signoff-3.1` |
-| 2.3 | 2215532 | 1.2 GHz | 0x03 | release 2.2 with the request bits held through an `hclk` reset, laid out anew in release 2.2's place | SIGNOFF PASS at SS; `--release` not run to its end | `make signoff` |
+| 2.3 | 2215532 | 1.2 GHz | 0x03 | release 2.2 with the request bits held through an `hclk` reset, laid out anew in release 2.2's place | SIGNOFF PASS at SS, also `--release` | `make signoff` |
 | 4.0 | da1c2af | 1.2 GHz | 0x04 | release 2.2's function with a 1,024-entry metadata cache in two banks (25 SRAMs), new layout in its own outline | SIGNOFF PASS at SS in both configurations, also `--release` | `make signoff-4.0` |
 | 3.0 | 20ab015 | 1.2 GHz | 0x03 | release 2.2 in a compact outline of 77.1% of the grade's area, new pins, grid and bump array | SIGNOFF PASS at SS in both configurations, also `--release` | `make signoff-3.0` |
 | 2.2 | 9701b7f | 1.2 GHz | 0x03 | SRAM port clocks gated by their access, new layout in release 2.1's place | SIGNOFF PASS at SS, also `--release` | `make signoff-2.2` |
@@ -102,7 +103,7 @@ rest and passed.
 Timing through the SRAMs is an estimate, because it rests on their typical-only
 view with a 10% derate.
 
-- The `--release` runs of releases 2.3, 3.1 and 4.1 were not completed: with five sign-off runs at once the machine ran out of memory, and the runs left were still going when this round ended (runs/release_2_3.rst).
+- The `--release` runs of releases 3.1 and 4.1 were not completed: with five sign-off runs at once the machine ran out of memory, and the run left was still going when this round ended (runs/release_2_3.rst).
 - Releases 1.0 to 4.0 keep the hclk reset fault, and a chip on one of them must not reset `hclk` alone within two `hclk` periods of a `COMMAND` or `INJECT` write (release history, "The hclk reset fault of releases 1.0 to 4.0").
 - The check that the request bits hold is our own bench check, run by `make checks` and CI, since the sign-off's bench may not look inside the block. The sign-off's crossing check judges the structure only. In zero delay every command in the new runs was carried out, so "not at all" is not exercised (release history, "Open in releases 2.3, 3.1 and 4.1").
 - Release 3.1 starts at 69.46%, not 53%, since its area goal allows no less than 62.9%, and gives the PHY release 3.0's fifteen supply sites to take (design review D1).
