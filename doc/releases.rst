@@ -25,14 +25,15 @@ Releases 2.3, 3.1 and 4.1 are releases 2.2, 3.0 and 4.0 with the bits that
 travel with a ``COMMAND`` or ``INJECT`` request kept through an ``hclk``
 reset (specification, section "Clocks, modes and resets"). The command bits
 have no reset and change only with the write that raises the request, and
-``clk`` takes the injection's fields from a copy of its own, loaded by the
-same write, while the fields that ``INJECT`` reads keep their reset. ``ID``
-and every register read are unchanged. The change is
+``clk`` takes the injection's fields from a copy of its own without reset,
+loaded by every ``INJECT`` write accepted while ``INJ_BUSY`` is 0, whatever
+its ``GO`` and ``TARGET``, while the fields that ``INJECT`` reads keep their
+reset. ``ID`` and every register read are unchanged. The change is
 ``eco/request_hold.patch`` after release 2.2's three patches, and the
 bench's is ``eco/request_hold_bench.patch`` with the runs
-``hclk_reset_command`` and ``hclk_reset_inject`` and the request check
-that our own runs compile in. Release 4.1 adds release 4.0's two patches on
-top, and release 3.1 lays out release 2.3's netlist.
+``hclk_reset_command`` and ``hclk_reset_inject`` and the request check that
+our own runs compile in. Release 4.1 adds release 4.0's two patches on top,
+and release 3.1 lays out release 2.3's netlist.
 
 Each is a new layout from synthesis on, in its older release's outline,
 pins, grid, bump array and PHY sites, with the same settings and no ECO.

@@ -145,14 +145,20 @@ The only crossings between the domains are in ``error_log`` and
 ``register_file``. Single-bit levels (``FATAL``, the ``clk`` domain's reset
 state) cross through ``sync_2ff``. The snapshot, clear and injection
 commands use a request and acknowledge pair, each through ``sync_2ff``. The
-bits that go with a request are loaded only by the write that raises it and
-have no reset, so they stay stable until ``clk`` has taken the request or let
-it go, an ``hclk`` reset included. That reset clears the request, and ``clk``
-can still take it for up to three of its periods, while the first write
-after the reset comes two ``hclk`` periods or more after the reset's first
-edge. The fields that ``INJECT`` reads are a second copy, which the reset
-clears. The held snapshot registers on ``clk`` change only when a snapshot
-is taken, and ``hclk`` reads them only after its acknowledge.
+bits that go with a request are loaded only by a write to their register
+that is accepted (``SNAP_BUSY`` or ``INJ_BUSY`` at 0) and have no reset, so
+they stay stable until ``clk`` has taken the request or let it go, an
+``hclk`` reset included. An accepted ``COMMAND`` write has a bit set and
+always raises the request; an accepted ``INJECT`` write loads the bits
+whatever its ``GO`` and ``TARGET``, and raises the request only with
+``GO`` = 1 and a ``TARGET`` of 0, 1, 2 or 4. Either write is accepted only
+with no request up and no acknowledge on its way. An ``hclk`` reset clears
+the request, and ``clk`` can still take it for up to three of its periods,
+while the first write after the reset comes two ``hclk`` periods or more
+after the reset's first edge. The fields that ``INJECT`` reads are a second
+copy, which the reset clears. The held snapshot registers on ``clk`` change
+only when a snapshot is taken, and ``hclk`` reads them only after its
+acknowledge.
 
 Data formats and the code
 =========================

@@ -116,7 +116,7 @@ reason = "command bits, loaded on hclk only by the COMMAND write that raises the
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.request_target_q", "u_register_file.request_bit_a_q", "u_register_file.request_bit_b_q", "u_register_file.request_double_q"]
-reason = "copies of the injection target and bits that INJECT reads, loaded on hclk only by the INJECT write that raises the request and kept through an hclk reset, which clears the fields that INJECT reads, so they hold until clk has taken the request or let it go, as the command bits; taken on clk only when the synchronized request arms the injection; TARGET's third bit (value 4, the tag word) crosses with the others"
+reason = "copies of the injection target and bits that INJECT reads, loaded on hclk only by an INJECT write accepted while INJ_BUSY is 0 and kept through an hclk reset, which clears the fields that INJECT reads, so they hold until clk has taken the request or let it go, as the command bits; taken on clk only when the synchronized request arms the injection; TARGET's third bit (value 4, the tag word) crosses with the others"
 
 [[crossing]]
 scheme = "qualified"
