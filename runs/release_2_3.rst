@@ -8,12 +8,13 @@ up to three of its periods after the request rises, so a reset whose first
 edge came right after the write's data phase could leave ``clk`` acting on
 bits that were changing. The mend (``eco/request_hold.patch``) loads the
 command bits only with the write that raises the request and gives them no
-reset, and gives ``clk`` its own copy of INJECT's fields, loaded by the same
-write and never reset, while the fields that ``INJECT`` reads keep their
-reset. It adds 18 flops. Releases 2.2, 3.0 and 4.0 were laid out again with
-it as releases 2.3, 3.1 and 4.1, from synthesis on, in their own outlines,
-pins and grids. This record gives the bench's check and its failure on the
-old sources, the trials, the layouts and the release runs.
+reset, and gives ``clk`` its own copy of INJECT's fields, loaded by every
+``INJECT`` write accepted while ``INJ_BUSY`` is 0 (whatever its ``GO`` and
+``TARGET``) and never reset, while the fields that ``INJECT`` reads keep
+their reset. It adds 18 flops. Releases 2.2, 3.0 and 4.0 were laid out again
+with it as releases 2.3, 3.1 and 4.1, from synthesis on, in their own
+outlines, pins and grids. This record gives the bench's check and its
+failure on the old sources, the trials, the layouts and the release runs.
 
 The check and its failure on release 2.2
 ----------------------------------------
@@ -230,3 +231,21 @@ The final DEF of release 4.1 from ``make signoff-4.1``,
 ``build/release_4_1/final/kokopu_pfp.def``, has the sha256 checksum
 805b1533ebc134eaa764e1c6d85264b6b43665c9909d215f5d956dc1ed7c4301, the same
 as the work build's.
+
+Crossing reasons after the release runs
+---------------------------------------
+
+The five configurations gave the four injection copy registers
+(``u_register_file.request_target_q``, ``request_bit_a_q``,
+``request_bit_b_q``, ``request_double_q``) the reason that only the
+``INJECT`` write that raises the request loads them. The register file loads
+them on every ``INJECT`` write accepted while ``INJ_BUSY`` is 0, also one
+with ``GO`` = 0 or a ``TARGET`` of 3, 5, 6 or 7, which raises no request.
+Their reason now says so; the specification's section "Clocks, modes and
+resets" and the release history were corrected with it. The RTL, the
+constraints and the layouts did not change. The verdicts above were given
+with the former wording. With the corrected configurations, ``signoff run
+signoff/<configuration>.toml --only crossings`` with an ``--out`` folder of
+its own on the work builds of releases 2.3, 3.1 and 4.1 passed the
+crossings check for each of the five (SIGNOFF PARTIAL, that check alone
+run). No whole sign-off run was made with the corrected configurations.

@@ -104,6 +104,7 @@ Timing through the SRAMs is an estimate, because it rests on their typical-only
 view with a 10% derate.
 
 - The `--release` runs of releases 3.1 and 4.1 were not completed: with five sign-off runs at once the machine ran out of memory, and the run left was still going when this round ended (runs/release_2_3.rst).
+- The crossing reason of the injection copy registers in the configurations of releases 2.3, 3.1 and 4.1 was corrected after their release runs, a text change; only the crossings check was run again with it, and passed, and no whole sign-off run was made with the corrected configurations (runs/release_2_3.rst, "Crossing reasons after the release runs").
 - Releases 1.0 to 4.0 keep the hclk reset fault, and a chip on one of them must not reset `hclk` alone within two `hclk` periods of a `COMMAND` or `INJECT` write (release history, "The hclk reset fault of releases 1.0 to 4.0").
 - The check that the request bits hold is our own bench check, run by `make checks` and CI, since the sign-off's bench may not look inside the block. The sign-off's crossing check judges the structure only. In zero delay every command in the new runs was carried out, so "not at all" is not exercised (release history, "Open in releases 2.3, 3.1 and 4.1").
 - Release 3.1 starts at 69.46%, not 53%, since its area goal allows no less than 62.9%, and gives the PHY release 3.0's fifteen supply sites to take (design review D1).
